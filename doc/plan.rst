@@ -1,0 +1,218 @@
+===============
+anc_engine plan
+===============
+
+anc_engine is the filtered-error (adjoint) LMS road-noise cancellation engine of the SoC's audio
+subsystem. Once per 4 kHz control frame it takes 16 accelerometer references and 8 error-mic
+samples, computes anti-noise for 8 speakers with 128-tap controller FIRs, filters the mic errors
+through time-reversed 64-tap secondary-path models, and adapts all 16,384 controller taps. It is
+one flat block on IHP SG13G2 with twelve single-port SRAM macros, clocked by ``clk_core`` at
+110.592 MHz (2,304 x 48 kHz, period 9.0422 ns).
+
+The port-level behaviour, the packet formats and the arithmetic are in *anc_engine interface*
+(doc/interface.rst). This document gives the implementation: units, memories, schedule,
+clocking, floorplan and power. Its figures are from the plan unless a run is named.
+
+Targets
+=======
+
+================================ ============================================================
+Item                             Target
+================================ ============================================================
+Clock                            clk_core 110.592 MHz; setup at slow (1.08 V, 125 C) with 5%
+                                 OCV and 0.27 ns uncertainty; hold at slow and fast, 50 ps
+Scan shift                       20 MHz, mode ``shift``; full scan, 16 chains
+Ingress (north edge)             input delay 3.6 ns, s_axis_tready output delay 3.6 ns
+Egress (south edge)              output delay 4.1 ns, m_axis_tready input delay 4.1 ns
+Outline                          about 3:1, long edges north and south, at most 7 mm2 with
+                                 macros; starting utilization 62%
+Layers                           signals Metal1 to Metal5; grid Metal5 and TopMetal1;
+                                 TopMetal2 is the chip's
+Static IR drop                   at most 3% per rail
+Anti-noise latency               at most 16,384 / LANES + 40 cycles (1,064 at 16 lanes)
+Frame time                       under 5,000 of the 27,648 cycles of a frame at 16 lanes
+================================ ============================================================
+
+Units
+=====
+
+================= ====== ====================================================================
+Unit              Prefix Function
+================= ====== ====================================================================
+Stream ingress    ing\_  input register, header decode, packet state, registers CTRL, MU,
+and decode               LAMBDA, status counters, ``s_axis_tready``
+History and       hist\_ frame index, REFH (mod 256 per reference) and MICH (mod 64 per mic)
+address                  slots, tap and model addresses, the pass sequencer (FIR, adjoint,
+generation               update, clear, load, readback)
+Operand register  orf\_  32 x 32-bit flip-flops, 8 read and 4 write ports, write in cycle t
+file                     read in cycle t + 1, read data registered
+MAC lanes         lane\_ per lane: 16 x 24 multiplier (operand and product registers), eight
+                         48-bit accumulator slots, update datapath (shifts, 35-bit sum, sat32)
+Rounding and      rsw\_  cross-lane reduction (52 bits), round, sat16, tap write data
+writeback
+Egress            egr\_  anti-noise buffer, reply buffer, arbitration, output registers
+Memory wrappers   mem\_  one per macro kind; DOUT capture registers at the macro pins
+Clock, reset and  cg\_,  clock gates (sg13g2_slgcp_1), two-stage reset synchronizer
+test wrappers     sync\_
+================= ====== ====================================================================
+
+The sizing parameter ``LANES`` is 16 (planned) or 8; the RTL supports both. The choice between
+them and the cell count of each unit are given in `Size`_.
+
+Memories
+========
+
+========= ================================= ===== ==================================== ========================
+Macro     Kit cell                          Count Word                                 Address
+========= ================================= ===== ==================================== ========================
+TAP0..7   RM_IHPSG13_1P_1024x64_c2_bm_bist  8     {w[s][2b+1][k], w[s][2b][k]}, bank b k x 8 + s
+MODEL     RM_IHPSG13_1P_1024x64_c2_bm_bist  1     {S[s][4g+3][j] .. S[s][4g][j]}       s x 128 + g x 64 + j
+REFH0, 1  RM_IHPSG13_1P_512x64_c2_bm_bist   2     {x[8h+4q+3][t] .. x[8h+4q][t]}       (t mod 256) x 2 + q
+MICH      RM_IHPSG13_1P_256x32_c2_bm_bist   1     {e[2p+1][t], e[2p][t]}               (t mod 64) x 4 + p
+========= ================================= ===== ==================================== ========================
+
+The macros measure 784.48 x 336.46 um (1024x64), 784.48 x 191.34 um (512x64) and
+416.64 x 118.78 um (256x32), from their LEF; 2.85 mm2 in all. Their read access at the slow
+corner is 7.3 to 7.5 ns (1024x64), 6.4 to 6.6 ns (512x64) and 5.1 to 5.3 ns (256x32), and input
+hold times reach 1.1 ns. Every A_DOUT bit is therefore captured in a flip-flop at its pin with no
+logic between, and every address, control and data input comes straight from a flip-flop. BIST
+inputs are tied inactive, A_BM to all ones and A_DLY to 1.
+
+REFH holds frames n to n - 191 in its 256 slots, since the update pairs f[n] with x[n - 64 - k]
+for k up to 127. MICH holds exactly the 64 frames n - 63 to n that the adjoint filter reads.
+
+Frame schedule
+==============
+
+Each frame has 27,648 cycles. A FRAME packet is a header, 8 reference beats and 4 mic beats.
+The engine takes a header only while idle, so a frame's passes never overlap another packet's
+memory accesses.
+
+========================== ========= ========= =============================================
+Pass                       16 lanes  8 lanes   Bound by
+========================== ========= ========= =============================================
+FIR (16,384 MACs)          1,024     2,048     lanes
+Reduction and anti-noise   about 15  about 15  pipeline
+Adjoint filter (4,096 MACs) 1,024    1,024     MODEL: 4 taps a cycle, lanes 0 to 3
+Update (16,384 taps)       2,048     4,096     single-port tap banks: read and write cycles
+Total                      about     about
+                           4,150     7,250
+========================== ========= ========= =============================================
+
+The FIR starts when the 8th reference beat is accepted (the commit). It runs k outer and
+speaker s inner, so every tap bank reads its addresses 0 to 1,023 in order and each
+accumulator slot meets the adder once in 8 cycles. At 8 lanes the loops run k, reference
+parity, speaker. Window k of the references is read from the register file while window k + 1
+is written from REFH through the four write ports. Window 0 (x[n]) is written into the register
+file by the ingress as the beats arrive.
+
+The adjoint filter runs on lanes 0 to 3 after the FIR's reduction has read the accumulator
+slots and once the frame's mic beats are in. It runs lag j outer, mic group g, speaker s inner;
+lane i multiplies e[4g+i][n-63+j] by S[s][4g+i][j] with the model tap in the upper 16 bits of the
+24-bit operand, so that the same rounding at bit 23 as the FIR's rounds the 16 x 16 sum at bit
+15. The reduction over lanes 0 to 3 gives f[0..7], written into four register-file entries.
+
+The update walks the tap words in address order, two cycles a word at 16 lanes: a read cycle
+and a write cycle alternate, so no bank is read and written in one cycle, and the write-back of
+word i comes a fixed number of words after its read. Lane 2b updates the low tap of bank b's
+word and lane 2b+1 the high one; at 8 lanes one lane updates both halves in four cycles.
+
+Latency budget
+--------------
+
+From the 8th reference beat to the last anti-noise beat, with ``m_axis_tready`` high:
+
+==================================================== ==========
+Step                                                 Cycles
+==================================================== ==========
+Ingress register and register-file write             2
+First tap read and operand alignment                 3
+Multiplier (operand and product registers)           2
+FIR MACs                                             1,024
+Accumulate                                           1
+Reduction                                            4
+Round and saturate                                   2
+Egress header and 4 data beats                       5
+A reply already started                              3
+Total                                                1,046
+Bound (16,384 / 16 + 40)                             1,064
+==================================================== ==========
+
+About 18 cycles remain for pipeline stages that closure may add on long wires.
+
+Operand register file
+=====================
+
+The register file holds the reference windows (entries 0 to 15, two windows of 8), the mic
+error pairs of the adjoint filter (16 to 19) and the filtered errors (20 to 23). Read port b
+feeds the two lanes of slice b. Every entry is written through its own clock gate, so a storage
+flip-flop has no hold multiplexer and its Q drives exactly its 8 read multiplexers; the scan
+chain takes the storage flip-flop's Q_N (sg13g2_sdfrbp_1), so no storage net exceeds the kit's
+fanout limit of 8. Buffers that repair and the clock tree add on its nets join its placement
+group before each legalization. Its area and worst read-port slack are reported at every
+sign-off by a project script.
+
+Clocking, reset and test
+========================
+
+One clock, ``clk_core``, and one tree. The SRAM clock pins form their own branch, balanced
+among themselves and arriving 0.5 to 0.8 ns before the capture registers at their outputs; this
+buys setup on the read paths and hold at the macro inputs. Registers elsewhere are balanced by
+the tree builder with bounded skew.
+
+Clock gates (sg13g2_slgcp_1 behind ``cg_gate``, test enable from ``scan_en``) sit on each
+accumulator slot, each register-file entry, each memory wrapper's capture register and each
+lane's operand pipeline. At 16 lanes the engine is idle for about 85% of every frame.
+
+``rst_n`` is asserted asynchronously and released through a two-stage synchronizer; with
+``test_mode`` high the synchronizer is bypassed. Every flip-flop becomes a scan flip-flop after
+the floorplan and the chains are stitched by location after global placement: 16 chains, inputs
+on the north edge and outputs on the south edge.
+
+Constraints are per mode: ``func`` (``scan_en`` = 0, ``test_mode`` = 0, 9.0422 ns) and
+``shift`` (``scan_en`` = 1, ``test_mode`` = 1, 50 ns), in constraints/func.sdc and
+constraints/shift.sdc. Port budgets count from the mean clock arrival at the registers.
+
+Floorplan
+=========
+
+The outline is about 4,520 x 1,450 um (6.55 mm2, 3.1:1). It is fixed at RTL freeze from the
+measured starting utilization: the standard-cell area of the scan-inserted netlist at global
+placement, over the placeable area (core less macros and their halos), set to 62%.
+
+::
+
+   north edge: ingress pins, clk_core, rst_n, scan_in (channel between MODEL and TAP2)
+   +------+------+------+-------+--ch--+------+------+------+
+   |      | TAP0 | TAP1 | MODEL |      | TAP2 | TAP3 |      |  pins face south
+   | REFH |------+------+-------+------+------+------| REFH |
+   |  0   |  slice 0  slice 1      slice 2  slice 3  |  1   |  north lanes
+   | pins |        hub: ORF, ing, hist, rsw, egr      | pins |
+   |  E   |  slice 4  slice 5      slice 6  slice 7  |  W   |  south lanes
+   |      |------+------+----+-----+------+------|      |
+   |      | TAP4 | TAP5 |MICH| gap | TAP6 | TAP7 |      |  pins face north
+   +------+------+------+----+-----+------+------+------+
+   south edge: egress pins, scan_out (gap beside MICH)
+
+Tap bank b, its two lanes and read port b form slice b. The macros face their pin edge
+(Metal2) to the band. REFH0 and REFH1 stand at the west and east ends, turned so their pins face
+the band, because a sixth 784 um macro in a strip would stretch the outline past 3.4:1. Turned,
+their Metal4 supply bars run east-west, parallel to the Metal5 straps, so TopMetal1 straps cross
+each of them with stacked vias. They are read two cycles in eight, ahead of need, so their
+2 mm to the register file costs one pipeline stage and no latency. The register file is one
+placed region at the middle of the band. Pin-edge halos are 40 um, and soft placement blockages
+fill the channels between macros.
+
+Power
+=====
+
+Metal1 rails; Metal5 horizontal straps over the band and over every macro, joining the macros'
+Metal4 VDD!, VDDARRAY! and VSS!; TopMetal1 vertical straps, which are the block's supply pins.
+TopMetal2 is left to the chip, which feeds the TopMetal1 straps from its TopMetal2 straps. The
+static IR drop is held to 3% per rail with the feed points stated in the integration notes.
+
+Size
+====
+
+The first synthesis decides ``LANES``: 16 or 8, whichever lands nearer 105,000 placed cells.
+The counts by unit are recorded in runs/synth_counts.txt with the run that made them.
