@@ -1,0 +1,720 @@
+// Pass sequencer: frame index, memory commands, register-file addresses and lane controls.
+module hist_sequencer #(
+  parameter int LANES = 16
+) (
+  input  logic                   clk,
+  input  logic                   rst_n,
+
+  // ingress requests
+  input  logic                   commit,
+  input  logic                   clear_start,
+  input  logic                   readback_start,
+  input  logic [1:0]             readback_space,
+  input  logic [12:0]            readback_addr,
+  input  logic                   load_write,
+  input  logic                   load_is_tap,
+  input  logic [12:0]            load_addr,
+  input  logic                   ref_write,
+  input  logic [1:0]             ref_word_index,
+  input  logic                   rf_beat_write,
+  input  logic [2:0]             rf_beat_entry,
+  input  logic                   mic_write,
+  input  logic [1:0]             mic_word_index,
+  input  logic                   mic_zero,
+  input  logic                   mic_done,
+  input  logic                   mic_ok,
+  input  logic                   adapt_en,
+  input  logic [31:0]            beat_data,
+  input  logic [63:0]            word_data,
+  output logic                   busy,
+
+  // memory commands
+  output logic [7:0]             tap_men,
+  output logic [7:0]             tap_wen,
+  output logic [7:0]             tap_ren,
+  output logic [7:0][9:0]        tap_addr,
+  output logic                   model_men,
+  output logic                   model_wen,
+  output logic                   model_ren,
+  output logic [9:0]             model_addr,
+  output logic [63:0]            model_din,
+  output logic [1:0]             refh_men,
+  output logic [1:0]             refh_wen,
+  output logic [1:0]             refh_ren,
+  output logic [1:0][8:0]        refh_addr,
+  output logic [1:0][63:0]       refh_din,
+  output logic                   mich_men,
+  output logic                   mich_wen,
+  output logic                   mich_ren,
+  output logic [7:0]             mich_addr,
+  output logic [31:0]            mich_din,
+
+  // tap write data
+  output logic [7:0]             tapwrite_load_bank,
+  output logic                   tapwrite_zero,
+  output logic                   tapwrite_lane_low,
+  output logic                   tapwrite_lane_high,
+
+  // register file
+  output logic [3:0]             rf_write_en,
+  output logic [3:0][4:0]        rf_write_entry,
+  output logic [1:0]             rf_port0_source,
+  output logic [7:0]             rf_read_en,
+  output logic [7:0][4:0]        rf_read_entry,
+
+  // lane controls
+  output logic                   coef_load,
+  output logic                   coef_from_model,
+  output logic                   coef_half_common,
+  output logic                   coef_half,
+  output logic                   a_load,
+  output logic                   b_coef_load,
+  output logic                   b_rf_load,
+  output logic                   sample_half_common,
+  output logic                   sample_half,
+  output logic                   mul_en,
+  output logic                   acc_en,
+  output logic [2:0]             acc_slot,
+  output logic                   acc_first,
+  output logic                   acc_last,
+  output logic                   upd_en,
+  output logic                   adjoint,
+
+  // reduction and reply
+  output logic                   reduce_valid,
+  output logic [2:0]             reduce_slot,
+  output logic                   reduce_adjoint,
+  output logic                   reply_capture,
+  output logic [3:0]             reply_source
+);
+
+  // SCHEDULE
+  // Every command decoded at count q acts in the following cycle, called position q.
+  localparam bit         WIDE      = (LANES == 16);
+  localparam int         FIR_WORDS = WIDE ? 1024 : 2048;
+  localparam int         FIR_LEN   = FIR_WORDS + 11;         // anti-noise in the egress buffer at the last position
+  localparam int         ADJ_LEN   = 1040;                   // filtered errors written by position 1042
+  localparam int         UPD_LEN   = WIDE ? 2064 : 4111;     // last tap write at the last position
+  localparam int         READ_LEN  = 3;
+  localparam logic [1:0] SOURCE_INGRESS = 2'd0;
+  localparam logic [1:0] SOURCE_REFH    = 2'd1;
+  localparam logic [1:0] SOURCE_MICH    = 2'd2;
+
+  typedef enum logic [2:0] {
+    PH_IDLE,
+    PH_CLEAR,
+    PH_FIR,
+    PH_WAIT,
+    PH_ADJ,
+    PH_UPD,
+    PH_READ
+  } phase_t;
+
+  phase_t      phase;
+  phase_t      phase_next;
+  phase_t      dec_phase;
+  logic [12:0] count;
+  logic [12:0] count_next;
+  logic [12:0] dec_count;
+  logic [7:0]  frame_index;
+  logic        adapt;
+  logic [3:0]  readback_source;
+
+  logic [7:0]       tap_men_d;
+  logic [7:0]       tap_wen_d;
+  logic [7:0]       tap_ren_d;
+  logic [7:0][9:0]  tap_addr_d;
+  logic             model_men_d;
+  logic             model_wen_d;
+  logic             model_ren_d;
+  logic [9:0]       model_addr_d;
+  logic [63:0]      model_din_d;
+  logic [1:0]       refh_men_d;
+  logic [1:0]       refh_wen_d;
+  logic [1:0]       refh_ren_d;
+  logic [1:0][8:0]  refh_addr_d;
+  logic [1:0][63:0] refh_din_d;
+  logic             mich_men_d;
+  logic             mich_wen_d;
+  logic             mich_ren_d;
+  logic [7:0]       mich_addr_d;
+  logic [31:0]      mich_din_d;
+  logic             tapwrite_lane_low_d;
+  logic             tapwrite_lane_high_d;
+  logic [7:0]       rf_read_en_d;
+  logic [7:0][4:0]  rf_read_entry_d;
+  logic             coef_load_d;
+  logic             coef_from_model_d;
+  logic             coef_half_common_d;
+  logic             coef_half_d;
+  logic             a_load_d;
+  logic             b_coef_load_d;
+  logic             b_rf_load_d;
+  logic             sample_half_common_d;
+  logic             sample_half_d;
+  logic             mul_en_d;
+  logic             acc_en_d;
+  logic [2:0]       acc_slot_d;
+  logic             acc_first_d;
+  logic             acc_last_d;
+  logic             upd_en_d;
+  logic             adjoint_d;
+  logic             reduce_valid_d;
+  logic [2:0]       reduce_slot_d;
+  logic             reduce_adjoint_d;
+  logic             reply_capture_d;
+
+  // PHASE
+  // A start from the ingress is decoded in the cycle it is seen
+  always_comb begin
+    dec_phase = phase;
+    dec_count = count;
+    if (clear_start) begin
+      dec_phase = PH_CLEAR;
+      dec_count = 13'd0;
+    end else if (commit) begin
+      dec_phase = PH_FIR;
+      dec_count = 13'd0;
+    end else if (readback_start) begin
+      dec_phase = PH_READ;
+      dec_count = 13'd0;
+    end
+  end
+
+  assign adapt = adapt_en & mic_ok;
+
+  always_comb begin
+    phase_next = dec_phase;
+    count_next = dec_count + 13'd1;
+    case (dec_phase)
+      PH_CLEAR: begin
+        if (dec_count == 13'd1023) begin
+          phase_next = PH_IDLE;
+          count_next = 13'd0;
+        end
+      end
+      PH_FIR: begin
+        if (dec_count == 13'(FIR_LEN - 1)) begin
+          count_next = 13'd0;
+          phase_next = PH_WAIT;
+          if (mic_done) begin
+            phase_next = adapt ? PH_ADJ : PH_IDLE;
+          end
+        end
+      end
+      PH_WAIT: begin
+        count_next = 13'd0;
+        if (mic_done) begin
+          phase_next = adapt ? PH_ADJ : PH_IDLE;
+        end
+      end
+      PH_ADJ: begin
+        if (dec_count == 13'(ADJ_LEN - 1)) begin
+          phase_next = PH_UPD;
+          count_next = 13'd0;
+        end
+      end
+      PH_UPD: begin
+        if (dec_count == 13'(UPD_LEN - 1)) begin
+          phase_next = PH_IDLE;
+          count_next = 13'd0;
+        end
+      end
+      PH_READ: begin
+        if (dec_count == 13'(READ_LEN - 1)) begin
+          phase_next = PH_IDLE;
+          count_next = 13'd0;
+        end
+      end
+      default: begin
+        count_next = 13'd0;
+      end
+    endcase
+  end
+
+  // Reset starts the clear of every memory
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase           <= PH_CLEAR;
+      count           <= 13'd0;
+      frame_index     <= 8'd0;
+      readback_source <= 4'd0;
+    end else begin
+      phase <= phase_next;
+      count <= count_next;
+      if (commit) begin
+        frame_index <= frame_index + 8'd1;
+      end
+      if (readback_start) begin
+        readback_source <= (readback_space == 2'd1) ? 4'd8 : {1'b0, readback_addr[12:10]};
+      end
+    end
+  end
+
+  assign busy = (phase != PH_IDLE);
+
+  // COMMAND DECODE
+  always_comb begin
+    logic [12:0] q;
+    logic [12:0] rel;
+    logic [12:0] word;
+    logic [6:0]  window;
+    logic [7:0]  slot;
+    logic        parity;
+    logic [2:0]  speaker;
+    logic        half;
+
+    q = dec_count;
+
+    tap_men_d            = 8'd0;
+    tap_wen_d            = 8'd0;
+    tap_ren_d            = 8'd0;
+    tap_addr_d           = tap_addr;
+    model_men_d          = 1'b0;
+    model_wen_d          = 1'b0;
+    model_ren_d          = 1'b0;
+    model_addr_d         = model_addr;
+    model_din_d          = model_din;
+    refh_men_d           = 2'd0;
+    refh_wen_d           = 2'd0;
+    refh_ren_d           = 2'd0;
+    refh_addr_d          = refh_addr;
+    refh_din_d           = refh_din;
+    mich_men_d           = 1'b0;
+    mich_wen_d           = 1'b0;
+    mich_ren_d           = 1'b0;
+    mich_addr_d          = mich_addr;
+    mich_din_d           = mich_din;
+    tapwrite_load_bank   = 8'd0;
+    tapwrite_zero        = 1'b0;
+    tapwrite_lane_low_d  = 1'b0;
+    tapwrite_lane_high_d = 1'b0;
+    rf_write_en          = 4'd0;
+    rf_write_entry       = '0;
+    rf_port0_source      = SOURCE_INGRESS;
+    rf_read_en_d         = 8'd0;
+    rf_read_entry_d      = rf_read_entry;
+    coef_load_d          = 1'b0;
+    coef_from_model_d    = 1'b0;
+    coef_half_common_d   = 1'b0;
+    coef_half_d          = 1'b0;
+    a_load_d             = 1'b0;
+    b_coef_load_d        = 1'b0;
+    b_rf_load_d          = 1'b0;
+    sample_half_common_d = 1'b0;
+    sample_half_d        = 1'b0;
+    mul_en_d             = 1'b0;
+    acc_en_d             = 1'b0;
+    acc_slot_d           = 3'd0;
+    acc_first_d          = 1'b0;
+    acc_last_d           = 1'b0;
+    upd_en_d             = 1'b0;
+    adjoint_d            = 1'b0;
+    reduce_valid_d       = 1'b0;
+    reduce_slot_d        = 3'd0;
+    reduce_adjoint_d     = 1'b0;
+    reply_capture_d      = 1'b0;
+
+    case (dec_phase)
+      // CLEAR: zero to every word, all macros in parallel
+      PH_CLEAR: begin
+        for (int b = 0; b < 8; b++) begin
+          tap_men_d[b]  = 1'b1;
+          tap_wen_d[b]  = 1'b1;
+          tap_addr_d[b] = q[9:0];
+        end
+        tapwrite_load_bank = 8'hff;
+        tapwrite_zero      = 1'b1;
+        model_men_d        = 1'b1;
+        model_wen_d        = 1'b1;
+        model_addr_d       = q[9:0];
+        model_din_d        = 64'd0;
+        for (int h = 0; h < 2; h++) begin
+          refh_men_d[h]  = (q < 13'd512);
+          refh_wen_d[h]  = (q < 13'd512);
+          refh_addr_d[h] = q[8:0];
+          refh_din_d[h]  = 64'd0;
+        end
+        mich_men_d  = (q < 13'd256);
+        mich_wen_d  = (q < 13'd256);
+        mich_addr_d = q[7:0];
+        mich_din_d  = 32'd0;
+      end
+
+      // FIR: word c at position c, RF read and coefficient at c+2, operands at c+3
+      PH_FIR: begin
+        if (q < 13'(FIR_WORDS)) begin
+          for (int b = 0; b < 8; b++) begin
+            tap_men_d[b]  = 1'b1;
+            tap_ren_d[b]  = 1'b1;
+            tap_addr_d[b] = WIDE ? q[9:0] : {q[10:4], q[2:0]};
+          end
+        end
+
+        rel = q - 13'd2;
+        if (q >= 13'd2 && rel < 13'(FIR_WORDS)) begin
+          parity             = WIDE ? rel[3] : rel[4];
+          coef_load_d        = 1'b1;
+          coef_half_common_d = !WIDE;
+          coef_half_d        = rel[3];
+          for (int p = 0; p < 8; p++) begin
+            rf_read_en_d[p]    = 1'b1;
+            rf_read_entry_d[p] = {1'b0, parity, 3'(p)};
+          end
+        end
+
+        rel = q - 13'd3;
+        if (q >= 13'd3 && rel < 13'(FIR_WORDS)) begin
+          a_load_d             = 1'b1;
+          b_coef_load_d        = 1'b1;
+          sample_half_common_d = !WIDE;
+          sample_half_d        = rel[3];
+          mul_en_d             = 1'b1;
+          acc_en_d             = 1'b1;
+          acc_slot_d           = rel[2:0];
+          acc_first_d          = (rel < 13'd8);
+          acc_last_d           = (rel >= 13'(FIR_WORDS - 8));
+        end
+
+        rel = q - 13'd6;
+        if (q >= 13'd6 && rel < 13'(FIR_WORDS) && rel >= 13'(FIR_WORDS - 8)) begin
+          reduce_valid_d = 1'b1;
+          reduce_slot_d  = rel[2:0];
+        end
+
+        // Window k + 1 comes from history slot n - k - 1 while window k is read
+        window = WIDE ? q[9:3] : q[10:4];
+        word   = WIDE ? {10'd0, q[2:0]} : {9'd0, q[3:0]};
+        if (q < 13'(FIR_WORDS) && window != 7'd127 && (word == 13'd3 || word == 13'd4)) begin
+          slot = frame_index - 8'(window) - 8'd1;
+          for (int h = 0; h < 2; h++) begin
+            refh_men_d[h]  = 1'b1;
+            refh_ren_d[h]  = 1'b1;
+            refh_addr_d[h] = {slot, word[0] ? 1'b0 : 1'b1};
+          end
+        end
+
+        rel    = q - 13'd3;
+        window = WIDE ? rel[9:3] : rel[10:4];
+        word   = WIDE ? {10'd0, rel[2:0]} : {9'd0, rel[3:0]};
+        if (q >= 13'd3 && rel < 13'(FIR_WORDS) && window != 7'd127 && (word == 13'd3 || word == 13'd4)) begin
+          parity          = ~window[0];
+          half            = (word == 13'd4);
+          rf_write_en     = 4'hf;
+          rf_port0_source = SOURCE_REFH;
+          rf_write_entry[0] = {1'b0, parity, 1'b0, half, 1'b0};
+          rf_write_entry[1] = {1'b0, parity, 1'b0, half, 1'b1};
+          rf_write_entry[2] = {1'b0, parity, 1'b1, half, 1'b0};
+          rf_write_entry[3] = {1'b0, parity, 1'b1, half, 1'b1};
+        end
+      end
+
+      // ADJOINT: mic pairs at positions 8m and 8m+1, model word c at position c+7
+      PH_ADJ: begin
+        if (q < 13'd1024 && q[2:1] == 2'd0) begin
+          slot        = frame_index - 8'd63 + {2'd0, q[9:4]};
+          mich_men_d  = 1'b1;
+          mich_ren_d  = 1'b1;
+          mich_addr_d = {slot[5:0], q[3], q[0]};
+        end
+
+        rel = q - 13'd3;
+        if (q >= 13'd3 && rel < 13'd1024 && rel[2:1] == 2'd0) begin
+          rf_write_en[0]    = 1'b1;
+          rf_port0_source   = SOURCE_MICH;
+          rf_write_entry[0] = {3'b100, rel[3], rel[0]};
+        end
+
+        rel = q - 13'd7;
+        if (q >= 13'd7 && rel < 13'd1024) begin
+          model_men_d  = 1'b1;
+          model_ren_d  = 1'b1;
+          model_addr_d = {rel[2:0], rel[3], rel[9:4]};
+        end
+
+        rel = q - 13'd9;
+        if (q >= 13'd9 && rel < 13'd1024) begin
+          coef_load_d       = 1'b1;
+          coef_from_model_d = 1'b1;
+          for (int p = 0; p < 4; p++) begin
+            if (WIDE) begin
+              rf_read_en_d[p]    = (p < 2);
+              rf_read_entry_d[p] = {3'b100, rel[3], 1'(p)};
+            end else begin
+              rf_read_en_d[p]    = 1'b1;
+              rf_read_entry_d[p] = {3'b100, rel[3], 1'(p / 2)};
+            end
+          end
+        end
+
+        rel = q - 13'd10;
+        if (q >= 13'd10 && rel < 13'd1024) begin
+          a_load_d      = 1'b1;
+          b_coef_load_d = 1'b1;
+          mul_en_d      = 1'b1;
+          acc_en_d      = 1'b1;
+          acc_slot_d    = rel[2:0];
+          acc_first_d   = (rel < 13'd8);
+          acc_last_d    = (rel >= 13'd1016);
+          adjoint_d     = 1'b1;
+        end
+
+        rel = q - 13'd13;
+        if (q >= 13'd13 && rel < 13'd1024 && rel >= 13'd1016) begin
+          reduce_valid_d   = 1'b1;
+          reduce_slot_d    = rel[2:0];
+          reduce_adjoint_d = 1'b1;
+        end
+      end
+
+      // UPDATE: tap word every two cycles (four at 8 lanes), read and write-back alternating
+      PH_UPD: begin
+        // x window w from history slot n - 64 - w, two cycles per window
+        window = WIDE ? q[10:4] : q[11:5];
+        word   = WIDE ? {9'd0, q[3:0]} : {8'd0, q[4:0]};
+        if (q < 13'(WIDE ? 2048 : 4096) && word < 13'd2) begin
+          slot = frame_index - 8'd64 - 8'(window);
+          for (int h = 0; h < 2; h++) begin
+            refh_men_d[h]  = 1'b1;
+            refh_ren_d[h]  = 1'b1;
+            refh_addr_d[h] = {slot, word[0]};
+          end
+        end
+
+        rel    = q - 13'd3;
+        window = WIDE ? rel[10:4] : rel[11:5];
+        word   = WIDE ? {9'd0, rel[3:0]} : {8'd0, rel[4:0]};
+        if (q >= 13'd3 && rel < 13'(WIDE ? 2048 : 4096) && word < 13'd2) begin
+          parity          = window[0];
+          half            = word[0];
+          rf_write_en     = 4'hf;
+          rf_port0_source = SOURCE_REFH;
+          rf_write_entry[0] = {1'b0, parity, 1'b0, half, 1'b0};
+          rf_write_entry[1] = {1'b0, parity, 1'b0, half, 1'b1};
+          rf_write_entry[2] = {1'b0, parity, 1'b1, half, 1'b0};
+          rf_write_entry[3] = {1'b0, parity, 1'b1, half, 1'b1};
+        end
+
+        // lane word v: tap read at 8 + 2v, x read at +1, f read and coefficient at +2
+        rel = q - 13'd8;
+        if (q >= 13'd8 && rel < 13'(WIDE ? 2048 : 4096) && (WIDE ? rel[0] == 1'b0 : rel[1:0] == 2'd0)) begin
+          word = WIDE ? (rel >> 1) : (rel >> 2);
+          for (int b = 0; b < 8; b++) begin
+            tap_men_d[b]  = 1'b1;
+            tap_ren_d[b]  = 1'b1;
+            tap_addr_d[b] = word[9:0];
+          end
+        end
+
+        rel = q - 13'd9;
+        if (q >= 13'd9 && rel < 13'(WIDE ? 2048 : 4096) && rel[0] == 1'b0) begin
+          word   = rel >> 1;
+          parity = WIDE ? word[3] : word[4];
+          for (int p = 0; p < 8; p++) begin
+            rf_read_en_d[p]    = 1'b1;
+            rf_read_entry_d[p] = {1'b0, parity, 3'(p)};
+          end
+        end
+
+        rel = q - 13'd10;
+        if (q >= 13'd10 && rel < 13'(WIDE ? 2048 : 4096) && rel[0] == 1'b0) begin
+          word    = rel >> 1;
+          speaker = WIDE ? word[2:0] : word[3:1];
+          coef_load_d          = 1'b1;
+          coef_half_common_d   = !WIDE;
+          coef_half_d          = word[0];
+          b_rf_load_d          = 1'b1;
+          sample_half_common_d = !WIDE;
+          sample_half_d        = word[0];
+          for (int p = 0; p < 8; p++) begin
+            rf_read_en_d[p]    = 1'b1;
+            rf_read_entry_d[p] = {3'b101, speaker[2:1]};
+          end
+        end
+
+        rel = q - 13'd11;
+        if (q >= 13'd11 && rel < 13'(WIDE ? 2048 : 4096) && rel[0] == 1'b0) begin
+          word    = rel >> 1;
+          speaker = WIDE ? word[2:0] : word[3:1];
+          a_load_d             = 1'b1;
+          sample_half_common_d = 1'b1;
+          sample_half_d        = speaker[0];
+          mul_en_d             = 1'b1;
+          upd_en_d             = 1'b1;
+        end
+
+        rel = q - 13'd15;
+        if (q >= 13'd15 && rel < 13'(WIDE ? 2048 : 4096) && rel[0] == 1'b0) begin
+          tapwrite_lane_low_d  = WIDE ? 1'b1 : ~rel[1];
+          tapwrite_lane_high_d = WIDE ? 1'b1 : rel[1];
+        end
+
+        // write-back four words behind the read (two lane words at 8 lanes)
+        rel = q - 13'd17;
+        if (q >= 13'd17 && rel < 13'(WIDE ? 2048 : 4096) && (WIDE ? rel[0] == 1'b0 : rel[1:0] == 2'd1)) begin
+          word = WIDE ? (rel >> 1) : (rel >> 2);
+          for (int b = 0; b < 8; b++) begin
+            tap_men_d[b]  = 1'b1;
+            tap_wen_d[b]  = 1'b1;
+            tap_addr_d[b] = word[9:0];
+          end
+        end
+      end
+
+      // READBACK: one model or tap word into the reply buffer
+      PH_READ: begin
+        if (q == 13'd0) begin
+          if (readback_space == 2'd1) begin
+            model_men_d  = 1'b1;
+            model_ren_d  = 1'b1;
+            model_addr_d = readback_addr[9:0];
+          end else begin
+            tap_men_d[readback_addr[12:10]]  = 1'b1;
+            tap_ren_d[readback_addr[12:10]]  = 1'b1;
+            tap_addr_d[readback_addr[12:10]] = readback_addr[9:0];
+          end
+        end
+        reply_capture_d = (q == 13'd2);
+      end
+
+      default: begin
+      end
+    endcase
+
+    // INGRESS WRITES
+    // Loads arrive only while idle, reference beats before the commit, mic beats during the FIR
+    if (load_write) begin
+      if (load_is_tap) begin
+        tap_men_d[load_addr[12:10]]          = 1'b1;
+        tap_wen_d[load_addr[12:10]]          = 1'b1;
+        tap_addr_d[load_addr[12:10]]         = load_addr[9:0];
+        tapwrite_load_bank[load_addr[12:10]] = 1'b1;
+      end else begin
+        model_men_d  = 1'b1;
+        model_wen_d  = 1'b1;
+        model_addr_d = load_addr[9:0];
+        model_din_d  = word_data;
+      end
+    end
+
+    if (ref_write) begin
+      refh_men_d[ref_word_index[1]]  = 1'b1;
+      refh_wen_d[ref_word_index[1]]  = 1'b1;
+      refh_addr_d[ref_word_index[1]] = {frame_index + 8'd1, ref_word_index[0]};
+      refh_din_d[ref_word_index[1]]  = word_data;
+    end
+
+    if (mic_write) begin
+      mich_men_d  = 1'b1;
+      mich_wen_d  = 1'b1;
+      mich_addr_d = {frame_index[5:0], mic_word_index};
+      mich_din_d  = mic_zero ? 32'd0 : beat_data;
+    end
+
+    if (rf_beat_write) begin
+      rf_write_en[0]    = 1'b1;
+      rf_port0_source   = SOURCE_INGRESS;
+      rf_write_entry[0] = {2'b00, rf_beat_entry};
+    end
+  end
+
+  // COMMAND REGISTERS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tap_men            <= 8'd0;
+      tap_wen            <= 8'd0;
+      tap_ren            <= 8'd0;
+      model_men          <= 1'b0;
+      model_wen          <= 1'b0;
+      model_ren          <= 1'b0;
+      refh_men           <= 2'd0;
+      refh_wen           <= 2'd0;
+      refh_ren           <= 2'd0;
+      mich_men           <= 1'b0;
+      mich_wen           <= 1'b0;
+      mich_ren           <= 1'b0;
+      tapwrite_lane_low  <= 1'b0;
+      tapwrite_lane_high <= 1'b0;
+      rf_read_en         <= 8'd0;
+      coef_load          <= 1'b0;
+      coef_from_model    <= 1'b0;
+      coef_half_common   <= 1'b0;
+      coef_half          <= 1'b0;
+      a_load             <= 1'b0;
+      b_coef_load        <= 1'b0;
+      b_rf_load          <= 1'b0;
+      sample_half_common <= 1'b0;
+      sample_half        <= 1'b0;
+      mul_en             <= 1'b0;
+      acc_en             <= 1'b0;
+      acc_slot           <= 3'd0;
+      acc_first          <= 1'b0;
+      acc_last           <= 1'b0;
+      upd_en             <= 1'b0;
+      adjoint            <= 1'b0;
+      reduce_valid       <= 1'b0;
+      reduce_slot        <= 3'd0;
+      reduce_adjoint     <= 1'b0;
+      reply_capture      <= 1'b0;
+      reply_source       <= 4'd0;
+    end else begin
+      tap_men            <= tap_men_d;
+      tap_wen            <= tap_wen_d;
+      tap_ren            <= tap_ren_d;
+      model_men          <= model_men_d;
+      model_wen          <= model_wen_d;
+      model_ren          <= model_ren_d;
+      refh_men           <= refh_men_d;
+      refh_wen           <= refh_wen_d;
+      refh_ren           <= refh_ren_d;
+      mich_men           <= mich_men_d;
+      mich_wen           <= mich_wen_d;
+      mich_ren           <= mich_ren_d;
+      tapwrite_lane_low  <= tapwrite_lane_low_d;
+      tapwrite_lane_high <= tapwrite_lane_high_d;
+      rf_read_en         <= rf_read_en_d;
+      coef_load          <= coef_load_d;
+      coef_from_model    <= coef_from_model_d;
+      coef_half_common   <= coef_half_common_d;
+      coef_half          <= coef_half_d;
+      a_load             <= a_load_d;
+      b_coef_load        <= b_coef_load_d;
+      b_rf_load          <= b_rf_load_d;
+      sample_half_common <= sample_half_common_d;
+      sample_half        <= sample_half_d;
+      mul_en             <= mul_en_d;
+      acc_en             <= acc_en_d;
+      acc_slot           <= acc_slot_d;
+      acc_first          <= acc_first_d;
+      acc_last           <= acc_last_d;
+      upd_en             <= upd_en_d;
+      adjoint            <= adjoint_d;
+      reduce_valid       <= reduce_valid_d;
+      reduce_slot        <= reduce_slot_d;
+      reduce_adjoint     <= reduce_adjoint_d;
+      reply_capture      <= reply_capture_d;
+      reply_source       <= readback_source;
+    end
+  end
+
+  // Addresses and write data need no reset: every enable above is reset
+  always_ff @(posedge clk) begin
+    tap_addr      <= tap_addr_d;
+    model_addr    <= model_addr_d;
+    model_din     <= model_din_d;
+    refh_addr     <= refh_addr_d;
+    refh_din      <= refh_din_d;
+    mich_addr     <= mich_addr_d;
+    mich_din      <= mich_din_d;
+    rf_read_entry <= rf_read_entry_d;
+  end
+
+  // INVARIANTS
+  for (genvar b = 0; b < 8; b++) begin : gen_tap_check
+    assert property (@(posedge clk) disable iff (!rst_n) !(tap_wen[b] && tap_ren[b]));
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) (commit || clear_start || readback_start) |-> (phase == PH_IDLE));
+  assert property (@(posedge clk) disable iff (!rst_n) !(load_write && phase != PH_IDLE));
+
+endmodule

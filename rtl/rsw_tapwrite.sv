@@ -1,0 +1,64 @@
+// Write-data registers of the eight tap banks: updated taps, loaded words or zeros.
+module rsw_tapwrite #(
+  parameter int LANES = 16
+) (
+  input  logic                   clk,
+  input  logic                   scan_en,
+  input  logic [LANES-1:0][31:0] lane_result,
+  input  logic [63:0]            load_word,
+  input  logic [7:0]             load_bank,
+  input  logic                   load_zero,
+  input  logic                   lane_load_low,
+  input  logic                   lane_load_high,
+  output logic [7:0][63:0]       tap_din
+);
+
+  localparam int PER_SLICE = LANES / 8;
+
+  for (genvar b = 0; b < 8; b++) begin : gen_bank
+    logic [31:0] lane_low;
+    logic [31:0] lane_high;
+    logic [31:0] low_next;
+    logic [31:0] high_next;
+    logic        low_clk;
+    logic        high_clk;
+
+    // At 8 lanes one lane gives the low half, then the high half
+    assign lane_low  = lane_result[b * PER_SLICE];
+    assign lane_high = lane_result[b * PER_SLICE + PER_SLICE - 1];
+
+    always_comb begin
+      low_next  = load_zero ? 32'd0 : load_word[31:0];
+      high_next = load_zero ? 32'd0 : load_word[63:32];
+      if (lane_load_low) begin
+        low_next = lane_low;
+      end
+      if (lane_load_high) begin
+        high_next = lane_high;
+      end
+    end
+
+    cg_gate u_low_gate (
+      .clk       (clk),
+      .enable    (load_bank[b] | lane_load_low),
+      .scan_en   (scan_en),
+      .clk_gated (low_clk)
+    );
+
+    cg_gate u_high_gate (
+      .clk       (clk),
+      .enable    (load_bank[b] | lane_load_high),
+      .scan_en   (scan_en),
+      .clk_gated (high_clk)
+    );
+
+    always_ff @(posedge low_clk) begin
+      tap_din[b][31:0] <= low_next;
+    end
+
+    always_ff @(posedge high_clk) begin
+      tap_din[b][63:32] <= high_next;
+    end
+  end
+
+endmodule
