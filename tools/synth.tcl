@@ -1,0 +1,40 @@
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set out $::env(SYNTH_DIR)
+set_thread_count $::env(SYNTH_THREADS)
+
+# LIBRARIES
+# The cells' library comes first, since it sets the units; the macros' follow.
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+foreach macro {1024x64 512x64 256x32} {
+    read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_${macro}_c2_bm_bist_slow_1p08V_125C.lib
+}
+read_lef -tech $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef -library $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+foreach macro {1024x64 512x64 256x32} {
+    read_lef -library $kit/sg13g2_sram/lef/RM_IHPSG13_1P_${macro}_c2_bm_bist.lef
+}
+
+# CELLS
+# Every flip-flop must have a scan twin with the same outputs: sg13g2_dfrbpq_1 only.
+set_dont_use {sg13g2_dfrbp_1 sg13g2_dfrbp_2 sg13g2_dfrbpq_2 sg13g2_sdf* sg13g2_dl* sg13g2_lgcp_1
+              sg13g2_sighold sg13g2_antennanp sg13g2_ebufn_* sg13g2_einvn_*}
+set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
+unset_dont_use sg13g2_slgcp_1
+
+# REGISTERS
+# Registers keep their names, polarity and count, so that the layout's scripts and the
+# sign-off's checks find each one of the RTL.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# DESIGN
+read_rtl -top $::env(DESIGN_TOP) {*}$::env(DESIGN_FILES)
+read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+
+synthesize -effort medium
+report_results > $out/results.rpt
+report_cell_usage > $out/cell_usage.rpt
+report_checks -path_count 20 > $out/timing.rpt
+report_wns > $out/wns.rpt
+write_netlist $out/$::env(DESIGN_TOP).v
