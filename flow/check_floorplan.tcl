@@ -1,0 +1,324 @@
+# FLOORPLAN AND SCAN CHECK
+# Holds a placed database and the flow's settings to the floorplan and scan targets. Every
+# finding is printed; the run exits 1 if there is one, or if a check cannot be made.
+read_db $::env(CHECK_DB)
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set failures 0
+
+proc fail {text} {
+    puts "FAIL $text"
+    incr ::failures
+}
+
+proc pass {text} {
+    puts "PASS $text"
+}
+
+proc um {value} {
+    expr {double($value) / $::dbu}
+}
+
+set die [$block getDieArea]
+set width [$die xMax]
+set height [$die yMax]
+
+# MACROS
+# Pins of every memory are on its R0 south edge: the orientation sets the side they face.
+set pin_side {R0 south MX north R90 east R270 west}
+set expected {
+    u_tap0 south u_tap1 south u_model south u_tap2 south u_tap3 south
+    u_tap4 north u_tap5 north u_mich north u_tap6 north u_tap7 north
+    u_refh0 east u_refh1 west
+}
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        dict set macros [lindex [split [$inst getName] .] 0] $inst
+    }
+}
+set halos {}
+set halo [ord::microns_to_dbu $::env(PIN_HALO)]
+dict for {unit side} $expected {
+    if {![dict exists $macros $unit]} {
+        fail "macro $unit: not found"
+        continue
+    }
+    set inst [dict get $macros $unit]
+    set orient [$inst getOrient]
+    set box [$inst getBBox]
+    if {![dict exists $pin_side $orient] || [dict get $pin_side $orient] ne $side} {
+        fail "macro $unit: orientation $orient, pins must face $side"
+    } else {
+        pass "macro $unit: $orient, pins face $side"
+    }
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+        fail "macro $unit: placement status [$inst getPlacementStatus], not fixed"
+    }
+    if {[$box xMin] < 0 || [$box yMin] < 0 || [$box xMax] > $width || [$box yMax] > $height} {
+        fail "macro $unit: outside the die"
+    }
+    switch $side {
+        south { lappend halos $unit [list [$box xMin] [expr {[$box yMin] - $halo}] [$box xMax] [$box yMin]] }
+        north { lappend halos $unit [list [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $halo}]] }
+        east  { lappend halos $unit [list [$box xMax] [$box yMin] [expr {[$box xMax] + $halo}] [$box yMax]] }
+        west  { lappend halos $unit [list [expr {[$box xMin] - $halo}] [$box yMin] [$box xMin] [$box yMax]] }
+    }
+}
+if {[dict size $macros] != 12} {
+    fail "macros: [dict size $macros] found, 12 expected"
+}
+set names [dict keys $macros]
+for {set i 0} {$i < [llength $names]} {incr i} {
+    for {set j [expr {$i + 1}]} {$j < [llength $names]} {incr j} {
+        set a [[dict get $macros [lindex $names $i]] getBBox]
+        set b [[dict get $macros [lindex $names $j]] getBBox]
+        if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+            fail "macros [lindex $names $i] and [lindex $names $j] overlap"
+        }
+    }
+}
+
+# KEEP-OUTS AND UTILIZATION
+set cell_area 0.0
+set intruders 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set box [$inst getBBox]
+    set cell_area [expr {$cell_area + [um [$box dx]] * [um [$box dy]]}]
+    foreach {unit keep} $halos {
+        lassign $keep x1 y1 x2 y2
+        if {[$box xMin] < $x2 && $x1 < [$box xMax] && [$box yMin] < $y2 && $y1 < [$box yMax]} {
+            if {$intruders < 10} {
+                fail "keep-out: [$inst getName] in the pin-edge halo of $unit"
+            }
+            incr intruders
+        }
+    }
+}
+if {$intruders == 0} {
+    pass "keep-outs: no cell in the [expr {[llength $halos] / 2}] pin-edge halos of $::env(PIN_HALO) um"
+} elseif {$intruders > 10} {
+    fail "keep-out: [expr {$intruders - 10}] more cells in pin-edge halos"
+}
+set row_area 0.0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + [um [$box dx]] * [um [$box dy]]}]
+}
+if {$row_area <= 0} {
+    fail "utilization: the design has no rows"
+} else {
+    set utilization [expr {100.0 * $cell_area / $row_area}]
+    set text [format "utilization: %.1f%% of %.0f um2 of rows, limit %s%%" $utilization $row_area $::env(PLACED_UTILIZATION_MAX)]
+    if {$utilization > $::env(PLACED_UTILIZATION_MAX)} {
+        fail $text
+    } else {
+        pass $text
+    }
+}
+
+# PINS
+# Ingress, clock, reset and test inputs in the north channel between MODEL and TAP2; egress and
+# scan outputs in the south gap between MICH and TAP6.
+set channel [list [[dict get $macros u_model] getBBox] [[dict get $macros u_tap2] getBBox]]
+set north_span [list [[lindex $channel 0] xMax] [[lindex $channel 1] xMin]]
+set south_span [list [[[dict get $macros u_mich] getBBox] xMax] [[[dict get $macros u_tap6] getBBox] xMin]]
+set misplaced 0
+set signal_pins 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    incr signal_pins
+    set name [$bterm getName]
+    set location [$bterm getFirstPinLocation]
+    if {[lindex $location 0] != 1} {
+        fail "pin $name: not placed"
+        incr misplaced
+        continue
+    }
+    lassign $location placed x y
+    set side ""
+    if {$y == $height || $y >= $height - 1000} { set side north }
+    if {$y <= 1000} { set side south }
+    set span $north_span
+    set wanted north
+    if {[string match m_axis_* $name] || [string match scan_out* $name]} {
+        set span $south_span
+        set wanted south
+    }
+    if {$side ne $wanted || $x < [lindex $span 0] || $x > [lindex $span 1]} {
+        fail "pin $name: at ([um $x], [um $y]), expected on the $wanted edge between [um [lindex $span 0]] and [um [lindex $span 1]] um"
+        incr misplaced
+    }
+}
+if {$misplaced == 0} {
+    pass "pins: $signal_pins signal pins in the north channel and the south gap, none on east or west"
+}
+
+# SUPPLY AND ROUTING LAYERS
+set top_signal [lindex [split $::env(SIGNAL_LAYERS) -] 1]
+if {$top_signal ne "Metal5"} {
+    fail "routing layers: signals up to $top_signal, the limit is Metal5"
+} else {
+    pass "routing layers: signals $::env(SIGNAL_LAYERS)"
+}
+set supply_layers {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} continue
+            dict set supply_layers [[$box getTechLayer] getName] 1
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                if {[[$box getTechLayer] getName] ne "TopMetal1"} {
+                    fail "supply pin [$bterm getName] on [[$box getTechLayer] getName], expected TopMetal1"
+                }
+            }
+        }
+    }
+}
+if {[dict exists $supply_layers TopMetal2]} {
+    fail "supply: wires on TopMetal2, which belongs to the chip"
+} elseif {[dict size $supply_layers] == 0} {
+    fail "supply: no grid"
+} else {
+    pass "supply: grid on [lsort [dict keys $supply_layers]]"
+}
+
+# REGISTER FILE REGION
+set group [$block findGroup u_orf]
+if {$group eq "NULL" || [$group getRegion] eq "NULL"} {
+    fail "register file: no region"
+} else {
+    set boxes [[$group getRegion] getBoundaries]
+    set box [lindex $boxes 0]
+    set outside 0
+    set members 0
+    foreach inst [$block getInsts] {
+        if {![string match u_orf.* [$inst getName]]} continue
+        incr members
+        set cell [$inst getBBox]
+        if {[$cell xMin] < [$box xMin] || [$cell xMax] > [$box xMax] || [$cell yMin] < [$box yMin] || [$cell yMax] > [$box yMax]} {
+            incr outside
+        }
+    }
+    if {$outside > 0 || $members == 0} {
+        fail "register file: $outside of $members cells outside its region"
+    } else {
+        pass "register file: $members cells inside its region"
+    }
+}
+
+# SCAN CHAINS
+# Each chain is traced from its scan_in through the SCD pins to its scan_out.
+set scan_flops {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
+        dict set scan_flops $inst 0
+    }
+}
+set chains 0
+set lengths {}
+foreach bterm [$block getBTerms] {
+    if {![string match scan_in* [$bterm getName]]} continue
+    set net [$bterm getNet]
+    set length 0
+    set ended ""
+    set last ""
+    while {$net ne "NULL"} {
+        set next ""
+        foreach bt [$net getBTerms] {
+            if {[string match scan_out* [$bt getName]]} {
+                set ended [$bt getName]
+            }
+        }
+        if {$ended ne ""} break
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "SCD"} {
+                set next $inst
+            }
+        }
+        if {$next eq ""} {
+            # A buffer on the chain passes it on
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] findMTerm SCD] eq "NULL"} {
+                    set next [$iterm getInst]
+                }
+            }
+            if {$next eq ""} break
+            set net [[$next getFirstOutput] getNet]
+            continue
+        }
+        if {[dict get $scan_flops $next]} {
+            fail "scan: [$next getName] is on two chains"
+            break
+        }
+        dict set scan_flops $next 1
+        incr length
+        set last $next
+        if {[string match $::env(ORF_STORAGE) [string map {\\ {}} [$next getName]]]} {
+            if {[[$next getMaster] findMTerm Q_N] eq "NULL"} {
+                fail "scan: storage flip-flop [$next getName] has no Q_N"
+                set net "NULL"
+                continue
+            }
+            set net [[$next findITerm Q_N] getNet]
+        } else {
+            set net [[$next findITerm Q] getNet]
+        }
+    }
+    if {$ended eq ""} {
+        fail "scan: chain from [$bterm getName] ends after $length flip-flops without a scan output"
+        continue
+    }
+    if {$last ne "" && [string match $::env(SYNC_CELLS) [string map {\\ {}} [$last getName]]]} {
+        fail "scan: chain from [$bterm getName] ends on synchronizer flip-flop [$last getName]"
+    }
+    incr chains
+    lappend lengths $length
+}
+set unchained [llength [lmap {inst on} $scan_flops { if {$on} continue; set inst }]]
+if {$chains != $::env(SCAN_CHAINS)} {
+    fail "scan: $chains chains, $::env(SCAN_CHAINS) expected"
+} elseif {$unchained > 0} {
+    fail "scan: $unchained scan flip-flops on no chain"
+} elseif {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 0.05 * [tcl::mathfunc::max {*}$lengths]} {
+    fail "scan: chain lengths from [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] differ by over 5%"
+} else {
+    pass "scan: $chains chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flip-flops"
+}
+set plain 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isSequential] && [$master findMTerm GCLK] eq "NULL" && ![$master isBlock] && [$master findMTerm SCD] eq "NULL"} {
+        incr plain
+    }
+}
+if {$plain > 0} {
+    fail "scan: $plain flip-flops without scan"
+}
+
+# SCAN ENABLE
+set overloaded 0
+foreach net [$block getNets] {
+    set loads [expr {[llength [$net getITerms]] - 1}]
+    if {$loads > 8 && [$net getSigType] eq "SIGNAL" && [string match scan_en* [$net getName]]} {
+        incr overloaded
+    }
+}
+if {$overloaded > 0} {
+    fail "scan enable: $overloaded nets of its tree drive over 8 pins"
+} else {
+    pass "scan enable: every net of its tree drives 8 pins or fewer"
+}
+
+puts "$failures findings"
+if {$failures > 0} {
+    exit 1
+}

@@ -1,0 +1,35 @@
+# DESIGN
+export DESIGN_TOP := anc_engine
+export KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+export FLOW_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+export MACRO_CELLS := RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+
+# FLOORPLAN
+# Long edges north and south; the height sets the starting utilization.
+export CORE_WIDTH := 4520
+export CORE_HEIGHT := 1450
+export MACRO_GAP := 10
+export PIN_CHANNEL := 72
+export PIN_HALO := 40
+export ORF_DENSITY := 0.60
+
+# SCAN
+export SCAN_CHAINS := 16
+export SCAN_CELL := sg13g2_sdfrbpq_1
+export SCAN_CELL_QN := sg13g2_sdfrbp_1
+# Storage flip-flops of the register file, whose chain leaves from Q_N
+export ORF_STORAGE := u_orf.storage*
+# Synchronizer flip-flops, which end no chain
+export SYNC_CELLS := u_sync*
+export SCAN_BUFFER := sg13g2_buf_2
+
+# POWER GRID
+# TopMetal1 straps are the block's supply pins; the chip's TopMetal2 straps cross them.
+export TM1_WIDTH := 4.0
+export TM1_PITCH := 90.0
+export M5_WIDTH := 2.0
+export M5_PITCH := 52.92
+
+# PLACEMENT
+export SIGNAL_LAYERS := Metal2-Metal5
+export PLACE_DENSITY := 0.70

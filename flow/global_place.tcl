@@ -1,0 +1,33 @@
+read_db $::env(PREVIOUS_DB)
+source flow/libraries.tcl
+read_sdc constraints/func.sdc
+set_routing_layers -signal $::env(SIGNAL_LAYERS)
+
+# GLOBAL PLACEMENT
+# The placer's own repair would buffer scan_en before the chains exist; its tree is built after.
+set_dont_touch [get_nets scan_en]
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
+
+# UTILIZATION
+# Standard-cell area of the scan-inserted netlist over the rows, which are the core less the
+# macros, their halos and the keep-outs.
+set block [ord::get_db_block]
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+        set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    }
+}
+set row_area 0.0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + [ord::dbu_to_microns [$box dx]] * [ord::dbu_to_microns [$box dy]]}]
+}
+puts [format "utilization: %.0f um2 of cells over %.0f um2 of rows, %.1f%%" $cell_area $row_area [expr {100 * $cell_area / $row_area}]]
+
+source flow/scan_stitch.tcl
+unset_dont_touch [get_nets scan_en]
+source flow/scan_enable.tcl
+
+write_db $::env(STAGE_DB)

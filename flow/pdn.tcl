@@ -1,0 +1,44 @@
+read_db $::env(PREVIOUS_DB)
+source flow/libraries.tcl
+
+# SUPPLY NETS
+# The memories' periphery (VDD!) and array (VDDARRAY!) supplies both join VDD.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# Metal1 rails feed the cells through stacked vias at every TopMetal1 strap. We assume the
+# chip's TopMetal2 straps cross the block at a pitch of 100 um or less; with TopMetal1 straps of
+# 4 um every 90 um per net, the rails' own drop between straps stays under 0.1% of the supply.
+# Metal5 straps lie midway between two rails: over a rail they would block its stacked vias.
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1 -starts_with POWER
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer Metal5 -width $::env(M5_WIDTH) -pitch $::env(M5_PITCH) -offset 9.45 -extend_to_boundary
+add_pdn_stripe -grid core -layer TopMetal1 -width $::env(TM1_WIDTH) -pitch $::env(TM1_PITCH) -offset 30.0 -extend_to_boundary
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal5 TopMetal1}
+
+# MEMORIES IN THE STRIPS
+# Their Metal4 supply bars run north-south, so the core's Metal5 straps cross them.
+define_pdn_grid -name strips -macro -cells {RM_IHPSG13_.*} -orient {R0 MX} -grid_over_boundary
+add_pdn_connect -grid strips -layers {Metal4 Metal5}
+
+# TURNED MEMORIES
+# On REFH0 and REFH1 the Metal4 bars run east-west, parallel to Metal5, so the core's TopMetal1
+# straps cross them and reach them through stacked vias. A strap pitch under half the macros'
+# depth less a strap width puts at least two straps of each net over each of them.
+define_pdn_grid -name turned -macro -cells {RM_IHPSG13_.*} -orient {R90 R270} -grid_over_boundary
+add_pdn_connect -grid turned -layers {Metal4 TopMetal1}
+
+pdngen -failed_via_report $::env(STAGE_DIR)/pdn_failed_vias.rpt
+
+# CHECK
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $::env(STAGE_DB)

@@ -1,0 +1,17 @@
+# LAYOUT PICTURE
+# Reads the stage's DEF in a fresh session and writes a PNG of the whole block.
+set kit $::env(KIT)
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+foreach macro $::env(MACRO_CELLS) {
+    read_lef $kit/sg13g2_sram/lef/$macro.lef
+}
+read_def $::env(PICTURE_DEF)
+
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Blockages/*" visible true
+gui::set_display_controls "Misc/Regions" visible true
+gui::set_display_controls "Layers/*" visible false
+gui::set_display_controls "Layers/TopMetal1" visible true
+gui::set_display_controls "Layers/Metal5" visible true
+save_image -resolution 2.5 $::env(PICTURE)
