@@ -1,17 +1,15 @@
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set out $::env(SYNTH_DIR)
 set_thread_count $::env(SYNTH_THREADS)
 
 # LIBRARIES
 # The cells' library comes first, since it sets the units; the macros' follow.
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-foreach macro {1024x64 512x64 256x32} {
-    read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_${macro}_c2_bm_bist_slow_1p08V_125C.lib
+foreach lib $::env(SLOW_LIBS) {
+    read_liberty $lib
 }
-read_lef -tech $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef -library $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-foreach macro {1024x64 512x64 256x32} {
-    read_lef -library $kit/sg13g2_sram/lef/RM_IHPSG13_1P_${macro}_c2_bm_bist.lef
+read_lef -tech $::env(TECH_LEF)
+read_lef -library $::env(CELL_LEF)
+foreach lef $::env(MACRO_LEFS) {
+    read_lef -library $lef
 }
 
 # CELLS
