@@ -9,7 +9,7 @@ SYNTH_DIR := $(BUILD)/synth
 export SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
 LAYOUT := $(BUILD)/layout
 
-.PHONY: synth floorplan place early check-floorplan picture clean-layout
+.PHONY: synth floorplan place early check-floorplan check-floorplan-faults picture clean-layout
 
 # SYNTHESIS
 synth: $(SYNTH_NETLIST)
@@ -50,6 +50,16 @@ early: $(LAYOUT)/3_place.def
 
 check-floorplan: $(LAYOUT)/3_place.def
 	CHECK_DB=$(LAYOUT)/3_place.odb $(PNR_RUN) flow/check_floorplan.tcl
+
+# The check must find each fault that the case puts into the placed database.
+check-floorplan-faults: $(LAYOUT)/3_place.def
+	GOOD_DB=$(LAYOUT)/3_place.odb BAD_DB=$(LAYOUT)/faults.odb $(PNR_RUN) tests/cases/floorplan_faults.tcl > $(LAYOUT)/faults.log 2>&1
+	! CHECK_DB=$(LAYOUT)/faults.odb $(PNR_RUN) flow/check_floorplan.tcl > $(LAYOUT)/faults_check.log 2>&1
+	grep -q "FAIL macro u_refh1: orientation R90" $(LAYOUT)/faults_check.log
+	grep -q "FAIL pin m_axis_tlast" $(LAYOUT)/faults_check.log
+	grep -q "FAIL scan: chain from scan_in\[0\]" $(LAYOUT)/faults_check.log
+	grep -q "FAIL keep-out: .* in the pin-edge halo of u_tap0" $(LAYOUT)/faults_check.log
+	@echo "check-floorplan found every fault"
 
 picture: $(LAYOUT)/3_place.def
 	PICTURE_DEF=$< PICTURE=$(LAYOUT)/3_place.png QT_QPA_PLATFORM=offscreen $(PICTURE_RUN) flow/picture.tcl

@@ -195,27 +195,59 @@ set group [$block findGroup u_orf]
 if {$group eq "NULL" || [$group getRegion] eq "NULL"} {
     fail "register file: no region"
 } else {
-    set boxes [[$group getRegion] getBoundaries]
-    set box [lindex $boxes 0]
+    set box [lindex [[$group getRegion] getBoundaries] 0]
     set outside 0
-    set members 0
-    foreach inst [$block getInsts] {
-        if {![string match u_orf.* [$inst getName]]} continue
-        incr members
+    set members [$group getInsts]
+    foreach inst $members {
         set cell [$inst getBBox]
         if {[$cell xMin] < [$box xMin] || [$cell xMax] > [$box xMax] || [$cell yMin] < [$box yMin] || [$cell yMax] > [$box yMax]} {
             incr outside
         }
     }
-    if {$outside > 0 || $members == 0} {
-        fail "register file: $outside of $members cells outside its region"
+    set strays 0
+    foreach inst [$block getInsts] {
+        if {[string match u_orf.* [$inst getName]] && [$inst getGroup] ne $group} {
+            incr strays
+        }
+    }
+    if {$outside > 0 || $strays > 0 || [llength $members] == 0} {
+        fail "register file: $outside of [llength $members] cells outside its region, $strays of its cells not in its group"
     } else {
-        pass "register file: $members cells inside its region"
+        pass "register file: [llength $members] cells inside its region"
     }
 }
 
 # SCAN CHAINS
-# Each chain is traced from its scan_in through the SCD pins to its scan_out.
+# Each chain is traced from its scan_in through the SCD pins to its scan_out, through any
+# buffers and inverters that repair put on the way.
+proc next_on_chain {net} {
+    set pending [list $net]
+    set found {}
+    while {[llength $pending] > 0} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach bterm [$net getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} {
+                lappend found [list port [$bterm getName]]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[[$iterm getMTerm] getName] eq "SCD"} {
+                lappend found [list flop $inst]
+            } elseif {![$master isSequential] && [llength [$inst getITerms]] <= 4 && [regexp {^sg13g2_(buf|inv|dlygate)} [$master getName]]} {
+                set out [[$inst getFirstOutput] getNet]
+                if {$out ne "NULL"} {
+                    lappend pending $out
+                }
+            }
+        }
+    }
+    return $found
+}
+
 set scan_flops {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
@@ -231,29 +263,15 @@ foreach bterm [$block getBTerms] {
     set ended ""
     set last ""
     while {$net ne "NULL"} {
-        set next ""
-        foreach bt [$net getBTerms] {
-            if {[string match scan_out* [$bt getName]]} {
-                set ended [$bt getName]
-            }
+        set found [next_on_chain $net]
+        if {[llength $found] != 1} {
+            fail "scan: chain from [$bterm getName] branches or stops after $length flip-flops ([llength $found] successors)"
+            break
         }
-        if {$ended ne ""} break
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {[[$iterm getMTerm] getName] eq "SCD"} {
-                set next $inst
-            }
-        }
-        if {$next eq ""} {
-            # A buffer on the chain passes it on
-            foreach iterm [$net getITerms] {
-                if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] findMTerm SCD] eq "NULL"} {
-                    set next [$iterm getInst]
-                }
-            }
-            if {$next eq ""} break
-            set net [[$next getFirstOutput] getNet]
-            continue
+        lassign [lindex $found 0] kind next
+        if {$kind eq "port"} {
+            set ended $next
+            break
         }
         if {[dict get $scan_flops $next]} {
             fail "scan: [$next getName] is on two chains"
@@ -265,8 +283,7 @@ foreach bterm [$block getBTerms] {
         if {[string match $::env(ORF_STORAGE) [string map {\\ {}} [$next getName]]]} {
             if {[[$next getMaster] findMTerm Q_N] eq "NULL"} {
                 fail "scan: storage flip-flop [$next getName] has no Q_N"
-                set net "NULL"
-                continue
+                break
             }
             set net [[$next findITerm Q_N] getNet]
         } else {
@@ -274,7 +291,6 @@ foreach bterm [$block getBTerms] {
         }
     }
     if {$ended eq ""} {
-        fail "scan: chain from [$bterm getName] ends after $length flip-flops without a scan output"
         continue
     }
     if {$last ne "" && [string match $::env(SYNC_CELLS) [string map {\\ {}} [$last getName]]]} {

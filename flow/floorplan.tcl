@@ -1,9 +1,8 @@
 # LIBRARIES
-set kit $::env(KIT)
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-foreach macro $::env(MACRO_CELLS) {
-    read_lef $kit/sg13g2_sram/lef/$macro.lef
+read_lef $::env(TECH_LEF)
+read_lef $::env(CELL_LEF)
+foreach lef $::env(MACRO_LEFS) {
+    read_lef $lef
 }
 source flow/libraries.tcl
 
@@ -25,7 +24,7 @@ initialize_floorplan -die_area "0 0 $width $height" -core_area "0 0 $width $heig
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
     make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
 }
-make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
 # MACROS
@@ -166,16 +165,17 @@ foreach {first second} {u_tap4 u_tap5 u_tap5 u_mich u_tap6 u_tap7} {
 create_blockage -soft -region "$channel_west $north $channel_east $height"
 
 # REGISTER FILE REGION
-# The register file is one placed region at the middle of the band, sized from its cell area
-# with every flip-flop counted as its scan twin.
+# The register file, its read multiplexers included, is one placed region at the middle of the
+# band, sized from its cell area with every flip-flop counted as its scan twin.
+source flow/units.tcl
 set block [ord::get_db_block]
 set scan_master [[ord::get_db] findMaster $::env(SCAN_CELL_QN)]
 set orf_cells {}
 set orf_area 0.0
-foreach inst [$block getInsts] {
-    if {![string match "u_orf.*" [$inst getName]]} continue
+dict for {inst unit} [units_by_cone] {
+    if {$unit ne "u_orf"} continue
     set master [$inst getMaster]
-    if {[$master isSequential]} {
+    if {[$master isSequential] && [$master findMTerm GCLK] eq "NULL"} {
         set master $scan_master
     }
     set orf_area [expr {$orf_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]

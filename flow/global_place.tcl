@@ -3,11 +3,6 @@ source flow/libraries.tcl
 read_sdc constraints/func.sdc
 set_routing_layers -signal $::env(SIGNAL_LAYERS)
 
-# GLOBAL PLACEMENT
-# The placer's own repair would buffer scan_en before the chains exist; its tree is built after.
-set_dont_touch [get_nets scan_en]
-global_placement -timing_driven -density $::env(PLACE_DENSITY)
-
 # UTILIZATION
 # Standard-cell area of the scan-inserted netlist over the rows, which are the core less the
 # macros, their halos and the keep-outs.
@@ -25,6 +20,11 @@ foreach row [$block getRows] {
     set row_area [expr {$row_area + [ord::dbu_to_microns [$box dx]] * [ord::dbu_to_microns [$box dy]]}]
 }
 puts [format "utilization: %.0f um2 of cells over %.0f um2 of rows, %.1f%%" $cell_area $row_area [expr {100 * $cell_area / $row_area}]]
+
+# GLOBAL PLACEMENT
+# The placer's own repair would buffer scan_en before the chains exist; its tree is built after.
+set_dont_touch [get_nets scan_en]
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
 source flow/scan_stitch.tcl
 unset_dont_touch [get_nets scan_en]

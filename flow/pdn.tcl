@@ -18,7 +18,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Metal5 straps lie midway between two rails: over a rail they would block its stacked vias.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1 -starts_with POWER
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer Metal5 -width $::env(M5_WIDTH) -pitch $::env(M5_PITCH) -offset 9.45 -extend_to_boundary
+add_pdn_stripe -grid core -layer Metal5 -width $::env(M5_WIDTH) -pitch $::env(M5_PITCH) -offset 9.45
 add_pdn_stripe -grid core -layer TopMetal1 -width $::env(TM1_WIDTH) -pitch $::env(TM1_PITCH) -offset 30.0 -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
@@ -36,6 +36,28 @@ define_pdn_grid -name turned -macro -cells {RM_IHPSG13_.*} -orient {R90 R270} -g
 add_pdn_connect -grid turned -layers {Metal4 TopMetal1}
 
 pdngen -failed_via_report $::env(STAGE_DIR)/pdn_failed_vias.rpt
+
+# SUPPLY PINS
+# The grid also marks the Metal5 strap ends at the short edges as pins; only the TopMetal1
+# straps are the block's supply pins, so each pin is made again from those alone.
+foreach net {VDD VSS} {
+    foreach bterm [[[ord::get_db_block] findNet $net] getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            set straps {}
+            foreach box [$bpin getBoxes] {
+                if {[[$box getTechLayer] getName] eq "TopMetal1"} {
+                    lappend straps [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+            }
+            odb::dbBPin_destroy $bpin
+            set bpin [odb::dbBPin_create $bterm]
+            foreach strap $straps {
+                odb::dbBox_create $bpin {*}$strap
+            }
+            $bpin setPlacementStatus FIRM
+        }
+    }
+}
 
 # CHECK
 check_power_grid -net VDD

@@ -1,10 +1,9 @@
 # LAYOUT PICTURE
 # Reads the stage's DEF in a fresh session and writes a PNG of the whole block.
-set kit $::env(KIT)
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-foreach macro $::env(MACRO_CELLS) {
-    read_lef $kit/sg13g2_sram/lef/$macro.lef
+read_lef $::env(TECH_LEF)
+read_lef $::env(CELL_LEF)
+foreach lef $::env(MACRO_LEFS) {
+    read_lef $lef
 }
 read_def $::env(PICTURE_DEF)
 

@@ -50,18 +50,23 @@ report_worst_slack -max -digits 3 > $reports/place_wns.rpt
 report_tns -digits 3 >> $reports/place_wns.rpt
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $reports/place_paths.rpt
 
-# Worst endpoint of each unit, named by the first level of its instances
+# Worst endpoint of each unit, named by the first level of its instances; the lanes form one unit
 set units {}
 foreach cell [get_cells *] {
     set name [get_full_name $cell]
     if {[string first . $name] < 0} continue
-    dict set units [regsub {\[\d+\]$} [lindex [split $name .] 0] {}] 1
+    set unit [lindex [split $name .] 0]
+    if {[regsub {\[\d+\]$} $unit {} base]} {
+        dict set units "$base\[*\]" "$base*"
+    } else {
+        dict set units $unit "$unit.*"
+    }
 }
 set file [open $reports/place_units.rpt w]
 puts $file [format "%-12s %9s  %s" unit "slack ns" "startpoint -> endpoint"]
 foreach unit [lsort [dict keys $units]] {
     set worst ""
-    foreach path [find_timing_paths -path_delay max -to [get_cells "$unit*"] -group_path_count 1] {
+    foreach path [find_timing_paths -path_delay max -to [get_cells [dict get $units $unit]] -group_path_count 1] {
         if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} {
             set worst $path
         }

@@ -1,9 +1,8 @@
 # CELL COUNT BY UNIT
-set kit $::env(KIT)
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-foreach macro $::env(MACRO_CELLS) {
-    read_lef $kit/sg13g2_sram/lef/$macro.lef
+read_lef $::env(TECH_LEF)
+read_lef $::env(CELL_LEF)
+foreach lef $::env(MACRO_LEFS) {
+    read_lef $lef
 }
 source flow/libraries.tcl
 read_verilog $::env(COUNT_NETLIST)
@@ -16,38 +15,9 @@ proc count {key} {
     return 0
 }
 
-# Registers, clock gates and macros carry their unit in their names. Synthesis names the other
-# cells afresh, so each goes to the unit of the nearest register or macro that it feeds, found
-# backwards from their inputs, and to "top" if it feeds only ports.
+source flow/units.tcl
 set block [ord::get_db_block]
-set unit_of {}
-set frontier {}
-foreach inst [$block getInsts] {
-    set name [string map {\\ {}} [$inst getName]]
-    if {[string first . $name] > 0} {
-        set unit [regsub {\[\d+\]$} [lindex [split $name .] 0] {[*]}]
-        dict set unit_of $inst $unit
-        lappend frontier $inst
-    }
-}
-while {[llength $frontier] > 0} {
-    set next {}
-    foreach inst $frontier {
-        set unit [dict get $unit_of $inst]
-        foreach iterm [$inst getITerms] {
-            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-            foreach driver [[$iterm getNet] getITerms] {
-                if {![$driver isOutputSignal]} continue
-                set source [$driver getInst]
-                if {![dict exists $unit_of $source]} {
-                    dict set unit_of $source $unit
-                    lappend next $source
-                }
-            }
-        }
-    }
-    set frontier $next
-}
+set unit_of [units_by_cone]
 
 set counts {}
 foreach inst [$block getInsts] {

@@ -1,0 +1,35 @@
+# UNITS OF CELLS
+# Registers, clock gates and macros carry their unit in their names. Synthesis names the other
+# cells afresh, so each goes to the unit of the nearest register or macro that it feeds, found
+# backwards from their inputs; a cell that feeds only ports has no unit. Arrays of instances,
+# such as the lanes, form one unit: gen_lane[*].
+proc units_by_cone {} {
+    set unit_of {}
+    set frontier {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [string map {\\ {}} [$inst getName]]
+        if {[string first . $name] > 0} {
+            dict set unit_of $inst [regsub {\[\d+\]$} [lindex [split $name .] 0] {[*]}]
+            lappend frontier $inst
+        }
+    }
+    while {[llength $frontier] > 0} {
+        set next {}
+        foreach inst $frontier {
+            set unit [dict get $unit_of $inst]
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+                foreach driver [[$iterm getNet] getITerms] {
+                    if {![$driver isOutputSignal]} continue
+                    set source [$driver getInst]
+                    if {![dict exists $unit_of $source]} {
+                        dict set unit_of $source $unit
+                        lappend next $source
+                    }
+                }
+            }
+        }
+        set frontier $next
+    }
+    return $unit_of
+}
