@@ -280,11 +280,7 @@ foreach bterm [$block getBTerms] {
         dict set scan_flops $next 1
         incr length
         set last $next
-        if {[string match $::env(ORF_STORAGE) [string map {\\ {}} [$next getName]]]} {
-            if {[[$next getMaster] findMTerm Q_N] eq "NULL"} {
-                fail "scan: storage flip-flop [$next getName] has no Q_N"
-                break
-            }
+        if {[[$next getMaster] findMTerm Q_N] ne "NULL"} {
             set net [[$next findITerm Q_N] getNet]
         } else {
             set net [[$next findITerm Q] getNet]
@@ -318,6 +314,24 @@ foreach inst [$block getInsts] {
 }
 if {$plain > 0} {
     fail "scan: $plain flip-flops without scan"
+}
+
+# REGISTER FILE STORAGE
+# Each storage flip-flop has Q_N for the chain, and its Q drives its read multiplexers alone,
+# within the kit's fanout limit of 8.
+source flow/units.tcl
+set storage [storage_flops [units_by_cone]]
+set faults 0
+foreach inst $storage {
+    set loads [llength [lmap iterm [[[$inst findITerm Q] getNet] getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
+    if {$loads > 8 || [[$inst getMaster] findMTerm Q_N] eq "NULL"} {
+        incr faults
+    }
+}
+if {[llength $storage] != 1024 || $faults > 0} {
+    fail "register file: [llength $storage] storage flip-flops (1024 expected), $faults with Q over 8 loads or without Q_N"
+} else {
+    pass "register file: the Q of each of its [llength $storage] storage flip-flops drives 8 pins or fewer, none on the chain"
 }
 
 # SCAN ENABLE

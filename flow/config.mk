@@ -31,8 +31,6 @@ export ORF_DENSITY := 0.60
 export SCAN_CHAINS := 16
 export SCAN_CELL := sg13g2_sdfrbpq_1
 export SCAN_CELL_QN := sg13g2_sdfrbp_1
-# Storage flip-flops of the register file, whose chain leaves from Q_N
-export ORF_STORAGE := u_orf.storage*
 # Synchronizer flip-flops, which end no chain
 export SYNC_CELLS := u_sync*
 export SCAN_BUFFER := sg13g2_buf_2

@@ -12,6 +12,15 @@ set scan_plain [$db findMaster $::env(SCAN_CELL)]
 set scan_storage [$db findMaster $::env(SCAN_CELL_QN)]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
+source flow/units.tcl
+set storage_set {}
+foreach inst [storage_flops [units_by_cone]] {
+    dict set storage_set [$inst getName] 1
+}
+if {[dict size $storage_set] == 0} {
+    error "no register-file storage flip-flops found"
+}
+
 set flops {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -36,7 +45,7 @@ foreach inst $flops {
         error "$name: [[$inst getMaster] getName] is not a plain flip-flop with Q alone"
     }
     set master $scan_plain
-    if {[string match $::env(ORF_STORAGE) [string map {\\ {}} $name]]} {
+    if {[dict exists $storage_set $name]} {
         set master $scan_storage
         incr storage
     }

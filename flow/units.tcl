@@ -33,3 +33,30 @@ proc units_by_cone {} {
     }
     return $unit_of
 }
+
+# Storage flip-flops of the register file: those of u_orf whose Q feeds nothing but the
+# register file's own logic, its read multiplexers.
+proc storage_flops {unit_of} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {![$master isSequential] || [$master findMTerm GCLK] ne "NULL"} continue
+        if {![dict exists $unit_of $inst] || [dict get $unit_of $inst] ne "u_orf"} continue
+        set q [$inst findITerm Q]
+        if {$q eq "NULL" || [$q getNet] eq "NULL"} continue
+        set own 1
+        set loads 0
+        foreach iterm [[$q getNet] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            incr loads
+            set load [$iterm getInst]
+            if {[[$load getMaster] isSequential] || ![dict exists $unit_of $load] || [dict get $unit_of $load] ne "u_orf"} {
+                set own 0
+            }
+        }
+        if {$own && $loads > 0} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
