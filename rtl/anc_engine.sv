@@ -365,6 +365,7 @@ module anc_engine #(
     .LANES (LANES)
   ) u_tapwrite (
     .clk            (clk_core),
+    .rst_n          (rst_sync_n),
     .scan_en        (scan_en),
     .lane_result    (lane_result),
     .load_word      (word_data),

@@ -232,11 +232,12 @@ module hist_sequencer #(
     endcase
   end
 
-  // Reset starts the clear of every memory
+  // Reset starts the clear of every memory: the reset state of the command registers is
+  // the write of word 0, so the count resumes at 1.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase           <= PH_CLEAR;
-      count           <= 13'd0;
+      count           <= 13'd1;
       frame_index     <= 8'd0;
       readback_source <= 4'd0;
     end else begin
@@ -251,7 +252,8 @@ module hist_sequencer #(
     end
   end
 
-  assign busy = (phase != PH_IDLE);
+  // The header that follows a clear may be taken at the edge that makes its last write
+  assign busy = (phase != PH_IDLE) && !((phase == PH_CLEAR) && (count == 13'd1023));
 
   // COMMAND DECODE
   always_comb begin
@@ -264,7 +266,14 @@ module hist_sequencer #(
     logic [2:0]  speaker;
     logic        half;
 
-    q = dec_count;
+    q       = dec_count;
+    rel     = 13'd0;
+    word    = 13'd0;
+    window  = 7'd0;
+    slot    = 8'd0;
+    parity  = 1'b0;
+    speaker = 3'd0;
+    half    = 1'b0;
 
     tap_men_d            = 8'd0;
     tap_wen_d            = 8'd0;
@@ -621,17 +630,17 @@ module hist_sequencer #(
   // COMMAND REGISTERS
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      tap_men            <= 8'd0;
-      tap_wen            <= 8'd0;
+      tap_men            <= 8'hff;
+      tap_wen            <= 8'hff;
       tap_ren            <= 8'd0;
-      model_men          <= 1'b0;
-      model_wen          <= 1'b0;
+      model_men          <= 1'b1;
+      model_wen          <= 1'b1;
       model_ren          <= 1'b0;
-      refh_men           <= 2'd0;
-      refh_wen           <= 2'd0;
+      refh_men           <= 2'b11;
+      refh_wen           <= 2'b11;
       refh_ren           <= 2'd0;
-      mich_men           <= 1'b0;
-      mich_wen           <= 1'b0;
+      mich_men           <= 1'b1;
+      mich_wen           <= 1'b1;
       mich_ren           <= 1'b0;
       tapwrite_lane_low  <= 1'b0;
       tapwrite_lane_high <= 1'b0;
@@ -697,15 +706,28 @@ module hist_sequencer #(
     end
   end
 
-  // Addresses and write data need no reset: every enable above is reset
+  // Memory addresses and write data reset to word 0 and zero for the first write of the clear
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tap_addr   <= '0;
+      model_addr <= 10'd0;
+      model_din  <= 64'd0;
+      refh_addr  <= '0;
+      refh_din   <= '0;
+      mich_addr  <= 8'd0;
+      mich_din   <= 32'd0;
+    end else begin
+      tap_addr   <= tap_addr_d;
+      model_addr <= model_addr_d;
+      model_din  <= model_din_d;
+      refh_addr  <= refh_addr_d;
+      refh_din   <= refh_din_d;
+      mich_addr  <= mich_addr_d;
+      mich_din   <= mich_din_d;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    tap_addr      <= tap_addr_d;
-    model_addr    <= model_addr_d;
-    model_din     <= model_din_d;
-    refh_addr     <= refh_addr_d;
-    refh_din      <= refh_din_d;
-    mich_addr     <= mich_addr_d;
-    mich_din      <= mich_din_d;
     rf_read_entry <= rf_read_entry_d;
   end
 

@@ -57,7 +57,6 @@ module lane_mac (
   logic               upd1;
   logic               acc2;
   logic [2:0]         slot2;
-  logic               first2;
   logic               last2;
   logic               upd2;
   logic               upd3;
@@ -66,9 +65,10 @@ module lane_mac (
   logic               product_clk;
 
   logic [7:0][47:0]   slot;
+  logic [47:0]        slot_read;
+  logic               read_clk;
   logic signed [47:0] product_wide;
   logic signed [47:0] acc_sum;
-  logic [47:0]        acc_value;
   logic               out_clk;
 
   logic signed [32:0] gradient;
@@ -154,7 +154,6 @@ module lane_mac (
       upd1   <= 1'b0;
       acc2   <= 1'b0;
       slot2  <= 3'd0;
-      first2 <= 1'b0;
       last2  <= 1'b0;
       upd2   <= 1'b0;
       upd3   <= 1'b0;
@@ -167,7 +166,6 @@ module lane_mac (
       upd1   <= upd_en;
       acc2   <= acc1;
       slot2  <= slot1;
-      first2 <= first1;
       last2  <= last1;
       upd2   <= upd1;
       upd3   <= upd2;
@@ -187,13 +185,26 @@ module lane_mac (
   end
 
   // ACCUMULATOR SLOTS
-  // Single-cycle read-add-write of the selected slot; the product alone starts a sum
+  // A slot is read one cycle ahead of its add, and read as zero for the first product,
+  // which leaves the select out of the single-cycle add loop; every pass returns to a
+  // slot no sooner than eight cycles later.
+  cg_gate u_read_gate (
+    .clk       (clk),
+    .enable    (acc1),
+    .scan_en   (scan_en),
+    .clk_gated (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    slot_read <= first1 ? 48'd0 : slot[slot1];
+  end
+
   assign product_wide = 48'(product);
-  assign acc_sum      = $signed(slot[slot2]) + product_wide;
-  assign acc_value    = first2 ? product_wide : acc_sum;
+  assign acc_sum      = $signed(slot_read) + product_wide;
 
   for (genvar s = 0; s < 8; s++) begin : gen_slot
-    logic slot_clk;
+    logic        slot_clk;
+    logic [47:0] slot_q;
 
     cg_gate u_slot_gate (
       .clk       (clk),
@@ -203,8 +214,10 @@ module lane_mac (
     );
 
     always_ff @(posedge slot_clk) begin
-      slot[s] <= acc_value;
+      slot_q <= acc_sum;
     end
+
+    assign slot[s] = slot_q;
   end
 
   // The finished sum of a slot goes out with its last product
@@ -216,7 +229,7 @@ module lane_mac (
   );
 
   always_ff @(posedge out_clk) begin
-    slot_out <= acc_value;
+    slot_out <= acc_sum;
   end
 
   // TAP UPDATE
@@ -258,5 +271,8 @@ module lane_mac (
   always_ff @(posedge result_clk) begin
     upd_result <= update_sat;
   end
+
+  // INVARIANTS
+  assert property (@(posedge clk) disable iff (!rst_n) !(acc1 && !first1 && acc2 && slot1 == slot2));
 
 endmodule

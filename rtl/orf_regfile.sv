@@ -19,6 +19,7 @@ module orf_regfile (
     logic        entry_write;
     logic [31:0] entry_data;
     logic        entry_clk;
+    logic [31:0] entry_q;
 
     for (genvar p = 0; p < 4; p++) begin : gen_hit
       assign hit[p] = wr_en[p] & (wr_addr[p] == 5'(e));
@@ -47,13 +48,16 @@ module orf_regfile (
     );
 
     always_ff @(posedge entry_clk) begin
-      storage[e] <= entry_data;
+      entry_q <= entry_data;
     end
+
+    assign storage[e] = entry_q;
   end
 
   // READ PORTS
   for (genvar r = 0; r < 8; r++) begin : gen_read
-    logic read_clk;
+    logic        read_clk;
+    logic [31:0] read_q;
 
     cg_gate u_read_gate (
       .clk       (clk),
@@ -63,8 +67,10 @@ module orf_regfile (
     );
 
     always_ff @(posedge read_clk) begin
-      rd_data[r] <= storage[rd_addr[r]];
+      read_q <= storage[rd_addr[r]];
     end
+
+    assign rd_data[r] = read_q;
   end
 
 endmodule

@@ -55,7 +55,9 @@ module orf_writestage (
   end
 
   for (genvar p = 0; p < 4; p++) begin : gen_port
-    logic port_clk;
+    logic        port_clk;
+    logic [4:0]  addr_q;
+    logic [31:0] data_q;
 
     cg_gate u_port_gate (
       .clk       (clk),
@@ -65,9 +67,12 @@ module orf_writestage (
     );
 
     always_ff @(posedge port_clk) begin
-      rf_wr_addr[p] <= entry_next[p];
-      rf_wr_data[p] <= data_next[p];
+      addr_q <= entry_next[p];
+      data_q <= data_next[p];
     end
+
+    assign rf_wr_addr[p] = addr_q;
+    assign rf_wr_data[p] = data_q;
   end
 
   // The sequencer keeps port 0 free while filtered errors come out of the reduction

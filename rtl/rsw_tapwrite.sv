@@ -3,6 +3,7 @@ module rsw_tapwrite #(
   parameter int LANES = 16
 ) (
   input  logic                   clk,
+  input  logic                   rst_n,
   input  logic                   scan_en,
   input  logic [LANES-1:0][31:0] lane_result,
   input  logic [63:0]            load_word,
@@ -22,6 +23,8 @@ module rsw_tapwrite #(
     logic [31:0] high_next;
     logic        low_clk;
     logic        high_clk;
+    logic [31:0] low_q;
+    logic [31:0] high_q;
 
     // At 8 lanes one lane gives the low half, then the high half
     assign lane_low  = lane_result[b * PER_SLICE];
@@ -52,13 +55,24 @@ module rsw_tapwrite #(
       .clk_gated (high_clk)
     );
 
-    always_ff @(posedge low_clk) begin
-      tap_din[b][31:0] <= low_next;
+    // Zero from reset on, for the first write of the clear
+    always_ff @(posedge low_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        low_q <= 32'd0;
+      end else begin
+        low_q <= low_next;
+      end
     end
 
-    always_ff @(posedge high_clk) begin
-      tap_din[b][63:32] <= high_next;
+    always_ff @(posedge high_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        high_q <= 32'd0;
+      end else begin
+        high_q <= high_next;
+      end
     end
+
+    assign tap_din[b] = {high_q, low_q};
   end
 
 endmodule
