@@ -6,4 +6,4 @@ foreach lef $::env(MACRO_LEFS) {
     read_lef $lef
 }
 read_def $::env(PICTURE_DEF)
-save_image -resolution 2.5 -display_option {Layers/* false} $::env(PICTURE)
+save_image -resolution 3 -display_option {Layers/* false} $::env(PICTURE)
