@@ -30,6 +30,20 @@ keep-outs). The height of 1,402 um was set for 62.0% on the RTL in the working t
 which had 16,900 registers; the committed RTL has 16,132 and lands at 60.3%. The height is to be
 set again from the frozen RTL.
 
+The same flow on a clean export of commit 7779ac4, whose RTL (commit 381f9c4) has per-entry
+register-file registers and 16,884 flip-flops:
+
+=============================== ================ ================
+Measure                         f8cff0c          7779ac4
+=============================== ================ ================
+Flip-flops after scan swap      16,132           16,884
+Starting utilization            60.3%            61.8%
+Placed setup WNS, TNS           +0.563 ns, 0     +0.574 ns, 0
+Scan chains                     1,008 to 1,009   1,055 to 1,056
+Scan enable buffers             2,355            2,464
+Floorplan check findings        0                0
+=============================== ================ ================
+
 Worst setup slack by unit (slow corner, functional mode, ideal clocks, 5% OCV, 0.27 ns
 uncertainty, placement parasitics), from ``build/anc_engine/layout/place_units.rpt``::
 
