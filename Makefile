@@ -17,7 +17,7 @@ synth: $(SYNTH_NETLIST)
 $(SYNTH_NETLIST): $(DESIGN_FILES) $(FUNC_SDC) tools/synth.tcl
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
-	COUNT_NETLIST=$@ COUNT_REPORT=$(SYNTH_DIR)/counts.txt COUNT_RUN="synthesis of $$(git rev-parse --short HEAD)" \
+	COUNT_NETLIST=$@ COUNT_REPORT=$(SYNTH_DIR)/counts.txt COUNT_RUN="synthesis of $$(git describe --always --dirty 2>/dev/null || echo 'a tree without git')" \
 		$(PNR_RUN) flow/unit_counts.tcl > $(SYNTH_DIR)/counts.log 2>&1
 	cat $(SYNTH_DIR)/counts.txt
 
