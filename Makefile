@@ -4,7 +4,6 @@ include tools/make.mk
 BUILD := build/$(DESIGN_TOP)
 DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FUNC_SDC := constraints/func.sdc
-SHIFT_SDC := constraints/shift.sdc
 SYNTH_DIR := $(BUILD)/synth
 export SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
 LAYOUT := $(BUILD)/layout
