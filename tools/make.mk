@@ -13,3 +13,6 @@ PNR_THREADS := 8
 PNR_RUN = $(TIMED) laypnr -exit -no_splash -threads $(PNR_THREADS)
 # OpenROAD itself draws the pictures, from DEF
 PICTURE_RUN = openroad -exit -no_splash -threads 4
+
+# Commands that the CI tool check looks for
+TOOL_COMMANDS := gatesyn laypnr poppy eqcheck
