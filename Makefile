@@ -1,5 +1,7 @@
 include flow/config.mk
 include tools/make.mk
+include model/model.mk
+include tests/tests.mk
 
 BUILD := build/$(DESIGN_TOP)
 DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')

@@ -1,0 +1,39 @@
+#!/usr/bin/env bash
+# Runs every CI step in order, prints one line a step and the closing count.
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    if "$@" >"build/ci/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS $name ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        echo "FAIL $name ($((SECONDS - start)) s); last lines of build/ci/$name.log:"
+        tail -n 30 "build/ci/$name.log"
+    fi
+}
+
+# TOOLS
+step tools   make check-tools
+
+# SPECIFICATION AND BENCH
+step model   make model-test
+step signoff-bench make signoff-bench
+step lanes8  make lanes8
+
+# SYNTHESIS AND LAYOUT
+step synth   make synth
+step early-synth make early-synth
+step place   make place
+step early-place make early
+step floorplan-check make check-floorplan
+
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]

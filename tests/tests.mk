@@ -1,0 +1,23 @@
+# TESTS
+# The CI steps; tests/ci.sh runs them in order and prints the closing count.
+.PHONY: ci check-tools signoff-bench lanes8 early-synth
+
+ci:
+	tests/ci.sh
+
+# Tools that the tests and the flow need, with a clear failure when one is missing
+check-tools:
+	@missing=0; for tool in python3 verilator openroad klayout signoff $(TOOL_COMMANDS); do \
+		command -v $$tool >/dev/null || { echo "missing tool: $$tool"; missing=1; }; done; \
+	test -d "$(PDK_ROOT)/ihp-sg13g2" || { echo "missing kit: $(PDK_ROOT)/ihp-sg13g2"; missing=1; }; \
+	test -d "$(FLOW_HOME)/platforms/ihp-sg13g2" || { echo "missing platform: $(FLOW_HOME)/platforms/ihp-sg13g2"; missing=1; }; \
+	exit $$missing
+
+signoff-bench:
+	signoff run signoff/$(DESIGN_TOP).toml --only lock,design,bench --out build/signoff_bench
+
+lanes8:
+	tests/run_lanes8.sh
+
+early-synth: $(SYNTH_NETLIST)
+	signoff run signoff/$(DESIGN_TOP).toml --early $< --out build/signoff_early_synth
