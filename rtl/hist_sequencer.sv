@@ -163,6 +163,11 @@ module hist_sequencer #(
   logic [2:0]       reduce_slot_d;
   logic             reduce_adjoint_d;
   logic             reply_capture_d;
+  logic             pass_tap;
+  logic             pass_model;
+  logic [1:0]       pass_refh;
+  logic             pass_mich;
+  logic             pass_port0;
 
   // PHASE
   // A start from the ingress is decoded in the cycle it is seen
@@ -590,6 +595,12 @@ module hist_sequencer #(
       end
     endcase
 
+    pass_tap   = |tap_men_d;
+    pass_model = model_men_d;
+    pass_refh  = refh_men_d;
+    pass_mich  = mich_men_d;
+    pass_port0 = rf_write_en[0];
+
     // INGRESS WRITES
     // Loads arrive only while idle, reference beats before the commit, mic beats during the FIR
     if (load_write) begin
@@ -738,5 +749,11 @@ module hist_sequencer #(
 
   assert property (@(posedge clk) disable iff (!rst_n) (commit || clear_start || readback_start) |-> (phase == PH_IDLE));
   assert property (@(posedge clk) disable iff (!rst_n) !(load_write && phase != PH_IDLE));
+
+  // A packet's write never meets a pass on one memory or write port
+  assert property (@(posedge clk) disable iff (!rst_n) !(load_write && (pass_tap || pass_model)));
+  assert property (@(posedge clk) disable iff (!rst_n) !(ref_write && pass_refh[ref_word_index[1]]));
+  assert property (@(posedge clk) disable iff (!rst_n) !(mic_write && pass_mich));
+  assert property (@(posedge clk) disable iff (!rst_n) !(rf_beat_write && pass_port0));
 
 endmodule
