@@ -188,6 +188,7 @@ module anc_engine #(
   ) u_hist (
     .clk                (clk_core),
     .rst_n              (rst_sync_n),
+    .scan_en            (scan_en),
     .commit             (commit),
     .clear_start        (clear_start),
     .readback_start     (readback_start),

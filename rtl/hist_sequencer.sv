@@ -4,6 +4,7 @@ module hist_sequencer #(
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   // ingress requests
   input  logic                   commit,
@@ -168,6 +169,8 @@ module hist_sequencer #(
   logic [1:0]       pass_refh;
   logic             pass_mich;
   logic             pass_port0;
+  logic             model_din_clk;
+  logic             mich_din_clk;
 
   // PHASE
   // A start from the ingress is decoded in the cycle it is seen
@@ -722,19 +725,66 @@ module hist_sequencer #(
     if (!rst_n) begin
       tap_addr   <= '0;
       model_addr <= 10'd0;
-      model_din  <= 64'd0;
       refh_addr  <= '0;
-      refh_din   <= '0;
       mich_addr  <= 8'd0;
-      mich_din   <= 32'd0;
     end else begin
       tap_addr   <= tap_addr_d;
       model_addr <= model_addr_d;
-      model_din  <= model_din_d;
       refh_addr  <= refh_addr_d;
-      refh_din   <= refh_din_d;
       mich_addr  <= mich_addr_d;
-      mich_din   <= mich_din_d;
+    end
+  end
+
+  // WRITE DATA
+  cg_gate u_model_din_gate (
+    .clk       (clk),
+    .enable    (model_wen_d),
+    .scan_en   (scan_en),
+    .clk_gated (model_din_clk)
+  );
+
+  always_ff @(posedge model_din_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      model_din <= 64'd0;
+    end else begin
+      model_din <= model_din_d;
+    end
+  end
+
+  for (genvar h = 0; h < 2; h++) begin : gen_refh_din
+    logic        din_clk;
+    logic [63:0] din_q;
+
+    cg_gate u_din_gate (
+      .clk       (clk),
+      .enable    (refh_wen_d[h]),
+      .scan_en   (scan_en),
+      .clk_gated (din_clk)
+    );
+
+    always_ff @(posedge din_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        din_q <= 64'd0;
+      end else begin
+        din_q <= refh_din_d[h];
+      end
+    end
+
+    assign refh_din[h] = din_q;
+  end
+
+  cg_gate u_mich_din_gate (
+    .clk       (clk),
+    .enable    (mich_wen_d),
+    .scan_en   (scan_en),
+    .clk_gated (mich_din_clk)
+  );
+
+  always_ff @(posedge mich_din_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mich_din <= 32'd0;
+    end else begin
+      mich_din <= mich_din_d;
     end
   end
 
