@@ -92,7 +92,10 @@ module hist_sequencer #(
   // SCHEDULE
   // Every command decoded at count q acts in the following cycle, called position q.
   localparam bit         WIDE      = (LANES == 16);
-  localparam int         FIR_WORDS = WIDE ? 1024 : 2048;
+  localparam int         NARROW    = WIDE ? 0 : 1;          // a lane takes both halves of a word
+  localparam int         FIR_WORDS = 1024 << NARROW;
+  localparam int         UPD_WORDS = 2048 << NARROW;        // lane words of the update
+  localparam logic [12:0] UPD_PAIR  = 13'((2 << NARROW) - 1);
   localparam int         FIR_LEN   = FIR_WORDS + 11;         // anti-noise in the egress buffer at the last position
   localparam int         ADJ_LEN   = 1040;                   // filtered errors written by position 1042
   localparam int         UPD_LEN   = WIDE ? 2064 : 4111;     // last tap write at the last position
@@ -364,13 +367,13 @@ module hist_sequencer #(
           for (int b = 0; b < 8; b++) begin
             tap_men_d[b]  = 1'b1;
             tap_ren_d[b]  = 1'b1;
-            tap_addr_d[b] = WIDE ? q[9:0] : {q[10:4], q[2:0]};
+            tap_addr_d[b] = 10'(((q >> (3 + NARROW)) << 3) | (q & 13'd7));
           end
         end
 
         rel = q - 13'd2;
         if (q >= 13'd2 && rel < 13'(FIR_WORDS)) begin
-          parity             = WIDE ? rel[3] : rel[4];
+          parity             = rel[3 + NARROW];
           coef_load_d        = 1'b1;
           coef_half_common_d = !WIDE;
           coef_half_d        = rel[3];
@@ -400,8 +403,8 @@ module hist_sequencer #(
         end
 
         // Window k + 1 comes from history slot n - k - 1 while window k is read
-        window = WIDE ? q[9:3] : q[10:4];
-        word   = WIDE ? {10'd0, q[2:0]} : {9'd0, q[3:0]};
+        window = 7'(q >> (3 + NARROW));
+        word   = q & 13'((8 << NARROW) - 1);
         if (q < 13'(FIR_WORDS) && window != 7'd127 && (word == 13'd3 || word == 13'd4)) begin
           slot = frame_index - 8'(window) - 8'd1;
           for (int h = 0; h < 2; h++) begin
@@ -412,8 +415,8 @@ module hist_sequencer #(
         end
 
         rel    = q - 13'd3;
-        window = WIDE ? rel[9:3] : rel[10:4];
-        word   = WIDE ? {10'd0, rel[2:0]} : {9'd0, rel[3:0]};
+        window = 7'(rel >> (3 + NARROW));
+        word   = rel & 13'((8 << NARROW) - 1);
         if (q >= 13'd3 && rel < 13'(FIR_WORDS) && window != 7'd127 && (word == 13'd3 || word == 13'd4)) begin
           parity          = ~window[0];
           half            = (word == 13'd4);
@@ -453,14 +456,10 @@ module hist_sequencer #(
         if (q >= 13'd9 && rel < 13'd1024) begin
           coef_load_d       = 1'b1;
           coef_from_model_d = 1'b1;
+          // Ports 0 and 1 take mics 4g to 4g+3 at 16 lanes; at 8 lanes each pair is read twice
           for (int p = 0; p < 4; p++) begin
-            if (WIDE) begin
-              rf_read_en_d[p]    = (p < 2);
-              rf_read_entry_d[p] = {3'b100, rel[3], 1'(p)};
-            end else begin
-              rf_read_en_d[p]    = 1'b1;
-              rf_read_entry_d[p] = {3'b100, rel[3], 1'(p / 2)};
-            end
+            rf_read_en_d[p]    = (p < (2 << NARROW));
+            rf_read_entry_d[p] = {3'b100, rel[3], 1'(p >> NARROW)};
           end
         end
 
@@ -487,9 +486,9 @@ module hist_sequencer #(
       // UPDATE: tap word every two cycles (four at 8 lanes), read and write-back alternating
       PH_UPD: begin
         // x window w from history slot n - 64 - w, two cycles per window
-        window = WIDE ? q[10:4] : q[11:5];
-        word   = WIDE ? {9'd0, q[3:0]} : {8'd0, q[4:0]};
-        if (q < 13'(WIDE ? 2048 : 4096) && word < 13'd2) begin
+        window = 7'(q >> (4 + NARROW));
+        word   = q & 13'((16 << NARROW) - 1);
+        if (q < 13'(UPD_WORDS) && word < 13'd2) begin
           slot = frame_index - 8'd64 - 8'(window);
           for (int h = 0; h < 2; h++) begin
             refh_men_d[h]  = 1'b1;
@@ -499,9 +498,9 @@ module hist_sequencer #(
         end
 
         rel    = q - 13'd3;
-        window = WIDE ? rel[10:4] : rel[11:5];
-        word   = WIDE ? {9'd0, rel[3:0]} : {8'd0, rel[4:0]};
-        if (q >= 13'd3 && rel < 13'(WIDE ? 2048 : 4096) && word < 13'd2) begin
+        window = 7'(rel >> (4 + NARROW));
+        word   = rel & 13'((16 << NARROW) - 1);
+        if (q >= 13'd3 && rel < 13'(UPD_WORDS) && word < 13'd2) begin
           parity          = window[0];
           half            = word[0];
           rf_write_en     = 4'hf;
@@ -514,8 +513,8 @@ module hist_sequencer #(
 
         // lane word v: tap read at 8 + 2v, x read at +1, f read and coefficient at +2
         rel = q - 13'd8;
-        if (q >= 13'd8 && rel < 13'(WIDE ? 2048 : 4096) && (WIDE ? rel[0] == 1'b0 : rel[1:0] == 2'd0)) begin
-          word = WIDE ? (rel >> 1) : (rel >> 2);
+        if (q >= 13'd8 && rel < 13'(UPD_WORDS) && (rel & UPD_PAIR) == 13'd0) begin
+          word = rel >> (1 + NARROW);
           for (int b = 0; b < 8; b++) begin
             tap_men_d[b]  = 1'b1;
             tap_ren_d[b]  = 1'b1;
@@ -524,9 +523,9 @@ module hist_sequencer #(
         end
 
         rel = q - 13'd9;
-        if (q >= 13'd9 && rel < 13'(WIDE ? 2048 : 4096) && rel[0] == 1'b0) begin
+        if (q >= 13'd9 && rel < 13'(UPD_WORDS) && rel[0] == 1'b0) begin
           word   = rel >> 1;
-          parity = WIDE ? word[3] : word[4];
+          parity = word[3 + NARROW];
           for (int p = 0; p < 8; p++) begin
             rf_read_en_d[p]    = 1'b1;
             rf_read_entry_d[p] = {1'b0, parity, 3'(p)};
@@ -534,9 +533,9 @@ module hist_sequencer #(
         end
 
         rel = q - 13'd10;
-        if (q >= 13'd10 && rel < 13'(WIDE ? 2048 : 4096) && rel[0] == 1'b0) begin
+        if (q >= 13'd10 && rel < 13'(UPD_WORDS) && rel[0] == 1'b0) begin
           word    = rel >> 1;
-          speaker = WIDE ? word[2:0] : word[3:1];
+          speaker = 3'(word >> NARROW);
           coef_load_d          = 1'b1;
           coef_half_common_d   = !WIDE;
           coef_half_d          = word[0];
@@ -550,9 +549,9 @@ module hist_sequencer #(
         end
 
         rel = q - 13'd11;
-        if (q >= 13'd11 && rel < 13'(WIDE ? 2048 : 4096) && rel[0] == 1'b0) begin
+        if (q >= 13'd11 && rel < 13'(UPD_WORDS) && rel[0] == 1'b0) begin
           word    = rel >> 1;
-          speaker = WIDE ? word[2:0] : word[3:1];
+          speaker = 3'(word >> NARROW);
           a_load_d             = 1'b1;
           sample_half_common_d = 1'b1;
           sample_half_d        = speaker[0];
@@ -561,15 +560,15 @@ module hist_sequencer #(
         end
 
         rel = q - 13'd15;
-        if (q >= 13'd15 && rel < 13'(WIDE ? 2048 : 4096) && rel[0] == 1'b0) begin
-          tapwrite_lane_low_d  = WIDE ? 1'b1 : ~rel[1];
-          tapwrite_lane_high_d = WIDE ? 1'b1 : rel[1];
+        if (q >= 13'd15 && rel < 13'(UPD_WORDS) && rel[0] == 1'b0) begin
+          tapwrite_lane_low_d  = WIDE | ~rel[1];
+          tapwrite_lane_high_d = WIDE | rel[1];
         end
 
         // write-back four words behind the read (two lane words at 8 lanes)
         rel = q - 13'd17;
-        if (q >= 13'd17 && rel < 13'(WIDE ? 2048 : 4096) && (WIDE ? rel[0] == 1'b0 : rel[1:0] == 2'd1)) begin
-          word = WIDE ? (rel >> 1) : (rel >> 2);
+        if (q >= 13'd17 && rel < 13'(UPD_WORDS) && (rel & UPD_PAIR) == 13'(NARROW)) begin
+          word = rel >> (1 + NARROW);
           for (int b = 0; b < 8; b++) begin
             tap_men_d[b]  = 1'b1;
             tap_wen_d[b]  = 1'b1;
