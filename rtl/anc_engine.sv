@@ -262,18 +262,149 @@ module anc_engine #(
   );
 
   // MEMORIES
-  mem_sram1024x64 u_tap0 (.clk(clk_core), .rst_n(rst_sync_n), .scan_en(scan_en), .men(tap_men[0]), .wen(tap_wen[0]), .ren(tap_ren[0]), .addr(tap_addr[0]), .din(tap_din[0]), .dout(tap_word[0]));
-  mem_sram1024x64 u_tap1 (.clk(clk_core), .rst_n(rst_sync_n), .scan_en(scan_en), .men(tap_men[1]), .wen(tap_wen[1]), .ren(tap_ren[1]), .addr(tap_addr[1]), .din(tap_din[1]), .dout(tap_word[1]));
-  mem_sram1024x64 u_tap2 (.clk(clk_core), .rst_n(rst_sync_n), .scan_en(scan_en), .men(tap_men[2]), .wen(tap_wen[2]), .ren(tap_ren[2]), .addr(tap_addr[2]), .din(tap_din[2]), .dout(tap_word[2]));
-  mem_sram1024x64 u_tap3 (.clk(clk_core), .rst_n(rst_sync_n), .scan_en(scan_en), .men(tap_men[3]), .wen(tap_wen[3]), .ren(tap_ren[3]), .addr(tap_addr[3]), .din(tap_din[3]), .dout(tap_word[3]));
-  mem_sram1024x64 u_tap4 (.clk(clk_core), .rst_n(rst_sync_n), .scan_en(scan_en), .men(tap_men[4]), .wen(tap_wen[4]), .ren(tap_ren[4]), .addr(tap_addr[4]), .din(tap_din[4]), .dout(tap_word[4]));
-  mem_sram1024x64 u_tap5 (.clk(clk_core), .rst_n(rst_sync_n), .scan_en(scan_en), .men(tap_men[5]), .wen(tap_wen[5]), .ren(tap_ren[5]), .addr(tap_addr[5]), .din(tap_din[5]), .dout(tap_word[5]));
-  mem_sram1024x64 u_tap6 (.clk(clk_core), .rst_n(rst_sync_n), .scan_en(scan_en), .men(tap_men[6]), .wen(tap_wen[6]), .ren(tap_ren[6]), .addr(tap_addr[6]), .din(tap_din[6]), .dout(tap_word[6]));
-  mem_sram1024x64 u_tap7 (.clk(clk_core), .rst_n(rst_sync_n), .scan_en(scan_en), .men(tap_men[7]), .wen(tap_wen[7]), .ren(tap_ren[7]), .addr(tap_addr[7]), .din(tap_din[7]), .dout(tap_word[7]));
-  mem_sram1024x64 u_model (.clk(clk_core), .rst_n(rst_sync_n), .scan_en(scan_en), .men(model_men), .wen(model_wen), .ren(model_ren), .addr(model_addr), .din(model_din), .dout(model_word));
-  mem_sram512x64 u_refh0 (.clk(clk_core), .rst_n(rst_sync_n), .scan_en(scan_en), .men(refh_men[0]), .wen(refh_wen[0]), .ren(refh_ren[0]), .addr(refh_addr[0]), .din(refh_din[0]), .dout(refh_word[0]));
-  mem_sram512x64 u_refh1 (.clk(clk_core), .rst_n(rst_sync_n), .scan_en(scan_en), .men(refh_men[1]), .wen(refh_wen[1]), .ren(refh_ren[1]), .addr(refh_addr[1]), .din(refh_din[1]), .dout(refh_word[1]));
-  mem_sram256x32 u_mich (.clk(clk_core), .rst_n(rst_sync_n), .scan_en(scan_en), .men(mich_men), .wen(mich_wen), .ren(mich_ren), .addr(mich_addr), .din(mich_din), .dout(mich_word));
+  mem_sram1024x64 u_tap0 (
+    .clk     (clk_core),
+    .rst_n   (rst_sync_n),
+    .scan_en (scan_en),
+    .men     (tap_men[0]),
+    .wen     (tap_wen[0]),
+    .ren     (tap_ren[0]),
+    .addr    (tap_addr[0]),
+    .din     (tap_din[0]),
+    .dout    (tap_word[0])
+  );
+
+  mem_sram1024x64 u_tap1 (
+    .clk     (clk_core),
+    .rst_n   (rst_sync_n),
+    .scan_en (scan_en),
+    .men     (tap_men[1]),
+    .wen     (tap_wen[1]),
+    .ren     (tap_ren[1]),
+    .addr    (tap_addr[1]),
+    .din     (tap_din[1]),
+    .dout    (tap_word[1])
+  );
+
+  mem_sram1024x64 u_tap2 (
+    .clk     (clk_core),
+    .rst_n   (rst_sync_n),
+    .scan_en (scan_en),
+    .men     (tap_men[2]),
+    .wen     (tap_wen[2]),
+    .ren     (tap_ren[2]),
+    .addr    (tap_addr[2]),
+    .din     (tap_din[2]),
+    .dout    (tap_word[2])
+  );
+
+  mem_sram1024x64 u_tap3 (
+    .clk     (clk_core),
+    .rst_n   (rst_sync_n),
+    .scan_en (scan_en),
+    .men     (tap_men[3]),
+    .wen     (tap_wen[3]),
+    .ren     (tap_ren[3]),
+    .addr    (tap_addr[3]),
+    .din     (tap_din[3]),
+    .dout    (tap_word[3])
+  );
+
+  mem_sram1024x64 u_tap4 (
+    .clk     (clk_core),
+    .rst_n   (rst_sync_n),
+    .scan_en (scan_en),
+    .men     (tap_men[4]),
+    .wen     (tap_wen[4]),
+    .ren     (tap_ren[4]),
+    .addr    (tap_addr[4]),
+    .din     (tap_din[4]),
+    .dout    (tap_word[4])
+  );
+
+  mem_sram1024x64 u_tap5 (
+    .clk     (clk_core),
+    .rst_n   (rst_sync_n),
+    .scan_en (scan_en),
+    .men     (tap_men[5]),
+    .wen     (tap_wen[5]),
+    .ren     (tap_ren[5]),
+    .addr    (tap_addr[5]),
+    .din     (tap_din[5]),
+    .dout    (tap_word[5])
+  );
+
+  mem_sram1024x64 u_tap6 (
+    .clk     (clk_core),
+    .rst_n   (rst_sync_n),
+    .scan_en (scan_en),
+    .men     (tap_men[6]),
+    .wen     (tap_wen[6]),
+    .ren     (tap_ren[6]),
+    .addr    (tap_addr[6]),
+    .din     (tap_din[6]),
+    .dout    (tap_word[6])
+  );
+
+  mem_sram1024x64 u_tap7 (
+    .clk     (clk_core),
+    .rst_n   (rst_sync_n),
+    .scan_en (scan_en),
+    .men     (tap_men[7]),
+    .wen     (tap_wen[7]),
+    .ren     (tap_ren[7]),
+    .addr    (tap_addr[7]),
+    .din     (tap_din[7]),
+    .dout    (tap_word[7])
+  );
+
+  mem_sram1024x64 u_model (
+    .clk     (clk_core),
+    .rst_n   (rst_sync_n),
+    .scan_en (scan_en),
+    .men     (model_men),
+    .wen     (model_wen),
+    .ren     (model_ren),
+    .addr    (model_addr),
+    .din     (model_din),
+    .dout    (model_word)
+  );
+
+  mem_sram512x64 u_refh0 (
+    .clk     (clk_core),
+    .rst_n   (rst_sync_n),
+    .scan_en (scan_en),
+    .men     (refh_men[0]),
+    .wen     (refh_wen[0]),
+    .ren     (refh_ren[0]),
+    .addr    (refh_addr[0]),
+    .din     (refh_din[0]),
+    .dout    (refh_word[0])
+  );
+
+  mem_sram512x64 u_refh1 (
+    .clk     (clk_core),
+    .rst_n   (rst_sync_n),
+    .scan_en (scan_en),
+    .men     (refh_men[1]),
+    .wen     (refh_wen[1]),
+    .ren     (refh_ren[1]),
+    .addr    (refh_addr[1]),
+    .din     (refh_din[1]),
+    .dout    (refh_word[1])
+  );
+
+  mem_sram256x32 u_mich (
+    .clk     (clk_core),
+    .rst_n   (rst_sync_n),
+    .scan_en (scan_en),
+    .men     (mich_men),
+    .wen     (mich_wen),
+    .ren     (mich_ren),
+    .addr    (mich_addr),
+    .din     (mich_din),
+    .dout    (mich_word)
+  );
 
   // REGISTER FILE
   orf_writestage u_orf_stage (
