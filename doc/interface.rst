@@ -60,8 +60,9 @@ ingress port and of the output mixer's egress port, so that after it the hub's f
 header and the mixer expects a header. The SoC integration notes repeat this rule.
 
 After reset the engine clears its memories: every tap, model and history word is written to
-zero, which takes 1,024 cycles, and ``s_axis_tready`` stays low until the clear is complete.
-The first header can be accepted in cycle 1,026 after reset is released at the latest. The
+zero, which takes 1,024 cycles. ``s_axis_tready`` stays low until the clear's last write cycle
+and is high in that cycle, so a header can be accepted on the 1,026th rising edge of
+``clk_core`` after ``rst_n`` rises; such a header is decoded after the clear has ended. The
 same clear runs on a ``CLEAR`` packet. A clear does not change the registers, the status
 counters or the frame index.
 
