@@ -42,6 +42,8 @@ module anc_engine #(
   logic        mic_ok;
   logic [31:0] beat_data;
   logic [63:0] word_data;
+  logic [63:0] load_word;
+  logic [31:0] rf_beat_data;
   logic [15:0] frame_tag;
   logic        adapt_en;
   logic        leak_en;
@@ -210,6 +212,8 @@ module anc_engine #(
     .beat_data          (beat_data),
     .word_data          (word_data),
     .busy               (hist_busy),
+    .load_word          (load_word),
+    .rf_beat_data       (rf_beat_data),
     .tap_men            (tap_men),
     .tap_wen            (tap_wen),
     .tap_ren            (tap_ren),
@@ -414,7 +418,7 @@ module anc_engine #(
     .write_en     (rf_write_en),
     .write_entry  (rf_write_entry),
     .port0_source (rf_port0_source),
-    .ingress_beat (beat_data),
+    .ingress_beat (rf_beat_data),
     .refh0_word   (refh_word[0]),
     .refh1_word   (refh_word[1]),
     .mich_word    (mich_word),
@@ -500,7 +504,7 @@ module anc_engine #(
     .rst_n          (rst_sync_n),
     .scan_en        (scan_en),
     .lane_result    (lane_result),
-    .load_word      (word_data),
+    .load_word      (load_word),
     .load_bank      (tapwrite_load_bank),
     .load_zero      (tapwrite_zero),
     .lane_load_low  (tapwrite_lane_low),

@@ -28,6 +28,8 @@ module hist_sequencer #(
   input  logic [31:0]            beat_data,
   input  logic [63:0]            word_data,
   output logic                   busy,
+  output logic [63:0]            load_word,
+  output logic [31:0]            rf_beat_data,
 
   // memory commands
   output logic [7:0]             tap_men,
@@ -116,13 +118,26 @@ module hist_sequencer #(
 
   phase_t      phase;
   phase_t      phase_next;
-  phase_t      dec_phase;
   logic [12:0] count;
   logic [12:0] count_next;
-  logic [12:0] dec_count;
   logic [7:0]  frame_index;
   logic        adapt;
   logic [3:0]  readback_source;
+  logic [9:0]  readback_word;
+
+  logic        req_commit;
+  logic        req_load;
+  logic        req_load_tap;
+  logic [12:0] req_load_addr;
+  logic        req_ref;
+  logic [1:0]  req_ref_index;
+  logic        req_mic;
+  logic [1:0]  req_mic_index;
+  logic        req_mic_zero;
+  logic        req_rf_beat;
+  logic [2:0]  req_rf_entry;
+  logic [31:0] req_beat;
+  logic        req_beat_clk;
 
   logic [7:0]       tap_men_d;
   logic [7:0]       tap_wen_d;
@@ -176,36 +191,21 @@ module hist_sequencer #(
   logic             mich_din_clk;
 
   // PHASE
-  // A start from the ingress is decoded in the cycle it is seen
-  always_comb begin
-    dec_phase = phase;
-    dec_count = count;
-    if (clear_start) begin
-      dec_phase = PH_CLEAR;
-      dec_count = 13'd0;
-    end else if (commit) begin
-      dec_phase = PH_FIR;
-      dec_count = 13'd0;
-    end else if (readback_start) begin
-      dec_phase = PH_READ;
-      dec_count = 13'd0;
-    end
-  end
-
+  // A start from the ingress sets the phase and count, so the pass begins in the next cycle
   assign adapt = adapt_en & mic_ok;
 
   always_comb begin
-    phase_next = dec_phase;
-    count_next = dec_count + 13'd1;
-    case (dec_phase)
+    phase_next = phase;
+    count_next = count + 13'd1;
+    case (phase)
       PH_CLEAR: begin
-        if (dec_count == 13'd1023) begin
+        if (count == 13'd1023) begin
           phase_next = PH_IDLE;
           count_next = 13'd0;
         end
       end
       PH_FIR: begin
-        if (dec_count == 13'(FIR_LEN - 1)) begin
+        if (count == 13'(FIR_LEN - 1)) begin
           count_next = 13'd0;
           phase_next = PH_WAIT;
           if (mic_done) begin
@@ -220,19 +220,19 @@ module hist_sequencer #(
         end
       end
       PH_ADJ: begin
-        if (dec_count == 13'(ADJ_LEN - 1)) begin
+        if (count == 13'(ADJ_LEN - 1)) begin
           phase_next = PH_UPD;
           count_next = 13'd0;
         end
       end
       PH_UPD: begin
-        if (dec_count == 13'(UPD_LEN - 1)) begin
+        if (count == 13'(UPD_LEN - 1)) begin
           phase_next = PH_IDLE;
           count_next = 13'd0;
         end
       end
       PH_READ: begin
-        if (dec_count == 13'(READ_LEN - 1)) begin
+        if (count == 13'(READ_LEN - 1)) begin
           phase_next = PH_IDLE;
           count_next = 13'd0;
         end
@@ -241,6 +241,17 @@ module hist_sequencer #(
         count_next = 13'd0;
       end
     endcase
+
+    if (clear_start) begin
+      phase_next = PH_CLEAR;
+      count_next = 13'd0;
+    end else if (commit) begin
+      phase_next = PH_FIR;
+      count_next = 13'd0;
+    end else if (readback_start) begin
+      phase_next = PH_READ;
+      count_next = 13'd0;
+    end
   end
 
   // Reset starts the clear of every memory: the reset state of the command registers is
@@ -251,20 +262,66 @@ module hist_sequencer #(
       count           <= 13'd1;
       frame_index     <= 8'd0;
       readback_source <= 4'd0;
+      readback_word   <= 10'd0;
     end else begin
       phase <= phase_next;
       count <= count_next;
-      if (commit) begin
+      if (req_commit) begin
         frame_index <= frame_index + 8'd1;
       end
       if (readback_start) begin
         readback_source <= (readback_space == 2'd1) ? 4'd8 : {1'b0, readback_addr[12:10]};
+        readback_word   <= readback_addr[9:0];
       end
     end
   end
 
   // The header that follows a clear may be taken at the edge that makes its last write
-  assign busy = (phase != PH_IDLE) && !((phase == PH_CLEAR) && (count == 13'd1023));
+  assign busy = ((phase != PH_IDLE) && !((phase == PH_CLEAR) && (count == 13'd1023))) || req_load;
+
+  // REQUEST REGISTERS
+  // Packet writes of the ingress act one cycle after they are seen, as the passes do, so
+  // every memory command is decoded from registers of this unit.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      req_commit  <= 1'b0;
+      req_load    <= 1'b0;
+      req_ref     <= 1'b0;
+      req_mic     <= 1'b0;
+      req_rf_beat <= 1'b0;
+    end else begin
+      req_commit  <= commit;
+      req_load    <= load_write;
+      req_ref     <= ref_write;
+      req_mic     <= mic_write;
+      req_rf_beat <= rf_beat_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    req_load_tap  <= load_is_tap;
+    req_load_addr <= load_addr;
+    req_ref_index <= ref_word_index;
+    req_mic_index <= mic_word_index;
+    req_mic_zero  <= mic_zero;
+    req_rf_entry  <= rf_beat_entry;
+  end
+
+  cg_gate u_req_beat_gate (
+    .clk       (clk),
+    .enable    (load_write | ref_write | mic_write | rf_beat_write),
+    .scan_en   (scan_en),
+    .clk_gated (req_beat_clk)
+  );
+
+  always_ff @(posedge req_beat_clk) begin
+    req_beat <= beat_data;
+  end
+
+  // The low half of a word stays in the ingress hold register for the cycle after its write,
+  // since the next word's low half is held one cycle later at the earliest.
+  assign load_word    = {req_beat, word_data[31:0]};
+  assign rf_beat_data = req_beat;
 
   // COMMAND DECODE
   always_comb begin
@@ -277,7 +334,7 @@ module hist_sequencer #(
     logic [2:0]  speaker;
     logic        half;
 
-    q       = dec_count;
+    q       = count;
     rel     = 13'd0;
     word    = 13'd0;
     window  = 7'd0;
@@ -335,7 +392,7 @@ module hist_sequencer #(
     reduce_adjoint_d     = 1'b0;
     reply_capture_d      = 1'b0;
 
-    case (dec_phase)
+    case (phase)
       // CLEAR: zero to every word, all macros in parallel
       PH_CLEAR: begin
         for (int b = 0; b < 8; b++) begin
@@ -580,14 +637,14 @@ module hist_sequencer #(
       // READBACK: one model or tap word into the reply buffer
       PH_READ: begin
         if (q == 13'd0) begin
-          if (readback_space == 2'd1) begin
+          if (readback_source[3]) begin
             model_men_d  = 1'b1;
             model_ren_d  = 1'b1;
-            model_addr_d = readback_addr[9:0];
+            model_addr_d = readback_word;
           end else begin
-            tap_men_d[readback_addr[12:10]]  = 1'b1;
-            tap_ren_d[readback_addr[12:10]]  = 1'b1;
-            tap_addr_d[readback_addr[12:10]] = readback_addr[9:0];
+            tap_men_d[readback_source[2:0]]  = 1'b1;
+            tap_ren_d[readback_source[2:0]]  = 1'b1;
+            tap_addr_d[readback_source[2:0]] = readback_word;
           end
         end
         reply_capture_d = (q == 13'd2);
@@ -605,38 +662,39 @@ module hist_sequencer #(
 
     // INGRESS WRITES
     // Loads arrive only while idle, reference beats before the commit, mic beats during the FIR
-    if (load_write) begin
-      if (load_is_tap) begin
-        tap_men_d[load_addr[12:10]]          = 1'b1;
-        tap_wen_d[load_addr[12:10]]          = 1'b1;
-        tap_addr_d[load_addr[12:10]]         = load_addr[9:0];
-        tapwrite_load_bank[load_addr[12:10]] = 1'b1;
+    if (req_load) begin
+      if (req_load_tap) begin
+        tap_men_d[req_load_addr[12:10]]          = 1'b1;
+        tap_wen_d[req_load_addr[12:10]]          = 1'b1;
+        tap_addr_d[req_load_addr[12:10]]         = req_load_addr[9:0];
+        tapwrite_load_bank[req_load_addr[12:10]] = 1'b1;
       end else begin
         model_men_d  = 1'b1;
         model_wen_d  = 1'b1;
-        model_addr_d = load_addr[9:0];
-        model_din_d  = word_data;
+        model_addr_d = req_load_addr[9:0];
+        model_din_d  = load_word;
       end
     end
 
-    if (ref_write) begin
-      refh_men_d[ref_word_index[1]]  = 1'b1;
-      refh_wen_d[ref_word_index[1]]  = 1'b1;
-      refh_addr_d[ref_word_index[1]] = {frame_index + 8'd1, ref_word_index[0]};
-      refh_din_d[ref_word_index[1]]  = word_data;
+    // References of the frame after n go to slot n + 1; the index advances with their last write
+    if (req_ref) begin
+      refh_men_d[req_ref_index[1]]  = 1'b1;
+      refh_wen_d[req_ref_index[1]]  = 1'b1;
+      refh_addr_d[req_ref_index[1]] = {frame_index + 8'd1, req_ref_index[0]};
+      refh_din_d[req_ref_index[1]]  = load_word;
     end
 
-    if (mic_write) begin
+    if (req_mic) begin
       mich_men_d  = 1'b1;
       mich_wen_d  = 1'b1;
-      mich_addr_d = {frame_index[5:0], mic_word_index};
-      mich_din_d  = mic_zero ? 32'd0 : beat_data;
+      mich_addr_d = {frame_index[5:0], req_mic_index};
+      mich_din_d  = req_mic_zero ? 32'd0 : req_beat;
     end
 
-    if (rf_beat_write) begin
+    if (req_rf_beat) begin
       rf_write_en[0]    = 1'b1;
       rf_port0_source   = SOURCE_INGRESS;
-      rf_write_entry[0] = {2'b00, rf_beat_entry};
+      rf_write_entry[0] = {2'b00, req_rf_entry};
     end
   end
 
@@ -797,12 +855,15 @@ module hist_sequencer #(
   end
 
   assert property (@(posedge clk) disable iff (!rst_n) (commit || clear_start || readback_start) |-> (phase == PH_IDLE));
-  assert property (@(posedge clk) disable iff (!rst_n) !(load_write && phase != PH_IDLE));
+  assert property (@(posedge clk) disable iff (!rst_n) !(req_load && phase != PH_IDLE));
 
   // A packet's write never meets a pass on one memory or write port
-  assert property (@(posedge clk) disable iff (!rst_n) !(load_write && (pass_tap || pass_model)));
-  assert property (@(posedge clk) disable iff (!rst_n) !(ref_write && pass_refh[ref_word_index[1]]));
-  assert property (@(posedge clk) disable iff (!rst_n) !(mic_write && pass_mich));
-  assert property (@(posedge clk) disable iff (!rst_n) !(rf_beat_write && pass_port0));
+  assert property (@(posedge clk) disable iff (!rst_n) !(req_load && (pass_tap || pass_model)));
+  assert property (@(posedge clk) disable iff (!rst_n) !(req_ref && pass_refh[req_ref_index[1]]));
+  assert property (@(posedge clk) disable iff (!rst_n) !(req_mic && pass_mich));
+  assert property (@(posedge clk) disable iff (!rst_n) !(req_rf_beat && pass_port0));
+
+  // The low half of a load or reference word is unchanged when its write is decoded
+  assert property (@(posedge clk) disable iff (!rst_n) (load_write || ref_write) |=> $stable(word_data[31:0]));
 
 endmodule
