@@ -1,5 +1,4 @@
 #!/usr/bin/env bash
-# Runs the bench against anc_engine built with LANES = 8; exits non-zero on any failure.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -7,6 +6,10 @@ build=build/bench/lanes8
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 runs=("+test=workload" "+test=delay")
 mkdir -p "$build"
+
+# One run at a time in a shared checkout, since each run rebuilds the same folder
+exec 9> "$build.lock"
+flock 9
 
 # BENCH COPY WITH THE DUT AT 8 LANES
 sed 's/^  anc_engine dut (/  anc_engine #(.LANES(8)) dut (/' tb/anc_engine_tb.sv > "$build/anc_engine_tb.sv"
