@@ -19,7 +19,13 @@ module sync_reset (
     end
   end
 
-  // Scan test drives the reset tree straight from the port
-  assign rst_sync_n = test_mode ? rst_n : stage2;
+  // Scan test drives the reset tree straight from the port, through one kit cell so that
+  // the selected reset cannot glitch as gates built by synthesis could
+  sg13g2_mux2_1 u_bypass (
+    .A0 (stage2),
+    .A1 (rst_n),
+    .S  (test_mode),
+    .X  (rst_sync_n)
+  );
 
 endmodule
