@@ -16,3 +16,7 @@ PICTURE_RUN = openroad -exit -no_splash -threads 4
 
 # Commands that the CI tool check looks for
 TOOL_COMMANDS := gatesyn laypnr poppy eqcheck
+
+# LAYOUT HOOKS
+# Options of the place-and-route tool's own, sourced by the layout scripts
+export PNR_HOOKS := tools/layout_hooks.tcl
