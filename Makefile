@@ -10,7 +10,7 @@ SYNTH_DIR := $(BUILD)/synth
 export SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
 LAYOUT := $(BUILD)/layout
 
-.PHONY: synth floorplan place early check-floorplan check-floorplan-faults picture clean-layout
+.PHONY: synth floorplan place cts grt route finish eco final early check-floorplan check-floorplan-faults picture clean-layout
 
 # SYNTHESIS
 synth: $(SYNTH_NETLIST)
@@ -44,6 +44,56 @@ $(LAYOUT)/3_gpl.odb: $(LAYOUT)/2_pdn.odb flow/global_place.tcl flow/scan_stitch.
 $(LAYOUT)/3_place.def: $(LAYOUT)/3_gpl.odb flow/place.tcl
 	PREVIOUS_DB=$< STAGE_DB=$(LAYOUT)/3_place.odb STAGE_DEF=$@ STAGE_DIR=$(LAYOUT) \
 		$(PNR_RUN) flow/place.tcl > $(LAYOUT)/3_place.log 2>&1 || (tail -20 $(LAYOUT)/3_place.log; exit 1)
+
+cts: $(LAYOUT)/4_cts.odb
+
+$(LAYOUT)/4_cts.odb: $(LAYOUT)/3_place.def flow/cts.tcl flow/corners.tcl flow/orf_group.tcl flow/stage_reports.tcl $(PNR_HOOKS)
+	PREVIOUS_DB=$(LAYOUT)/3_place.odb STAGE_DB=$@ STAGE_DIR=$(LAYOUT) \
+		$(PNR_RUN) flow/cts.tcl > $(LAYOUT)/4_cts.log 2>&1 || (tail -20 $(LAYOUT)/4_cts.log; exit 1)
+
+grt: $(LAYOUT)/5_grt.odb
+
+$(LAYOUT)/5_grt.odb: $(LAYOUT)/4_cts.odb flow/grt.tcl flow/route_setup.tcl
+	PREVIOUS_DB=$< STAGE_DB=$@ STAGE_DIR=$(LAYOUT) \
+		$(PNR_RUN) flow/grt.tcl > $(LAYOUT)/5_grt.log 2>&1 || (tail -20 $(LAYOUT)/5_grt.log; exit 1)
+	OUTLINE_DB=$@ OUTLINE=$(LAYOUT)/grt_outline.txt $(PNR_RUN) flow/congestion_outline.tcl > $(LAYOUT)/grt_outline.log 2>&1
+	$(PYTHON_EXE) flow/congestion_picture.py $(LAYOUT)/grt_outline.txt $(LAYOUT)/grt_congestion.rpt $(LAYOUT)/grt_congestion.png
+
+route: $(LAYOUT)/6_route.odb
+
+$(LAYOUT)/6_route.odb: $(LAYOUT)/5_grt.odb flow/route.tcl flow/pin_clearance.tcl
+	PREVIOUS_DB=$< STAGE_DB=$@ STAGE_DIR=$(LAYOUT) \
+		$(PNR_RUN) flow/route.tcl > $(LAYOUT)/6_route.log 2>&1 || (tail -20 $(LAYOUT)/6_route.log; exit 1)
+
+finish: $(LAYOUT)/6_final.odb
+
+$(LAYOUT)/6_final.odb: $(LAYOUT)/6_route.odb flow/finish.tcl
+	PREVIOUS_DB=$< STAGE_DB=$@ STAGE_DIR=$(LAYOUT) \
+		$(PNR_RUN) flow/finish.tcl > $(LAYOUT)/6_final.log 2>&1 || (tail -20 $(LAYOUT)/6_final.log; exit 1)
+
+# ECO
+# Mends the last timing misses on the routed database; without any it passes the database on.
+eco: $(LAYOUT)/7_eco.odb
+
+$(LAYOUT)/7_eco.odb: $(LAYOUT)/6_final.odb flow/eco.tcl
+	PREVIOUS_DB=$< STAGE_DB=$@ STAGE_DIR=$(LAYOUT) \
+		$(PNR_RUN) flow/eco.tcl > $(LAYOUT)/7_eco.log 2>&1 || (tail -20 $(LAYOUT)/7_eco.log; exit 1)
+
+# FINAL DEF AND GDS
+FINAL := $(BUILD)/final
+final: $(FINAL)/$(DESIGN_TOP).gds
+
+$(FINAL)/$(DESIGN_TOP).def: $(LAYOUT)/7_eco.odb flow/write_def.tcl
+	mkdir -p $(FINAL)
+	DEF_DB=$< DEF=$@ $(PNR_RUN) flow/write_def.tcl > $(FINAL)/write_def.log 2>&1 || (tail -20 $(FINAL)/write_def.log; exit 1)
+
+CELL_GDS := $(FLOW_PLATFORM)/gds/sg13g2_stdcell.gds $(FLOW_PLATFORM)/gds/RM_IHPSG13_1P_1024x64_c2_bm_bist.gds \
+	$(FLOW_PLATFORM)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds $(KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds
+
+$(FINAL)/$(DESIGN_TOP).gds: $(FINAL)/$(DESIGN_TOP).def flow/stream_gds.py
+	$(PYTHON_EXE) flow/stream_gds.py $(FLOW_PLATFORM)/sg13g2.lyt $< $@ $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) -- $(CELL_GDS) \
+		> $(FINAL)/stream.log 2>&1 || (tail -20 $(FINAL)/stream.log; exit 1)
+	cat $(FINAL)/stream.log
 
 # CHECKS
 early: $(LAYOUT)/3_place.def

@@ -17,6 +17,11 @@ export SLOW_LIBS := $(FLOW_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(FLOW_PLATFORM)/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib \
 	$(FLOW_PLATFORM)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
 	$(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+# Fast corner, for hold from the clock tree on: 1.32 V, -40 C (the SRAMs' views at -55 C)
+export FAST_LIBS := $(FLOW_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+	$(FLOW_PLATFORM)/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_fast_1p32V_m55C.lib \
+	$(FLOW_PLATFORM)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib \
+	$(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib
 
 # FLOORPLAN
 # Long edges north and south; the height sets the starting utilization.
@@ -46,3 +51,39 @@ export M5_PITCH := 52.92
 export SIGNAL_LAYERS := Metal2-Metal5
 export PLACE_DENSITY := 0.70
 export PLACED_UTILIZATION_MAX := 70
+
+# LAYOUT CELLS
+# Clock gates, latches, tristate drivers and the keeper are left to synthesis.
+export DONT_USE_CELLS := sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dlhq_1 sg13g2_dlhr_1 \
+	sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1 sg13g2_sdfbbp_1 sg13g2_ebufn_* sg13g2_einvn_*
+
+# CLOCK TREE
+export CTS_BUFFERS := sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CTS_ROOT_BUFFER := sg13g2_buf_16
+export CTS_CLUSTER_SIZE := 8
+export CTS_MAX_SKEW := 0.15
+export SRAM_ROOT_BUFFER := sg13g2_buf_8
+export SRAM_DELAY_BUFFER := sg13g2_buf_2
+# Lead of the memories' clock over their capture registers, in ns
+export SRAM_LEAD_MIN := 0.5
+export SRAM_LEAD_MAX := 0.8
+export CTS_SETUP_MARGIN := 0.3
+# The memories' input hold reaches 1.1 ns at the slow corner.
+export HOLD_MARGIN := 0.1
+
+# GLOBAL ROUTE
+export CLOCK_LAYERS := Metal2-Metal5
+# Capacity taken off each layer for pin access and vias
+export GRT_ADJUSTMENTS := Metal2 0.5 Metal3 0.35 Metal4 0.15 Metal5 0.15
+export ANTENNA_DIODE := sg13g2_antennanp
+export ANTENNA_MARGIN := 10
+
+# DETAILED ROUTE
+export DROUTE_END_ITER := 64
+
+# FINISH
+export FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+export RCX_RULES := $(FLOW_PLATFORM)/IHP_rcx_patterns.rules
+
+# ECO
+export ECO_HOLD_MARGIN := 0.05

@@ -1,0 +1,18 @@
+read_db $::env(PREVIOUS_DB)
+source flow/corners.tcl
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+source flow/route_setup.tcl
+source flow/stage_reports.tcl
+source flow/pin_clearance.tcl
+
+# PINS
+move_pins_clear_of_straps [ord::microns_to_dbu 0.48] [ord::microns_to_dbu 0.5]
+
+# DETAILED ROUTE
+# The guides come from a fresh global route of the saved placement.
+set reports $::env(STAGE_DIR)
+global_route
+detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
+
+write_db $::env(STAGE_DB)
