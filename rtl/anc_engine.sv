@@ -84,9 +84,9 @@ module anc_engine #(
 
   // tap write data
   logic [7:0] tapwrite_load_bank;
-  logic       tapwrite_zero;
-  logic       tapwrite_lane_low;
-  logic       tapwrite_lane_high;
+  logic [7:0] tapwrite_zero;
+  logic [7:0] tapwrite_lane_low;
+  logic [7:0] tapwrite_lane_high;
 
   // register file
   logic [3:0]       rf_write_en;
@@ -106,7 +106,7 @@ module anc_engine #(
   logic       coef_half;
   logic       a_load;
   logic       b_coef_load;
-  logic       b_rf_load;
+  logic [7:0] b_rf_load;
   logic       sample_half_common;
   logic       sample_half;
   logic       mul_en;
@@ -122,7 +122,7 @@ module anc_engine #(
   logic [LANES-1:0][31:0] lane_result;
   logic        reduce_valid;
   logic [2:0]  reduce_slot;
-  logic        reduce_adjoint;
+  logic [7:0]  reduce_adjoint;
   logic        result_valid;
   logic [2:0]  result_slot;
   logic        result_adjoint;
@@ -459,7 +459,7 @@ module anc_engine #(
       .coef_half          (coef_half),
       .a_load             (a_load),
       .b_coef_load        (b_coef_load),
-      .b_rf_load          (b_rf_load),
+      .b_rf_load          (b_rf_load[r / PER_SLICE]),
       .sample_half_common (sample_half_common),
       .sample_half        (sample_half),
       .mul_en             (mul_en),

@@ -54,9 +54,9 @@ module hist_sequencer #(
 
   // tap write data
   output logic [7:0]             tapwrite_load_bank,
-  output logic                   tapwrite_zero,
-  output logic                   tapwrite_lane_low,
-  output logic                   tapwrite_lane_high,
+  output logic [7:0]             tapwrite_zero,
+  output logic [7:0]             tapwrite_lane_low,
+  output logic [7:0]             tapwrite_lane_high,
 
   // register file
   output logic [3:0]             rf_write_en,
@@ -72,7 +72,7 @@ module hist_sequencer #(
   output logic                   coef_half,
   output logic                   a_load,
   output logic                   b_coef_load,
-  output logic                   b_rf_load,
+  output logic [7:0]             b_rf_load,
   output logic                   sample_half_common,
   output logic                   sample_half,
   output logic                   mul_en,
@@ -86,7 +86,7 @@ module hist_sequencer #(
   // reduction and reply
   output logic                   reduce_valid,
   output logic [2:0]             reduce_slot,
-  output logic                   reduce_adjoint,
+  output logic [7:0]             reduce_adjoint,
   output logic                   reply_capture,
   output logic [3:0]             reply_source
 );
@@ -134,8 +134,6 @@ module hist_sequencer #(
   logic        req_mic;
   logic [1:0]  req_mic_index;
   logic        req_mic_zero;
-  logic        req_rf_beat;
-  logic [2:0]  req_rf_entry;
   logic [31:0] req_beat;
   logic        req_beat_clk;
 
@@ -160,6 +158,9 @@ module hist_sequencer #(
   logic [31:0]      mich_din_d;
   logic             tapwrite_lane_low_d;
   logic             tapwrite_lane_high_d;
+  logic [3:0]       rf_write_en_d;
+  logic [3:0][4:0]  rf_write_entry_d;
+  logic [1:0]       rf_port0_source_d;
   logic [7:0]       rf_read_en_d;
   logic [7:0][4:0]  rf_read_entry_d;
   logic             coef_load_d;
@@ -288,13 +289,11 @@ module hist_sequencer #(
       req_load    <= 1'b0;
       req_ref     <= 1'b0;
       req_mic     <= 1'b0;
-      req_rf_beat <= 1'b0;
     end else begin
       req_commit  <= commit;
       req_load    <= load_write;
       req_ref     <= ref_write;
       req_mic     <= mic_write;
-      req_rf_beat <= rf_beat_write;
     end
   end
 
@@ -304,7 +303,6 @@ module hist_sequencer #(
     req_ref_index <= ref_word_index;
     req_mic_index <= mic_word_index;
     req_mic_zero  <= mic_zero;
-    req_rf_entry  <= rf_beat_entry;
   end
 
   cg_gate u_req_beat_gate (
@@ -363,12 +361,11 @@ module hist_sequencer #(
     mich_addr_d          = mich_addr;
     mich_din_d           = mich_din;
     tapwrite_load_bank   = 8'd0;
-    tapwrite_zero        = 1'b0;
     tapwrite_lane_low_d  = 1'b0;
     tapwrite_lane_high_d = 1'b0;
-    rf_write_en          = 4'd0;
-    rf_write_entry       = '0;
-    rf_port0_source      = SOURCE_INGRESS;
+    rf_write_en_d        = 4'd0;
+    rf_write_entry_d     = '0;
+    rf_port0_source_d    = SOURCE_INGRESS;
     rf_read_en_d         = 8'd0;
     rf_read_entry_d      = rf_read_entry;
     coef_load_d          = 1'b0;
@@ -401,7 +398,6 @@ module hist_sequencer #(
           tap_addr_d[b] = q[9:0];
         end
         tapwrite_load_bank = 8'hff;
-        tapwrite_zero      = 1'b1;
         model_men_d        = 1'b1;
         model_wen_d        = 1'b1;
         model_addr_d       = q[9:0];
@@ -471,18 +467,20 @@ module hist_sequencer #(
           end
         end
 
-        rel    = q - 13'd3;
+        // The write stage takes a register-file write in the cycle it is due, so it is decoded
+        // one count early and registered
+        rel    = q - 13'd2;
         window = 7'(rel >> (3 + NARROW));
         word   = rel & 13'((8 << NARROW) - 1);
-        if (q >= 13'd3 && rel < 13'(FIR_WORDS) && window != 7'd127 && (word == 13'd3 || word == 13'd4)) begin
-          parity          = ~window[0];
-          half            = (word == 13'd4);
-          rf_write_en     = 4'hf;
-          rf_port0_source = SOURCE_REFH;
-          rf_write_entry[0] = {1'b0, parity, 1'b0, half, 1'b0};
-          rf_write_entry[1] = {1'b0, parity, 1'b0, half, 1'b1};
-          rf_write_entry[2] = {1'b0, parity, 1'b1, half, 1'b0};
-          rf_write_entry[3] = {1'b0, parity, 1'b1, half, 1'b1};
+        if (q >= 13'd2 && rel < 13'(FIR_WORDS) && window != 7'd127 && (word == 13'd3 || word == 13'd4)) begin
+          parity              = ~window[0];
+          half                = (word == 13'd4);
+          rf_write_en_d       = 4'hf;
+          rf_port0_source_d   = SOURCE_REFH;
+          rf_write_entry_d[0] = {1'b0, parity, 1'b0, half, 1'b0};
+          rf_write_entry_d[1] = {1'b0, parity, 1'b0, half, 1'b1};
+          rf_write_entry_d[2] = {1'b0, parity, 1'b1, half, 1'b0};
+          rf_write_entry_d[3] = {1'b0, parity, 1'b1, half, 1'b1};
         end
       end
 
@@ -495,11 +493,11 @@ module hist_sequencer #(
           mich_addr_d = {slot[5:0], q[3], q[0]};
         end
 
-        rel = q - 13'd3;
-        if (q >= 13'd3 && rel < 13'd1024 && rel[2:1] == 2'd0) begin
-          rf_write_en[0]    = 1'b1;
-          rf_port0_source   = SOURCE_MICH;
-          rf_write_entry[0] = {3'b100, rel[3], rel[0]};
+        rel = q - 13'd2;
+        if (q >= 13'd2 && rel < 13'd1024 && rel[2:1] == 2'd0) begin
+          rf_write_en_d[0]    = 1'b1;
+          rf_port0_source_d   = SOURCE_MICH;
+          rf_write_entry_d[0] = {3'b100, rel[3], rel[0]};
         end
 
         rel = q - 13'd7;
@@ -554,18 +552,18 @@ module hist_sequencer #(
           end
         end
 
-        rel    = q - 13'd3;
+        rel    = q - 13'd2;
         window = 7'(rel >> (4 + NARROW));
         word   = rel & 13'((16 << NARROW) - 1);
-        if (q >= 13'd3 && rel < 13'(UPD_WORDS) && word < 13'd2) begin
-          parity          = window[0];
-          half            = word[0];
-          rf_write_en     = 4'hf;
-          rf_port0_source = SOURCE_REFH;
-          rf_write_entry[0] = {1'b0, parity, 1'b0, half, 1'b0};
-          rf_write_entry[1] = {1'b0, parity, 1'b0, half, 1'b1};
-          rf_write_entry[2] = {1'b0, parity, 1'b1, half, 1'b0};
-          rf_write_entry[3] = {1'b0, parity, 1'b1, half, 1'b1};
+        if (q >= 13'd2 && rel < 13'(UPD_WORDS) && word < 13'd2) begin
+          parity              = window[0];
+          half                = word[0];
+          rf_write_en_d       = 4'hf;
+          rf_port0_source_d   = SOURCE_REFH;
+          rf_write_entry_d[0] = {1'b0, parity, 1'b0, half, 1'b0};
+          rf_write_entry_d[1] = {1'b0, parity, 1'b0, half, 1'b1};
+          rf_write_entry_d[2] = {1'b0, parity, 1'b1, half, 1'b0};
+          rf_write_entry_d[3] = {1'b0, parity, 1'b1, half, 1'b1};
         end
 
         // lane word v: tap read at 8 + 2v, x read at +1, f read and coefficient at +2
@@ -658,7 +656,7 @@ module hist_sequencer #(
     pass_model = model_men_d;
     pass_refh  = refh_men_d;
     pass_mich  = mich_men_d;
-    pass_port0 = rf_write_en[0];
+    pass_port0 = rf_write_en_d[0];
 
     // INGRESS WRITES
     // Loads arrive only while idle, reference beats before the commit, mic beats during the FIR
@@ -691,14 +689,18 @@ module hist_sequencer #(
       mich_din_d  = req_mic_zero ? 32'd0 : req_beat;
     end
 
-    if (req_rf_beat) begin
-      rf_write_en[0]    = 1'b1;
-      rf_port0_source   = SOURCE_INGRESS;
-      rf_write_entry[0] = {2'b00, req_rf_entry};
+    // A reference beat's register-file write is registered with the pass's, one cycle after it is seen
+    if (rf_beat_write) begin
+      rf_write_en_d[0]    = 1'b1;
+      rf_port0_source_d   = SOURCE_INGRESS;
+      rf_write_entry_d[0] = {2'b00, rf_beat_entry};
     end
   end
 
   // COMMAND REGISTERS
+  // Controls with several hundred loads have one register a slice or tap bank, placed by
+  // their loads: b_rf_load, reduce_adjoint and the tap write-data selects. The zero select
+  // of the tap write data is high in every cycle of the clear, so it follows the next phase.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tap_men            <= 8'hff;
@@ -713,8 +715,11 @@ module hist_sequencer #(
       mich_men           <= 1'b1;
       mich_wen           <= 1'b1;
       mich_ren           <= 1'b0;
-      tapwrite_lane_low  <= 1'b0;
-      tapwrite_lane_high <= 1'b0;
+      tapwrite_zero      <= 8'hff;
+      tapwrite_lane_low  <= 8'd0;
+      tapwrite_lane_high <= 8'd0;
+      rf_write_en        <= 4'd0;
+      rf_port0_source    <= SOURCE_INGRESS;
       rf_read_en         <= 8'd0;
       coef_load          <= 1'b0;
       coef_from_model    <= 1'b0;
@@ -722,7 +727,7 @@ module hist_sequencer #(
       coef_half          <= 1'b0;
       a_load             <= 1'b0;
       b_coef_load        <= 1'b0;
-      b_rf_load          <= 1'b0;
+      b_rf_load          <= 8'd0;
       sample_half_common <= 1'b0;
       sample_half        <= 1'b0;
       mul_en             <= 1'b0;
@@ -734,7 +739,7 @@ module hist_sequencer #(
       adjoint            <= 1'b0;
       reduce_valid       <= 1'b0;
       reduce_slot        <= 3'd0;
-      reduce_adjoint     <= 1'b0;
+      reduce_adjoint     <= 8'd0;
       reply_capture      <= 1'b0;
       reply_source       <= 4'd0;
     end else begin
@@ -750,8 +755,11 @@ module hist_sequencer #(
       mich_men           <= mich_men_d;
       mich_wen           <= mich_wen_d;
       mich_ren           <= mich_ren_d;
-      tapwrite_lane_low  <= tapwrite_lane_low_d;
-      tapwrite_lane_high <= tapwrite_lane_high_d;
+      tapwrite_zero      <= {8{phase_next == PH_CLEAR}};
+      tapwrite_lane_low  <= {8{tapwrite_lane_low_d}};
+      tapwrite_lane_high <= {8{tapwrite_lane_high_d}};
+      rf_write_en        <= rf_write_en_d;
+      rf_port0_source    <= rf_port0_source_d;
       rf_read_en         <= rf_read_en_d;
       coef_load          <= coef_load_d;
       coef_from_model    <= coef_from_model_d;
@@ -759,7 +767,7 @@ module hist_sequencer #(
       coef_half          <= coef_half_d;
       a_load             <= a_load_d;
       b_coef_load        <= b_coef_load_d;
-      b_rf_load          <= b_rf_load_d;
+      b_rf_load          <= {8{b_rf_load_d}};
       sample_half_common <= sample_half_common_d;
       sample_half        <= sample_half_d;
       mul_en             <= mul_en_d;
@@ -771,7 +779,7 @@ module hist_sequencer #(
       adjoint            <= adjoint_d;
       reduce_valid       <= reduce_valid_d;
       reduce_slot        <= reduce_slot_d;
-      reduce_adjoint     <= reduce_adjoint_d;
+      reduce_adjoint     <= {8{reduce_adjoint_d}};
       reply_capture      <= reply_capture_d;
       reply_source       <= readback_source;
     end
@@ -846,7 +854,8 @@ module hist_sequencer #(
   end
 
   always_ff @(posedge clk) begin
-    rf_read_entry <= rf_read_entry_d;
+    rf_read_entry  <= rf_read_entry_d;
+    rf_write_entry <= rf_write_entry_d;
   end
 
   // INVARIANTS
@@ -861,7 +870,7 @@ module hist_sequencer #(
   assert property (@(posedge clk) disable iff (!rst_n) !(req_load && (pass_tap || pass_model)));
   assert property (@(posedge clk) disable iff (!rst_n) !(req_ref && pass_refh[req_ref_index[1]]));
   assert property (@(posedge clk) disable iff (!rst_n) !(req_mic && pass_mich));
-  assert property (@(posedge clk) disable iff (!rst_n) !(req_rf_beat && pass_port0));
+  assert property (@(posedge clk) disable iff (!rst_n) !(rf_beat_write && pass_port0));
 
   // The low half of a load or reference word is unchanged when its write is decoded
   assert property (@(posedge clk) disable iff (!rst_n) (load_write || ref_write) |=> $stable(word_data[31:0]));

@@ -47,6 +47,9 @@ module lane_mac (
   logic               a_clk;
   logic               b_clk;
   logic [31:0]        w_hold;
+  logic [4:0]         mu_held;
+  logic [4:0]         lambda_held;
+  logic               leak_held;
   logic               w_clk;
 
   logic               mul1;
@@ -139,8 +142,13 @@ module lane_mac (
     b_op <= b_next;
   end
 
+  // The shifts are held with the tap, so each configuration register of the ingress drives
+  // sixteen copies instead of every shifter; the configuration changes only while idle.
   always_ff @(posedge w_clk) begin
-    w_hold <= coef_pipe;
+    w_hold      <= coef_pipe;
+    mu_held     <= mu;
+    lambda_held <= lambda;
+    leak_held   <= leak_en;
   end
 
   // CONTROL PIPELINE
@@ -244,8 +252,8 @@ module lane_mac (
   );
 
   always_ff @(posedge stage_clk) begin
-    step      <= gradient >>> mu;
-    leak_term <= leak_en ? ($signed(w_hold) >>> lambda) : 32'sd0;
+    step      <= gradient >>> mu_held;
+    leak_term <= leak_held ? ($signed(w_hold) >>> lambda_held) : 32'sd0;
     w_stage   <= w_hold;
   end
 
@@ -274,5 +282,6 @@ module lane_mac (
 
   // INVARIANTS
   assert property (@(posedge clk) disable iff (!rst_n) !(acc1 && !first1 && acc2 && slot1 == slot2));
+  assert property (@(posedge clk) disable iff (!rst_n) upd2 |-> (mu_held == mu && lambda_held == lambda && leak_held == leak_en));
 
 endmodule

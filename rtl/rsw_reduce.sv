@@ -8,7 +8,7 @@ module rsw_reduce #(
   input  logic [LANES-1:0][47:0] lane_value,
   input  logic                   reduce_valid,
   input  logic [2:0]             reduce_slot,
-  input  logic                   reduce_adjoint,
+  input  logic [7:0]             reduce_adjoint,     // one copy a slice; unmasked slices leave theirs unread
   output logic                   result_valid,
   output logic [2:0]             result_slot,
   output logic                   result_adjoint,
@@ -77,7 +77,7 @@ module rsw_reduce #(
       tree2_slot     <= tree1_slot;
       sum_slot       <= tree2_slot;
       result_slot    <= sum_slot;
-      pair_adjoint   <= reduce_adjoint;
+      pair_adjoint   <= reduce_adjoint[0];
       tree1_adjoint  <= pair_adjoint;
       tree2_adjoint  <= tree1_adjoint;
       sum_adjoint    <= tree2_adjoint;
@@ -100,7 +100,7 @@ module rsw_reduce #(
     always_comb begin
       slice_sum = 52'd0;
       for (int i = 0; i < PER_SLICE; i++) begin
-        if (!(reduce_adjoint && (b * PER_SLICE + i >= 4))) begin
+        if (!(reduce_adjoint[b] && (b * PER_SLICE + i >= 4))) begin
           slice_sum = slice_sum + {{4{lane_value[b * PER_SLICE + i][47]}}, lane_value[b * PER_SLICE + i]};
         end
       end

@@ -8,9 +8,9 @@ module rsw_tapwrite #(
   input  logic [LANES-1:0][31:0] lane_result,
   input  logic [63:0]            load_word,
   input  logic [7:0]             load_bank,
-  input  logic                   load_zero,
-  input  logic                   lane_load_low,
-  input  logic                   lane_load_high,
+  input  logic [7:0]             load_zero,          // one copy a bank
+  input  logic [7:0]             lane_load_low,      // one copy a bank
+  input  logic [7:0]             lane_load_high,     // one copy a bank
   output logic [7:0][63:0]       tap_din
 );
 
@@ -31,26 +31,26 @@ module rsw_tapwrite #(
     assign lane_high = lane_result[b * PER_SLICE + PER_SLICE - 1];
 
     always_comb begin
-      low_next  = load_zero ? 32'd0 : load_word[31:0];
-      high_next = load_zero ? 32'd0 : load_word[63:32];
-      if (lane_load_low) begin
+      low_next  = load_zero[b] ? 32'd0 : load_word[31:0];
+      high_next = load_zero[b] ? 32'd0 : load_word[63:32];
+      if (lane_load_low[b]) begin
         low_next = lane_low;
       end
-      if (lane_load_high) begin
+      if (lane_load_high[b]) begin
         high_next = lane_high;
       end
     end
 
     cg_gate u_low_gate (
       .clk       (clk),
-      .enable    (load_bank[b] | lane_load_low),
+      .enable    (load_bank[b] | lane_load_low[b]),
       .scan_en   (scan_en),
       .clk_gated (low_clk)
     );
 
     cg_gate u_high_gate (
       .clk       (clk),
-      .enable    (load_bank[b] | lane_load_high),
+      .enable    (load_bank[b] | lane_load_high[b]),
       .scan_en   (scan_en),
       .clk_gated (high_clk)
     );
