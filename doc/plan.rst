@@ -120,25 +120,25 @@ word and lane 2b+1 the high one; at 8 lanes one lane updates both halves in four
 Latency budget
 --------------
 
-From the 8th reference beat to the last anti-noise beat, with ``m_axis_tready`` high:
+From the 8th reference beat to the last anti-noise beat, with ``m_axis_tready`` high. C is the
+cycle whose rising edge accepts the 8th reference beat; the figures are those of the RTL at
+commit 449066c, read from the bench's workload run and the sequencer's schedule.
 
-==================================================== ==========
-Step                                                 Cycles
-==================================================== ==========
-Ingress register and register-file write             2
-First tap read and operand alignment                 3
-Multiplier (operand and product registers)           2
-FIR MACs                                             1,024
-Accumulate                                           1
-Reduction                                            4
-Round and saturate                                   2
-Egress header and 4 data beats                       5
-A reply already started                              3
-Total                                                1,046
-Bound (16,384 / 16 + 40)                             1,064
-==================================================== ==========
+==================================================== ========== ===========
+Step                                                 Cycles     Ends in
+==================================================== ========== ===========
+Commit decoded, request registered in the sequencer  2          C + 2
+First tap read, capture, operand alignment           5          C + 7
+FIR: 1,024 accumulates, one a cycle                  1,024      C + 1,031
+Read of the last slot, reduction, round, saturate    6          C + 1,037
+Egress header and 4 data beats                       6          C + 1,043
+A 3-beat reply already started                       3          C + 1,046
+Bound (16,384 / 16 + 40)                                        C + 1,064
+==================================================== ========== ===========
 
-About 18 cycles remain for pipeline stages that closure may add on long wires.
+The bench measures 1,043 cycles without a reply in progress. The 18 cycles that remain are
+for pipeline stages that closure may add on long wires; a second multiplier stage, for
+example, costs one.
 
 Operand register file
 =====================
