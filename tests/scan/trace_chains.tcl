@@ -1,0 +1,151 @@
+# DATABASE
+read_db $::env(CHECK_DB)
+set block [ord::get_db_block]
+set out $::env(CHECK_DIR)
+set chains $::env(SCAN_CHAINS)
+
+# NETLIST
+# Fill, decap and antenna cells have no function.
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[string match *fill* [$master getName]] || [string match *decap* [$master getName]]
+            || [string match *antenna* [$master getName]]} {
+            lappend physical [$master getName]
+        }
+    }
+}
+write_verilog -remove_cells $physical $out/netlist.v
+
+# FLIP-FLOPS
+# Clock gates are sequential too; they have GCLK.
+set flops {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isSequential] && ![$master isBlock] && [$master findMTerm GCLK] eq "NULL"} {
+        dict set flops [$inst getName] 0
+    }
+}
+set flop_count [dict size $flops]
+
+# CHAIN TRACE
+# From a net, through buffers, delay cells and inverters, to the scan data inputs and scan
+# outputs that it reaches. Any other cell is functional logic and ends the search there.
+proc stops_of {net inverted} {
+    set stops {}
+    set queue [list [list $net $inverted]]
+    set seen {}
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue item]
+        lassign $item net inverted
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+                lappend stops [list port [$bterm getName] $inverted]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set cell [[$inst getMaster] getName]
+            set pin [[$iterm getMTerm] getName]
+            if {$pin eq "SCD"} {
+                lappend stops [list flop $inst $inverted]
+            } elseif {[string match sg13g2_buf_* $cell] || [string match sg13g2_dlygate* $cell]} {
+                set next [[$inst findITerm X] getNet]
+                if {$next ne "NULL"} { lappend queue [list $next $inverted] }
+            } elseif {[string match sg13g2_inv_* $cell]} {
+                set next [[$inst findITerm Y] getNet]
+                if {$next ne "NULL"} { lappend queue [list $next [expr {!$inverted}]] }
+            }
+        }
+    }
+    return $stops
+}
+
+proc describe {stop} {
+    if {[lindex $stop 0] eq "port"} { return [lindex $stop 1] }
+    return [[lindex $stop 1] getName]
+}
+
+set errors 0
+set lengths {}
+set inverts {}
+set outputs {}
+set members [open $out/chain_members.txt w]
+for {set c 0} {$c < $chains} {incr c} {
+    set port [$block findBTerm "scan_in\[$c\]"]
+    if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+        puts "FAIL chain $c: scan_in\[$c\] missing or unconnected"
+        incr errors
+        lappend lengths 0
+        lappend inverts 0
+        lappend outputs -1
+        continue
+    }
+    set stops [stops_of [$port getNet] 0]
+    set length 0
+    set end ""
+    set inverted 0
+    set output -1
+    while {1} {
+        if {[llength $stops] != 1} {
+            puts "FAIL chain $c: after [expr {$length == 0 ? "scan_in\[$c\]" : $end}] ([llength $stops] next stops: [join [lmap s $stops {describe $s}] {, }])"
+            incr errors
+            break
+        }
+        lassign [lindex $stops 0] kind item inverted
+        if {$kind eq "port"} {
+            set output [string trim [string range $item [string first \[ $item] end] {[]}]
+            break
+        }
+        set name [$item getName]
+        if {[dict get $flops $name] != 0} {
+            puts "FAIL chain $c: $name is reached a second time"
+            incr errors
+            break
+        }
+        dict set flops $name [expr {$c + 1}]
+        puts $members "$c $length $name"
+        incr length
+        set end $name
+
+        # The register file's storage passes the chain on from Q_N
+        set stops {}
+        foreach {pin flip} {Q 0 Q_N 1} {
+            set iterm [$item findITerm $pin]
+            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+                lappend stops {*}[stops_of [$iterm getNet] [expr {$inverted ^ $flip}]]
+            }
+        }
+    }
+    lappend lengths $length
+    lappend inverts $inverted
+    lappend outputs $output
+    puts "chain $c: scan_in\[$c\] to scan_out\[$output\], $length flip-flops, [expr {$inverted ? "inverting" : "not inverting"}]"
+}
+close $members
+
+set total [tcl::mathop::+ {*}$lengths]
+set outside [llength [lsearch -all [dict values $flops] 0]]
+puts "chains: $total flip-flops in $chains chains, $flop_count flip-flops in the netlist, $outside in no chain"
+if {$outside != 0} {
+    incr errors
+    puts "FAIL flip-flops in no chain, for example [lrange [dict keys [dict filter $flops value 0]] 0 4]"
+}
+
+# BENCH PARAMETERS
+set header [open $out/chains.svh w]
+puts $header "// Generated by tests/scan/trace_chains.tcl from $::env(CHECK_DB)."
+puts $header "localparam int CHAINS = $chains;"
+puts $header "localparam int FLOP_COUNT = $flop_count;"
+puts $header "localparam int CHAIN_LENGTH \[CHAINS\] = '{[join $lengths {, }]};"
+puts $header "localparam bit CHAIN_INVERTS \[CHAINS\] = '{[join $inverts {, }]};"
+puts $header "localparam int CHAIN_OUTPUT \[CHAINS\] = '{[join $outputs {, }]};"
+close $header
+
+if {$errors > 0} {
+    puts "scan trace: $errors faults"
+    exit 1
+}
