@@ -4,19 +4,6 @@ set block [ord::get_db_block]
 set out $::env(CHECK_DIR)
 set chains $::env(SCAN_CHAINS)
 
-# NETLIST
-# Fill, decap and antenna cells have no function.
-set physical {}
-foreach lib [[ord::get_db] getLibs] {
-    foreach master [$lib getMasters] {
-        if {[string match *fill* [$master getName]] || [string match *decap* [$master getName]]
-            || [string match *antenna* [$master getName]]} {
-            lappend physical [$master getName]
-        }
-    }
-}
-write_verilog -remove_cells $physical $out/netlist.v
-
 # FLIP-FLOPS
 # Clock gates are sequential too; they have GCLK.
 set flops {}

@@ -3,7 +3,8 @@
 module xcheck_tb;
 
   localparam realtime PERIOD = 9.0422ns;
-  localparam int WAIT_LIMIT = 20000;
+  // Longest wait: a header held through a frame with adaptation and a clear, 5,224 cycles
+  localparam int WAIT_LIMIT = 8000;
 
   logic        clk_core = 1'b0;
   logic        rst_n = 1'b0;
@@ -61,9 +62,30 @@ module xcheck_tb;
     end
   end
 
-  // INGRESS
+  // VERDICT
   int failures = 0;
 
+  task automatic finish_run();
+    if (egress_headers[8] != 1 || egress_headers[9] != 2) begin
+      $display("FAIL egress: %0d anti-noise and %0d reply packets, 1 and 2 expected", egress_headers[8],
+               egress_headers[9]);
+      failures++;
+    end
+    if (unknown_cycles > 0) begin
+      $display("FAIL %0d of %0d cycles with an unknown control output or valid data", unknown_cycles, cycles);
+      failures++;
+    end else begin
+      $display("PASS %0d cycles after reset with known control outputs and valid data", cycles);
+    end
+    if (failures > 0) begin
+      $error("XCHECK FAIL: %0d findings", failures);
+    end else begin
+      $display("XCHECK PASS");
+    end
+    $finish;
+  endtask
+
+  // INGRESS
   task automatic send_beat(input logic [31:0] data, input logic last);
     int waited;
     s_axis_tdata = data;
@@ -77,6 +99,7 @@ module xcheck_tb;
     if (waited >= WAIT_LIMIT) begin
       $display("FAIL no s_axis_tready for %0d cycles, beat %h", WAIT_LIMIT, data);
       failures++;
+      finish_run();
     end
     @(negedge clk_core);
     s_axis_tvalid = 1'b0;
@@ -100,6 +123,7 @@ module xcheck_tb;
     if (egress_beats < beats) begin
       $display("FAIL egress: %0d beats of %0d after %0d cycles", egress_beats, beats, WAIT_LIMIT);
       failures++;
+      finish_run();
     end
   endtask
 
@@ -132,24 +156,7 @@ module xcheck_tb;
     stall_egress = 1'b0;
     repeat (20) @(negedge clk_core);
 
-    // VERDICT
-    if (egress_headers[8] != 1 || egress_headers[9] != 2) begin
-      $display("FAIL egress: %0d anti-noise and %0d reply packets, 1 and 2 expected", egress_headers[8],
-               egress_headers[9]);
-      failures++;
-    end
-    if (unknown_cycles > 0) begin
-      $display("FAIL %0d of %0d cycles with an unknown control output or valid data", unknown_cycles, cycles);
-      failures++;
-    end else begin
-      $display("PASS %0d cycles after reset with known control outputs and valid data", cycles);
-    end
-    if (failures > 0) begin
-      $error("XCHECK FAIL: %0d findings", failures);
-    end else begin
-      $display("XCHECK PASS");
-    end
-    $finish;
+    finish_run();
   end
 
 endmodule
