@@ -19,6 +19,7 @@ if ! grep -q 'anc_engine #(.LANES(8)) dut' "$build/anc_engine_tb.sv"; then
 fi
 
 # BUILD
+# Kit cells that the RTL instantiates take the behavioural models under tb/
 rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 rm -rf "$build/obj"
 if ! verilator --binary --timing -j 4 --threads 1 -Wno-fatal -DFUNCTIONAL \
@@ -27,7 +28,7 @@ if ! verilator --binary --timing -j 4 --threads 1 -Wno-fatal -DFUNCTIONAL \
     "$sram/RM_IHPSG13_1P_1024x64_c2_bm_bist.v" \
     "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v" \
     "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v" \
-    tb/sg13g2_slgcp_1.v $rtl tb/anc_reference_pkg.sv "$build/anc_engine_tb.sv" \
+    tb/sg13g2_*.v $rtl tb/anc_reference_pkg.sv "$build/anc_engine_tb.sv" \
     > "$build/build.log" 2>&1; then
   tail -n 20 "$build/build.log"
   echo "FAIL lanes8: build"
