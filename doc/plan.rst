@@ -152,6 +152,15 @@ fanout limit of 8. Buffers that repair and the clock tree add on its nets join i
 group before each legalization. Its area and worst read-port slack are reported at every
 sign-off by a project script.
 
+A read port takes its entry, as a 5-bit number, in the cycle before the read, and registers it
+inside the register file as a 32-bit one-hot select. In the read cycle an AND-OR of the 32
+entries on that select is registered in the port's read register, which the lanes see in the
+next cycle. A write in cycle t, whose entry is loaded at the end of t, is therefore read in
+cycle t + 1 by a read whose entry is given in cycle t: the distance from write to read stays one
+cycle. The sequencer decodes each read entry one count ahead of its read. The decode of the
+entry number has the whole cycle in which it crosses from the sequencer; the read cycle has the
+select register and the AND-OR alone.
+
 Clocking, reset and test
 ========================
 

@@ -431,14 +431,15 @@ module anc_engine #(
   );
 
   orf_regfile u_orf (
-    .clk     (clk_core),
-    .scan_en (scan_en),
-    .wr_en   (rf_wr_en),
-    .wr_addr (rf_wr_addr),
-    .wr_data (rf_wr_data),
-    .rd_en   (rf_read_en),
-    .rd_addr (rf_read_entry),
-    .rd_data (rf_read_data)
+    .clk      (clk_core),
+    .rst_n    (rst_sync_n),
+    .scan_en  (scan_en),
+    .wr_en    (rf_wr_en),
+    .wr_addr  (rf_wr_addr),
+    .wr_data  (rf_wr_data),
+    .rd_en    (rf_read_en),
+    .rd_entry (rf_read_entry),
+    .rd_data  (rf_read_data)
   );
 
   // LANES

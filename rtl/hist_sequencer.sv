@@ -62,7 +62,7 @@ module hist_sequencer #(
   output logic [3:0]             rf_write_en,
   output logic [3:0][4:0]        rf_write_entry,
   output logic [1:0]             rf_port0_source,
-  output logic [7:0]             rf_read_en,
+  output logic [7:0]             rf_read_en,        // the cycle before the read
   output logic [7:0][4:0]        rf_read_entry,
 
   // lane controls
@@ -322,6 +322,8 @@ module hist_sequencer #(
   assign rf_beat_data = req_beat;
 
   // COMMAND DECODE
+  // The register file takes a read's entry at the position before the read, so each read entry
+  // is decoded one count ahead of its read.
   always_comb begin
     logic [12:0] q;
     logic [12:0] rel;
@@ -424,16 +426,20 @@ module hist_sequencer #(
           end
         end
 
-        rel = q - 13'd2;
-        if (q >= 13'd2 && rel < 13'(FIR_WORDS)) begin
-          parity             = rel[3 + NARROW];
-          coef_load_d        = 1'b1;
-          coef_half_common_d = !WIDE;
-          coef_half_d        = rel[3];
+        rel = q - 13'd1;
+        if (q >= 13'd1 && rel < 13'(FIR_WORDS)) begin
+          parity = rel[3 + NARROW];
           for (int p = 0; p < 8; p++) begin
             rf_read_en_d[p]    = 1'b1;
             rf_read_entry_d[p] = {1'b0, parity, 3'(p)};
           end
+        end
+
+        rel = q - 13'd2;
+        if (q >= 13'd2 && rel < 13'(FIR_WORDS)) begin
+          coef_load_d        = 1'b1;
+          coef_half_common_d = !WIDE;
+          coef_half_d        = rel[3];
         end
 
         rel = q - 13'd3;
@@ -507,15 +513,19 @@ module hist_sequencer #(
           model_addr_d = {rel[2:0], rel[3], rel[9:4]};
         end
 
-        rel = q - 13'd9;
-        if (q >= 13'd9 && rel < 13'd1024) begin
-          coef_load_d       = 1'b1;
-          coef_from_model_d = 1'b1;
-          // Ports 0 and 1 take mics 4g to 4g+3 at 16 lanes; at 8 lanes each pair is read twice
+        // Ports 0 and 1 take mics 4g to 4g+3 at 16 lanes; at 8 lanes each pair is read twice
+        rel = q - 13'd8;
+        if (q >= 13'd8 && rel < 13'd1024) begin
           for (int p = 0; p < 4; p++) begin
             rf_read_en_d[p]    = (p < (2 << NARROW));
             rf_read_entry_d[p] = {3'b100, rel[3], 1'(p >> NARROW)};
           end
+        end
+
+        rel = q - 13'd9;
+        if (q >= 13'd9 && rel < 13'd1024) begin
+          coef_load_d       = 1'b1;
+          coef_from_model_d = 1'b1;
         end
 
         rel = q - 13'd10;
@@ -577,8 +587,8 @@ module hist_sequencer #(
           end
         end
 
-        rel = q - 13'd9;
-        if (q >= 13'd9 && rel < 13'(UPD_WORDS) && rel[0] == 1'b0) begin
+        rel = q - 13'd8;
+        if (q >= 13'd8 && rel < 13'(UPD_WORDS) && rel[0] == 1'b0) begin
           word   = rel >> 1;
           parity = word[3 + NARROW];
           for (int p = 0; p < 8; p++) begin
@@ -587,20 +597,25 @@ module hist_sequencer #(
           end
         end
 
-        rel = q - 13'd10;
-        if (q >= 13'd10 && rel < 13'(UPD_WORDS) && rel[0] == 1'b0) begin
+        rel = q - 13'd9;
+        if (q >= 13'd9 && rel < 13'(UPD_WORDS) && rel[0] == 1'b0) begin
           word    = rel >> 1;
           speaker = 3'(word >> NARROW);
+          for (int p = 0; p < 8; p++) begin
+            rf_read_en_d[p]    = 1'b1;
+            rf_read_entry_d[p] = {3'b101, speaker[2:1]};
+          end
+        end
+
+        rel = q - 13'd10;
+        if (q >= 13'd10 && rel < 13'(UPD_WORDS) && rel[0] == 1'b0) begin
+          word = rel >> 1;
           coef_load_d          = 1'b1;
           coef_half_common_d   = !WIDE;
           coef_half_d          = word[0];
           b_rf_load_d          = 1'b1;
           sample_half_common_d = !WIDE;
           sample_half_d        = word[0];
-          for (int p = 0; p < 8; p++) begin
-            rf_read_en_d[p]    = 1'b1;
-            rf_read_entry_d[p] = {3'b101, speaker[2:1]};
-          end
         end
 
         rel = q - 13'd11;
