@@ -152,14 +152,25 @@ fanout limit of 8. Buffers that repair and the clock tree add on its nets join i
 group before each legalization. Its area and worst read-port slack are reported at every
 sign-off by a project script.
 
-A read port takes its entry, as a 5-bit number, in the cycle before the read, and registers it
-inside the register file as a 32-bit one-hot select. In the read cycle an AND-OR of the 32
-entries on that select is registered in the port's read register, which the lanes see in the
-next cycle. A write in cycle t, whose entry is loaded at the end of t, is therefore read in
-cycle t + 1 by a read whose entry is given in cycle t: the distance from write to read stays one
-cycle. The sequencer decodes each read entry one count ahead of its read. The decode of the
-entry number has the whole cycle in which it crosses from the sequencer; the read cycle has the
-select register and the AND-OR alone.
+Every port takes its entry, as a 5-bit number, in the cycle before its access, and registers it
+inside the register file as a 32-bit one-hot select: 8 x 32 read-select and 4 x 32 write-select
+flip-flops, placed in its region. The decode of the entry number has the whole cycle in which it
+crosses from the sequencer or the write stage; the access cycle starts at the select registers.
+
+- Write. The write stage chooses each port's entry and data (port 0 from the ingress, REFH0,
+  MICH or the filtered errors) in cycle t - 1, and the register file registers the one-hot
+  select and the 32-bit data of each port at its end. Where two ports name one entry, the
+  higher-numbered port's select bit of that entry is cleared before the register, so the
+  lowest-numbered port's data are stored. In cycle t the entry's clock-gate enable is the OR of
+  its four select bits and its data are an AND-OR of the four ports' data on them; the entry is
+  loaded at the end of t. A port's select register loads with each write and in the cycle
+  after, which clears it.
+- Read. The sequencer gives each read port's entry in cycle t, one count ahead of the read in
+  its decode. In cycle t + 1 an AND-OR of the 32 entries on the registered select is registered
+  in the port's read register at its end, and the lanes see the word in cycle t + 2.
+
+A write in cycle t is therefore read in cycle t + 1 by a read whose entry is given in cycle t:
+the distance from write to read is one cycle.
 
 Clocking, reset and test
 ========================

@@ -93,7 +93,7 @@ module anc_engine #(
   logic [3:0][4:0]  rf_write_entry;
   logic [1:0]       rf_port0_source;
   logic [3:0]       rf_wr_en;
-  logic [3:0][4:0]  rf_wr_addr;
+  logic [3:0][4:0]  rf_wr_entry;
   logic [3:0][31:0] rf_wr_data;
   logic [7:0]       rf_read_en;
   logic [7:0][4:0]  rf_read_entry;
@@ -414,7 +414,6 @@ module anc_engine #(
   orf_writestage u_orf_stage (
     .clk          (clk_core),
     .rst_n        (rst_sync_n),
-    .scan_en      (scan_en),
     .write_en     (rf_write_en),
     .write_entry  (rf_write_entry),
     .port0_source (rf_port0_source),
@@ -426,7 +425,7 @@ module anc_engine #(
     .f_pair_entry (f_pair_entry),
     .f_pair_data  (f_pair_data),
     .rf_wr_en     (rf_wr_en),
-    .rf_wr_addr   (rf_wr_addr),
+    .rf_wr_entry  (rf_wr_entry),
     .rf_wr_data   (rf_wr_data)
   );
 
@@ -435,7 +434,7 @@ module anc_engine #(
     .rst_n    (rst_sync_n),
     .scan_en  (scan_en),
     .wr_en    (rf_wr_en),
-    .wr_addr  (rf_wr_addr),
+    .wr_entry (rf_wr_entry),
     .wr_data  (rf_wr_data),
     .rd_en    (rf_read_en),
     .rd_entry (rf_read_entry),

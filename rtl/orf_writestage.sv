@@ -1,8 +1,7 @@
-// Staging registers of the register file's four write ports, with the sources of port 0.
+// Write stage of the register file: sources and entries of its four write ports, the cycle before the write.
 module orf_writestage (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             scan_en,
   input  logic [3:0]       write_en,
   input  logic [3:0][4:0]  write_entry,
   input  logic [1:0]       port0_source,
@@ -14,7 +13,7 @@ module orf_writestage (
   input  logic [4:0]       f_pair_entry,
   input  logic [31:0]      f_pair_data,
   output logic [3:0]       rf_wr_en,
-  output logic [3:0][4:0]  rf_wr_addr,
+  output logic [3:0][4:0]  rf_wr_entry,
   output logic [3:0][31:0] rf_wr_data
 );
 
@@ -22,57 +21,24 @@ module orf_writestage (
   localparam logic [1:0] SOURCE_REFH    = 2'd1;
   localparam logic [1:0] SOURCE_MICH    = 2'd2;
 
-  logic [3:0]       port_load;
-  logic [3:0][4:0]  entry_next;
-  logic [3:0][31:0] data_next;
-
   // SOURCES
+  // The register file registers the write ports' entries and data at the end of this cycle.
   always_comb begin
-    port_load  = write_en;
-    entry_next = write_entry;
-    data_next[1] = refh0_word[63:32];
-    data_next[2] = refh1_word[31:0];
-    data_next[3] = refh1_word[63:32];
+    rf_wr_en      = write_en;
+    rf_wr_entry   = write_entry;
+    rf_wr_data[1] = refh0_word[63:32];
+    rf_wr_data[2] = refh1_word[31:0];
+    rf_wr_data[3] = refh1_word[63:32];
     case (port0_source)
-      SOURCE_REFH: data_next[0] = refh0_word[31:0];
-      SOURCE_MICH: data_next[0] = mich_word;
-      default:     data_next[0] = ingress_beat;
+      SOURCE_REFH: rf_wr_data[0] = refh0_word[31:0];
+      SOURCE_MICH: rf_wr_data[0] = mich_word;
+      default:     rf_wr_data[0] = ingress_beat;
     endcase
     if (f_pair_valid) begin
-      port_load[0]  = 1'b1;
-      entry_next[0] = f_pair_entry;
-      data_next[0]  = f_pair_data;
+      rf_wr_en[0]    = 1'b1;
+      rf_wr_entry[0] = f_pair_entry;
+      rf_wr_data[0]  = f_pair_data;
     end
-  end
-
-  // STAGE REGISTERS
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      rf_wr_en <= 4'd0;
-    end else begin
-      rf_wr_en <= port_load;
-    end
-  end
-
-  for (genvar p = 0; p < 4; p++) begin : gen_port
-    logic        port_clk;
-    logic [4:0]  addr_q;
-    logic [31:0] data_q;
-
-    cg_gate u_port_gate (
-      .clk       (clk),
-      .enable    (port_load[p]),
-      .scan_en   (scan_en),
-      .clk_gated (port_clk)
-    );
-
-    always_ff @(posedge port_clk) begin
-      addr_q <= entry_next[p];
-      data_q <= data_next[p];
-    end
-
-    assign rf_wr_addr[p] = addr_q;
-    assign rf_wr_data[p] = data_q;
   end
 
   // The sequencer keeps port 0 free while filtered errors come out of the reduction
