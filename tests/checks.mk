@@ -124,6 +124,8 @@ equiv: $(LAYOUT)/3_place.def $(DESIGN_FILES) tests/write_netlist.tcl tools/equiv
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)
 	$(call write_netlist,$(EQUIV_DIR),1)
+	@newer=$$(find $(DESIGN_FILES) -newer $$(cat $(EQUIV_DIR)/database.txt)); \
+		if [ -n "$$newer" ]; then echo "note: the RTL changed after the database was written: $$newer"; fi
 	$(EQUIV_RUN) $(EQUIV_DIR)/run $(EQUIV_DIR)/netlist.v
 
 # A copy of that netlist in which two output register bits take each other's data must fail.
