@@ -117,3 +117,4 @@ picture: $(LAYOUT)/3_place.def
 
 clean-layout:
 	rm -rf $(LAYOUT)
+include tests/checks.mk

@@ -30,8 +30,9 @@ while {[llength $sinks] > $fanout} {
     set drivers {}
     for {set i 0} {$i < [llength $ordered]} {incr i $fanout} {
         set group [lrange $ordered $i [expr {$i + $fanout - 1}]]
+        # Buffer and net get different names: a netlist may not give one name to both.
         set name "scan_en_l${level}_[expr {$i / $fanout}]"
-        set inst [odb::dbInst_create $block $buffer $name]
+        set inst [odb::dbInst_create $block $buffer "${name}_buf"]
         set net [odb::dbNet_create $block $name]
         set x 0
         set y 0

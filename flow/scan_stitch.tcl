@@ -62,14 +62,18 @@ foreach inst [$block getInsts] {
 set flops [lsort -integer -index 0 $flops]
 set total [llength $flops]
 
-set ports_in [lsort -integer -index 0 [lmap i [lsearch -all -inline [lmap b [$block getBTerms] {$b getName}] scan_in*] {
-    set bterm [$block findBTerm $i]
-    list [lindex [$bterm getFirstPinLocation] 1] $bterm
-}]]
-set ports_out [lsort -integer -index 0 [lmap i [lsearch -all -inline [lmap b [$block getBTerms] {$b getName}] scan_out*] {
-    set bterm [$block findBTerm $i]
-    list [lindex [$bterm getFirstPinLocation] 1] $bterm
-}]]
+# Chain c runs from scan_in[c] to scan_out[c], so ports are taken in index order.
+proc scan_ports {block prefix} {
+    set ports {}
+    foreach bterm [$block getBTerms] {
+        if {[regexp "^${prefix}\\\[(\\d+)\\\]$" [$bterm getName] -> index]} {
+            lappend ports [list $index $bterm]
+        }
+    }
+    return [lsort -integer -index 0 $ports]
+}
+set ports_in [scan_ports $block scan_in]
+set ports_out [scan_ports $block scan_out]
 if {[llength $ports_in] != $chains || [llength $ports_out] != $chains} {
     error "expected $chains scan inputs and outputs, found [llength $ports_in] and [llength $ports_out]"
 }

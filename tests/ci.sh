@@ -35,5 +35,11 @@ step place   make place
 step early-place make early
 step floorplan-check make check-floorplan
 
+# PROJECT CHECKS ON THE LAYOUT NETLIST
+step scan-flush make scan-flush
+step xcheck  make xcheck
+step xcheck-netlist make xcheck-netlist
+step equiv   make equiv
+
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
