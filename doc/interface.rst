@@ -62,7 +62,7 @@ header and the mixer expects a header. The SoC integration notes repeat this rul
 After reset the engine clears its memories: every tap, model and history word is written to
 zero, which takes 1,024 cycles. ``s_axis_tready`` stays low until the clear's last write cycle
 and is high in that cycle, so a header can be accepted on the 1,026th rising edge of
-``clk_core`` after ``rst_n`` rises; such a header is decoded after the clear has ended. The
+``clk_core`` after ``rst_n`` rises, counting the first edge after the rise as edge 1. Such a header is decoded after the clear has ended. The
 same clear runs on a ``CLEAR`` packet. A clear does not change the registers, the status
 counters or the frame index.
 
@@ -109,8 +109,12 @@ which for every type above is at once (``s_axis_tready`` high), busy or not.
 So a FRAME sees one set of registers, one model and one set of taps, all chosen at its header,
 and no memory is read by a pass and written by a packet in the same cycle.
 
-The longest time that a header is held is one FRAME with adaptation (4,200 cycles at 16 lanes,
-7,300 at 8 lanes, counted from its header) plus a clear (1,024 cycles) if a CLEAR came first.
+With ``m_axis_tready`` high, the longest time that a header is held is one FRAME with
+adaptation (4,200 cycles at 16 lanes, 7,300 at 8 lanes, counted from its header) plus a clear
+(1,024 cycles) if a CLEAR came first. A READBACK header also waits while the reply buffer holds a
+reply that has not been sent, which lasts as long as the mixer holds ``m_axis_tready`` low.
+
+The reply header echoes bits 12:0 of the READBACK header as received, in every space.
 
 FRAME
 -----

@@ -49,3 +49,6 @@ reason = "test_mode bypasses the reset synchronizer so the tester controls reset
 # POWER
 [power]
 workload = "test=workload"
+# the five frame periods at the real rate, after the prefill frames
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
