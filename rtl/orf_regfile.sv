@@ -114,6 +114,8 @@ module orf_regfile (
     end
 
     assign storage[e] = entry_q;
+
+    assert property (@(posedge clk) disable iff (!rst_n) $onehot0(select));
   end
 
   // READ PORTS
