@@ -320,7 +320,7 @@ if {$plain > 0} {
 # Each storage flip-flop has Q_N for the chain, and its Q drives its read multiplexers alone,
 # within the kit's fanout limit of 8.
 source flow/units.tcl
-set storage [storage_flops [units_by_cone]]
+set storage [storage_flops]
 set faults 0
 foreach inst $storage {
     set loads [llength [lmap iterm [[[$inst findITerm Q] getNet] getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]

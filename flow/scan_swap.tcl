@@ -14,7 +14,7 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 
 source flow/units.tcl
 set storage_set {}
-foreach inst [storage_flops [units_by_cone]] {
+foreach inst [storage_flops] {
     dict set storage_set [$inst getName] 1
 }
 if {[dict size $storage_set] == 0} {

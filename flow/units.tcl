@@ -36,25 +36,13 @@ proc units_by_cone {} {
 
 # Storage flip-flops of the register file: those of u_orf whose Q feeds nothing but the
 # register file's own logic, its read multiplexers.
-proc storage_flops {unit_of} {
+proc storage_flops {} {
+    # The register file's storage is its entries' flip-flops; the select and data registers
+    # in front of them are ordinary flip-flops.
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
-        set master [$inst getMaster]
-        if {![$master isSequential] || [$master findMTerm GCLK] ne "NULL"} continue
-        if {![dict exists $unit_of $inst] || [dict get $unit_of $inst] ne "u_orf"} continue
-        set q [$inst findITerm Q]
-        if {$q eq "NULL" || [$q getNet] eq "NULL"} continue
-        set own 1
-        set loads 0
-        foreach iterm [[$q getNet] getITerms] {
-            if {![$iterm isInputSignal]} continue
-            incr loads
-            set load [$iterm getInst]
-            if {[[$load getMaster] isSequential] || ![dict exists $unit_of $load] || [dict get $unit_of $load] ne "u_orf"} {
-                set own 0
-            }
-        }
-        if {$own && $loads > 0} {
+        if {![[$inst getMaster] isSequential]} continue
+        if {[string match {u_orf.gen_entry\[*\].entry_q*} [string map {\\ {}} [$inst getName]]]} {
             lappend found $inst
         }
     }
