@@ -52,3 +52,9 @@ workload = "test=workload"
 # the five frame periods at the real rate, after the prefill frames
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
+
+# DECKS
+# The extra rules take over an hour on this die in tiles; a release of over 10,000 cells runs
+# without them too.
+[decks]
+extra_rules = false
