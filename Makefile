@@ -10,7 +10,7 @@ SYNTH_DIR := $(BUILD)/synth
 export SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
 LAYOUT := $(BUILD)/layout
 
-.PHONY: synth floorplan place cts grt route finish eco final early check-floorplan check-floorplan-faults picture clean-layout
+.PHONY: synth floorplan place cts grt route finish eco final flow views reports signoff early check-floorplan check-floorplan-faults picture clean-layout
 
 # SYNTHESIS
 synth: $(SYNTH_NETLIST)
@@ -47,17 +47,17 @@ $(LAYOUT)/3_place.def: $(LAYOUT)/3_gpl.odb flow/place.tcl
 
 cts: $(LAYOUT)/4_cts.odb
 
-$(LAYOUT)/4_cts.odb: $(LAYOUT)/3_place.def flow/cts.tcl flow/corners.tcl flow/orf_group.tcl flow/stage_reports.tcl $(PNR_HOOKS)
+$(LAYOUT)/4_cts.odb: $(LAYOUT)/3_place.def flow/cts.tcl flow/corners.tcl flow/orf_group.tcl flow/stage_reports.tcl flow/tie_distribution.tcl $(PNR_HOOKS)
 	PREVIOUS_DB=$(LAYOUT)/3_place.odb STAGE_DB=$@ STAGE_DIR=$(LAYOUT) \
 		$(PNR_RUN) flow/cts.tcl > $(LAYOUT)/4_cts.log 2>&1 || (tail -20 $(LAYOUT)/4_cts.log; exit 1)
 
 grt: $(LAYOUT)/5_grt.odb
 
-$(LAYOUT)/5_grt.odb: $(LAYOUT)/4_cts.odb flow/grt.tcl flow/route_setup.tcl
+$(LAYOUT)/5_grt.odb: $(LAYOUT)/4_cts.odb flow/grt.tcl flow/route_setup.tcl flow/orf_group.tcl
 	PREVIOUS_DB=$< STAGE_DB=$@ STAGE_DIR=$(LAYOUT) \
 		$(PNR_RUN) flow/grt.tcl > $(LAYOUT)/5_grt.log 2>&1 || (tail -20 $(LAYOUT)/5_grt.log; exit 1)
 	OUTLINE_DB=$@ OUTLINE=$(LAYOUT)/grt_outline.txt $(PNR_RUN) flow/congestion_outline.tcl > $(LAYOUT)/grt_outline.log 2>&1
-	$(PYTHON_EXE) flow/congestion_picture.py $(LAYOUT)/grt_outline.txt $(LAYOUT)/grt_congestion.rpt $(LAYOUT)/grt_congestion.png
+	$(PYTHON_EXE) flow/congestion_picture.py $(LAYOUT)/grt_outline.txt $(LAYOUT)/grt_congestion_first.rpt $(LAYOUT)/grt_congestion_first.png
 
 route: $(LAYOUT)/6_route.odb
 
@@ -75,7 +75,7 @@ $(LAYOUT)/6_final.odb: $(LAYOUT)/6_route.odb flow/finish.tcl
 # Mends the last timing misses on the routed database; without any it passes the database on.
 eco: $(LAYOUT)/7_eco.odb
 
-$(LAYOUT)/7_eco.odb: $(LAYOUT)/6_final.odb flow/eco.tcl
+$(LAYOUT)/7_eco.odb: $(LAYOUT)/6_final.odb flow/eco.tcl flow/orf_group.tcl
 	PREVIOUS_DB=$< STAGE_DB=$@ STAGE_DIR=$(LAYOUT) \
 		$(PNR_RUN) flow/eco.tcl > $(LAYOUT)/7_eco.log 2>&1 || (tail -20 $(LAYOUT)/7_eco.log; exit 1)
 
@@ -94,6 +94,42 @@ $(FINAL)/$(DESIGN_TOP).gds: $(FINAL)/$(DESIGN_TOP).def flow/stream_gds.py
 	$(PYTHON_EXE) flow/stream_gds.py $(FLOW_PLATFORM)/sg13g2.lyt $< $@ $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) -- $(CELL_GDS) \
 		> $(FINAL)/stream.log 2>&1 || (tail -20 $(FINAL)/stream.log; exit 1)
 	cat $(FINAL)/stream.log
+
+flow: final
+
+# HAND-OFF VIEWS
+# Liberty and SPEF in one session a corner, from the functional SDC without its driving cells
+VIEWS := $(BUILD)/views
+views: $(FINAL)/$(DESIGN_TOP).gds flow/views.tcl flow/views_common.tcl flow/views_sdc.tcl
+	mkdir -p $(VIEWS)
+	cp $(FINAL)/$(DESIGN_TOP).gds $(VIEWS)/
+	grep -v '^set_driving_cell' $(FUNC_SDC) > $(LAYOUT)/func_no_drivers.sdc
+	for corner in slow fast; do \
+		VIEWS_DB=$(LAYOUT)/7_eco.odb VIEWS_DIR=$(VIEWS) VIEWS_CORNER=$$corner VIEWS_SDC=$(LAYOUT)/func_no_drivers.sdc \
+			$(PNR_RUN) flow/views.tcl > $(VIEWS)/views_$$corner.log 2>&1 || { tail -20 $(VIEWS)/views_$$corner.log; exit 1; }; \
+	done
+	VIEWS_DB=$(LAYOUT)/7_eco.odb VIEWS_DIR=$(VIEWS) $(PNR_RUN) flow/views_common.tcl > $(VIEWS)/views_common.log 2>&1 \
+		|| { tail -20 $(VIEWS)/views_common.log; exit 1; }
+	for mode in func shift; do \
+		VIEWS_DB=$(LAYOUT)/7_eco.odb VIEWS_DIR=$(VIEWS) VIEWS_MODE=$$mode \
+			$(PNR_RUN) flow/views_sdc.tcl > $(VIEWS)/views_$$mode.log 2>&1 || { tail -20 $(VIEWS)/views_$$mode.log; exit 1; }; \
+	done
+	ls -l $(VIEWS)
+
+# SIGN-OFF
+# The sign-off command, then the project's figures in each mode at each corner; either failing fails.
+REPORTS := $(BUILD)/reports
+reports: $(LAYOUT)/7_eco.odb flow/signoff_reports.tcl
+	mkdir -p $(REPORTS)
+	status=0; for mode in func shift; do for corner in slow fast; do \
+		REPORT_DB=$< REPORT_DIR=$(REPORTS) REPORT_MODE=$$mode REPORT_CORNER=$$corner \
+			$(PNR_RUN) flow/signoff_reports.tcl > $(REPORTS)/$${mode}_$$corner.log 2>&1 \
+			|| { grep -h "FAIL\|rror" $(REPORTS)/$${mode}_$$corner.log | head -20; status=1; }; \
+	done; done; cat $(REPORTS)/func_slow.txt; exit $$status
+
+signoff: $(FINAL)/$(DESIGN_TOP).gds
+	status=0; signoff run signoff/$(DESIGN_TOP).toml --out build/signoff || status=1; \
+	$(MAKE) reports || status=1; exit $$status
 
 # CHECKS
 early: $(LAYOUT)/3_place.def

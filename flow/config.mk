@@ -57,6 +57,11 @@ export PLACED_UTILIZATION_MAX := 70
 export DONT_USE_CELLS := sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dlhq_1 sg13g2_dlhr_1 \
 	sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1 sg13g2_sdfbbp_1 sg13g2_ebufn_* sg13g2_einvn_*
 
+# TIE-OFFS
+# Loads of one tie cell at most, within a square bin of this side in um
+export TIE_FANOUT := 8
+export TIE_BIN := 40
+
 # CLOCK TREE
 export CTS_BUFFERS := sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CTS_ROOT_BUFFER := sg13g2_buf_16
@@ -68,6 +73,9 @@ export SRAM_DELAY_BUFFER := sg13g2_buf_2
 export SRAM_LEAD_MIN := 0.5
 export SRAM_LEAD_MAX := 0.8
 export CTS_SETUP_MARGIN := 0.3
+# Shares of the slew and load limits kept in hand, in percent
+export SLEW_MARGIN := 20
+export CAP_MARGIN := 20
 # The memories' input hold reaches 1.1 ns at the slow corner.
 export HOLD_MARGIN := 0.1
 
@@ -75,6 +83,7 @@ export HOLD_MARGIN := 0.1
 export CLOCK_LAYERS := Metal2-Metal5
 # Capacity taken off each layer for pin access and vias
 export GRT_ADJUSTMENTS := Metal2 0.5 Metal3 0.35 Metal4 0.15 Metal5 0.15
+export GRT_SETUP_MARGIN := 0.3
 export ANTENNA_DIODE := sg13g2_antennanp
 export ANTENNA_MARGIN := 10
 

@@ -6,6 +6,15 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS)
 source flow/orf_group.tcl
 source flow/stage_reports.tcl
 source $::env(PNR_HOOKS)
+source flow/tie_distribution.tcl
+
+# TIE-OFFS
+distribute_ties $::env(TIE_FANOUT) $::env(TIE_BIN)
+
+# PORT BUFFERS
+# Every switching port gets a buffer of its own; the clock and the ports under case analysis are
+# left out, since the scan enable has its own tree and the test mode input drives one cell.
+buffer_ports -inputs -outputs
 
 # SRAM CLOCK PINS
 # The memories' clock pins leave the clock net while the register tree is built, so that the
@@ -131,8 +140,10 @@ if {$lead < $::env(SRAM_LEAD_MIN) || $lead > $::env(SRAM_LEAD_MAX)} {
 
 # TIMING REPAIR
 # The constraints are read again above with the tree in place, so that the port budgets follow
-# its mean arrival. Hold is repaired at both corners with a margin for the memories' inputs.
-repair_design
+# its mean arrival. Slew and load keep a margin for the sign-off extraction, whose wires come
+# out heavier than this flow's. Hold is repaired at both corners with a margin for the memories'
+# inputs.
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 

@@ -8,70 +8,69 @@ source flow/orf_group.tcl
 source flow/stage_reports.tcl
 
 # TIMING ON EXTRACTED WIRES
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set setup [worst_slack max]
-set hold [worst_slack min]
-puts [format "eco: setup WNS %.3f ns, hold WNS %.3f ns before the round" $setup $hold]
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+puts [format "eco: setup WNS %.3f ns, hold WNS %.3f ns before the round" [worst_slack max] [worst_slack min]]
 
-if {$setup < 0 || $hold < 0} {
-    # PLACEMENT EDITS
-    # Cells that stand keep their sites; only new and resized cells are legalized.
-    set block [ord::get_db_block]
-    remove_fillers
-    set masters {}
-    foreach inst [$block getInsts] {
-        dict set masters $inst [[$inst getMaster] getName]
-    }
-    global_route -start_incremental
-    if {$setup < 0} {
-        repair_timing -setup
-    }
-    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
-    join_orf_group
-
-    set changed {}
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] ne "PLACED"} continue
-        if {[dict exists $masters $inst] && [dict get $masters $inst] eq [[$inst getMaster] getName]} {
-            $inst setPlacementStatus LOCKED
-        } else {
-            lappend changed $inst
-        }
-    }
-    detailed_placement
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-            $inst setPlacementStatus PLACED
-        }
-    }
-
-    # ROUTING EDITS
-    # Nets whose pins changed lose their wires and are routed again.
-    set nets {}
-    foreach inst $changed {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-                dict set nets $net 1
-            }
-        }
-    }
-    foreach net [dict keys $nets] {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
-    puts "eco: [llength $changed] new or resized cells, [dict size $nets] nets routed again"
-    global_route -end_incremental
-    detailed_route -output_drc $::env(STAGE_DIR)/eco_drc.rpt -droute_end_iter $::env(DROUTE_END_ITER)
-
-    filler_placement $::env(FILL_CELLS)
-    global_connect
-    check_placement -verbose
-    drt::check_drc -output_file $::env(STAGE_DIR)/eco_check_drc.rpt
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
+# REPAIRS
+# Slew and load keep the margins of the earlier stages, since sign-off's extraction reads wires
+# heavier than this one; setup and hold are mended where they miss.
+set block [ord::get_db_block]
+remove_fillers
+set before {}
+foreach inst [$block getInsts] {
+    dict set before $inst [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
+global_route -start_incremental
+# The incremental session takes the global routes for parasitics; the repairs need the extracted ones.
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+if {[worst_slack max] < 0} {
+    repair_timing -setup
+}
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+join_orf_group
+
+# LEGALIZATION
+# Neighbours may step aside for the new cells: with every standing cell locked, a new buffer in
+# the crowded rows beside the memories was pushed 1.4 mm away from the pin that it serves.
+detailed_placement
+set changed {}
+foreach inst [$block getInsts] {
+    if {![dict exists $before $inst] || [dict get $before $inst] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+        lappend changed $inst
+    }
+}
+
+# ROUTING
+# Nets whose pins changed or moved lose their wires and are routed again.
+set nets {}
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set nets $net 1
+        }
+    }
+}
+foreach net [dict keys $nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco: [llength $changed] new, resized or moved cells, [dict size $nets] nets routed again"
+global_route -end_incremental
+if {[llength $changed] > 0} {
+    detailed_route -output_drc $::env(STAGE_DIR)/eco_drc.rpt -droute_end_iter $::env(DROUTE_END_ITER)
+}
+
+# FILL AND CHECKS
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+drt::check_drc -output_file $::env(STAGE_DIR)/eco_check_drc.rpt
+check_antennas -report_file $::env(STAGE_DIR)/eco_antennas.rpt
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 
 stage_reports eco
 write_db $::env(STAGE_DB)

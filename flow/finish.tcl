@@ -16,7 +16,7 @@ drt::check_drc -output_file $reports/finish_drc.rpt
 check_antennas -report_file $reports/finish_antennas.rpt
 
 # TIMING ON EXTRACTED WIRES
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 stage_reports finish
 
 write_db $::env(STAGE_DB)

@@ -5,19 +5,20 @@ read_sdc constraints/func.sdc
 set_dont_use $::env(DONT_USE_CELLS)
 source flow/orf_group.tcl
 source flow/stage_reports.tcl
-
 source flow/route_setup.tcl
 
 # GLOBAL ROUTE
+# The first route's overflow map shows where the placement asks most of the layers.
 set reports $::env(STAGE_DIR)
-global_route -congestion_report_file $reports/grt_congestion.rpt -verbose
+global_route -congestion_report_file $reports/grt_congestion_first.rpt -verbose
 estimate_parasitics -global_routing
 stage_reports grt_first
 
 # TIMING REPAIR
-# Setup on the routed estimate; hold again at both corners, since wires moved the clock arrivals.
-repair_design
-repair_timing -setup
+# Setup on the routed estimate, with a margin for the sign-off extraction; hold again at both
+# corners, since wires moved the clock arrivals.
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 join_orf_group
 detailed_placement
@@ -32,6 +33,10 @@ detailed_placement
 check_placement -verbose
 check_antennas -report_file $reports/grt_antennas.rpt
 
+# FINAL GLOBAL ROUTE
+# A full route of the repaired placement clears the overflow that incremental updates leave;
+# its guides are the ones that the detailed router follows.
+global_route -congestion_report_file $reports/grt_congestion.rpt
 estimate_parasitics -global_routing
 stage_reports grt
 write_db $::env(STAGE_DB)

@@ -10,9 +10,8 @@ source flow/pin_clearance.tcl
 move_pins_clear_of_straps [ord::microns_to_dbu 0.48] [ord::microns_to_dbu 0.5]
 
 # DETAILED ROUTE
-# The guides come from a fresh global route of the saved placement.
+# The guides are the global routes saved with the previous stage, on which its repairs were timed.
 set reports $::env(STAGE_DIR)
-global_route
 detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
 
 write_db $::env(STAGE_DB)

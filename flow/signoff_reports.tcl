@@ -1,0 +1,180 @@
+# PROJECT FIGURES AT SIGN-OFF
+# One mode at one corner, on the final database with its own extraction: register-file area and
+# worst read-port slack, utilization of the placeable area, clock insertion delay and skew over
+# the registers and the memories' clock pins, and the clock slew at every pin of the clock network
+# where the SDC limits it. Each figure is a line "name value" in REPORT_DIR/MODE_CORNER.txt. The
+# run exits 1 where a clock slew is over its limit, or where a figure cannot be made.
+read_db $::env(REPORT_DB)
+set corner $::env(REPORT_CORNER)
+set mode $::env(REPORT_MODE)
+foreach lib $::env([string toupper $corner]_LIBS) {
+    read_liberty $lib
+}
+source $::env(FLOW_PLATFORM)/setRC.tcl
+set ::clock_tree_built 1
+set sdc constraints/$mode.sdc
+read_sdc $sdc
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+
+set block [ord::get_db_block]
+set figures {}
+set failures 0
+proc figure {name value} {
+    lappend ::figures [list $name $value]
+    puts "$name $value"
+}
+
+# REGISTER FILE
+# Area of the cells in its group and of its region; worst setup slack of the paths that leave
+# its storage flip-flops, which run through the read multiplexers to the read-data registers.
+# The storage is found by structure, which also takes in registers that drive nothing but the
+# read multiplexers, such as read selects.
+source flow/units.tcl
+set group [$block findGroup u_orf]
+if {$group eq "NULL"} {
+    error "register file: no group u_orf"
+}
+set area 0.0
+foreach inst [$group getInsts] {
+    set master [$inst getMaster]
+    set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+}
+set region [lindex [[$group getRegion] getBoundaries] 0]
+figure rf_cell_area_um2 [format %.0f $area]
+figure rf_region_area_um2 [format %.0f [expr {[ord::dbu_to_microns [$region dx]] * [ord::dbu_to_microns [$region dy]]}]]
+set storage [lmap inst [storage_flops] {get_pins [$inst getName]/CLK}]
+if {[llength $storage] == 0} {
+    error "register file: no storage flip-flops found"
+}
+figure rf_storage_flops [llength $storage]
+set worst ""
+foreach path [find_timing_paths -from $storage -path_delay max -group_path_count 1 -endpoint_path_count 1] {
+    if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} {
+        set worst $path
+    }
+}
+if {$worst eq ""} {
+    error "register file: no timed path from the storage flip-flops"
+}
+figure rf_read_slack_ns [format %.3f [get_property $worst slack]]
+figure rf_read_worst_path "[get_full_name [get_property $worst startpoint]]->[get_full_name [get_property $worst endpoint]]"
+
+# UTILIZATION
+# Standard cells, fill left out, over the rows: the core less macros, halos and keep-outs.
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} continue
+    set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+}
+set row_area 0.0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + [ord::dbu_to_microns [$box dx]] * [ord::dbu_to_microns [$box dy]]}]
+}
+figure placeable_utilization_pct [format %.1f [expr {100 * $cell_area / $row_area}]]
+
+# CLOCK NETWORK
+# Every net from the clock port through buffers, inverters and clock gates, with its pins.
+set clock_nets [list [[$block findBTerm clk_core] getNet]]
+set tree_pins {}
+set register_pins {}
+set macro_pins {}
+for {set i 0} {$i < [llength $clock_nets]} {incr i} {
+    set net [lindex $clock_nets $i]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+        lappend tree_pins $pin
+        if {![$iterm isInputSignal]} continue
+        if {[$master isBlock]} {
+            lappend macro_pins $pin
+        } elseif {[$master findMTerm GCLK] ne "NULL"} {
+            set out [[$inst findITerm GCLK] getNet]
+            lappend tree_pins "[$inst getName]/GCLK"
+            if {$out ne "NULL"} {
+                lappend clock_nets $out
+            }
+        } elseif {[$master isSequential]} {
+            lappend register_pins $pin
+        } elseif {[regexp {^sg13g2_(buf|inv)} [$master getName]]} {
+            lappend tree_pins "[$inst getName]/[[[$inst getFirstOutput] getMTerm] getName]"
+            lappend clock_nets [[$inst getFirstOutput] getNet]
+        }
+    }
+}
+if {[llength $register_pins] == 0 || [llength $macro_pins] != 12} {
+    error "clock network: [llength $register_pins] register and [llength $macro_pins] memory clock pins found"
+}
+
+# INSERTION DELAY AND SKEW
+# Late rising arrivals; skew is the spread of those arrivals, without the paths between them.
+proc arrival_range {pins} {
+    set values [lmap pin $pins {get_property [get_pins $pin] arrival_max_rise}]
+    set sum 0.0
+    foreach value $values {
+        set sum [expr {$sum + $value}]
+    }
+    list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [expr {$sum / [llength $values]}]
+}
+lassign [arrival_range $register_pins] low high mean
+figure register_clock_pins [llength $register_pins]
+figure register_insertion_min_ns [format %.3f $low]
+figure register_insertion_max_ns [format %.3f $high]
+figure register_insertion_mean_ns [format %.3f $mean]
+figure register_skew_ns [format %.3f [expr {$high - $low}]]
+lassign [arrival_range $macro_pins] low high macro_mean
+figure memory_insertion_min_ns [format %.3f $low]
+figure memory_insertion_max_ns [format %.3f $high]
+figure memory_skew_ns [format %.3f [expr {$high - $low}]]
+lassign [arrival_range [concat $register_pins $macro_pins]] low high mean
+figure all_sinks_skew_ns [format %.3f [expr {$high - $low}]]
+figure memory_lead_ns [format %.3f [expr {[lindex [arrival_range $register_pins] 2] - $macro_mean}]]
+
+# CLOCK SLEW
+# Only where the mode's SDC sets set_max_transition -clock_path; the limit is its value.
+set file [open $sdc]
+set text [read $file]
+close $file
+set limit ""
+foreach line [split $text \n] {
+    if {[regexp {^\s*set_max_transition\s+(\S+)\s+.*-clock_path} $line -> value]} {
+        set limit $value
+    }
+}
+if {$limit eq ""} {
+    figure clock_slew_limit_ns none
+    figure clock_slew_check "not made: $sdc sets no set_max_transition -clock_path"
+} else {
+    set worst_pin ""
+    set worst_slew 0.0
+    set over 0
+    foreach pin $tree_pins {
+        set slew [get_property [get_pins $pin] slew_max]
+        if {$slew > $worst_slew} {
+            set worst_slew $slew
+            set worst_pin $pin
+        }
+        if {$slew > $limit} {
+            incr over
+            puts "FAIL clock slew [format %.3f $slew] ns at $pin, limit $limit ns"
+        }
+    }
+    figure clock_slew_limit_ns $limit
+    figure clock_slew_max_ns [format %.3f $worst_slew]
+    figure clock_slew_worst_pin $worst_pin
+    figure clock_slew_pins_over $over
+    figure clock_tree_pins [llength $tree_pins]
+    set failures $over
+}
+
+set file [open $::env(REPORT_DIR)/${mode}_$corner.txt w]
+puts $file "# Project figures of $::env(REPORT_DB), mode $mode, corner $corner, written by flow/signoff_reports.tcl"
+foreach item $figures {
+    puts $file [join $item " "]
+}
+close $file
+if {$failures > 0} {
+    exit 1
+}
