@@ -112,7 +112,7 @@ set stages 0
 while {$lead > $aim + 0.05 && $stages < 10} {
     set input [[$sram_root findITerm A] getNet]
     set stage [odb::dbInst_create $block $delay_master sram_clock_delay_$stages]
-    set stage_net [odb::dbNet_create $block sram_clock_delay_$stages]
+    set stage_net [odb::dbNet_create $block sram_clock_delayed_$stages]
     $stage_net setSigType CLOCK
     [$sram_root findITerm A] disconnect
     [$sram_root findITerm A] connect $stage_net

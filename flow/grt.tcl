@@ -35,8 +35,9 @@ check_antennas -report_file $reports/grt_antennas.rpt
 
 # FINAL GLOBAL ROUTE
 # A full route of the repaired placement clears the overflow that incremental updates leave;
-# its guides are the ones that the detailed router follows.
-global_route -congestion_report_file $reports/grt_congestion.rpt
+# its guides are the ones that the detailed router follows. Its overflow is in the log: a route
+# without any rewrites the first route's markers into the report file.
+global_route
 estimate_parasitics -global_routing
 stage_reports grt
 write_db $::env(STAGE_DB)

@@ -3,7 +3,8 @@
 # cell, and placement repair spreads that constant over a tree of buffers and inverters with
 # nets up to 1.6 mm long. The timer leaves constant nets out, so repair never sees their slew,
 # which sign-off reads at over 2.5 ns. Each such tree is replaced by tie cells of the right value,
-# one for every group of at most TIE_FANOUT loads within a bin of TIE_BIN um.
+# one for every group of at most TIE_FANOUT load pins within a bin of TIE_BIN um, placed at the
+# pins' mean, so that a memory's tied pins get their tie beside the pin rather than at a corner.
 proc distribute_ties {fanout bin} {
     set block [ord::get_db_block]
     set db [ord::get_db]
@@ -65,7 +66,7 @@ proc distribute_ties {fanout bin} {
         set groups {}
         foreach item $leaves {
             lassign $item iterm level
-            set box [[$iterm getInst] getBBox]
+            set box [$iterm getBBox]
             set key [list [expr {[$box xMin] / $bin_dbu}] [expr {[$box yMin] / $bin_dbu}] $level]
             dict lappend groups $key $iterm
         }
@@ -73,15 +74,15 @@ proc distribute_ties {fanout bin} {
             set level [lindex $key 2]
             for {set i 0} {$i < [llength $iterms]} {incr i $fanout} {
                 set group [lrange $iterms $i [expr {$i + $fanout - 1}]]
-                set name "tie_[incr ::tie_count]"
-                set inst [odb::dbInst_create $block [dict get $masters $level] $name]
-                set net [odb::dbNet_create $block $name]
+                incr ::tie_count
+                set inst [odb::dbInst_create $block [dict get $masters $level] tie_cell_$::tie_count]
+                set net [odb::dbNet_create $block tie_net_$::tie_count]
                 [$inst findITerm [dict get $outputs $level]] connect $net
                 set x 0
                 set y 0
                 foreach iterm $group {
                     $iterm connect $net
-                    set box [[$iterm getInst] getBBox]
+                    set box [$iterm getBBox]
                     incr x [$box xMin]
                     incr y [$box yMin]
                 }
