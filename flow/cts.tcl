@@ -12,8 +12,8 @@ source flow/tie_distribution.tcl
 distribute_ties $::env(TIE_FANOUT) $::env(TIE_BIN)
 
 # PORT BUFFERS
-# Every switching port gets a buffer of its own; the clock and the ports under case analysis are
-# left out, since the scan enable has its own tree and the test mode input drives one cell.
+# Every switching port gets a buffer of its own. The clock and the ports under case analysis are
+# left out; the scan enable already drives its own tree.
 buffer_ports -inputs -outputs
 
 # SRAM CLOCK PINS

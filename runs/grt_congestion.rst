@@ -2,24 +2,26 @@
 Global-route congestion and its cause
 =====================================
 
-Runs: ``flow/grt.tcl`` on the clock-tree database, first at commit 97084b3 with the RTL of commit
-381f9c4 and the working tree of that hour, then the trials below on the same placement, then
-``make final`` at commit 4f2b9e6 (RTL of commit 83c84ea). Overflow counts gcell edges over the
-capacity left after the layer adjustments; in every run all of them still had free tracks. The
-pictures are drawn by ``flow/congestion_picture.py`` from the first route's overflow report:
-``runs/grt_congestion_trial.png`` (first run) and ``runs/grt_congestion_final.png`` (last run).
+Runs: ``flow/grt.tcl`` on the clock-tree database, first at commit 97084b3 with the working tree
+of that hour (newest RTL commit fad205d), then the trials below on the same placement, then
+``make final`` at commits 4f2b9e6 and 7e2067b (RTL of commit 83c84ea). Overflow counts gcell
+edges over the capacity left after the layer adjustments; in every run all of them still had
+free tracks. The pictures are drawn by ``flow/congestion_picture.py`` from the first route's
+overflow report: ``runs/grt_congestion_trial.png`` (first run, 3,540 markers) and
+``runs/grt_congestion_final.png`` (run at 4f2b9e6, one marker).
 
 Cause
 =====
 
-The first route, with capacity cuts of 0.65 on Metal2, 0.5 on Metal3 and 0.15 on Metal4 and
-Metal5, ended with 4,258 gcell edges over the adjusted capacity by 4,967 tracks, all with free
-tracks (``tools/log_excerpts.rst``, global route). The map puts almost all of it inside and above the register file's region (683 x 520 um at the
-middle of the band), in columns that run north to MODEL's pin edge. Sorting the nets of the
-3,540 overflow markers by the unit of their driver and loads gave 24,159 of about 40,000
-crossings on nets that start and end in ``u_orf``: the read multiplexers, where every storage
-flip-flop drives eight multiplexer inputs. The columns fall under the TopMetal1 straps, whose
-stacked vias from the Metal1 rails take Metal2 to Metal5 tracks on every row.
+The first global-route stage, with capacity cuts of 0.65 on Metal2, 0.5 on Metal3 and 0.15 on
+Metal4 and Metal5, ended after its repairs with 4,258 gcell edges over the adjusted capacity by
+4,967 tracks, all with free tracks (``tools/log_excerpts.rst``, global route). The map puts
+almost all of it inside and above the register file's region (683 x 520 um at the middle of the
+band), in columns that run north to MODEL's pin edge. Sorting the nets of the 3,540 overflow
+markers by the unit of their driver and loads gave 24,159 of about 40,000 crossings on nets that
+start and end in ``u_orf``: the read multiplexers, where every storage flip-flop drives eight
+multiplexer inputs. The columns fall under the TopMetal1 straps, whose stacked vias from the
+Metal1 rails take Metal2 to Metal5 tracks on every row.
 
 A larger region does not lower the demand. With ``ORF_DENSITY`` = 0.50 the region grew to
 823 x 520 um, but global placement packed the cells at its own density target of 0.70 in the
@@ -49,14 +51,16 @@ Run                                             First route      After repairs  
 same placement, cuts 0.5/0.35/0.15/0.15         332 edges        not run          not run
 ``ORF_DENSITY`` 0.50, cuts 0.65/0.5/0.15/0.15   8,055 edges      not run          not run
 4f2b9e6, cuts 0.5/0.35/0.15/0.15                1 edge           2 edges          0 markers
+7e2067b, full route after the repairs           1 edge           0 edges          0 markers
 =============================================== ================ ================ =============
 
 What failed or was not checked
 ==============================
 
-- The last run still ends with 2 gcell edges one track over the adjusted capacity (at
-  (2362, 972) and (2455, 713) um), both with free tracks; the detailed router closed with 0
-  violations. A route with no overflow against the adjusted capacity was not reached.
+- At 4f2b9e6 the route after the repairs still ended with 2 gcell edges one track over the
+  adjusted capacity, at (2362, 972) and (2455, 713) um. At 7e2067b, whose tie cells stand at
+  their pins, the full route after the repairs stored no overflow marker; the incremental
+  update before it had left 7 edges.
 - The map's density figures come from a scratch script on the clock-tree database, not from a
   stage of the flow.
 - Padding the register file's cells by one site on each side at legalization alone did not help
