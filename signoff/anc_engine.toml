@@ -1,4 +1,4 @@
-include = "signoff/anc_engine.limits.toml"
+include = ["signoff/anc_engine.limits.toml", "signoff/anc_engine.power.toml"]
 design = "design.json"
 patience = 4
 

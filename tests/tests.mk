@@ -21,3 +21,9 @@ lanes8:
 
 early-synth: $(SYNTH_NETLIST)
 	signoff run signoff/$(DESIGN_TOP).toml --early $< --out build/signoff_early_synth
+
+# SIGN-OFF INPUTS
+# Feed points of the static drop analysis at the chip's assumed TopMetal2 crossings
+.PHONY: power-sources
+power-sources: $(LAYOUT)/7_eco.odb flow/power_sources.tcl
+	SOURCES_DB=$< SOURCES_TOML=signoff/anc_engine.power.toml $(PNR_RUN) flow/power_sources.tcl
