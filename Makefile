@@ -10,7 +10,7 @@ SYNTH_DIR := $(BUILD)/synth
 export SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
 LAYOUT := $(BUILD)/layout
 
-.PHONY: synth floorplan place cts grt route finish eco final flow views reports signoff early check-floorplan check-floorplan-faults picture clean-layout
+.PHONY: synth floorplan place cts grt route finish eco final flow views reports signoff check-flow-faults early check-floorplan check-floorplan-faults picture clean-layout
 
 # SYNTHESIS
 synth: $(SYNTH_NETLIST)
@@ -126,6 +126,23 @@ reports: $(LAYOUT)/7_eco.odb flow/signoff_reports.tcl
 			$(PNR_RUN) flow/signoff_reports.tcl > $(REPORTS)/$${mode}_$$corner.log 2>&1 \
 			|| { grep -h "FAIL\|rror" $(REPORTS)/$${mode}_$$corner.log | head -20; status=1; }; \
 	done; done; cat $(REPORTS)/func_slow.txt; exit $$status
+
+# Each check of the layout flow must fail on an input made to break it: a clock-path slew limit
+# that no pin meets, a memory lead window that the tree cannot reach, and a GDS stream without
+# the memories' layouts.
+FAULTS := $(BUILD)/flow_faults
+check-flow-faults: $(LAYOUT)/7_eco.odb $(FINAL)/$(DESIGN_TOP).def
+	mkdir -p $(FAULTS)
+	! REPORT_DB=$(LAYOUT)/7_eco.odb REPORT_DIR=$(FAULTS) REPORT_MODE=func REPORT_CORNER=slow \
+		REPORT_SDC=tests/cases/clock_slew_tight.sdc $(PNR_RUN) flow/signoff_reports.tcl > $(FAULTS)/clock_slew.log 2>&1
+	grep -q "FAIL clock slew" $(FAULTS)/clock_slew.log
+	! PREVIOUS_DB=$(LAYOUT)/3_place.odb STAGE_DB=$(FAULTS)/4_cts.odb STAGE_DIR=$(FAULTS) SRAM_LEAD_MIN=0.9 SRAM_LEAD_MAX=1.2 \
+		$(PNR_RUN) flow/cts.tcl > $(FAULTS)/sram_lead.log 2>&1
+	grep -q "memory clock lead .* outside 0.9 to 1.2 ns" $(FAULTS)/sram_lead.log
+	! $(PYTHON_EXE) flow/stream_gds.py $(FLOW_PLATFORM)/sg13g2.lyt $(FINAL)/$(DESIGN_TOP).def $(FAULTS)/no_memories.gds \
+		$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) -- $(FLOW_PLATFORM)/gds/sg13g2_stdcell.gds > $(FAULTS)/stream.log 2>&1
+	grep -q "cells without layout: RM_IHPSG13" $(FAULTS)/stream.log
+	@echo "check-flow-faults: each flow check failed on its fault"
 
 signoff: $(FINAL)/$(DESIGN_TOP).gds
 	status=0; signoff run signoff/$(DESIGN_TOP).toml --out build/signoff || status=1; \

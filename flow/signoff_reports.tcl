@@ -13,6 +13,9 @@ foreach lib $::env([string toupper $corner]_LIBS) {
 source $::env(FLOW_PLATFORM)/setRC.tcl
 set ::clock_tree_built 1
 set sdc constraints/$mode.sdc
+if {[info exists ::env(REPORT_SDC)]} {
+    set sdc $::env(REPORT_SDC)
+}
 read_sdc $sdc
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 

@@ -60,6 +60,27 @@ The last run also passed sign-off's ``clocks``, ``routing`` (0 router violations
 short, 7.52 m of signal wire) and ``antenna`` checks. Its worst hold is +0.058 ns, in shift
 mode at the fast corner; the functional mode reads +0.074 ns there.
 
+Whole sign-off
+==============
+
+``make signoff`` at commit 7e2067b (the same layout as d2ad62a: the later change is a comment,
+and the rebuilt DEF is identical) ran every check in ``build/signoff``:
+
+::
+
+    figures: ... cell_area_um2=2.0267e+06 wire_length_um=7.5135e+06 power_mw=21.051 period_ns=9.0422 setup_slack_ns=0.55165 hold_slack_ns=0.035329 ...
+    SIGNOFF FAIL anc_engine (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+
+DRC (the kit's main rules; the extra rules and density were not run, as the configuration sets)
+and LVS passed on the streamed GDS, with the memories as the kit's black boxes. The one failure
+is ``record``: ``runs/signoff.csv`` had no row yet. ``signoff run signoff/anc_engine.toml
+--record`` at commit d2ad62a on the same layout then ended ``SIGNOFF PASS anc_engine: 29 passed;
+not applicable: frozen, rebuilt, levels, faults, record`` and wrote the 17 figures of
+``runs/signoff.csv``; ``make reports`` on that database passed. The run before 7e2067b, at
+4f2b9e6, failed the netlist checks because each tie cell and its net had the same name, which
+the netlist reader takes as one identifier; the tie cells and the memory delay stage are now
+named apart from their nets.
+
 Pins on the grid
 ================
 

@@ -1,0 +1,10 @@
+run,stage_reached,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow_edges,drc_markers,cell_area_um2,figures_from,commit,record
+place_first,placement,0.574,0,,,,,flow (placement estimate; ideal clocks),7779ac4,place_first.rst
+grt_trial,global route,0.723,0,0.068,4258,,1980065,flow (global-route estimate),97084b3,grt_congestion.rst
+route_first,final GDS,-1.203,-26.39,,1700,0,,sign-off --only (slow corner),97084b3,route_signoff.rst
+route_guides,final GDS,-0.179,-0.760,0.014,1700,0,,sign-off --only,working tree after 97084b3,route_signoff.rst
+route_margins,final GDS,pass,0,pass,145,0,,sign-off --only,working tree after 97084b3,route_signoff.rst
+route_ties,final GDS,0.535,0,0.060,253,0,,sign-off --only,working tree after 97084b3,route_signoff.rst
+route_eco,final GDS,0.470,0,0.058,2,0,,sign-off --only,4f2b9e6,route_signoff.rst
+signoff_full,final GDS,0.552,0,0.035,0,0,2026700,sign-off (all checks; 29 pass; record not yet kept),7e2067b,route_signoff.rst
+signoff_record,final GDS,0.552,0,0.035,0,0,2026690,sign-off --record (SIGNOFF PASS; 29 pass),d2ad62a,route_signoff.rst
