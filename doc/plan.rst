@@ -196,9 +196,25 @@ constraints/shift.sdc. Port budgets count from the mean clock arrival at the reg
 Floorplan
 =========
 
-The outline is about 4,520 x 1,450 um (6.55 mm2, 3.1:1). It is fixed at RTL freeze from the
-measured starting utilization: the standard-cell area of the scan-inserted netlist at global
-placement, over the placeable area (core less macros and their halos), set to 62%.
+The outline is fixed at RTL freeze from the measured starting utilization: the standard-cell
+area of the scan-inserted netlist at global placement over the placeable area (the rows: core
+less the macros, their 40 um pin-edge halos and the 10 um gaps between strip macros), set to
+62%. On the frozen RTL (commit 83c84ea) the scan-inserted netlist holds 1,834,275 um2 of cells.
+A height of 1,413.72 um gives 2,951,140 um2 of rows (62.2%) and 1,417.50 um gives 2,966,477 um2
+(61.8%); rows come in steps of 3.78 um, so no height gives 62.0%, and the lower figure leaves
+more room for the tree and repair. The frozen outline is therefore:
+
+======================== ===========================
+Die                      4,520.16 x 1,417.50 um
+Die area                 6.41 mm2 (at most 7 mm2)
+Aspect ratio             3.19:1, long edges north and south
+Placeable area (rows)    2,966,477 um2
+Cell area (scan netlist) 1,834,275 um2
+Starting utilization     61.8%
+======================== ===========================
+
+These figures are from ``make final`` at the commit that froze the outline (global placement
+log, ``utilization:`` line).
 
 ::
 
@@ -230,6 +246,12 @@ Metal1 rails; Metal5 horizontal straps over the band and over every macro, joini
 Metal4 VDD!, VDDARRAY! and VSS!; TopMetal1 vertical straps, which are the block's supply pins.
 TopMetal2 is left to the chip, which feeds the TopMetal1 straps from its TopMetal2 straps. The
 static IR drop is held to 3% per rail with the feed points stated in the integration notes.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 83c84ea. A later RTL change needs a reason from a sign-off report, a
+review or a failing test, named in its commit message, and the same review as the plan.
 
 Size
 ====

@@ -26,7 +26,7 @@ export FAST_LIBS := $(FLOW_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 # FLOORPLAN
 # Long edges north and south; the height sets the starting utilization.
 export CORE_WIDTH := 4520
-export CORE_HEIGHT := 1404
+export CORE_HEIGHT := 1416
 export MACRO_GAP := 10
 export PIN_CHANNEL := 72
 export PIN_HALO := 40

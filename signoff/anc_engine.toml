@@ -58,3 +58,15 @@ to_ns = "window_end_ns"
 # without them too.
 [decks]
 extra_rules = false
+
+# FROZEN OUTLINE
+# Fixed at RTL freeze (doc/plan.rst, Floorplan): 4,520.16 x 1,417.50 um.
+[[goal]]
+figure = "die_width_um"
+min = 4520.15
+max = 4520.17
+
+[[goal]]
+figure = "die_height_um"
+min = 1417.49
+max = 1417.51
