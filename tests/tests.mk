@@ -25,5 +25,5 @@ early-synth: $(SYNTH_NETLIST)
 # SIGN-OFF INPUTS
 # Feed points of the static drop analysis at the chip's assumed TopMetal2 crossings
 .PHONY: power-sources
-power-sources: $(LAYOUT)/7_eco.odb flow/power_sources.tcl
-	SOURCES_DB=$< SOURCES_TOML=signoff/anc_engine.power.toml $(PNR_RUN) flow/power_sources.tcl
+power-sources: final flow/power_sources.tcl
+	SOURCES_DB=$(LAYOUT)/7_eco.odb SOURCES_TOML=signoff/anc_engine.power.toml $(PNR_RUN) flow/power_sources.tcl
