@@ -34,6 +34,8 @@ step early-synth make early-synth
 step place   make place
 step early-place make early
 step floorplan-check make check-floorplan
+step route   make final
+step flow-slack make check-flow-slack
 
 # PROJECT CHECKS ON THE LAYOUT NETLIST
 step scan-flush make scan-flush

@@ -1,6 +1,6 @@
 # TESTS
 # The CI steps; tests/ci.sh runs them in order and prints the closing count.
-.PHONY: ci check-tools signoff-bench lanes8 early-synth
+.PHONY: ci check-tools signoff-bench lanes8 early-synth check-flow-slack
 
 ci:
 	tests/ci.sh
@@ -13,8 +13,9 @@ check-tools:
 	test -d "$(FLOW_HOME)/platforms/ihp-sg13g2" || { echo "missing platform: $(FLOW_HOME)/platforms/ihp-sg13g2"; missing=1; }; \
 	exit $$missing
 
+# Mutants since the bench first passed, coverage since RTL freeze
 signoff-bench:
-	signoff run signoff/$(DESIGN_TOP).toml --only lock,design,bench --out build/signoff_bench
+	signoff run signoff/$(DESIGN_TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff_bench
 
 lanes8:
 	tests/run_lanes8.sh
@@ -27,3 +28,8 @@ early-synth: $(SYNTH_NETLIST)
 .PHONY: power-sources
 power-sources: final flow/power_sources.tcl
 	SOURCES_DB=$(LAYOUT)/7_eco.odb SOURCES_TOML=signoff/anc_engine.power.toml $(PNR_RUN) flow/power_sources.tcl
+
+# Slack of the routed database, held to signoff/pending; the case file must fail it.
+check-flow-slack: final tests/flow/check_slack.sh
+	tests/flow/check_slack.sh $(LAYOUT)/eco_summary.txt
+	! tests/flow/check_slack.sh tests/cases/eco_summary_hold_miss.txt > /dev/null
