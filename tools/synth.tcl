@@ -27,7 +27,14 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # DESIGN
-read_rtl -top $::env(DESIGN_TOP) {*}$::env(DESIGN_FILES)
+# SYNTH_PARAMETERS (NAME=VALUE ...) sets top parameters, for the count at LANES = 8
+set parameters {}
+if {[info exists ::env(SYNTH_PARAMETERS)]} {
+    foreach parameter $::env(SYNTH_PARAMETERS) {
+        lappend parameters -parameter $parameter
+    }
+}
+read_rtl -top $::env(DESIGN_TOP) {*}$parameters {*}$::env(DESIGN_FILES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 synthesize -effort medium
