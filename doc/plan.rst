@@ -256,5 +256,31 @@ review or a failing test, named in its commit message, and the same review as th
 Size
 ====
 
-The first synthesis decides ``LANES``: 16 or 8, whichever lands nearer 105,000 placed cells.
-The counts by unit are recorded in runs/synth_counts.txt with the run that made them.
+The first synthesis decided ``LANES``: 16 or 8, whichever lands nearer 105,000 placed cells.
+The first count, on the RTL of commit 1421b15, gave 91,440 cells at 16 lanes; the routed layout
+of that size held about 112,000 cells (fill excluded) once scan, the clock tree, port buffers and
+repair were added, against about 70,000 at 8 lanes by the same ratio. ``LANES`` is therefore 16.
+
+The counts on the frozen RTL (runs/synth_counts.txt; synthesis at the slow corner, cells of
+unnamed logic counted with the register or macro that they feed) against the plan's estimates:
+
+===================================== ========== =============== ==============
+Unit                                  Estimate   16 lanes        8 lanes
+===================================== ========== =============== ==============
+MAC lanes (gen_lane)                  67,200     64,794 (4,050   32,601
+                                                 a lane)
+Operand register file (u_orf)         14,000     13,807          13,676
+Rounding, saturation, writeback       3,000      7,198           4,910
+(u_rsw, u_tapwrite)
+History and sequencer (u_hist)        4,000      2,370           2,409
+Stream ingress (u_ing)                3,000      854             869
+Egress (u_egr)                        1,500      1,387           1,375
+Memory wrappers (12)                  3,000      838             838
+Clock, reset, top                     500        19              19
+Total                                 96,200     91,237          56,667
+===================================== ========== =============== ==============
+
+The reduction is larger than planned because it is 52 bits wide and pipelined in a tree, and
+the tap write data of the update have their own registers; the ingress and sequencer are
+smaller, since the decode is simple. The register file includes its registered one-hot read and
+write selects (516 flip-flops). Clock gates: 371 at 16 lanes.
