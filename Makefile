@@ -83,7 +83,12 @@ $(LAYOUT)/7_eco.odb: $(LAYOUT)/6_final.odb flow/eco.tcl flow/orf_group.tcl
 FINAL := $(BUILD)/final
 final: $(FINAL)/$(DESIGN_TOP).gds
 
+# The final database is written out only with no router DRC marker and no antenna violation.
 $(FINAL)/$(DESIGN_TOP).def: $(LAYOUT)/7_eco.odb flow/write_def.tcl
+	@test -f $(LAYOUT)/eco_check_drc.rpt && ! grep -q "violation type" $(LAYOUT)/eco_check_drc.rpt \
+		|| { echo "final: router DRC markers, or no report, in $(LAYOUT)/eco_check_drc.rpt"; exit 1; }
+	@test -f $(LAYOUT)/eco_antennas.rpt && test ! -s $(LAYOUT)/eco_antennas.rpt \
+		|| { echo "final: antenna violations, or no report, in $(LAYOUT)/eco_antennas.rpt"; exit 1; }
 	mkdir -p $(FINAL)
 	DEF_DB=$< DEF=$@ $(PNR_RUN) flow/write_def.tcl > $(FINAL)/write_def.log 2>&1 || (tail -20 $(FINAL)/write_def.log; exit 1)
 
@@ -128,8 +133,8 @@ reports: $(LAYOUT)/7_eco.odb flow/signoff_reports.tcl
 	done; done; cat $(REPORTS)/func_slow.txt; exit $$status
 
 # Each check of the layout flow must fail on an input made to break it: a clock-path slew limit
-# that no pin meets, a memory lead window that the tree cannot reach, and a GDS stream without
-# the memories' layouts.
+# that no pin meets, a memory lead window that the tree cannot reach, a GDS stream without the
+# memories' layouts, and a router DRC report with a marker ahead of the final DEF.
 FAULTS := $(BUILD)/flow_faults
 check-flow-faults: $(LAYOUT)/7_eco.odb $(FINAL)/$(DESIGN_TOP).def
 	mkdir -p $(FAULTS)
@@ -142,6 +147,14 @@ check-flow-faults: $(LAYOUT)/7_eco.odb $(FINAL)/$(DESIGN_TOP).def
 	! $(PYTHON_EXE) flow/stream_gds.py $(FLOW_PLATFORM)/sg13g2.lyt $(FINAL)/$(DESIGN_TOP).def $(FAULTS)/no_memories.gds \
 		$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) -- $(FLOW_PLATFORM)/gds/sg13g2_stdcell.gds > $(FAULTS)/stream.log 2>&1
 	grep -q "cells without layout: RM_IHPSG13" $(FAULTS)/stream.log
+	mkdir -p $(FAULTS)/layout
+	echo "violation type: Short" > $(FAULTS)/layout/eco_check_drc.rpt
+	: > $(FAULTS)/layout/eco_antennas.rpt
+	touch $(FAULTS)/layout/7_eco.odb
+	! $(MAKE) -s LAYOUT=$(FAULTS)/layout FINAL=$(FAULTS)/final -o $(FAULTS)/layout/7_eco.odb \
+		$(FAULTS)/final/$(DESIGN_TOP).def > $(FAULTS)/drc_gate.log 2>&1
+	grep -q "final: router DRC markers" $(FAULTS)/drc_gate.log
+	test ! -e $(FAULTS)/final/$(DESIGN_TOP).def
 	@echo "check-flow-faults: each flow check failed on its fault"
 
 signoff: $(FINAL)/$(DESIGN_TOP).gds
