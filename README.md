@@ -4,41 +4,50 @@ anc_engine is the filtered-error (adjoint) LMS road-noise cancellation engine of
 automotive audio SoC. Each 4 kHz control frame it takes 16 accelerometer references and 8
 error-mic samples from a 32-bit AXI4-Stream, computes anti-noise for 8 speakers with 16 x 8
 controller FIRs of 128 taps, filters the mic errors through 64-tap secondary-path models, and
-adapts all 16,384 taps. It is one flat block on IHP SG13G2 with twelve SRAM macros, clocked by
-`clk_core` at 110.592 MHz, with 16 MAC lanes.
+adapts all 16,384 taps. It is one flat block on IHP SG13G2 with twelve SRAM macros and 16 MAC
+lanes, clocked by `clk_core` at 110.592 MHz.
 
-![Placed layout](runs/place_first.png)
+![Routed layout](runs/route_final.png)
 
-**Status: not signed off.** The design is placed; clock tree, routing and the whole sign-off run
-are in progress. Open items are listed in `signoff/pending` and below.
+RTL freeze: commit 83c84ea. Frozen outline: 4,520.16 x 1,417.50 um (doc/plan.rst, Floorplan).
 
 ## Targets and results
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Clock | 110.592 MHz (9.0422 ns), setup at slow with 5% OCV | placed WNS +0.574 ns (ideal clocks) | runs/place_first.rst |
-| Frame time at 16 lanes | under 5,000 cycles | 4,148 cycles | bench `test=workload` |
-| Anti-noise latency | at most 1,064 cycles | 1,042 cycles | bench `test=workload` |
-| Starting utilization | 62% | 61.8% | runs/place_first.rst |
-| Outline | about 3:1, at most 7 mm2 | 4,520.16 x 1,402.38 um, 6.34 mm2 | runs/place_first.rst |
-| Cells | about 105,000 placed | 90,478 after synthesis | runs/synth_counts.txt |
-| Static IR drop | at most 3% per rail | not run | |
-| DRC, LVS | clean | not run | |
+Figures from the whole sign-off run recorded in `runs/signoff.csv` (see `runs/signoff.rst` for
+the run, its commit and the report lines) unless another run is named.
 
-## Layout of the repository
+| Target | Specification | Measured |
+|---|---|---|
+| Clock, setup | 110.592 MHz (9.0422 ns) at slow, 1.08 V, 125 C, 5% OCV, 0.27 ns uncertainty | SETUP |
+| Hold | slow and fast corners, 50 ps uncertainty | HOLD |
+| Scan shift | 20 MHz, own mode, full scan | mode `shift` timed at every corner; 16 chains flushed (`make scan-flush`) |
+| Frame time (16 lanes) | under 5,000 cycles | 4,149 cycles (bench `test=workload`) |
+| Anti-noise latency | at most 16,384/LANES + 40 = 1,064 cycles | 1,043 cycles (bench `test=workload`) |
+| Ingress / egress port budgets | 3.6 ns / 4.1 ns | in the SDC, checked by sign-off `sdc` |
+| Outline | about 3:1, at most 7 mm2 | 4,520.16 x 1,417.50 um, 6.41 mm2, 3.19:1 |
+| Starting utilization | 62% | 61.8% (rows come in 3.78 um steps; 62.2% is the next) |
+| Cells | about 105,000 placed | PLACED placed cells; 91,237 after synthesis |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | sign-off `routing` |
+| Static IR drop | at most 3% per rail | IRDROP (feed points at assumed TopMetal2 crossings, 100 um pitch) |
+| Register file | one region, single-cycle read and write paths | RFAREA um2 of cells; worst read-port slack RFSLACK ns (`make reports`) |
+| DRC, LVS | clean | DRC markers: 0 (kit's main rules); LVS clean |
 
-| Folder | Contents |
-|---|---|
-| `rtl/` | SystemVerilog of the block, one module per file |
-| `tb/` | self-checking testbench with its own reference |
-| `model/` | bit-exact reference model (Python) and its tests |
-| `constraints/` | SDC per mode: `func.sdc`, `shift.sdc` |
-| `flow/` | layout scripts, one per stage, and their settings |
-| `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
-| `signoff/` | sign-off configuration and the specification's limits |
-| `doc/` | plan, interface, integration notes, design review |
-| `runs/` | run records, counts and layout pictures |
-| `tests/` | CI steps, test cases and the 8-lane bench script |
+## Status
+
+SIGNOFF_STATUS
+
+Open items and limits of what was checked:
+
+- The kit's extra DRC rules and the density rules are not run (`[decks] extra_rules = false`,
+  as a release of over 10,000 cells runs). A first whole run with the extra rules found no
+  marker in five of its six tiles; the sixth had not finished after an hour and was stopped.
+- The SRAM timing comes from the kit's Liberty views at each corner; the macros are black boxes
+  in DRC and LVS.
+- The `rtl` check rests on 20,000 random cycles for 544 of 56,005 compare points inside the lane
+  multipliers; `make equiv` proves the layout netlist equal to the RTL in full.
+- Static IR drop is measured from feed points at the chip's assumed TopMetal2 crossings
+  (`signoff/anc_engine.power.toml`, written by `flow/power_sources.tcl`); the chip's own grid
+  above them is not included.
 
 ## Building and testing
 
@@ -46,21 +55,35 @@ The test command, which `.ci/run` calls, is:
 
     make ci
 
-It runs the model's tests, the bench through sign-off (`lock,design,bench`), the bench at
-LANES = 8, synthesis, the layout through placement, the early sign-off on the synthesized and
-placed design, and the floorplan check, and ends with a line `ci: N passed, N failed`.
+It runs, in order: the model's tests; the bench through sign-off (`lock,design,bench,coverage,
+mutants`); the bench at LANES = 8; synthesis and the early sign-off on its netlist; placement,
+the early sign-off on the placed design and the floorplan check; the layout through detailed
+routing, fill and GDS, with the routed slack held to `signoff/pending`; then the scan flush, the
+four-state runs and the equivalence of the layout netlist to the RTL. It ends with a line
+`ci: N passed, N failed`.
 
-Stages can be run one by one: `make synth`, `make floorplan`, `make place`, `make early`,
-`make check-floorplan`.
+Other targets: `make synth`, `make place`, `make final` (GDS), `make views` (hand-off views:
+GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF, SDC), `make signoff` (the whole
+sign-off and the project's reports), `make model-test`, `make lanes8`.
+
+## Repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog of the block, one module per file |
+| `tb/` | self-checking testbench with its own reference (twelve runs) |
+| `model/` | bit-exact reference model (Python) and its tests |
+| `constraints/` | SDC per mode: `func.sdc`, `shift.sdc` |
+| `flow/` | layout scripts, one per stage, and their settings (`flow/config.mk`) |
+| `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; their versions |
+| `signoff/` | sign-off configuration, the specification's limits and the feed points |
+| `doc/` | plan, interface, integration notes, design review |
+| `runs/` | run records, the run table, cell counts and layout pictures |
+| `tests/` | CI steps, project checks, test cases and the 8-lane bench script |
 
 ## Tools the project needs
 
 - `signoff`, the project's sign-off command (`signoff run signoff/anc_engine.toml`).
 - The synthesis, layout, simulation and equivalence tools named in `tools/README.rst`.
-- OpenROAD (pictures), KLayout (GDS), Verilator, Python 3 and the IHP SG13G2 kit in
-  `$PDK_ROOT/ihp-sg13g2` with the flow platform in `$FLOW_HOME/platforms/ihp-sg13g2`.
-
-## Open items
-
-- Clock tree, routing, GDS and the whole sign-off run.
-- RTL freeze and the final outline.
+- OpenROAD (pictures), KLayout (GDS), Verilator, Python 3, and the IHP SG13G2 kit in
+  `$PDK_ROOT/ihp-sg13g2` with the flow platform's views in `$FLOW_HOME/platforms/ihp-sg13g2`.
