@@ -18,23 +18,26 @@ the run, its commit and the report lines) unless another run is named.
 
 | Target | Specification | Measured |
 |---|---|---|
-| Clock, setup | 110.592 MHz (9.0422 ns) at slow, 1.08 V, 125 C, 5% OCV, 0.27 ns uncertainty | SETUP |
-| Hold | slow and fast corners, 50 ps uncertainty | HOLD |
+| Clock, setup | 110.592 MHz (9.0422 ns) at slow, 1.08 V, 125 C, 5% OCV, 0.27 ns uncertainty | +0.604 ns worst over modes `func` and `shift` and three corners |
+| Hold | slow and fast corners, 50 ps uncertainty | +0.074 ns |
 | Scan shift | 20 MHz, own mode, full scan | mode `shift` timed at every corner; 16 chains flushed (`make scan-flush`) |
 | Frame time (16 lanes) | under 5,000 cycles | 4,149 cycles (bench `test=workload`) |
 | Anti-noise latency | at most 16,384/LANES + 40 = 1,064 cycles | 1,043 cycles (bench `test=workload`) |
 | Ingress / egress port budgets | 3.6 ns / 4.1 ns | in the SDC, checked by sign-off `sdc` |
 | Outline | about 3:1, at most 7 mm2 | 4,520.16 x 1,417.50 um, 6.41 mm2, 3.19:1 |
 | Starting utilization | 62% | 61.8% (rows come in 3.78 um steps; 62.2% is the next) |
-| Cells | about 105,000 placed | PLACED placed cells; 91,237 after synthesis |
+| Cells | about 105,000 placed | 110,634 placed cells (fill excluded); 91,237 after synthesis |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | sign-off `routing` |
-| Static IR drop | at most 3% per rail | IRDROP (feed points at assumed TopMetal2 crossings, 100 um pitch) |
-| Register file | one region, single-cycle read and write paths | RFAREA um2 of cells; worst read-port slack RFSLACK ns (`make reports`) |
+| Static IR drop | at most 3% per rail | 0.59 mV, 0.049% (feed points at assumed TopMetal2 crossings, 100 um pitch) |
+| Register file | one region, single-cycle read and write paths | 255,400 um2 of cells in a 411,476 um2 region; worst read-port slack +5.139 ns (`make reports`, flow extraction) |
 | DRC, LVS | clean | DRC markers: 0 (kit's main rules); LVS clean |
 
 ## Status
 
-SIGNOFF_STATUS
+**SIGNOFF PASS** at the frozen outline: `signoff run signoff/anc_engine.toml` on a clean export of
+commit dbf680c passed all 29 checks that apply (runs/signoff.rst), and the project's own checks
+(scan flush of all 16 chains, four-state runs, equivalence of the layout netlist, floorplan
+check) pass in CI. Hand-off views build with `make views` and have not been judged yet.
 
 Open items and limits of what was checked:
 
