@@ -47,7 +47,7 @@ $(LAYOUT)/3_place.def: $(LAYOUT)/3_gpl.odb flow/place.tcl
 
 cts: $(LAYOUT)/4_cts.odb
 
-$(LAYOUT)/4_cts.odb: $(LAYOUT)/3_place.def flow/cts.tcl flow/corners.tcl flow/orf_group.tcl flow/stage_reports.tcl flow/tie_distribution.tcl $(PNR_HOOKS)
+$(LAYOUT)/4_cts.odb: $(LAYOUT)/3_place.def flow/cts.tcl flow/corners.tcl flow/orf_group.tcl flow/stage_reports.tcl flow/tie_distribution.tcl flow/sram_clock.tcl $(PNR_HOOKS)
 	PREVIOUS_DB=$(LAYOUT)/3_place.odb STAGE_DB=$@ STAGE_DIR=$(LAYOUT) \
 		$(PNR_RUN) flow/cts.tcl > $(LAYOUT)/4_cts.log 2>&1 || (tail -20 $(LAYOUT)/4_cts.log; exit 1)
 
@@ -124,7 +124,7 @@ views: $(FINAL)/$(DESIGN_TOP).gds flow/views.tcl flow/views_common.tcl flow/view
 # SIGN-OFF
 # The sign-off command, then the project's figures in each mode at each corner; either failing fails.
 REPORTS := $(BUILD)/reports
-reports: $(LAYOUT)/7_eco.odb flow/signoff_reports.tcl
+reports: $(LAYOUT)/7_eco.odb flow/signoff_reports.tcl flow/sram_clock.tcl
 	mkdir -p $(REPORTS)
 	status=0; for mode in func shift; do for corner in slow fast; do \
 		REPORT_DB=$< REPORT_DIR=$(REPORTS) REPORT_MODE=$$mode REPORT_CORNER=$$corner \
@@ -143,7 +143,7 @@ check-flow-faults: $(LAYOUT)/7_eco.odb $(FINAL)/$(DESIGN_TOP).def
 	grep -q "FAIL clock slew" $(FAULTS)/clock_slew.log
 	! PREVIOUS_DB=$(LAYOUT)/3_place.odb STAGE_DB=$(FAULTS)/4_cts.odb STAGE_DIR=$(FAULTS) SRAM_LEAD_MIN=0.9 SRAM_LEAD_MAX=1.2 \
 		$(PNR_RUN) flow/cts.tcl > $(FAULTS)/sram_lead.log 2>&1
-	grep -q "memory clock lead .* outside 0.9 to 1.2 ns" $(FAULTS)/sram_lead.log
+	grep -q "memory clock lead outside 0.9 to 1.2 ns at" $(FAULTS)/sram_lead.log
 	! $(PYTHON_EXE) flow/stream_gds.py $(FLOW_PLATFORM)/sg13g2.lyt $(FINAL)/$(DESIGN_TOP).def $(FAULTS)/no_memories.gds \
 		$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) -- $(FLOW_PLATFORM)/gds/sg13g2_stdcell.gds > $(FAULTS)/stream.log 2>&1
 	grep -q "cells without layout: RM_IHPSG13" $(FAULTS)/stream.log

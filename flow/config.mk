@@ -72,6 +72,8 @@ export SRAM_DELAY_BUFFER := sg13g2_buf_2
 # Lead of the memories' clock over their capture registers, in ns
 export SRAM_LEAD_MIN := 0.5
 export SRAM_LEAD_MAX := 0.8
+# Spread of the memory clock pins' arrivals left after the branch's balance, in ns
+export SRAM_SKEW := 0.05
 export CTS_SETUP_MARGIN := 0.3
 # Shares of the slew and load limits kept in hand, in percent
 export SLEW_MARGIN := 20

@@ -57,55 +57,45 @@ $sram_root setPlacementStatus PLACED
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets sram_clock -buf_list $::env(CTS_BUFFERS) -sink_clustering_size $::env(CTS_CLUSTER_SIZE)
 
-# SRAM LEAD
-# The memories' clock must arrive SRAM_LEAD_MIN to SRAM_LEAD_MAX before the registers that
-# capture their read data. Arrivals are the late ones, of the slow corner. Buffers ahead of the
-# branch root delay the whole branch while it leads by more than the aim.
-proc capture_clock_pins {sram} {
-    set found {}
-    set pending {}
-    foreach iterm [$sram getITerms] {
-        if {[string match A_DOUT* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
-            lappend pending [$iterm getNet]
-        }
-    }
-    while {[llength $pending] > 0} {
-        set net [lindex $pending 0]
-        set pending [lrange $pending 1 end]
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            set master [$inst getMaster]
-            if {[$master isBlock]} continue
-            if {[$master isSequential]} {
-                dict set found [$inst getName]/CLK 1
-            } elseif {[regexp {^sg13g2_(buf|inv)} [$master getName]]} {
-                lappend pending [[$inst getFirstOutput] getNet]
-            }
-        }
-    }
-    return [dict keys $found]
-}
-
-proc mean_arrival {pins} {
-    set sum 0.0
-    foreach pin $pins {
-        set sum [expr {$sum + [get_property [get_pins $pin] arrival_max_rise]}]
-    }
-    return [expr {$sum / [llength $pins]}]
-}
-
-set capture_pins {}
-set sram_clock_pins {}
-foreach iterm $sram_pins {
-    set inst [$iterm getInst]
-    lappend sram_clock_pins [$inst getName]/A_CLK
-    lappend capture_pins {*}[capture_clock_pins $inst]
-}
+# SRAM BRANCH BALANCE
+# The tree builder balances the branch on its own wire model; by the timer the pins still arrived
+# up to 0.18 ns apart, the one nearest the port first. A buffer ahead of an early pin delays that
+# pin alone, until every pin lies within SRAM_SKEW of the median arrival as the tree left it. The
+# aim stays fixed: chasing a pin that a buffer made late pushed the whole branch 0.45 ns later,
+# and aiming at the latest pin put buffers on nearly every pin.
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
+source flow/sram_clock.tcl
+set sram_clock_pins [lmap iterm $sram_pins {string cat [[$iterm getInst] getName] /A_CLK}]
+set hand_placed [list [get_cells sram_clock_root]]
 estimate_parasitics -placement
-set lead [expr {[mean_arrival $capture_pins] - [mean_arrival $sram_clock_pins]}]
+set sorted [lsort -real [lmap pin $sram_clock_pins {get_property [get_pins $pin] arrival_max_rise}]]
+set median [lindex $sorted [expr {[llength $sorted] / 2}]]
+for {set round 0} {$round < 4} {incr round} {
+    set arrivals [lmap pin $sram_clock_pins {get_property [get_pins $pin] arrival_max_rise}]
+    set early [lmap pin $sram_clock_pins arrival $arrivals {
+        expr {$median - $arrival > $::env(SRAM_SKEW) ? $pin : [continue]}
+    }]
+    if {[llength $early] == 0} break
+    foreach pin $early {
+        lappend hand_placed [insert_buffer -buffer_cell $::env(SRAM_DELAY_BUFFER) -load_pins [get_pins $pin] \
+            -buffer_name sram_clock_balance -net_name sram_clock_balanced]
+    }
+    estimate_parasitics -placement
+}
+set arrivals [lmap pin $sram_clock_pins {get_property [get_pins $pin] arrival_max_rise}]
+puts [format "clock tree: memory clock pins within %.3f ns after %d rounds of balance" \
+    [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}] $round]
+
+# SRAM LEAD
+# Every memory's clock must arrive SRAM_LEAD_MIN to SRAM_LEAD_MAX before the registers that
+# capture its read data. Buffers ahead of the branch root delay the whole branch while the mean
+# lead is over the middle of the window.
+proc mean_lead {} {
+    set leads [dict values [memory_leads]]
+    expr {[::tcl::mathop::+ {*}$leads] / [llength $leads]}
+}
+set lead [mean_lead]
 set aim [expr {($::env(SRAM_LEAD_MIN) + $::env(SRAM_LEAD_MAX)) / 2.0}]
 set delay_master [$db findMaster $::env(SRAM_DELAY_BUFFER)]
 set stages 0
@@ -120,23 +110,31 @@ while {$lead > $aim + 0.05 && $stages < 10} {
     [$stage findITerm X] connect $stage_net
     $stage setLocation $port_x [expr {$port_y - [ord::microns_to_dbu [expr {30 + 6 * $stages}]]}]
     $stage setPlacementStatus PLACED
+    lappend hand_placed [get_cells sram_clock_delay_$stages]
     incr stages
     estimate_parasitics -placement
-    set lead [expr {[mean_arrival $capture_pins] - [mean_arrival $sram_clock_pins]}]
+    set lead [mean_lead]
 }
+
+set leads [memory_leads]
 set file [open $::env(STAGE_DIR)/cts_sram_lead.rpt w]
-puts $file [format "%-26s %9s %9s %9s" "memory clock pin" "arrival" "capture" "lead"]
-foreach iterm $sram_pins pin $sram_clock_pins {
-    set arrival [mean_arrival [list $pin]]
-    set capture [mean_arrival [capture_clock_pins [$iterm getInst]]]
-    puts $file [format "%-26s %9.3f %9.3f %9.3f" $pin $arrival $capture [expr {$capture - $arrival}]]
+puts $file [format "%-20s %9s %9s" "memory" "arrival" "lead"]
+set outside {}
+dict for {memory memory_lead} $leads {
+    puts $file [format "%-20s %9.3f %9.3f" $memory [mean_arrival [list $memory/A_CLK]] $memory_lead]
+    if {$memory_lead < $::env(SRAM_LEAD_MIN) || $memory_lead > $::env(SRAM_LEAD_MAX)} {
+        lappend outside $memory
+    }
 }
-puts $file [format "mean lead %.3f ns over %d capture registers, %d delay stages ahead of the branch" $lead [llength $capture_pins] $stages]
+puts $file [format "mean lead %.3f ns, %d delay stages ahead of the branch" $lead $stages]
 close $file
 puts [format "clock tree: memories lead their capture registers by %.3f ns on average" $lead]
-if {$lead < $::env(SRAM_LEAD_MIN) || $lead > $::env(SRAM_LEAD_MAX)} {
-    error [format "memory clock lead %.3f ns outside %s to %s ns" $lead $::env(SRAM_LEAD_MIN) $::env(SRAM_LEAD_MAX)]
+if {[llength $outside] > 0} {
+    error [format "memory clock lead outside %s to %s ns at %s" $::env(SRAM_LEAD_MIN) $::env(SRAM_LEAD_MAX) [join $outside ", "]]
 }
+
+# The branch's own cells stay as built: timing repair would otherwise size or remove them.
+set_dont_touch $hand_placed
 
 # TIMING REPAIR
 # The constraints are read again above with the tree in place, so that the port budgets follow

@@ -133,7 +133,13 @@ figure memory_insertion_max_ns [format %.3f $high]
 figure memory_skew_ns [format %.3f [expr {$high - $low}]]
 lassign [arrival_range [concat $register_pins $macro_pins]] low high mean
 figure all_sinks_skew_ns [format %.3f [expr {$high - $low}]]
-figure memory_lead_ns [format %.3f [expr {[lindex [arrival_range $register_pins] 2] - $macro_mean}]]
+
+# MEMORY LEAD
+# Each memory's clock against the registers that capture its read data
+source flow/sram_clock.tcl
+set leads [dict values [memory_leads]]
+figure memory_lead_min_ns [format %.3f [tcl::mathfunc::min {*}$leads]]
+figure memory_lead_max_ns [format %.3f [tcl::mathfunc::max {*}$leads]]
 
 # CLOCK SLEW
 # Only where the mode's SDC sets set_max_transition -clock_path; the limit is its value.
