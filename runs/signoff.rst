@@ -64,6 +64,19 @@ Project reports (``make reports``, flow extraction, slow corner, func mode):
 slow and fast corners, the netlist, SPEF at both corners and the SDC of each mode. They were
 built, not yet judged.
 
+Repeat after the SRAM clock branch change
+=========================================
+
+Commit e2c3fec balances the SRAM clock pins one by one towards their median arrival (leads 0.623
+to 0.740 ns at the slow corner). ``make signoff`` on that layout ended::
+
+    PASS  record       19 of 19 items passed, 0 s
+    figures: ... cell_area_um2=2.0367e+06 wire_length_um=7.5139e+06 power_mw=21.292 period_ns=9.0422 setup_slack_ns=0.43585 hold_slack_ns=0.075323 ...
+    SIGNOFF PASS anc_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Setup is 0.168 ns lower than in the recorded run, inside the record's 2% of the period
+(0.181 ns); the record was not renewed.
+
 What was not checked
 ====================
 

@@ -18,8 +18,8 @@ the run, its commit and the report lines) unless another run is named.
 
 | Target | Specification | Measured |
 |---|---|---|
-| Clock, setup | 110.592 MHz (9.0422 ns) at slow, 1.08 V, 125 C, 5% OCV, 0.27 ns uncertainty | +0.604 ns worst over modes `func` and `shift` and three corners |
-| Hold | slow and fast corners, 50 ps uncertainty | +0.074 ns |
+| Clock, setup | 110.592 MHz (9.0422 ns) at slow, 1.08 V, 125 C, 5% OCV, 0.27 ns uncertainty | +0.436 ns at e2c3fec, worst over modes `func` and `shift` and three corners (+0.604 ns in the recorded run at dbf680c) |
+| Hold | slow and fast corners, 50 ps uncertainty | +0.075 ns at e2c3fec (+0.074 ns at dbf680c) |
 | Scan shift | 20 MHz, own mode, full scan | mode `shift` timed at every corner; 16 chains flushed (`make scan-flush`) |
 | Frame time (16 lanes) | under 5,000 cycles | 4,149 cycles (bench `test=workload`) |
 | Anti-noise latency | at most 16,384/LANES + 40 = 1,064 cycles | 1,043 cycles (bench `test=workload`) |
@@ -35,7 +35,9 @@ the run, its commit and the report lines) unless another run is named.
 ## Status
 
 **SIGNOFF PASS** at the frozen outline: `signoff run signoff/anc_engine.toml` on a clean export of
-commit dbf680c passed all 29 checks that apply (runs/signoff.rst), and the project's own checks
+commit dbf680c passed all 29 checks that apply and wrote the record (runs/signoff.rst); `make
+signoff` at commit e2c3fec, whose clock tree balances the SRAM branch pin by pin, passed all 30,
+the record included. The project's own checks
 (scan flush of all 16 chains, four-state runs, equivalence of the layout netlist, floorplan
 check) pass in CI. Hand-off views build with `make views` and have not been judged yet.
 
