@@ -57,7 +57,7 @@ $(LAYOUT)/5_grt.odb: $(LAYOUT)/4_cts.odb flow/grt.tcl flow/route_setup.tcl flow/
 	PREVIOUS_DB=$< STAGE_DB=$@ STAGE_DIR=$(LAYOUT) \
 		$(PNR_RUN) flow/grt.tcl > $(LAYOUT)/5_grt.log 2>&1 || (tail -20 $(LAYOUT)/5_grt.log; exit 1)
 	OUTLINE_DB=$@ OUTLINE=$(LAYOUT)/grt_outline.txt $(PNR_RUN) flow/congestion_outline.tcl > $(LAYOUT)/grt_outline.log 2>&1
-	$(PYTHON_EXE) flow/congestion_picture.py $(LAYOUT)/grt_outline.txt $(LAYOUT)/grt_congestion_first.rpt $(LAYOUT)/grt_congestion_first.png
+	$(PYTHON_EXE) flow/congestion_picture.py $(LAYOUT)/grt_outline.txt $(LAYOUT)/grt_congestion.rpt $(LAYOUT)/grt_congestion.png
 
 route: $(LAYOUT)/6_route.odb
 

@@ -8,9 +8,10 @@ source flow/stage_reports.tcl
 source flow/route_setup.tcl
 
 # GLOBAL ROUTE
-# The first route's overflow map shows where the placement asks most of the layers.
+# The report keeps its name for the later routes of the stage, and holds the overflow markers of
+# the last route that stored any: a route without overflow leaves the earlier markers in it.
 set reports $::env(STAGE_DIR)
-global_route -congestion_report_file $reports/grt_congestion_first.rpt -verbose
+global_route -congestion_report_file $reports/grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
 stage_reports grt_first
 
@@ -34,9 +35,8 @@ check_placement -verbose
 check_antennas -report_file $reports/grt_antennas.rpt
 
 # FINAL GLOBAL ROUTE
-# A full route of the repaired placement clears the overflow that incremental updates leave;
-# its guides are the ones that the detailed router follows. Its overflow is in the log: a route
-# without any rewrites the first route's markers into the report file.
+# A full route of the repaired placement clears most of the overflow that incremental updates
+# leave; its guides are the ones that the detailed router follows.
 global_route
 estimate_parasitics -global_routing
 stage_reports grt

@@ -4,11 +4,12 @@ Global-route congestion and its cause
 
 Runs: ``flow/grt.tcl`` on the clock-tree database, first at commit 97084b3 with the working tree
 of that hour (newest RTL commit fad205d), then the trials below on the same placement, then
-``make final`` at commits 4f2b9e6 and 7e2067b (RTL of commit 83c84ea). Overflow counts gcell
+``make final`` at commits 4f2b9e6 and 7e2067b (outline 1,402.38 um high) and a495136 and e2c3fec
+(the frozen outline, 1,417.50 um), all four on the RTL of commit 83c84ea. Overflow counts gcell
 edges over the capacity left after the layer adjustments; in every run all of them still had
-free tracks. The pictures are drawn by ``flow/congestion_picture.py`` from the first route's
-overflow report: ``runs/grt_congestion_trial.png`` (first run, 3,540 markers) and
-``runs/grt_congestion_final.png`` (run at 4f2b9e6, one marker).
+free tracks. The pictures are drawn by ``flow/congestion_picture.py`` from the stage's overflow
+report: ``runs/grt_congestion_trial.png`` (first run, first route, 3,540 markers) and
+``runs/grt_congestion_final.png`` (e2c3fec, the full route after the repairs, 11 edges).
 
 Cause
 =====
@@ -52,15 +53,19 @@ same placement, cuts 0.5/0.35/0.15/0.15         332 edges        not run        
 ``ORF_DENSITY`` 0.50, cuts 0.65/0.5/0.15/0.15   8,055 edges      not run          not run
 4f2b9e6, cuts 0.5/0.35/0.15/0.15                1 edge           2 edges          0 markers
 7e2067b, full route after the repairs           1 edge           0 edges          0 markers
+a495136, frozen outline                         9 edges          14 edges         0 markers
+e2c3fec, frozen outline                         7 edges          11 edges         0 markers
 =============================================== ================ ================ =============
 
 What failed or was not checked
 ==============================
 
-- At 4f2b9e6 the route after the repairs still ended with 2 gcell edges one track over the
-  adjusted capacity, at (2362, 972) and (2455, 713) um. At 7e2067b, whose tie cells stand at
-  their pins, the full route after the repairs stored no overflow marker; the incremental
-  update before it had left 7 edges.
+- A route with no overflow against the adjusted capacity was reached once, at 7e2067b, and not
+  on the frozen outline: at e2c3fec the full route after the repairs leaves 11 edges one track
+  over. A fresh route of the same database left 10, all in a line at y = 684 um from x = 2,052
+  to 2,275 um inside the register file's region, on vertical edges of 8 tracks, and 150
+  congestion rounds left the same 10. Every such edge has free tracks, and the detailed router
+  closed with 0 violations in every run, which sign-off's ``routing`` check confirms.
 - The map's density figures come from a scratch script on the clock-tree database, not from a
   stage of the flow.
 - Padding the register file's cells by one site on each side at legalization alone did not help

@@ -81,6 +81,22 @@ not applicable: frozen, rebuilt, levels, faults, record`` and wrote the 17 figur
 the netlist reader takes as one identifier; the tie cells and the memory delay stage are now
 named apart from their nets.
 
+Frozen outline
+--------------
+
+The outline was frozen at 4,520.16 x 1,417.50 um (commit 7ba0503); its sign-off is recorded in
+``runs/signoff.rst``. ``make signoff`` at a495136 in this checkout also passed (30 checks, setup
++0.604 ns, hold +0.074 ns), but MODEL's memory clock then led its capture registers by about
+0.85 ns, over the window (``runs/clock_tree.rst``). With the memory branch balanced pin by pin,
+``make signoff`` at e2c3fec ended ``SIGNOFF PASS anc_engine: 30 passed; not applicable: frozen,
+rebuilt, levels, faults``, record included::
+
+    figures: ... cell_area_um2=2.0367e+06 wire_length_um=7.5139e+06 power_mw=21.292 period_ns=9.0422 setup_slack_ns=0.43585 hold_slack_ns=0.075323 ...
+
+Its setup slack is 0.168 ns below the recorded +0.604 ns, inside the record check's 2% of the
+period (0.181 ns). The next change, the congestion report's name in ``flow/grt.tcl``, rebuilt a
+DEF identical to the signed one.
+
 Pins on the grid
 ================
 
