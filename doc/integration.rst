@@ -4,7 +4,12 @@ Integration notes
 
 anc_engine is hardened as one flat block and handed to chip integration as GDS, a LEF abstract,
 the final netlist, SPEF, the SDC per mode and Liberty timing models at the slow and fast
-corners. This note lists what the chip must provide and what it can rely on. The port-level
+corners. ``make views`` builds them into build/anc_engine/views/: anc_engine.gds,
+anc_engine.lef, anc_engine_slow.lib and anc_engine_fast.lib (each written in a session with one
+corner loaded), anc_engine.v, anc_engine_slow.spef and anc_engine_fast.spef, and
+anc_engine_func.sdc and anc_engine_shift.sdc. Both SPEF files come from the flow platform's one
+nominal extraction model; the sign-off scales that model's capacitance by 1.12 and 0.88 for its
+slow and fast corners, so the chip should extract the block again at its own corners. This note lists what the chip must provide and what it can rely on. The port-level
 behaviour is in *anc_engine interface* (doc/interface.rst).
 
 Placement and pins

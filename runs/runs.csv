@@ -8,5 +8,5 @@ route_ties,final GDS,0.535,0,0.060,253,0,,sign-off --only,working tree after 970
 route_eco,final GDS,0.470,0,0.058,2,0,,sign-off --only,4f2b9e6,route_signoff.rst
 signoff_full,final GDS,0.552,0,0.035,0,0,2026700,sign-off (all checks; 29 pass; record not yet kept),7e2067b,route_signoff.rst
 signoff_record,final GDS,0.552,0,0.035,0,0,2026690,sign-off --record (SIGNOFF PASS; 29 pass),d2ad62a,route_signoff.rst
-signoff_frozen,final GDS,0.604,0,0.074,0,0,2026371,sign-off --record on the frozen outline (SIGNOFF PASS; 29 pass),dbf680c,signoff.rst
+signoff_frozen,final GDS,0.604,0,0.074,14,0,2026371,sign-off --record on the frozen outline (SIGNOFF PASS; 29 pass),dbf680c,signoff.rst
 signoff_sram_branch,final GDS,0.436,0,0.075,11,0,2036700,make signoff (SIGNOFF PASS; 30 pass incl. record),e2c3fec,signoff.rst

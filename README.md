@@ -43,6 +43,13 @@ check) pass in CI. Hand-off views build with `make views` and have not been judg
 
 Open items and limits of what was checked:
 
+- Global route: the final global route on the frozen outline leaves 11 gcell edges one track
+  over the adjusted capacity (0 on the previous outline); detailed routing is clean and the
+  sign-off's routing check passes. Listed in `signoff/pending`.
+- Signal pins that fell on the grid's TopMetal1 via stacks are moved along their edge by the
+  route stage (`flow/route.tcl`); the floorplan should place them clear of the strap columns.
+- The hand-off views build but have not been judged against the layout.
+
 - The kit's extra DRC rules and the density rules are not run (`[decks] extra_rules = false`,
   as a release of over 10,000 cells runs). A first whole run with the extra rules found no
   marker in five of its six tiles; the sixth had not finished after an hour and was stopped.
