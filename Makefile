@@ -38,7 +38,7 @@ $(LAYOUT)/2_pdn.odb: $(LAYOUT)/2_scan.odb flow/pdn.tcl
 
 place: $(LAYOUT)/3_place.def
 
-$(LAYOUT)/3_gpl.odb: $(LAYOUT)/2_pdn.odb flow/global_place.tcl flow/scan_stitch.tcl flow/scan_enable.tcl
+$(LAYOUT)/3_gpl.odb: $(LAYOUT)/2_pdn.odb flow/global_place.tcl flow/route_setup.tcl flow/scan_stitch.tcl flow/scan_enable.tcl
 	PREVIOUS_DB=$< STAGE_DB=$@ $(PNR_RUN) flow/global_place.tcl > $(LAYOUT)/3_gpl.log 2>&1 || (tail -20 $(LAYOUT)/3_gpl.log; exit 1)
 
 $(LAYOUT)/3_place.def: $(LAYOUT)/3_gpl.odb flow/place.tcl
@@ -61,7 +61,7 @@ $(LAYOUT)/5_grt.odb: $(LAYOUT)/4_cts.odb flow/grt.tcl flow/route_setup.tcl flow/
 
 route: $(LAYOUT)/6_route.odb
 
-$(LAYOUT)/6_route.odb: $(LAYOUT)/5_grt.odb flow/route.tcl flow/pin_clearance.tcl
+$(LAYOUT)/6_route.odb: $(LAYOUT)/5_grt.odb flow/route.tcl
 	PREVIOUS_DB=$< STAGE_DB=$@ STAGE_DIR=$(LAYOUT) \
 		$(PNR_RUN) flow/route.tcl > $(LAYOUT)/6_route.log 2>&1 || (tail -20 $(LAYOUT)/6_route.log; exit 1)
 
@@ -174,6 +174,7 @@ check-floorplan-faults: $(LAYOUT)/3_place.def
 	! CHECK_DB=$(LAYOUT)/faults.odb $(PNR_RUN) flow/check_floorplan.tcl > $(LAYOUT)/faults_check.log 2>&1
 	grep -q "FAIL macro u_refh1: orientation R90" $(LAYOUT)/faults_check.log
 	grep -q "FAIL pin m_axis_tlast" $(LAYOUT)/faults_check.log
+	grep -q "FAIL pin s_axis_tvalid: .* in the column of the TopMetal1 strap" $(LAYOUT)/faults_check.log
 	grep -q "FAIL scan: chain from scan_in\[0\]" $(LAYOUT)/faults_check.log
 	grep -q "FAIL keep-out: .* in the pin-edge halo of u_tap0" $(LAYOUT)/faults_check.log
 	@echo "check-floorplan found every fault"

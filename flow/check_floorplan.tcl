@@ -156,6 +156,42 @@ if {$misplaced == 0} {
     pass "pins: $signal_pins signal pins in the north channel and the south gap, none on east or west"
 }
 
+# PINS CLEAR OF THE STRAP COLUMNS
+# The grid's stacked vias from the edge rails to each TopMetal1 strap reach Metal2 to Metal5 at
+# the north and south edges; a signal pin within 0.5 um of a strap's column would short to them.
+set columns {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "TopMetal1" && [$box dy] > [$box dx]} {
+                lappend columns [list [expr {[$box xMin] - $dbu / 2}] [expr {[$box xMax] + $dbu / 2}]]
+            }
+        }
+    }
+}
+set on_columns 0
+if {[llength $columns] == 0} {
+    fail "pins: no TopMetal1 strap found to check them against"
+}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            foreach column $columns {
+                lassign $column from to
+                if {[$box xMin] < $to && $from < [$box xMax]} {
+                    fail "pin [$bterm getName]: at [um [$box xMin]] um, in the column of the TopMetal1 strap at [um [expr {$from + $dbu / 2}]] to [um [expr {$to - $dbu / 2}]] um"
+                    incr on_columns
+                }
+            }
+        }
+    }
+}
+if {$on_columns == 0 && [llength $columns] > 0} {
+    pass "pins: none within 0.5 um of the [llength $columns] TopMetal1 strap columns"
+}
+
 # SUPPLY AND ROUTING LAYERS
 set top_signal [lindex [split $::env(SIGNAL_LAYERS) -] 1]
 if {$top_signal ne "Metal5"} {

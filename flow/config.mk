@@ -31,6 +31,8 @@ export MACRO_GAP := 10
 export PIN_CHANNEL := 72
 export PIN_HALO := 40
 export ORF_DENSITY := 0.60
+# Share of the band between the pin-edge halos that the register file's region spans north-south
+export ORF_HEIGHT_SHARE := 0.8
 
 # SCAN
 export SCAN_CHAINS := 16
@@ -43,7 +45,16 @@ export SCAN_BUFFER := sg13g2_buf_2
 # POWER GRID
 # TopMetal1 straps are the block's supply pins; the chip's TopMetal2 straps cross them.
 export TM1_WIDTH := 4.0
-export TM1_PITCH := 90.0
+# The global router's routing cells are 7.2 um square from the origin (15 Metal2 pitches). Each
+# column of stacked vias under a strap dents the horizontal capacity of the cells it touches, so
+# every strap is centred in a cell: half a pitch, 43.2 um, is six cells, and the first VDD strap's
+# centre lies 4.5 cells from the west edge. With straps 45 um apart, every fourth column ran
+# along a cell edge and dented two cells; all horizontal overflow edges lay beside such columns.
+export TM1_PITCH := 86.4
+# Centre of the first VDD strap from the west edge; VSS straps lie half a pitch east of VDD.
+export TM1_OFFSET := 32.4
+# Columns of at most this many cuts in the stacked vias from the Metal1 rails to TopMetal1
+export TM1_STACK_COLUMNS := 2
 export M5_WIDTH := 2.0
 export M5_PITCH := 52.92
 
@@ -68,6 +79,8 @@ export CTS_ROOT_BUFFER := sg13g2_buf_16
 export CTS_CLUSTER_SIZE := 8
 export CTS_MAX_SKEW := 0.15
 export SRAM_ROOT_BUFFER := sg13g2_buf_8
+# The memories' branch is built fast from strong buffers; delay stages then set its lead.
+export SRAM_BRANCH_BUFFERS := sg13g2_buf_8 sg13g2_buf_16
 export SRAM_DELAY_BUFFER := sg13g2_buf_2
 # Lead of the memories' clock over their capture registers, in ns
 export SRAM_LEAD_MIN := 0.5

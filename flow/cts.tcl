@@ -55,7 +55,7 @@ lassign [[$block findBTerm clk_core] getFirstPinLocation] placed port_x port_y
 $sram_root setLocation $port_x [expr {$port_y - [ord::microns_to_dbu 20]}]
 $sram_root setPlacementStatus PLACED
 estimate_parasitics -placement
-clock_tree_synthesis -clk_nets sram_clock -buf_list $::env(CTS_BUFFERS) -sink_clustering_size $::env(CTS_CLUSTER_SIZE)
+clock_tree_synthesis -clk_nets sram_clock -buf_list $::env(SRAM_BRANCH_BUFFERS) -sink_clustering_size $::env(CTS_CLUSTER_SIZE)
 
 # SRAM BRANCH BALANCE
 # The tree builder balances the branch on its own wire model; by the timer the pins still arrived

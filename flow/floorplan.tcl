@@ -181,7 +181,7 @@ dict for {inst unit} [units_by_cone] {
     set orf_area [expr {$orf_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
     lappend orf_cells $inst
 }
-set orf_height [expr {0.8 * ($band_top - $band_bottom - 2 * $halo)}]
+set orf_height [expr {$::env(ORF_HEIGHT_SHARE) * ($band_top - $band_bottom - 2 * $halo)}]
 set orf_width [expr {$orf_area / $::env(ORF_DENSITY) / $orf_height}]
 set orf_center [expr {$width / 2.0}]
 set region [odb::dbRegion_create $block u_orf]
@@ -212,6 +212,16 @@ foreach port [get_ports *] {
 }
 set_io_pin_constraint -pin_names $north_ports -region "top:[expr {$channel_west + 4}]-[expr {$channel_east - 4}]"
 set_io_pin_constraint -pin_names $south_ports -region "bottom:[expr {$gap_west + 40}]-[expr {$gap_east - 40}]"
-place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} -exclude left:* -exclude right:* -min_distance 2 -min_distance_in_tracks
+# The grid's stacked vias from the edge rails to each TopMetal1 strap reach Metal2 to Metal4 at
+# the north and south edges, so no pin may sit in a strap's column (the grid comes later, from
+# the same strap offset, pitch and width).
+set excluded {-exclude left:* -exclude right:*}
+set strap_clearance 1.0
+for {set center $::env(TM1_OFFSET)} {$center < $width} {set center [expr {$center + $::env(TM1_PITCH) / 2}]} {
+    set from [expr {$center - $::env(TM1_WIDTH) / 2 - $strap_clearance}]
+    set to [expr {$center + $::env(TM1_WIDTH) / 2 + $strap_clearance}]
+    lappend excluded -exclude top:$from-$to -exclude bottom:$from-$to
+}
+place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} {*}$excluded -min_distance 2 -min_distance_in_tracks
 
 write_db $::env(STAGE_DB)

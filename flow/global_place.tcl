@@ -1,7 +1,7 @@
 read_db $::env(PREVIOUS_DB)
 source flow/libraries.tcl
 read_sdc constraints/func.sdc
-set_routing_layers -signal $::env(SIGNAL_LAYERS)
+source flow/route_setup.tcl
 
 # UTILIZATION
 # Standard-cell area of the scan-inserted netlist over the rows, which are the core less the
@@ -24,7 +24,11 @@ puts [format "utilization: %.0f um2 of cells over %.0f um2 of rows, %.1f%%" $cel
 # GLOBAL PLACEMENT
 # The placer's own repair would buffer scan_en before the chains exist; its tree is built after.
 set_dont_touch [get_nets scan_en]
-global_placement -timing_driven -density $::env(PLACE_DENSITY)
+# Routability-driven: cells swell where the placer's global routes, under the same capacity cuts
+# as the global-route stage, find more demand than tracks. Without it the strip between the
+# register file's region and the north memories' pin edge packed to 100% of its area in 30 um
+# bins and left global-route overflow there.
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 
 source flow/scan_stitch.tcl
 unset_dont_touch [get_nets scan_en]

@@ -14,13 +14,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # CORE GRID
 # Metal1 rails feed the cells through stacked vias at every TopMetal1 strap. We assume the
 # chip's TopMetal2 straps cross the block at a pitch of 100 um or less; with TopMetal1 straps of
-# 4 um every 90 um per net, the rails' own drop between straps stays under 0.1% of the supply.
+# 4 um every 86.4 um per net (flow/config.mk), the rails' own drop between straps stays under
+# 0.1% of the supply.
 # Metal5 straps lie midway between two rails: over a rail they would block its stacked vias.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1 -starts_with POWER
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer Metal5 -width $::env(M5_WIDTH) -pitch $::env(M5_PITCH) -offset 9.45
-add_pdn_stripe -grid core -layer TopMetal1 -width $::env(TM1_WIDTH) -pitch $::env(TM1_PITCH) -offset 30.0 -extend_to_boundary
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_stripe -grid core -layer TopMetal1 -width $::env(TM1_WIDTH) -pitch $::env(TM1_PITCH) -offset $::env(TM1_OFFSET) -extend_to_boundary
+# A stack as wide as the strap blocked 9 of the 15 vertical Metal2 and Metal4 tracks of a 7.2 um
+# routing cell at each rail of its net, and all vertical overflow of the global route lay in such
+# columns; two columns of cuts (0.7 um) carry the rail's current and leave those tracks free.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $::env(TM1_STACK_COLUMNS)
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # MEMORIES IN THE STRIPS

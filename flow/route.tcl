@@ -4,10 +4,6 @@ set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 source flow/route_setup.tcl
 source flow/stage_reports.tcl
-source flow/pin_clearance.tcl
-
-# PINS
-move_pins_clear_of_straps [ord::microns_to_dbu 0.48] [ord::microns_to_dbu 0.5]
 
 # DETAILED ROUTE
 # The guides are the global routes saved with the previous stage, on which its repairs were timed.
