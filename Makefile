@@ -83,8 +83,11 @@ $(LAYOUT)/7_eco.odb: $(LAYOUT)/6_final.odb flow/eco.tcl flow/orf_group.tcl
 FINAL := $(BUILD)/final
 final: $(FINAL)/$(DESIGN_TOP).gds
 
-# The final database is written out only with no router DRC marker and no antenna violation.
+# The final database is written out only with no router DRC marker, no antenna violation, and a
+# final global route without overflow unless signoff/pending lists it.
 $(FINAL)/$(DESIGN_TOP).def: $(LAYOUT)/7_eco.odb flow/write_def.tcl
+	@grep -q "^final global route: 0 gcell edges" $(LAYOUT)/5_grt.log || grep -q "^global-route-overflow " signoff/pending \
+		|| { echo "final: global-route overflow, or no count, in $(LAYOUT)/5_grt.log"; exit 1; }
 	@test -f $(LAYOUT)/eco_check_drc.rpt && ! grep -q "violation type" $(LAYOUT)/eco_check_drc.rpt \
 		|| { echo "final: router DRC markers, or no report, in $(LAYOUT)/eco_check_drc.rpt"; exit 1; }
 	@test -f $(LAYOUT)/eco_antennas.rpt && test ! -s $(LAYOUT)/eco_antennas.rpt \
@@ -149,11 +152,18 @@ check-flow-faults: $(LAYOUT)/7_eco.odb $(FINAL)/$(DESIGN_TOP).def
 	grep -q "cells without layout: RM_IHPSG13" $(FAULTS)/stream.log
 	mkdir -p $(FAULTS)/layout
 	echo "violation type: Short" > $(FAULTS)/layout/eco_check_drc.rpt
+	echo "final global route: 0 gcell edges over the adjusted capacity" > $(FAULTS)/layout/5_grt.log
 	: > $(FAULTS)/layout/eco_antennas.rpt
 	touch $(FAULTS)/layout/7_eco.odb
 	! $(MAKE) -s LAYOUT=$(FAULTS)/layout FINAL=$(FAULTS)/final -o $(FAULTS)/layout/7_eco.odb \
 		$(FAULTS)/final/$(DESIGN_TOP).def > $(FAULTS)/drc_gate.log 2>&1
 	grep -q "final: router DRC markers" $(FAULTS)/drc_gate.log
+	test ! -e $(FAULTS)/final/$(DESIGN_TOP).def
+	: > $(FAULTS)/layout/eco_check_drc.rpt
+	echo "final global route: 3 gcell edges over the adjusted capacity" > $(FAULTS)/layout/5_grt.log
+	! $(MAKE) -s LAYOUT=$(FAULTS)/layout FINAL=$(FAULTS)/final -o $(FAULTS)/layout/7_eco.odb \
+		$(FAULTS)/final/$(DESIGN_TOP).def > $(FAULTS)/grt_gate.log 2>&1
+	grep -q "final: global-route overflow" $(FAULTS)/grt_gate.log
 	test ! -e $(FAULTS)/final/$(DESIGN_TOP).def
 	@echo "check-flow-faults: each flow check failed on its fault"
 
