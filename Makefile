@@ -10,7 +10,7 @@ SYNTH_DIR := $(BUILD)/synth
 export SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
 LAYOUT := $(BUILD)/layout
 
-.PHONY: synth floorplan place cts grt route finish eco final flow views reports signoff check-flow-faults early check-floorplan check-floorplan-faults picture clean-layout
+.PHONY: synth floorplan place cts grt route finish eco final flow views reports signoff check-flow-faults early check-floorplan check-floorplan-faults picture route-picture clean-layout
 
 # SYNTHESIS
 synth: $(SYNTH_NETLIST)
@@ -191,6 +191,9 @@ check-floorplan-faults: $(LAYOUT)/3_place.def
 
 picture: $(LAYOUT)/3_place.def
 	PICTURE_DEF=$< PICTURE=$(LAYOUT)/3_place.png QT_QPA_PLATFORM=offscreen $(PICTURE_RUN) flow/picture.tcl
+
+route-picture: $(FINAL)/$(DESIGN_TOP).def flow/layout_picture.tcl
+	PICTURE_DEF=$< PICTURE=$(FINAL)/route_final.png QT_QPA_PLATFORM=offscreen $(PICTURE_RUN) flow/layout_picture.tcl
 
 clean-layout:
 	rm -rf $(LAYOUT)

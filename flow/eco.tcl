@@ -1,7 +1,17 @@
 read_db $::env(PREVIOUS_DB)
 source flow/corners.tcl
 set ::clock_tree_built 1
+
+# MODES
+# Both modes are timed at both corners, as sign-off times them. Shift mode adds checks that the
+# functional constraints leave out: with test_mode at 1 the tester drives the clears, so the
+# removal of rst_n at the synchronizer counts there.
+set_mode func
 read_sdc constraints/func.sdc
+read_sdc -mode shift constraints/shift.sdc
+define_scene shift_slow -mode shift -liberty $::env(SLOW_LIBS)
+define_scene shift_fast -mode shift -liberty $::env(FAST_LIBS)
+set_mode func
 set_dont_use $::env(DONT_USE_CELLS)
 source flow/route_setup.tcl
 source flow/orf_group.tcl
@@ -27,6 +37,7 @@ repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 if {[worst_slack max] < 0} {
     repair_timing -setup
 }
+# Hold is mended over the scenes of both modes.
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 join_orf_group
 
