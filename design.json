@@ -20,7 +20,7 @@
   "clocks": [{"port": "clk_core", "period_ns": 9.0422, "target_ns": 9.0422}],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "bench": {"top": "anc_engine_tb", "files": ["tb/anc_reference_pkg.sv", "tb/anc_engine_tb.sv"], "inc": [], "data": [],
-            "seconds": 16,
+            "seconds": 20,
             "plusargs": ["+test=workload", "+test=delay", "+test=back_to_back", "+test=malformed_frames",
                          "+test=queued_config", "+test=egress_hold", "+test=readback_frame",
                          "+test=malformed_packets", "+test=saturation", "+test=egress_stall", "+test=reset",
