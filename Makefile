@@ -75,7 +75,7 @@ $(LAYOUT)/6_final.odb: $(LAYOUT)/6_route.odb flow/finish.tcl
 # Mends the last timing misses on the routed database; without any it passes the database on.
 eco: $(LAYOUT)/7_eco.odb
 
-$(LAYOUT)/7_eco.odb: $(LAYOUT)/6_final.odb flow/eco.tcl flow/orf_group.tcl
+$(LAYOUT)/7_eco.odb: $(LAYOUT)/6_final.odb flow/eco.tcl flow/orf_group.tcl flow/sram_clock.tcl
 	PREVIOUS_DB=$< STAGE_DB=$@ STAGE_DIR=$(LAYOUT) \
 		$(PNR_RUN) flow/eco.tcl > $(LAYOUT)/7_eco.log 2>&1 || (tail -20 $(LAYOUT)/7_eco.log; exit 1)
 

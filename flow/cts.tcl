@@ -89,46 +89,10 @@ puts [format "clock tree: memory clock pins within %.3f ns after %d rounds of ba
 
 # SRAM LEAD
 # Every memory's clock must arrive SRAM_LEAD_MIN to SRAM_LEAD_MAX before the registers that
-# capture its read data. Buffers ahead of the branch root delay the whole branch while the mean
-# lead is over the middle of the window.
-proc mean_lead {} {
-    set leads [dict values [memory_leads]]
-    expr {[::tcl::mathop::+ {*}$leads] / [llength $leads]}
-}
-set lead [mean_lead]
-set aim [expr {($::env(SRAM_LEAD_MIN) + $::env(SRAM_LEAD_MAX)) / 2.0}]
-set delay_master [$db findMaster $::env(SRAM_DELAY_BUFFER)]
-set stages 0
-while {$lead > $aim + 0.05 && $stages < 10} {
-    set input [[$sram_root findITerm A] getNet]
-    set stage [odb::dbInst_create $block $delay_master sram_clock_delay_$stages]
-    set stage_net [odb::dbNet_create $block sram_clock_delayed_$stages]
-    $stage_net setSigType CLOCK
-    [$sram_root findITerm A] disconnect
-    [$sram_root findITerm A] connect $stage_net
-    [$stage findITerm A] connect $input
-    [$stage findITerm X] connect $stage_net
-    $stage setLocation $port_x [expr {$port_y - [ord::microns_to_dbu [expr {30 + 6 * $stages}]]}]
-    $stage setPlacementStatus PLACED
-    lappend hand_placed [get_cells sram_clock_delay_$stages]
-    incr stages
-    estimate_parasitics -placement
-    set lead [mean_lead]
-}
-
-set leads [memory_leads]
-set file [open $::env(STAGE_DIR)/cts_sram_lead.rpt w]
-puts $file [format "%-20s %9s %9s" "memory" "arrival" "lead"]
-set outside {}
-dict for {memory memory_lead} $leads {
-    puts $file [format "%-20s %9.3f %9.3f" $memory [mean_arrival [list $memory/A_CLK]] $memory_lead]
-    if {$memory_lead < $::env(SRAM_LEAD_MIN) || $memory_lead > $::env(SRAM_LEAD_MAX)} {
-        lappend outside $memory
-    }
-}
-puts $file [format "mean lead %.3f ns, %d delay stages ahead of the branch" $lead $stages]
-close $file
-puts [format "clock tree: memories lead their capture registers by %.3f ns on average" $lead]
+# capture its read data; stages ahead of the branch root set the mean lead.
+lappend hand_placed {*}[add_lead_stages {estimate_parasitics -placement}]
+set outside [report_leads $::env(STAGE_DIR)/cts_sram_lead.rpt]
+puts [format "clock tree: memories lead their capture registers by %.3f ns on average" [mean_lead]]
 if {[llength $outside] > 0} {
     error [format "memory clock lead outside %s to %s ns at %s" $::env(SRAM_LEAD_MIN) $::env(SRAM_LEAD_MAX) [join $outside ", "]]
 }

@@ -33,6 +33,18 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 # The incremental session takes the global routes for parasitics; the repairs need the extracted ones.
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+
+# MEMORY CLOCK LEAD
+# Routed wires lengthen the register tree more than the memories' branch of strong buffers (mean
+# lead 0.690 ns at the tree, 0.706 to 0.841 ns routed at 9f700da), so the branch gets its lead
+# stages again on the extracted wires, before hold is mended.
+source flow/sram_clock.tcl
+set new_stages [add_lead_stages {extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)}]
+if {[llength $new_stages] > 0} {
+    set_dont_touch $new_stages
+}
+puts "eco: [llength $new_stages] lead stages added ahead of the memories' clock branch"
+
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 if {[worst_slack max] < 0} {
     repair_timing -setup
@@ -84,4 +96,8 @@ check_antennas -report_file $::env(STAGE_DIR)/eco_antennas.rpt
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 
 stage_reports eco
+set outside [report_leads $::env(STAGE_DIR)/eco_sram_lead.rpt]
+if {[llength $outside] > 0} {
+    error [format "memory clock lead outside %s to %s ns at %s" $::env(SRAM_LEAD_MIN) $::env(SRAM_LEAD_MAX) [join $outside ", "]]
+}
 write_db $::env(STAGE_DB)

@@ -48,3 +48,62 @@ proc memory_leads {} {
     }
     return $leads
 }
+
+proc mean_lead {} {
+    set leads [dict values [memory_leads]]
+    expr {[::tcl::mathop::+ {*}$leads] / [llength $leads]}
+}
+
+# LEAD STAGES
+# Buffers between the clock port's net and the branch root delay the whole branch while its mean
+# lead is over the middle of the window (SRAM_LEAD_MIN to SRAM_LEAD_MAX) by more than 0.05 ns.
+# Each new stage goes next to the root, below the clock port; update_parasitics is the stage's
+# own way to time the changed nets. Returns the new stages.
+proc add_lead_stages {update_parasitics} {
+    set block [ord::get_db_block]
+    set root [$block findInst sram_clock_root]
+    lassign [[$block findBTerm clk_core] getFirstPinLocation] placed port_x port_y
+    set master [[ord::get_db] findMaster $::env(SRAM_DELAY_BUFFER)]
+    set aim [expr {($::env(SRAM_LEAD_MIN) + $::env(SRAM_LEAD_MAX)) / 2.0}]
+    set stages [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] sram_clock_delay_*]]
+    set added {}
+    while {[mean_lead] > $aim + 0.05 && [llength $added] < 10} {
+        set input [[$root findITerm A] getNet]
+        # The root is kept from timing repair; it is released only while its input moves.
+        set kept [$root isDoNotTouch]
+        $root setDoNotTouch 0
+        set stage [odb::dbInst_create $block $master sram_clock_delay_$stages]
+        set stage_net [odb::dbNet_create $block sram_clock_delayed_$stages]
+        $stage_net setSigType CLOCK
+        [$root findITerm A] disconnect
+        [$root findITerm A] connect $stage_net
+        [$stage findITerm A] connect $input
+        [$stage findITerm X] connect $stage_net
+        $root setDoNotTouch $kept
+        $stage setLocation $port_x [expr {$port_y - [ord::microns_to_dbu [expr {30 + 6 * $stages}]]}]
+        $stage setPlacementStatus PLACED
+        lappend added [get_cells sram_clock_delay_$stages]
+        incr stages
+        eval $update_parasitics
+    }
+    return $added
+}
+
+# LEAD REPORT
+# Each memory's clock arrival and lead into the file; returns the memories outside the window.
+proc report_leads {file_name} {
+    set file [open $file_name w]
+    puts $file [format "%-20s %9s %9s" "memory" "arrival" "lead"]
+    set outside {}
+    dict for {memory lead} [memory_leads] {
+        puts $file [format "%-20s %9.3f %9.3f" $memory [mean_arrival [list $memory/A_CLK]] $lead]
+        if {$lead < $::env(SRAM_LEAD_MIN) || $lead > $::env(SRAM_LEAD_MAX)} {
+            lappend outside $memory
+        }
+    }
+    set block [ord::get_db_block]
+    set stages [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] sram_clock_delay_*]]
+    puts $file [format "mean lead %.3f ns, %d delay stages ahead of the branch" [mean_lead] $stages]
+    close $file
+    return $outside
+}
