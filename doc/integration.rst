@@ -24,9 +24,11 @@ Metal2 to Metal5; the block uses no layer above TopMetal1.
 Power
 =====
 
-The block's supply pins are its TopMetal1 vertical straps (VDD and VSS). TopMetal2 belongs to
-the chip, which must cross the block with TopMetal2 straps of both nets and via them down to
-every TopMetal1 strap it crosses. The static IR drop figures of the block assume feed points at
+The block's supply pins are its TopMetal1 vertical straps (VDD and VSS), 4 um wide and running
+the full height of the block: VDD centred at 32.4 um + k x 86.4 um from the west edge, VSS
+43.2 um east of each VDD strap (``flow/config.mk``, ``TM1_*``; the LEF view gives the shapes).
+TopMetal2 belongs to the chip, which must cross the block with TopMetal2 straps of both nets
+and via them down to every TopMetal1 strap it crosses. The static IR drop figures of the block assume feed points at
 those crossings; the pitch assumed is stated with each sign-off run in runs/. The block's share
 of the 3% drop budget is what it measures from those points; the chip's grid down to them comes
 on top.

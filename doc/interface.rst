@@ -72,18 +72,18 @@ Ingress packets
 The engine takes packets one at a time, in stream order. Every packet begins with a header
 beat, whose bits 31:28 give its type.
 
-========= ====== ============================== =====================================================
-Type      Code   Header fields                  Payload
-========= ====== ============================== =====================================================
-FRAME     0x1    15:0 frame tag                 8 reference beats, then 4 mic beats (13 beats in all)
-REG_WRITE 0x2    23:16 register, 15:0 value     none
-MODEL_LOAD 0x3   25:16 word count - 1,          2 beats per word, bits 31:0 first
-                 9:0 first word address
-TAP_LOAD  0x4    25:16 word count - 1,          2 beats per word, bits 31:0 first
-                 12:0 first word address
-CLEAR     0x5    none                           none
-READBACK  0x6    25:24 space, 12:0 address      none
-========= ====== ============================== =====================================================
+========== ====== ============================== =====================================================
+Type       Code   Header fields                  Payload
+========== ====== ============================== =====================================================
+FRAME      0x1    15:0 frame tag                 8 reference beats, then 4 mic beats (13 beats in all)
+REG_WRITE  0x2    23:16 register, 15:0 value     none
+MODEL_LOAD 0x3    25:16 word count - 1,          2 beats per word, bits 31:0 first
+                  9:0 first word address
+TAP_LOAD   0x4    25:16 word count - 1,          2 beats per word, bits 31:0 first
+                  12:0 first word address
+CLEAR      0x5    none                           none
+READBACK   0x6    25:24 space, 12:0 address      none
+========== ====== ============================== =====================================================
 
 Header bits that the table does not name are ignored. ``TLAST`` marks the last beat of every
 packet.
@@ -207,14 +207,14 @@ A header of any other type is dropped with all beats up to and including the one
 Memory words
 ============
 
-================ ========================== ======================================================
-Memory           Word layout (bits 63:0)    Address
-================ ========================== ======================================================
-Tap bank b       {w[s][2b+1][k], w[s][2b][k]} k x 8 + s (k = 0..127 tap, s = 0..7 speaker)
+================ ============================== ======================================================
+Memory           Word layout (bits 63:0)        Address
+================ ============================== ======================================================
+Tap bank b       {w[s][2b+1][k], w[s][2b][k]}   k x 8 + s (k = 0..127 tap, s = 0..7 speaker)
 (b = 0..7)
 Model            {S[s][4g+3][j], S[s][4g+2][j], s x 128 + g x 64 + j (g = 0..1 mic group,
-                 S[s][4g+1][j], S[s][4g][j]}  j = 0..63 lag)
-================ ========================== ======================================================
+                 S[s][4g+1][j], S[s][4g][j]}    j = 0..63 lag)
+================ ============================== ======================================================
 
 w[s][r][k] is the controller tap from reference r to speaker s at delay k. S[s][m][j] is the
 secondary-path model from speaker s to mic m at a lag of j + 1 frames. A tap word that a load
@@ -250,19 +250,19 @@ clear are 0. The FIR of frame n uses the taps before frame n's update.
 Registers
 =========
 
-======= ========== ===== ======= =============================================================
-Address Name       Width Reset   Function
-======= ========== ===== ======= =============================================================
-0x00    CTRL       2     0       bit 0 adapt_en: adaptation on; bit 1 leak_en: leakage on
-0x01    MU         5     0       Step shift (0..31)
-0x02    LAMBDA     5     0       Leakage shift (0..31)
-0x10    FRAMES     16    0       Committed frames (read only)
-0x11    FRAME_DROPS 16   0       FRAMEs dropped before their commit (read only)
-0x12    MIC_ERRORS 16    0       Committed FRAMEs with missing mic beats (read only)
-0x13    LOAD_ERRORS 16   0       Loads that ended early (read only)
-0x14    MALFORMED  16    0       Unknown types and over-long packets (read only)
-0x15    EGRESS_DROPS 16  0       Anti-noise packets discarded (read only)
-======= ========== ===== ======= =============================================================
+======= ============ ===== ======= =============================================================
+Address Name         Width Reset   Function
+======= ============ ===== ======= =============================================================
+0x00    CTRL         2     0       bit 0 adapt_en: adaptation on; bit 1 leak_en: leakage on
+0x01    MU           5     0       Step shift (0..31)
+0x02    LAMBDA       5     0       Leakage shift (0..31)
+0x10    FRAMES       16    0       Committed frames (read only)
+0x11    FRAME_DROPS  16    0       FRAMEs dropped before their commit (read only)
+0x12    MIC_ERRORS   16    0       Committed FRAMEs with missing mic beats (read only)
+0x13    LOAD_ERRORS  16    0       Loads that ended early (read only)
+0x14    MALFORMED    16    0       Unknown types and over-long packets (read only)
+0x15    EGRESS_DROPS 16    0       Anti-noise packets discarded (read only)
+======= ============ ===== ======= =============================================================
 
 The counters wrap at 2^16. Only reset clears them.
 

@@ -88,16 +88,16 @@ Each frame has 27,648 cycles. A FRAME packet is a header, 8 reference beats and 
 The engine takes a header only while idle, so a frame's passes never overlap another packet's
 memory accesses.
 
-========================== ========= ========= =============================================
-Pass                       16 lanes  8 lanes   Bound by
-========================== ========= ========= =============================================
-FIR (16,384 MACs)          1,024     2,048     lanes
-Reduction and anti-noise   about 15  about 15  pipeline
-Adjoint filter (4,096 MACs) 1,024    1,024     MODEL: 4 taps a cycle, lanes 0 to 3
-Update (16,384 taps)       2,048     4,096     single-port tap banks: read and write cycles
-Total                      about     about
-                           4,150     7,250
-========================== ========= ========= =============================================
+=========================== ========= ========= =============================================
+Pass                        16 lanes  8 lanes   Bound by
+=========================== ========= ========= =============================================
+FIR (16,384 MACs)           1,024     2,048     lanes
+Reduction and anti-noise    about 15  about 15  pipeline
+Adjoint filter (4,096 MACs) 1,024     1,024     MODEL: 4 taps a cycle, lanes 0 to 3
+Update (16,384 taps)        2,048     4,096     single-port tap banks: read and write cycles
+Total                       about     about
+                            4,150     7,250
+=========================== ========= ========= =============================================
 
 The FIR starts when the 8th reference beat is accepted (the commit). It runs k outer and
 speaker s inner, so every tap bank reads its addresses 0 to 1,023 in order and each
@@ -178,7 +178,10 @@ Clocking, reset and test
 One clock, ``clk_core``, and one tree. The SRAM clock pins form their own branch, balanced
 among themselves and arriving 0.5 to 0.8 ns before the capture registers at their outputs; this
 buys setup on the read paths and hold at the macro inputs. Registers elsewhere are balanced by
-the tree builder with bounded skew.
+the tree builder with bounded skew. Delay stages ahead of the memories' branch set the lead,
+first at the tree on placement estimates, then again in the ECO on the extracted wires, which
+lengthen the register tree more than the branch; the ECO stops if a memory is outside the
+window (``runs/clock_tree.rst``).
 
 Clock gates (sg13g2_slgcp_1 behind ``cg_gate``, test enable from ``scan_en``) sit on each
 accumulator slot, each register-file entry, each memory wrapper's capture register and each
@@ -246,6 +249,21 @@ Metal1 rails; Metal5 horizontal straps over the band and over every macro, joini
 Metal4 VDD!, VDDARRAY! and VSS!; TopMetal1 vertical straps, which are the block's supply pins.
 TopMetal2 is left to the chip, which feeds the TopMetal1 straps from its TopMetal2 straps. The
 static IR drop is held to 3% per rail with the feed points stated in the integration notes.
+
+The sizes of the grid follow from routing (``runs/grt_congestion.rst``, section Frozen outline):
+
+- TopMetal1 straps are 4 um wide, 86.4 um apart per net, VDD centred at 32.4 um + k x 86.4 um
+  from the west edge and VSS 43.2 um east of each. 43.2 um is six of the global router's 7.2 um
+  routing cells, so every strap column lies in the middle of a cell; at 45 um every fourth
+  column ran along a cell edge and took horizontal capacity from two cells.
+- Each Metal1 rail joins every TopMetal1 strap of its net through a stack of two cut columns,
+  0.7 um wide on Metal2 to Metal5. Stacks as wide as the strap blocked 9 of 15 vertical tracks
+  of a routing cell at every rail and made each strap column a vertical bottleneck.
+- Metal5 straps are 2 um wide every 52.92 um (14 rails), midway between two rails.
+
+No signal pin lies within 1 um of a TopMetal1 strap's column: the floorplan excludes those
+stretches of the north and south edges, where the stacks from the edge rails reach Metal2 to
+Metal5, and ``make check-floorplan`` checks it.
 
 RTL freeze
 ==========

@@ -3,8 +3,9 @@ Clock tree with an early memory branch
 ======================================
 
 Runs: ``make final reports`` at commits 4f2b9e6 (outline 1,402.38 um high), a495136 (the frozen
-outline, 1,417.50 um) and e2c3fec (frozen outline, memory branch balanced pin by pin), all on
-the RTL of commit 83c84ea, 8 threads. Figures are from ``build/anc_engine/layout/4_cts.log``,
+outline, 1,417.50 um), e2c3fec (frozen outline, memory branch balanced pin by pin) and f645a19
+(branch of strong buffers, lead set again in the ECO; the signed-off layout), all on the RTL of
+commit 83c84ea, 8 threads. Figures are from ``build/anc_engine/layout/4_cts.log``,
 ``cts_sram_lead.rpt`` and the project figures of ``make reports`` on the ECO database
 (``build/anc_engine/reports/func_slow.txt``), slow corner unless named.
 
@@ -28,6 +29,17 @@ branch root while the mean lead over the capture registers is above the middle o
 0.8 ns window plus 0.05 ns. It stops with an error if any memory's lead falls outside the
 window. The branch's own cells are kept from timing repair with ``set_dont_touch``.
 
+Since 7b06fcb the branch is built of ``sg13g2_buf_8`` and ``sg13g2_buf_16`` alone. Built from
+the tree builder's full list it came out so slow, once the grid change made the register tree
+0.17 ns faster, that the mean lead fell to 0.453 ns with no stage ahead of it, and stages can
+only lengthen the branch. Its pins now arrive within 0.022 ns with no balance buffer.
+
+Routed wires lengthen the register tree more than the branch: at cdc2c82 the tree stage left a
+mean lead of 0.690 ns, and the routed layout read 0.706 to 0.841 ns (``make reports``), over
+the window. Since f645a19 the ECO stage (``flow/eco.tcl``) runs the same lead step on the
+extracted wires before it mends hold, adding stages while the mean lead is over 0.70 ns, writes
+``eco_sram_lead.rpt``, and stops with an error if a memory is outside the window.
+
 Two first tries of the balance failed: chasing the latest pin after each round pushed the whole
 branch 0.45 ns later (mean lead 0.280 ns, every memory outside the window), and aiming at the
 latest pin of the tree as built put buffers on nearly every pin (spread 0.121 ns, leads down to
@@ -43,19 +55,21 @@ of ``cts_sram_lead.rpt``::
     u_model.u_macro          1.463     0.598
     mean lead 0.635 ns, 0 delay stages ahead of the branch
 
-=========================================== ============= ================ ===================
-Measure (routed ECO database)               Target        a495136          e2c3fec
-=========================================== ============= ================ ===================
-Register tree buffers, depth                              3,182, 9 to 12   3,302, 9 to 11
-Largest fanout in the tree                  8             8                8
-Memory pin arrivals, slow                   balanced      1.132 to 1.356   1.261 to 1.374 ns
-Memory lead over own capture registers      0.5 to 0.8 ns about 0.62 to    0.623 to 0.740 ns
+=========================================== ============= ================ =================== ===================
+Measure (routed ECO database)               Target        a495136          e2c3fec             f645a19
+=========================================== ============= ================ =================== ===================
+Register tree buffers, depth                              3,182, 9 to 12   3,302, 9 to 11      3,292, 10 to 12
+Largest fanout in the tree                  8             8                8                   8
+Memory pin arrivals, slow                   balanced      1.132 to 1.356   1.261 to 1.374 ns   1.363 to 1.401 ns
+Memory lead over own capture registers      0.5 to 0.8 ns about 0.62 to    0.623 to 0.740 ns   0.606 to 0.739 ns
                                                           0.85 ns
-Memory lead, fast corner                    (none)                         0.257 to 0.283 ns
-Register insertion delay, slow                            1.873 to 2.101   1.857 to 2.088 ns
-Register skew (arrival spread)              bounded       0.228 ns         0.231 ns slow,
-                                                                           0.110 ns fast
-=========================================== ============= ================ ===================
+Memory lead, fast corner                    (none)                         0.257 to 0.283 ns   0.263 to 0.331 ns
+Register insertion delay, slow                            1.873 to 2.101   1.857 to 2.088 ns   1.909 to 2.141 ns
+Register skew (arrival spread)              bounded       0.228 ns         0.231 ns slow,      0.232 ns slow,
+                                                                           0.110 ns fast       0.122 ns fast
+Delay stages ahead of the branch                          0                0                   3 (2 at the tree,
+                                                                                               1 in the ECO)
+=========================================== ============= ================ =================== ===================
 
 At a495136 MODEL's pin arrived at 1.132 ns against 1.265 to 1.356 ns at the other memories and a
 register mean of 1.983 ns, so its lead was about 0.85 ns, over the window; the report then gave

@@ -10,3 +10,6 @@ signoff_full,final GDS,0.552,0,0.035,0,0,2026700,sign-off (all checks; 29 pass; 
 signoff_record,final GDS,0.552,0,0.035,0,0,2026690,sign-off --record (SIGNOFF PASS; 29 pass),d2ad62a,route_signoff.rst
 signoff_frozen,final GDS,0.604,0,0.074,14,0,2026371,sign-off --record on the frozen outline (SIGNOFF PASS; 29 pass),dbf680c,signoff.rst
 signoff_sram_branch,final GDS,0.436,0,0.075,11,0,2036700,make signoff (SIGNOFF PASS; 30 pass incl. record),e2c3fec,signoff.rst
+signoff_grid_rework,final GDS,0.809,0,-0.005,0,0,2027400,sign-off --record (SIGNOFF FAIL: slack; removal of rst_n in shift mode),388f916,signoff.rst
+signoff_both_modes,final GDS,0.809,0,0.077,0,0,2027400,sign-off --record (SIGNOFF PASS; 29 pass; memory leads over the window per make reports),cdc2c82,signoff.rst
+signoff_lead_eco,final GDS,0.809,0,0.077,0,0,2029500,sign-off --record (SIGNOFF PASS; 29 pass; this record),f645a19,signoff.rst

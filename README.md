@@ -18,38 +18,39 @@ the run, its commit and the report lines) unless another run is named.
 
 | Target | Specification | Measured |
 |---|---|---|
-| Clock, setup | 110.592 MHz (9.0422 ns) at slow, 1.08 V, 125 C, 5% OCV, 0.27 ns uncertainty | +0.436 ns at e2c3fec, worst over modes `func` and `shift` and three corners (+0.604 ns in the recorded run at dbf680c) |
-| Hold | slow and fast corners, 50 ps uncertainty | +0.075 ns at e2c3fec (+0.074 ns at dbf680c) |
+| Clock, setup | 110.592 MHz (9.0422 ns) at slow, 1.08 V, 125 C, 5% OCV, 0.27 ns uncertainty | +0.809 ns, worst over modes `func` and `shift` and three corners |
+| Hold | slow and fast corners, 50 ps uncertainty | +0.077 ns |
 | Scan shift | 20 MHz, own mode, full scan | mode `shift` timed at every corner; 16 chains flushed (`make scan-flush`) |
 | Frame time (16 lanes) | under 5,000 cycles | 4,149 cycles (bench `test=workload`) |
 | Anti-noise latency | at most 16,384/LANES + 40 = 1,064 cycles | 1,043 cycles (bench `test=workload`) |
 | Ingress / egress port budgets | 3.6 ns / 4.1 ns | in the SDC, checked by sign-off `sdc` |
 | Outline | about 3:1, at most 7 mm2 | 4,520.16 x 1,417.50 um, 6.41 mm2, 3.19:1 |
 | Starting utilization | 62% | 61.8% (rows come in 3.78 um steps; 62.2% is the next) |
-| Cells | about 105,000 placed | 110,634 placed cells (fill excluded); 91,237 after synthesis |
+| Cells | about 105,000 placed | 111,029 placed cells (fill excluded); 91,225 after synthesis |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | sign-off `routing` |
-| Static IR drop | at most 3% per rail | 0.59 mV, 0.049% (feed points at assumed TopMetal2 crossings, 100 um pitch) |
-| Register file | one region, single-cycle read and write paths | 255,400 um2 of cells in a 411,476 um2 region; worst read-port slack +5.139 ns (`make reports`, flow extraction) |
+| Static IR drop | at most 3% per rail | VDD 2.22 mV (0.185%), VSS 1.96 mV (0.163%), from feed points at assumed TopMetal2 crossings, 100 um pitch |
+| Register file | one region, single-cycle read and write paths | 256,921 um2 of cells in a 411,476 um2 region; worst read-port slack +4.805 ns (`make reports`, flow extraction) |
+| Memory clock lead | 0.5 to 0.8 ns ahead of the capture registers | 0.606 to 0.739 ns; memory pins within 0.039 ns (`make reports`, flow extraction, slow corner) |
+| Global route | no overflow before detailed route | 0 gcell edges over the adjusted capacity (`make final`, `5_grt.log`) |
 | DRC, LVS | clean | DRC markers: 0 (kit's main rules); LVS clean |
 
 ## Status
 
 **SIGNOFF PASS** at the frozen outline: `signoff run signoff/anc_engine.toml` on a clean export of
-commit dbf680c passed all 29 checks that apply and wrote the record (runs/signoff.rst); `make
-signoff` at commit e2c3fec, whose clock tree balances the SRAM branch pin by pin, passed all 30,
-the record included. The project's own checks
+commit f645a19 passed all 29 checks that apply and wrote the record `runs/signoff.csv`
+(`runs/signoff.rst`, with the earlier runs). `signoff/pending` is empty. The project's own checks
 (scan flush of all 16 chains, four-state runs, equivalence of the layout netlist, floorplan
-check) pass in CI. Hand-off views build with `make views` and have not been judged yet.
+check, flow gates and their faults) pass in CI. Hand-off views build with `make views` and have
+not been judged yet.
+
+The grid and placement were reworked for routing after the outline was frozen
+(`runs/grt_congestion.rst`): rail stacks of two cut columns, TopMetal1 straps every 86.4 um
+centred in the global router's cells, pins kept off the strap columns by the floorplan, and
+routability-driven global placement. The final global route has no overflow.
 
 Open items and limits of what was checked:
 
-- Global route: the final global route on the frozen outline leaves 11 gcell edges one track
-  over the adjusted capacity (0 on the previous outline); detailed routing is clean and the
-  sign-off's routing check passes. Listed in `signoff/pending`.
-- Signal pins that fell on the grid's TopMetal1 via stacks are moved along their edge by the
-  route stage (`flow/route.tcl`); the floorplan should place them clear of the strap columns.
 - The hand-off views build but have not been judged against the layout.
-
 - The kit's extra DRC rules and the density rules are not run (`[decks] extra_rules = false`,
   as a release of over 10,000 cells runs). A first whole run with the extra rules found no
   marker in five of its six tiles; the sixth had not finished after an hour and was stopped.
@@ -57,9 +58,15 @@ Open items and limits of what was checked:
   in DRC and LVS.
 - The `rtl` check rests on 20,000 random cycles for 544 of 56,005 compare points inside the lane
   multipliers; `make equiv` proves the layout netlist equal to the RTL in full.
+- Seven mutants survive the bench (3 of 30 over all modules, 4 of 20 in control logic, within
+  the bars); `doc/verification.rst` gives, for each, the RTL lines that keep it from the ports,
+  by reasoning that no formal tool has checked.
 - Static IR drop is measured from feed points at the chip's assumed TopMetal2 crossings
   (`signoff/anc_engine.power.toml`, written by `flow/power_sources.tcl`); the chip's own grid
   above them is not included.
+- The memory clock lead and the skew figures come from the flow's extraction with the
+  platform's one rules model, not from sign-off's RC corners; the constraints set no clock-path
+  slew limit, so the project's clock slew check is not made.
 
 ## Building and testing
 
@@ -89,7 +96,7 @@ sign-off and the project's reports), `make model-test`, `make lanes8`.
 | `flow/` | layout scripts, one per stage, and their settings (`flow/config.mk`) |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; their versions |
 | `signoff/` | sign-off configuration, the specification's limits and the feed points |
-| `doc/` | plan, interface, integration notes, design review |
+| `doc/` | plan, interface, integration notes, design review, verification (mutant survivors) |
 | `runs/` | run records, the run table, cell counts and layout pictures |
 | `tests/` | CI steps, project checks, test cases and the 8-lane bench script |
 
