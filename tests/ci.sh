@@ -34,8 +34,10 @@ step early-synth make early-synth
 step place   make place
 step early-place make early
 step floorplan-check make check-floorplan
+step floorplan-faults make check-floorplan-faults
 step route   make final
 step flow-slack make check-flow-slack
+step flow-faults make check-flow-faults
 
 # PROJECT CHECKS ON THE LAYOUT NETLIST
 step scan-flush make scan-flush

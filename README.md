@@ -76,9 +76,10 @@ The test command, which `.ci/run` calls, is:
 
 It runs, in order: the model's tests; the bench through sign-off (`lock,design,bench,coverage,
 mutants`); the bench at LANES = 8; synthesis and the early sign-off on its netlist; placement,
-the early sign-off on the placed design and the floorplan check; the layout through detailed
-routing, fill and GDS, with the routed slack held to `signoff/pending`; then the scan flush, the
-four-state runs and the equivalence of the layout netlist to the RTL. It ends with a line
+the early sign-off on the placed design, the floorplan check and its faults; the layout through
+detailed routing, fill and GDS, with the routed slack held to `signoff/pending`, and the flow's
+gates on their faults; then the scan flush, the four-state runs and the equivalence of the
+layout netlist to the RTL. It ends with a line
 `ci: N passed, N failed`.
 
 Other targets: `make synth`, `make place`, `make final` (GDS), `make views` (hand-off views:
