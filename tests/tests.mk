@@ -33,3 +33,33 @@ power-sources: final flow/power_sources.tcl
 check-flow-slack: final tests/flow/check_slack.sh
 	tests/flow/check_slack.sh $(LAYOUT)/eco_summary.txt
 	! tests/flow/check_slack.sh tests/cases/eco_summary_hold_miss.txt > /dev/null
+
+# HAND-OFF VIEWS
+# The views held to the final DEF and to each other (tests/views/check_views.py), after each
+# mode's SDC view has been read in a timing session with the netlist and both corners' libraries.
+# The fault case copies the views with a moved pin, a narrow SIZE, a fast arc slower than the
+# slow one, a net missing from a SPEF and no fast SPEF: the check must find each.
+.PHONY: check-views check-views-faults
+VIEWS_CHECK = build/views_check
+read_sdc_views = mkdir -p $(2); for mode in func shift; do \
+	CHECK_VIEWS=$(1) CHECK_MODE=$$mode $(PNR_RUN) tests/views/read_sdc.tcl > $(2)/sdc_$$mode.log 2>&1; done
+check_views = $(PYTHON_EXE) tests/views/check_views.py $(1) $(FINAL)/$(DESIGN_TOP).def $(2) \
+	$(firstword $(SLOW_LIBS)) $(firstword $(FAST_LIBS))
+
+check-views: views
+	$(call read_sdc_views,$(VIEWS),$(VIEWS_CHECK))
+	$(call check_views,$(VIEWS),$(VIEWS_CHECK)) > $(VIEWS_CHECK)/check_views.log 2>&1; \
+		status=$$?; cat $(VIEWS_CHECK)/check_views.log; exit $$status
+
+check-views-faults: views tests/cases/views_faults.py
+	rm -rf $(VIEWS_CHECK)/faults
+	$(PYTHON_EXE) tests/cases/views_faults.py $(VIEWS) $(VIEWS_CHECK)/faults
+	$(call read_sdc_views,$(VIEWS_CHECK)/faults,$(VIEWS_CHECK)/faults)
+	! $(call check_views,$(VIEWS_CHECK)/faults,$(VIEWS_CHECK)/faults) > $(VIEWS_CHECK)/faults/check_views.log 2>&1
+	grep -q "^FAIL lef size: SIZE (4519.68 1417.5), DEF die (4520.16 1417.5)" $(VIEWS_CHECK)/faults/check_views.log
+	grep -q "^FAIL lef signal shapes: 1 of 106 signal pins differ from the DEF: s_axis_tvalid" $(VIEWS_CHECK)/faults/check_views.log
+	grep -q "^FAIL lib fast below slow: 1 arcs not faster at the fast corner: m_axis_tvalid rising_edge cell_rise" $(VIEWS_CHECK)/faults/check_views.log
+	grep -q "^FAIL spef slow nets: nets with wires and no \*D_NET: s_axis_tvalid;" $(VIEWS_CHECK)/faults/check_views.log
+	grep -q "^FAIL spef fast design: cannot read fast SPEF: .*No such file" $(VIEWS_CHECK)/faults/check_views.log
+	grep -q "^PASS spef slow design" $(VIEWS_CHECK)/faults/check_views.log
+	@echo "check-views found every fault"
