@@ -43,7 +43,7 @@ check-flow-slack: final tests/flow/check_slack.sh
 VIEWS_CHECK = build/views_check
 read_sdc_views = mkdir -p $(2); for mode in func shift; do \
 	CHECK_VIEWS=$(1) CHECK_MODE=$$mode $(PNR_RUN) tests/views/read_sdc.tcl > $(2)/sdc_$$mode.log 2>&1; done
-check_views = $(PYTHON_EXE) tests/views/check_views.py $(1) $(FINAL)/$(DESIGN_TOP).def $(2) \
+check_views = $(PYTHON_EXE) -B tests/views/check_views.py $(1) $(FINAL)/$(DESIGN_TOP).def $(2) \
 	$(firstword $(SLOW_LIBS)) $(firstword $(FAST_LIBS))
 
 check-views: views
@@ -53,7 +53,7 @@ check-views: views
 
 check-views-faults: views tests/cases/views_faults.py
 	rm -rf $(VIEWS_CHECK)/faults
-	$(PYTHON_EXE) tests/cases/views_faults.py $(VIEWS) $(VIEWS_CHECK)/faults
+	$(PYTHON_EXE) -B tests/cases/views_faults.py $(VIEWS) $(VIEWS_CHECK)/faults
 	$(call read_sdc_views,$(VIEWS_CHECK)/faults,$(VIEWS_CHECK)/faults)
 	! $(call check_views,$(VIEWS_CHECK)/faults,$(VIEWS_CHECK)/faults) > $(VIEWS_CHECK)/faults/check_views.log 2>&1
 	grep -q "^FAIL lef size: SIZE (4519.68 1417.5), DEF die (4520.16 1417.5)" $(VIEWS_CHECK)/faults/check_views.log

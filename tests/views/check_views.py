@@ -392,7 +392,7 @@ def fast_below_slow():
     fast = load("fast tables", tables, "fast")
     if set(slow) != set(fast):
         return False, f"arcs in one corner only: {first(str(key[:3]) for key in set(slow) ^ set(fast))}"
-    ordered = same = 0
+    ordered = same = unordered = 0
     bad = []
     for key in sorted(slow, key=str):
         (slow_index, slow_values), (fast_index, fast_values) = slow[key], fast[key]
@@ -409,12 +409,15 @@ def fast_below_slow():
             # Setup and hold are differences of clock and data delays: their order between the
             # corners is not fixed, but a fast table equal to the slow one is the slow corner's.
             same += 1
+            unordered += any(not lookup(fast_index, fast_values, point) < value
+                             for point, value in zip(points(slow_index), slow_values))
             if fast_values == slow_values and fast_index == slow_index:
                 bad.append(f"{key[0]} {timing_type} {kind}: fast table equal to the slow one")
     if bad:
         return False, f"{len(bad)} arcs not faster at the fast corner: {first(bad, 2)}"
     return True, (f"{ordered} delay and clock tables smaller at the fast corner at every index point; "
-                  f"{same} setup and hold tables differ from the slow ones")
+                  f"{same} setup and hold tables differ from the slow ones ({unordered} of them are not "
+                  f"smaller at every point, which a difference of delays allows)")
 
 
 # NETLIST, SPEF, SDC AND GDS ITEMS
