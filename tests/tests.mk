@@ -58,7 +58,7 @@ check-views-faults: views tests/cases/views_faults.py
 	! $(call check_views,$(VIEWS_CHECK)/faults,$(VIEWS_CHECK)/faults) > $(VIEWS_CHECK)/faults/check_views.log 2>&1
 	grep -q "^FAIL lef size: SIZE (4519.68 1417.5), DEF die (4520.16 1417.5)" $(VIEWS_CHECK)/faults/check_views.log
 	grep -q "^FAIL lef signal shapes: 1 of 106 signal pins differ from the DEF: s_axis_tvalid" $(VIEWS_CHECK)/faults/check_views.log
-	grep -q "^FAIL lib fast below slow: 1 arcs not faster at the fast corner: m_axis_tvalid rising_edge cell_rise" $(VIEWS_CHECK)/faults/check_views.log
+	grep -q "^FAIL lib fast below slow: 1 of 621 tables not faster at the fast corner: m_axis_tvalid rising_edge cell_rise" $(VIEWS_CHECK)/faults/check_views.log
 	grep -q "^FAIL spef slow nets: nets with wires and no \*D_NET: s_axis_tvalid;" $(VIEWS_CHECK)/faults/check_views.log
 	grep -q "^FAIL spef fast design: cannot read fast SPEF: .*No such file" $(VIEWS_CHECK)/faults/check_views.log
 	grep -q "^PASS spef slow design" $(VIEWS_CHECK)/faults/check_views.log

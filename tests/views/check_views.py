@@ -414,7 +414,7 @@ def fast_below_slow():
             if fast_values == slow_values and fast_index == slow_index:
                 bad.append(f"{key[0]} {timing_type} {kind}: fast table equal to the slow one")
     if bad:
-        return False, f"{len(bad)} arcs not faster at the fast corner: {first(bad, 2)}"
+        return False, f"{len(bad)} of {len(slow)} tables not faster at the fast corner: {first(bad, 2)}"
     return True, (f"{ordered} delay and clock tables smaller at the fast corner at every index point; "
                   f"{same} setup and hold tables differ from the slow ones ({unordered} of them are not "
                   f"smaller at every point, which a difference of delays allows)")
