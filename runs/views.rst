@@ -13,12 +13,12 @@ message.
 Run
 ===
 
-Commit 8976993 (the view scripts ``flow/views*.tcl`` and the Makefile's ``views`` target as at
-cc24e05), in the shared build: ``make check-views PNR_THREADS=4`` (32.7 s, of which the views
-about 25 s and the check 9 s), then ``make check-views-faults PNR_THREADS=4`` (37.1 s). The
+Commit 52c1dda (the view scripts ``flow/views*.tcl`` and the Makefile's ``views`` target as at
+cc24e05), in the shared build: ``make check-views PNR_THREADS=4`` (31.0 s, of which the views
+about 25 s and the check 9 s), then ``make check-views-faults PNR_THREADS=4`` (30.3 s). The
 layout is the one in ``build/anc_engine``: ``final/anc_engine.def`` (sha256 c5109a3de297db8f...)
 and ``final/anc_engine.gds`` of 26 December 01:32 UTC, written from ``layout/7_eco.odb``; make
-finds them up to date with the sources of commit 8976993. The build does not record the commit
+finds them up to date with the sources of commit 52c1dda. The build does not record the commit
 that made them. The output of the run is ``build/views_check/check_views.log``.
 
 Results
