@@ -120,6 +120,24 @@ A chip that places the block by its LEF outline and abuts or nears it on the nor
 meets block geometry up to 0.63 um outside that outline, on TopMetal1 among others. The check
 stays as it is; the fault is listed here and left to the layout.
 
+Two runs in scratch clones of commit f6f1835 under ``build/views_check`` (6 threads, logs kept
+in ``build/views_check/trial_evidence``):
+
+- unchanged, ``make final`` (about 2 minutes) wrote a final DEF equal bit for bit to the one
+  judged above (sha256 c5109a3de297db8f...), with 0 gcell edges over the adjusted capacity and
+  ECO-stage slack of +0.944 ns setup and +0.072 ns hold (flow extraction);
+- with two lines added to ``flow/floorplan.tcl`` after the other keep-outs, ``keep_out 0 0
+  $width $row_height`` and ``keep_out 0 [expr {$height - $row_height}] $width $height``, no row
+  lay on either long edge, the router left 0 DRC markers and 0 antenna violations, the ECO stage
+  read +0.849 ns setup and +0.061 ns hold, but the final global route had 23 gcell edges over
+  the adjusted capacity, in the register file's region (x 2,484 to 2,498 um, y 590 to 734 um),
+  so the flow's gate refused the final DEF. With that overflow listed in the clone's
+  ``signoff/pending`` (in the clone only), ``make check-views`` passed all 30 items, ``lef
+  outline`` and ``gds`` included (bounding box equal to the die).
+
+So removing the edge rows mends the views but moves the placement enough to bring back
+global-route overflow; the layout would need its routability closed again on that floorplan.
+
 The rule of fast below slow
 ===========================
 
