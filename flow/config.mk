@@ -30,7 +30,10 @@ export CORE_HEIGHT := 1416
 export MACRO_GAP := 10
 export PIN_CHANNEL := 72
 export PIN_HALO := 40
-export ORF_DENSITY := 0.60
+# Cell area over the register file's region. Its read and write nets fill the horizontal tracks
+# inside it: with the edge rows taken out, 0.65 left 27 gcell edges of global-route overflow,
+# 0.60 left 23 and 0.55 none (runs/grt_congestion.rst).
+export ORF_DENSITY := 0.55
 # Share of the band between the pin-edge halos that the register file's region spans north-south
 export ORF_HEIGHT_SHARE := 0.8
 

@@ -12,13 +12,21 @@ link_design $::env(DESIGN_TOP)
 read_sdc constraints/func.sdc
 
 # OUTLINE AND ROWS
-# The outline is snapped to whole rows and sites, so that the core is the die.
+# The outline is snapped to whole rows and sites, so that the core is the die. The rows on the
+# north and south edges are then taken out: a row there puts half its Metal1 rail, its cells'
+# NWell and the grid's stacked vias (up to 0.63 um) outside the die.
 set site [[lindex [[ord::get_db] getLibs] 0] findSite CoreSite]
 set site_width [ord::dbu_to_microns [$site getWidth]]
 set row_height [ord::dbu_to_microns [$site getHeight]]
 set width [expr {round($::env(CORE_WIDTH) / $site_width) * $site_width}]
 set height [expr {round($::env(CORE_HEIGHT) / $row_height) * $row_height}]
 initialize_floorplan -die_area "0 0 $width $height" -core_area "0 0 $width $height" -site CoreSite
+foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] == 0 || [$box yMax] == [ord::microns_to_dbu $height]} {
+        odb::dbRow_destroy $row
+    }
+}
 
 # TRACKS
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {

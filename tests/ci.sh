@@ -38,6 +38,8 @@ step floorplan-faults make check-floorplan-faults
 step route   make final
 step flow-slack make check-flow-slack
 step flow-faults make check-flow-faults
+step views make check-views
+step views-faults make check-views-faults
 
 # PROJECT CHECKS ON THE LAYOUT NETLIST
 step scan-flush make scan-flush
