@@ -217,7 +217,10 @@ Starting utilization     61.8%
 ======================== ===========================
 
 These figures are from ``make final`` at the commit that froze the outline (global placement
-log, ``utilization:`` line).
+log, ``utilization:`` line). Since commit b8800cc the rows on the north and south edges (in the
+pin channel and the south gap) are taken out, so that no rail, NWell or stacked via reaches
+outside the die: the placeable area is 2,964,575 um2 and the starting utilization 61.9% (same
+log line, ``make final`` at b8800cc). The die is unchanged.
 
 ::
 
@@ -239,7 +242,9 @@ the band, because a sixth 784 um macro in a strip would stretch the outline past
 their Metal4 supply bars run east-west, parallel to the Metal5 straps, so TopMetal1 straps cross
 each of them with stacked vias. They are read two cycles in eight, ahead of need, so their
 2 mm to the register file costs one pipeline stage and no latency. The register file is one
-placed region at the middle of the band. Pin-edge halos are 40 um, and soft placement blockages
+placed region at the middle of the band, 844 x 532 um, sized for 55% of its area in cells (scan
+flip-flops counted): its read and write nets fill the horizontal tracks inside it, and at 60% the
+global route overflowed there (``runs/grt_congestion.rst``). Pin-edge halos are 40 um, and soft placement blockages
 fill the channels between macros.
 
 Power

@@ -40,6 +40,12 @@ the window. Since f645a19 the ECO stage (``flow/eco.tcl``) runs the same lead st
 extracted wires before it mends hold, adding stages while the mean lead is over 0.70 ns, writes
 ``eco_sram_lead.rpt``, and stops with an error if a memory is outside the window.
 
+At b8800cc (no edge rows, register file's region at 55% density) the tree builder's own branch
+came out with a mean lead of 0.609 ns and no stage was added, at the tree or in the ECO; the
+routed leads are 0.537 to 0.730 ns at the slow corner and 0.248 to 0.318 ns at the fast one,
+the memory pins within 0.053 ns, the register skew 0.239 ns (``make reports``, in the sign-off
+run of ``runs/signoff.rst``).
+
 Two first tries of the balance failed: chasing the latest pin after each round pushed the whole
 branch 0.45 ns later (mean lead 0.280 ns, every memory outside the window), and aiming at the
 latest pin of the tree as built put buffers on nearly every pin (spread 0.121 ns, leads down to

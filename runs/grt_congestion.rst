@@ -98,7 +98,18 @@ same as routability row, region 70% of the band high            4 edges
 same as routability row, one-cut-column stacks                  2 edges
 same as routability row, register-file cells padded one site    19 edges
 same as routability row, straps every 86.4 um from 32.4 um      0 edges (7b06fcb)
+7b06fcb with the rows on the north and south edges taken out    23 edges
+same, ``ORF_DENSITY`` 0.65                                      27 edges
+same, ``ORF_DENSITY`` 0.55                                      0 edges (b8800cc)
 =============================================================== ===================
+
+The rows on the long edges were taken out at b8800cc because half their rails, their cells'
+NWell and the grid's stacks reached up to 0.63 um outside the die (``runs/views.rst``). That
+small change of the placement brought back 23 horizontal edges, in a column of routing cells at
+x = 2,491 um inside the register file's region, on a strap column centred in its cells: the
+demand inside the region had reached the horizontal capacity there (usage 22 to 24 tracks
+against 21 to 23). A region 10% larger (cell density 0.55, 844 x 532 um) removed it; a smaller
+one (0.65) made it worse.
 
 The routability row's database, routed again with 200 congestion rounds, ended with 2 edges;
 routed without timing weights, with 1. The first trial with stacks of two cut columns stopped at
@@ -121,6 +132,7 @@ same placement, cuts 0.5/0.35/0.15/0.15         332 edges        not run        
 a495136, frozen outline                         9 edges          14 edges         0 markers
 e2c3fec, frozen outline                         7 edges          11 edges         0 markers
 7b06fcb, frozen outline, grid and pins reworked 0 edges          0 edges          0 markers
+b8800cc, no edge rows, region at 0.55           1 edge           0 edges          0 markers
 =============================================== ================ ================ =============
 
 What failed or was not checked
@@ -132,7 +144,8 @@ What failed or was not checked
   ``global-route-overflow``), and ``make check-flow-faults`` shows that gate failing on a log
   with 3 edges.
 - The count depends on placement details: the trials above moved between 1 and 151 edges with
-  the region's shape. No trial measured how far the final route stays from overflow; the probe
+  the region's shape, and taking out two edge rows moved it from 0 to 23. The region's density
+  (0.55) was chosen from three trials, not from a margin measured on the final route. No trial measured how far the final route stays from overflow; the probe
   with tighter cuts (16 edges) is the only such figure, and it was taken before the straps moved.
 - The 4 uA a stack is an estimate from the total supply current, not a figure of sign-off's
   grid analysis.

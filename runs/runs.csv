@@ -13,3 +13,4 @@ signoff_sram_branch,final GDS,0.436,0,0.075,11,0,2036700,make signoff (SIGNOFF P
 signoff_grid_rework,final GDS,0.809,0,-0.005,0,0,2027400,sign-off --record (SIGNOFF FAIL: slack; removal of rst_n in shift mode),388f916,signoff.rst
 signoff_both_modes,final GDS,0.809,0,0.077,0,0,2027400,sign-off --record (SIGNOFF PASS; 29 pass; memory leads over the window per make reports),cdc2c82,signoff.rst
 signoff_lead_eco,final GDS,0.809,0,0.077,0,0,2029500,sign-off --record (SIGNOFF PASS; 29 pass; this record),f645a19,signoff.rst
+signoff_edge_rows,final GDS,0.594,0,0.080,0,0,2050600,sign-off --record (SIGNOFF PASS; 29 pass; this record; views 30 of 30),b8800cc,signoff.rst

@@ -138,6 +138,15 @@ in ``build/views_check/trial_evidence``):
 So removing the edge rows mends the views but moves the placement enough to bring back
 global-route overflow; the layout would need its routability closed again on that floorplan.
 
+Run on the layout without edge rows
+===================================
+
+Commit b8800cc takes the rows on the long edges out in ``flow/floorplan.tcl`` and sizes the
+register file's region for 55% cell density, which brought the final global route back to 0
+gcell edges (``runs/grt_congestion.rst``). On a clean export of b8800cc, after the whole
+sign-off (``runs/signoff.rst``), ``make check-views`` passed all 30 items, ``lef outline`` and
+``gds`` included: no LEF rectangle and no GDS shape lies outside the die.
+
 The rule of fast below slow
 ===========================
 
@@ -174,4 +183,4 @@ What the check does not cover
   names of the NETS are read; other DEF lines are passed over.
 - The SDC views are read, not judged against ``constraints/``; a warning or error while reading
   fails the item.
-- ``make ci`` does not run either target.
+- ``make ci`` runs both targets (since b8800cc).

@@ -18,39 +18,43 @@ the run, its commit and the report lines) unless another run is named.
 
 | Target | Specification | Measured |
 |---|---|---|
-| Clock, setup | 110.592 MHz (9.0422 ns) at slow, 1.08 V, 125 C, 5% OCV, 0.27 ns uncertainty | +0.809 ns, worst over modes `func` and `shift` and three corners |
-| Hold | slow and fast corners, 50 ps uncertainty | +0.077 ns |
+| Clock, setup | 110.592 MHz (9.0422 ns) at slow, 1.08 V, 125 C, 5% OCV, 0.27 ns uncertainty | +0.594 ns, worst over modes `func` and `shift` and three corners |
+| Hold | slow and fast corners, 50 ps uncertainty | +0.080 ns |
 | Scan shift | 20 MHz, own mode, full scan | mode `shift` timed at every corner; 16 chains flushed (`make scan-flush`) |
 | Frame time (16 lanes) | under 5,000 cycles | 4,149 cycles (bench `test=workload`) |
 | Anti-noise latency | at most 16,384/LANES + 40 = 1,064 cycles | 1,043 cycles (bench `test=workload`) |
 | Ingress / egress port budgets | 3.6 ns / 4.1 ns | in the SDC, checked by sign-off `sdc` |
 | Outline | about 3:1, at most 7 mm2 | 4,520.16 x 1,417.50 um, 6.41 mm2, 3.19:1 |
-| Starting utilization | 62% | 61.8% (rows come in 3.78 um steps; 62.2% is the next) |
-| Cells | about 105,000 placed | 111,029 placed cells (fill excluded); 91,225 after synthesis |
+| Starting utilization | 62% | 61.8% at the freeze (rows come in 3.78 um steps; 62.2% is the next); 61.9% since the rows on the long edges were taken out (doc/plan.rst, Floorplan) |
+| Cells | about 105,000 placed | 112,374 placed cells (fill excluded); 91,225 after synthesis |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | sign-off `routing` |
-| Static IR drop | at most 3% per rail | VDD 2.22 mV (0.185%), VSS 1.96 mV (0.163%), from feed points at assumed TopMetal2 crossings, 100 um pitch |
-| Register file | one region, single-cycle read and write paths | 256,921 um2 of cells in a 411,476 um2 region; worst read-port slack +4.805 ns (`make reports`, flow extraction) |
-| Memory clock lead | 0.5 to 0.8 ns ahead of the capture registers | 0.606 to 0.739 ns; memory pins within 0.039 ns (`make reports`, flow extraction, slow corner) |
+| Static IR drop | at most 3% per rail | VDD 1.65 mV (0.137%), VSS 1.46 mV (0.122%), from feed points at assumed TopMetal2 crossings, 100 um pitch |
+| Register file | one region, single-cycle read and write paths | 259,526 um2 of cells in a 448,883 um2 region; worst read-port slack +4.968 ns (`make reports`, flow extraction) |
+| Memory clock lead | 0.5 to 0.8 ns ahead of the capture registers | 0.537 to 0.730 ns; memory pins within 0.053 ns (`make reports`, flow extraction, slow corner) |
 | Global route | no overflow before detailed route | 0 gcell edges over the adjusted capacity (`make final`, `5_grt.log`) |
 | DRC, LVS | clean | DRC markers: 0 (kit's main rules); LVS clean |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | 30 of 30 items of `make check-views` (runs/views.rst) |
 
 ## Status
 
 **SIGNOFF PASS** at the frozen outline: `signoff run signoff/anc_engine.toml` on a clean export of
-commit f645a19 passed all 29 checks that apply and wrote the record `runs/signoff.csv`
+commit b8800cc passed all 29 checks that apply and wrote the record `runs/signoff.csv`
 (`runs/signoff.rst`, with the earlier runs). `signoff/pending` is empty. The project's own checks
 (scan flush of all 16 chains, four-state runs, equivalence of the layout netlist, floorplan
-check, flow gates and their faults) pass in CI. Hand-off views build with `make views` and have
-not been judged yet.
+check, flow gates, hand-off views, each with its faults) pass in CI.
 
 The grid and placement were reworked for routing after the outline was frozen
 (`runs/grt_congestion.rst`): rail stacks of two cut columns, TopMetal1 straps every 86.4 um
-centred in the global router's cells, pins kept off the strap columns by the floorplan, and
-routability-driven global placement. The final global route has no overflow.
+centred in the global router's cells, pins kept off the strap columns by the floorplan,
+routability-driven global placement, no rows on the long edges (whose rails, NWell and stacks
+reached 0.63 um outside the die) and the register file's region at 55% cell density. The final
+global route has no overflow.
 
 Open items and limits of what was checked:
 
-- The hand-off views build but have not been judged against the layout.
+- `make check-views` holds the views to the layout by ports, pin shapes, outline, arcs, corners,
+  nets and SDC reading; it does not time the views against the layout or compare SPEF values
+  (runs/views.rst, What the check does not cover).
 - The kit's extra DRC rules and the density rules are not run (`[decks] extra_rules = false`,
   as a release of over 10,000 cells runs). A first whole run with the extra rules found no
   marker in five of its six tiles; the sixth had not finished after an hour and was stopped.
@@ -78,11 +82,11 @@ It runs, in order: the model's tests; the bench through sign-off (`lock,design,b
 mutants`); the bench at LANES = 8; synthesis and the early sign-off on its netlist; placement,
 the early sign-off on the placed design, the floorplan check and its faults; the layout through
 detailed routing, fill and GDS, with the routed slack held to `signoff/pending`, and the flow's
-gates on their faults; then the scan flush, the four-state runs and the equivalence of the
-layout netlist to the RTL. It ends with a line
+gates on their faults; the hand-off views, their check and its faults; then the scan flush, the
+four-state runs and the equivalence of the layout netlist to the RTL. It ends with a line
 `ci: N passed, N failed`.
 
-Other targets: `make synth`, `make place`, `make final` (GDS), `make views` (hand-off views:
+Other targets: `make synth`, `make place`, `make final` (GDS), `make views` (hand-off views, judged by `make check-views`:
 GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF, SDC), `make signoff` (the whole
 sign-off and the project's reports), `make model-test`, `make lanes8`.
 
