@@ -9,8 +9,11 @@ anc_engine.lef, anc_engine_slow.lib and anc_engine_fast.lib (each written in a s
 corner loaded), anc_engine.v, anc_engine_slow.spef and anc_engine_fast.spef, and
 anc_engine_func.sdc and anc_engine_shift.sdc. Both SPEF files come from the flow platform's one
 nominal extraction model; the sign-off scales that model's capacitance by 1.12 and 0.88 for its
-slow and fast corners, so the chip should extract the block again at its own corners. This note lists what the chip must provide and what it can rely on. The port-level
-behaviour is in *anc_engine interface* (doc/interface.rst).
+slow and fast corners, so the chip should extract the block again at its own corners.
+``make check-views`` holds the views to the final layout and to each other (runs/views.rst): no
+shape of the GDS and no LEF rectangle lies outside the die, 4,520.16 x 1,417.50 um. This note
+lists what the chip must provide and what it can rely on. The port-level behaviour is in
+*anc_engine interface* (doc/interface.rst).
 
 Placement and pins
 ==================
