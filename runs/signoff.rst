@@ -105,9 +105,11 @@ b8800cc          whole, --record (this record); no rows on the long edges,   PAS
 What was not checked
 ====================
 
-- The kit's extra DRC rules and its density rules. A first whole run with the extra rules (on
-  the layout of commit 97084b3) found no marker in five of its six tiles; the sixth had run for an
-  hour when it was stopped.
+- The kit's extra DRC rules and its density rules. Two runs with the extra rules (``signoff run
+  --only drc -j 4`` on an uncommitted copy of the configuration with ``extra_rules = true``, on
+  the layouts of commits 97084b3 and f645a19) found no marker in five of their six tiles and in
+  the front-end and well rules; the sixth tile had run for an hour, and 75 minutes in the second
+  run, when it was stopped. The layout of b8800cc was not run with them.
 - The memories are the kit's black boxes in DRC and LVS, and their timing is the kit's Liberty.
 - ``rtl`` rests on 20,000 random cycles for 544 of 56,005 compare points in the lane
   multipliers; ``make equiv`` proves the layout netlist equal to the RTL in full (CI).

@@ -56,8 +56,10 @@ Open items and limits of what was checked:
   nets and SDC reading; it does not time the views against the layout or compare SPEF values
   (runs/views.rst, What the check does not cover).
 - The kit's extra DRC rules and the density rules are not run (`[decks] extra_rules = false`,
-  as a release of over 10,000 cells runs). A first whole run with the extra rules found no
-  marker in five of its six tiles; the sixth had not finished after an hour and was stopped.
+  as a release of over 10,000 cells runs). Two runs with the extra rules (`signoff run --only
+  drc` on a copy of the configuration with `extra_rules = true`, layouts of 97084b3 and f645a19)
+  found no marker in five of their six tiles; the sixth had not finished after an hour (75
+  minutes in the second run) and was stopped.
 - The SRAM timing comes from the kit's Liberty views at each corner; the macros are black boxes
   in DRC and LVS.
 - The `rtl` check rests on 20,000 random cycles for 544 of 56,005 compare points inside the lane
