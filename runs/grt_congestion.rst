@@ -145,7 +145,12 @@ What failed or was not checked
   with 3 edges.
 - The count depends on placement details: the trials above moved between 1 and 151 edges with
   the region's shape, and taking out two edge rows moved it from 0 to 23. The region's density
-  (0.55) was chosen from three trials, not from a margin measured on the final route. No trial measured how far the final route stays from overflow; the probe
+  (0.55) was chosen from three trials. The margin of the final route at b8800cc was probed by
+  routing its database again with larger capacity cuts (a scratch script, not a flow stage):
+  Metal3, Metal4 and Metal5 cut 0.05 more (0.40, 0.20, 0.20) left 3 edges over, all
+  horizontal; Metal2 to Metal5 cut 0.05 to 0.1 more (0.55, 0.45, 0.25, 0.25) left 47, of them 44
+  horizontal. The horizontal layers inside the register file's region are therefore within about
+  5% of the adjusted capacity at their fullest. No trial measured how far the final route stays from overflow; the probe
   with tighter cuts (16 edges) is the only such figure, and it was taken before the straps moved.
 - The 4 uA a stack is an estimate from the total supply current, not a figure of sign-off's
   grid analysis.
