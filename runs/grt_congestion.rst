@@ -149,8 +149,8 @@ What failed or was not checked
   routing its database again with larger capacity cuts (a scratch script, not a flow stage):
   Metal3, Metal4 and Metal5 cut 0.05 more (0.40, 0.20, 0.20) left 3 edges over, all
   horizontal; Metal2 to Metal5 cut 0.05 to 0.1 more (0.55, 0.45, 0.25, 0.25) left 47, of them 44
-  horizontal. The horizontal layers inside the register file's region are therefore within about
-  5% of the adjusted capacity at their fullest. No trial measured how far the final route stays from overflow; the probe
+  horizontal. Taking 0.05 more of each horizontal layer's tracks is 8% of the adjusted capacity
+  on Metal3 and 6% on Metal5: the fullest horizontal edges lie within that of their capacity. No trial measured how far the final route stays from overflow; the probe
   with tighter cuts (16 edges) is the only such figure, and it was taken before the straps moved.
 - The 4 uA a stack is an estimate from the total supply current, not a figure of sign-off's
   grid analysis.
