@@ -38,7 +38,8 @@ $(LAYOUT)/2_pdn.odb: $(LAYOUT)/2_scan.odb flow/pdn.tcl
 
 place: $(LAYOUT)/3_place.def
 
-$(LAYOUT)/3_gpl.odb: $(LAYOUT)/2_pdn.odb flow/global_place.tcl flow/route_setup.tcl flow/scan_stitch.tcl flow/scan_enable.tcl
+$(LAYOUT)/3_gpl.odb: $(LAYOUT)/2_pdn.odb flow/global_place.tcl flow/route_setup.tcl flow/spare_cells.tcl flow/scan_stitch.tcl \
+		flow/scan_enable.tcl
 	PREVIOUS_DB=$< STAGE_DB=$@ $(PNR_RUN) flow/global_place.tcl > $(LAYOUT)/3_gpl.log 2>&1 || (tail -20 $(LAYOUT)/3_gpl.log; exit 1)
 
 $(LAYOUT)/3_place.def: $(LAYOUT)/3_gpl.odb flow/place.tcl
@@ -187,6 +188,7 @@ check-floorplan-faults: $(LAYOUT)/3_place.def
 	grep -q "FAIL pin s_axis_tvalid: .* in the column of the TopMetal1 strap" $(LAYOUT)/faults_check.log
 	grep -q "FAIL scan: chain from scan_in\[0\]" $(LAYOUT)/faults_check.log
 	grep -q "FAIL keep-out: .* in the pin-edge halo of u_tap0" $(LAYOUT)/faults_check.log
+	grep -q "FAIL spare cells: 1 inputs not tied, for example spare_000_nand2_1/A" $(LAYOUT)/faults_check.log
 	@echo "check-floorplan found every fault"
 
 picture: $(LAYOUT)/3_place.def

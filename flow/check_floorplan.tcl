@@ -384,6 +384,66 @@ if {$overloaded > 0} {
     pass "scan enable: every net of its tree drives 8 pins or fewer"
 }
 
+# SPARE CELLS
+# Every spare gate's inputs on a tie cell and its outputs open; every spare flip-flop clocked by
+# clk_core with D tied. Their area is held to the stated share of the other cells' area.
+set spare_area 0.0
+set other_area 0.0
+set groups {}
+set untied {}
+set driving {}
+set unclocked {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} continue
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {![regexp {^spare_(\d+)_} [$inst getName] -> group]} {
+        set other_area [expr {$other_area + $area}]
+        continue
+    }
+    set spare_area [expr {$spare_area + $area}]
+    dict set groups $group 1
+    if {[string match sg13g2_tie* [$master getName]]} continue
+    set flop [expr {[$master findMTerm SCD] ne "NULL"}]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        set pin [[$iterm getMTerm] getName]
+        if {[$iterm isInputSignal] && !($flop && $pin in {CLK SCD SCE})} {
+            set tied 0
+            if {$net ne "NULL"} {
+                foreach driver [$net getITerms] {
+                    if {[$driver isOutputSignal] && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+                        set tied 1
+                    }
+                }
+            }
+            if {!$tied} {
+                lappend untied [$inst getName]/$pin
+            }
+        } elseif {[$iterm isOutputSignal] && !$flop && $net ne "NULL"} {
+            lappend driving [$inst getName]/$pin
+        }
+    }
+    if {$flop && [[$inst findITerm CLK] getNet] ne [[$block findBTerm clk_core] getNet]} {
+        lappend unclocked [$inst getName]
+    }
+}
+set share [expr {$other_area > 0 ? 100 * $spare_area / $other_area : 0}]
+if {[dict size $groups] == 0} {
+    fail "spare cells: none found"
+} elseif {$share < 1.0 || $share > 2.0} {
+    fail [format "spare cells: %.2f%% of the other cells' area, outside 1 to 2%%" $share]
+} elseif {[llength $untied] > 0} {
+    fail "spare cells: [llength $untied] inputs not tied, for example [lrange $untied 0 4]"
+} elseif {[llength $driving] > 0} {
+    fail "spare cells: [llength $driving] gate outputs connected, for example [lrange $driving 0 4]"
+} elseif {[llength $unclocked] > 0} {
+    fail "spare cells: [llength $unclocked] flip-flops not on clk_core, for example [lrange $unclocked 0 4]"
+} else {
+    pass [format "spare cells: %d groups, %.0f um2, %.2f%% of the other cells' area, inputs tied and gate outputs open" \
+        [dict size $groups] $spare_area $share]
+}
+
 puts "$failures findings"
 if {$failures > 0} {
     exit 1

@@ -66,6 +66,15 @@ export SIGNAL_LAYERS := Metal2-Metal5
 export PLACE_DENSITY := 0.70
 export PLACED_UTILIZATION_MAX := 70
 
+# SPARE CELLS
+# Spare groups take this share of the cell area, in percent (doc/plan.rst, Spare cells). Each has
+# these gates, one scan flip-flop and its tie cells; the groups stand twice as dense over the
+# register file and the control units named here.
+export SPARE_SHARE := 1.5
+export SPARE_GATES := sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_inv_1 \
+	sg13g2_mux2_1 sg13g2_buf_2
+export SPARE_DENSE_UNITS := u_ing u_hist u_egr
+
 # LAYOUT CELLS
 # Clock gates, latches, tristate drivers and the keeper are left to synthesis.
 export DONT_USE_CELLS := sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dlhq_1 sg13g2_dlhr_1 \

@@ -30,8 +30,9 @@ set_dont_touch [get_nets scan_en]
 # bins and left global-route overflow there.
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 
-source flow/scan_stitch.tcl
 unset_dont_touch [get_nets scan_en]
+source flow/spare_cells.tcl
+source flow/scan_stitch.tcl
 source flow/scan_enable.tcl
 
 write_db $::env(STAGE_DB)

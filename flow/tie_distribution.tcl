@@ -33,7 +33,10 @@ proc distribute_ties {fanout bin} {
                 if {![$iterm isInputSignal]} continue
                 set inst [$iterm getInst]
                 set name [[$inst getMaster] getName]
-                if {[regexp {^sg13g2_buf_} $name]} {
+                if {[$inst isDoNotTouch]} {
+                    # A spare buffer or inverter is a load, not part of the tree.
+                    lappend leaves [list $iterm $level]
+                } elseif {[regexp {^sg13g2_buf_} $name]} {
                     lappend tree $inst
                     lappend pending [list [[$inst getFirstOutput] getNet] $level]
                 } elseif {[regexp {^sg13g2_inv_} $name]} {

@@ -69,4 +69,9 @@ foreach inst [$block getInsts] {
 }
 $victim setLocation [expr {[$tap0 xMin] + 100000}] [expr {[$tap0 yMin] - 20000}]
 
+# A spare gate's input taken off its tie cell
+set spare [$block findInst spare_000_nand2_1]
+$spare setDoNotTouch 0
+[$spare findITerm A] disconnect
+
 write_db $::env(BAD_DB)
