@@ -66,3 +66,12 @@ Test
 ``scan_en`` selects shift in every scan flip-flop and enables every clock gate. ``test_mode``
 bypasses the reset synchronizer. 16 chains run from ``scan_in[i]`` to ``scan_out[i]``; the shift
 clock is 20 MHz. The SRAM BIST ports are tied inactive inside the block.
+
+Spare cells
+===========
+
+The block holds 186 groups of spare cells for metal-only changes (doc/plan.rst, Spare cells):
+per group two NAND2, two NOR2, two inverters, a MUX2, a buffer and a scan flip-flop, 152 um
+apart over the band and 76 um apart over the register file and the control logic. Gate inputs
+are tied low through the group's own tie cells and gate outputs are open. The flip-flops are on
+``clk_core`` and on the scan chains. All are named ``spare_NNN_*`` in the netlist and the DEF.

@@ -247,6 +247,50 @@ flip-flops counted): its read and write nets fill the horizontal tracks inside i
 global route overflowed there (``runs/grt_congestion.rst``). Pin-edge halos are 40 um, and soft placement blockages
 fill the channels between macros.
 
+Spare cells
+===========
+
+The layout carries spare cells so that a later fix can be made in metal alone. A group holds two
+NAND2, two NOR2, two inverters, a MUX2, a buffer (sg13g2_buf_2) and one scan flip-flop
+(sg13g2_sdfrbpq_1), with two tie-low cells and one tie-high cell for its inputs, 152 um2 in all.
+The groups together take 1.5% of the standard-cell area at global placement, rounded to whole
+groups (``SPARE_SHARE`` in flow/config.mk), the middle of the 1 to 2% usual for spare cells, which
+costs about one point of utilization.
+
+``flow/spare_cells.tcl`` places them right after global placement, before the chains are
+stitched, on two square grids. The first covers the die, the second the window over the register
+file's region and the middle 80% of the control units' registers (``u_ing``, ``u_hist``,
+``u_egr``), offset from the first by half a pitch, so the groups stand twice as dense there. The
+pitch is the largest whole micron that gives the wanted count; a site counts only where one row
+holds the whole group, so no group lands in a halo, a keep-out or a macro. Groups inside the
+register file's region join its group. Legalization then settles them into their rows.
+
+- Gate inputs are tied low and gate outputs are left open. The gates are dont-touch, so that
+  timing repair neither sizes nor removes them, and the tie-off stage takes a spare buffer or
+  inverter as a load and not as part of a constant tree.
+- The flip-flop has D tied low and RESET_B tied high, is clocked by ``clk_core`` through the
+  register tree and is stitched into the scan chains like every other flip-flop. A flip-flop
+  taken by a change is then already on a chain, and the chain checks need no list of
+  exceptions. In functional mode its Q reaches only the next scan input, so it changes no
+  output, and the equivalence checks pass with it (sign-off ``equiv`` and ``make equiv``).
+- The starting utilization keeps its definition (the scan-inserted netlist at global placement)
+  and so leaves the spare cells out. They add 28,348 um2, 0.96 points of the rows, and are
+  counted in the placed utilization that ``make check-floorplan`` reports (66.1% at commit
+  96d212b).
+
+On the layout of commit 96d212b (``make final``, global-placement log and ``make
+check-floorplan``) the result is:
+
+================================ ==========================================
+Groups                           186 (185 wanted)
+Pitch                            152 um, 76 um apart in the window
+Window                           (1,433, 207) to (3,060, 1,017) um
+Cells                            2,232: 372 each of NAND2, NOR2, inverter
+                                 and tie-low; 186 each of MUX2, buffer,
+                                 flip-flop and tie-high
+Area                             28,348 um2, 1.47% of the other cells
+================================ ==========================================
+
 Power
 =====
 
