@@ -10,7 +10,7 @@ SYNTH_DIR := $(BUILD)/synth
 export SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
 LAYOUT := $(BUILD)/layout
 
-.PHONY: synth floorplan place cts grt route finish eco final flow views reports signoff check-flow-faults early check-floorplan check-floorplan-faults picture route-picture clean-layout
+.PHONY: synth floorplan place cts grt route finish eco final flow views parasitics reports signoff check-flow-faults early check-floorplan check-floorplan-faults picture route-picture clean-layout
 
 # SYNTHESIS
 synth: $(SYNTH_NETLIST)
@@ -125,6 +125,26 @@ views: $(FINAL)/$(DESIGN_TOP).gds flow/views.tcl flow/views_common.tcl flow/view
 	ls -l $(VIEWS)
 
 # SIGN-OFF
+# Sign-off's RC corners: one extraction with its rules and cut resistances, written once a corner
+# with the capacitance unit of the SPEF header scaled, max RC at the slow corner and min RC at the
+# fast one. Resistance is not scaled.
+PARASITICS := $(BUILD)/parasitics
+export SLOW_CAP_SCALE := 1.12
+export FAST_CAP_SCALE := 0.88
+parasitics: $(PARASITICS)/$(DESIGN_TOP)_slow.spef $(PARASITICS)/$(DESIGN_TOP)_fast.spef
+$(PARASITICS)/$(DESIGN_TOP)_slow.spef: CAP_SCALE := $(SLOW_CAP_SCALE)
+$(PARASITICS)/$(DESIGN_TOP)_fast.spef: CAP_SCALE := $(FAST_CAP_SCALE)
+
+$(PARASITICS)/$(DESIGN_TOP)_typical.spef: $(LAYOUT)/7_eco.odb flow/corner_parasitics.tcl
+	mkdir -p $(PARASITICS)
+	PARASITICS_DB=$< PARASITICS_SPEF=$@ $(PNR_RUN) flow/corner_parasitics.tcl > $(PARASITICS)/extract.log 2>&1 \
+		|| (tail -20 $(PARASITICS)/extract.log; exit 1)
+
+$(PARASITICS)/$(DESIGN_TOP)_slow.spef $(PARASITICS)/$(DESIGN_TOP)_fast.spef: $(PARASITICS)/$(DESIGN_TOP)_%.spef: $(PARASITICS)/$(DESIGN_TOP)_typical.spef
+	@test "$$(grep -c '^\*C_UNIT 1 PF$$' $<)" -eq 1 || { echo "parasitics: no single line '*C_UNIT 1 PF' in $<"; exit 1; }
+	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT $(CAP_SCALE) PF/' $< > $@.tmp
+	mv $@.tmp $@
+
 # The sign-off command, then the project's figures in each mode at each corner; either failing fails.
 REPORTS := $(BUILD)/reports
 reports: $(LAYOUT)/7_eco.odb flow/signoff_reports.tcl flow/sram_clock.tcl
