@@ -145,15 +145,23 @@ $(PARASITICS)/$(DESIGN_TOP)_slow.spef $(PARASITICS)/$(DESIGN_TOP)_fast.spef: $(P
 	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT $(CAP_SCALE) PF/' $< > $@.tmp
 	mv $@.tmp $@
 
-# The sign-off command, then the project's figures in each mode at each corner; either failing fails.
+# The sign-off command, then the project's figures in each mode at each corner, on the flow's own
+# extraction (nominal) and on the corner's SPEF; any failure fails.
 REPORTS := $(BUILD)/reports
-reports: $(LAYOUT)/7_eco.odb flow/signoff_reports.tcl flow/sram_clock.tcl
+reports: $(LAYOUT)/7_eco.odb $(PARASITICS)/$(DESIGN_TOP)_slow.spef $(PARASITICS)/$(DESIGN_TOP)_fast.spef \
+		flow/signoff_reports.tcl flow/sram_clock.tcl flow/figures_table.py
 	mkdir -p $(REPORTS)
 	status=0; for mode in func shift; do for corner in slow fast; do \
 		REPORT_DB=$< REPORT_DIR=$(REPORTS) REPORT_MODE=$$mode REPORT_CORNER=$$corner \
-			$(PNR_RUN) flow/signoff_reports.tcl > $(REPORTS)/$${mode}_$$corner.log 2>&1 \
-			|| { grep -h "FAIL\|rror" $(REPORTS)/$${mode}_$$corner.log | head -20; status=1; }; \
-	done; done; cat $(REPORTS)/func_slow.txt; exit $$status
+			$(PNR_RUN) flow/signoff_reports.tcl > $(REPORTS)/$${mode}_$${corner}_nominal.log 2>&1 \
+			|| { grep -h "FAIL\|rror" $(REPORTS)/$${mode}_$${corner}_nominal.log | head -20; status=1; }; \
+		REPORT_DB=$< REPORT_DIR=$(REPORTS) REPORT_MODE=$$mode REPORT_CORNER=$$corner \
+			REPORT_SPEF=$(PARASITICS)/$(DESIGN_TOP)_$$corner.spef \
+			$(PNR_RUN) flow/signoff_reports.tcl > $(REPORTS)/$${mode}_$${corner}_corner_rc.log 2>&1 \
+			|| { grep -h "FAIL\|rror" $(REPORTS)/$${mode}_$${corner}_corner_rc.log | head -20; status=1; }; \
+	done; done; \
+	python3 flow/figures_table.py $(REPORTS) > $(REPORTS)/figures.txt || status=1; \
+	cat $(REPORTS)/figures.txt; exit $$status
 
 # Each check of the layout flow must fail on an input made to break it: a clock-path slew limit
 # that no pin meets, a memory lead window that the tree cannot reach, a GDS stream without the

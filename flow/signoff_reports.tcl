@@ -1,9 +1,8 @@
 # PROJECT FIGURES AT SIGN-OFF
-# One mode at one corner, on the final database with its own extraction: register-file area and
-# worst read-port slack, utilization of the placeable area, clock insertion delay and skew over
-# the registers and the memories' clock pins, and the clock slew at every pin of the clock network
-# where the SDC limits it. Each figure is a line "name value" in REPORT_DIR/MODE_CORNER.txt. The
-# run exits 1 where a clock slew is over its limit, or where a figure cannot be made.
+# One mode at one corner, on the flow's own extraction or on the corner's SPEF of make parasitics.
+# Each figure is a line "name value" in REPORT_DIR/MODE_CORNER_PARASITICS.txt, and every failed
+# check a line "FAIL ..." in the log; either a failed check or a figure that cannot be made ends
+# the run with exit 1.
 read_db $::env(REPORT_DB)
 set corner $::env(REPORT_CORNER)
 set mode $::env(REPORT_MODE)
@@ -17,7 +16,6 @@ if {[info exists ::env(REPORT_SDC)]} {
     set sdc $::env(REPORT_SDC)
 }
 read_sdc $sdc
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 
 set block [ord::get_db_block]
 set figures {}
@@ -26,12 +24,53 @@ proc figure {name value} {
     lappend ::figures [list $name $value]
     puts "$name $value"
 }
+proc fail {message} {
+    incr ::failures
+    puts "FAIL $message"
+}
+
+# PARASITICS
+# The SPEF's header must carry this corner's capacitance scale, so that the corners' files cannot
+# be swapped unseen, and every driver must be annotated from it.
+if {[info exists ::env(REPORT_SPEF)]} {
+    set parasitics corner_rc
+    set spef $::env(REPORT_SPEF)
+    set scale ""
+    set file [open $spef]
+    while {[gets $file line] >= 0 && ![string match {\*NAME_MAP*} $line]} {
+        regexp {^\*C_UNIT\s+(\S+)\s+PF\s*$} $line -> scale
+    }
+    close $file
+    set wanted $::env([string toupper $corner]_CAP_SCALE)
+    if {$scale eq "" || $scale != $wanted} {
+        fail "parasitics: $spef has C_UNIT '$scale PF', the $corner corner takes $wanted PF"
+    }
+    read_spef $spef
+    set annotation $::env(REPORT_DIR)/${mode}_${corner}_annotation.txt
+    report_parasitic_annotation > $annotation
+    set file [open $annotation]
+    set text [read $file]
+    close $file
+    if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]
+            || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
+        error "parasitics: no count of unannotated drivers in $annotation"
+    }
+    if {$unannotated + $partial > 0} {
+        fail "parasitics: $unannotated unannotated and $partial partially annotated drivers from $spef"
+    }
+} else {
+    set parasitics nominal
+    set spef "none, the flow's extraction with the database's via values"
+    extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+}
+figure parasitics "$parasitics"
 
 # REGISTER FILE
-# Area of the cells in its group and of its region; worst setup slack of the paths that leave
-# its storage flip-flops, which run through the read multiplexers to the read-data registers.
-# The storage is found by structure, which also takes in registers that drive nothing but the
-# read multiplexers, such as read selects.
+# Area of the cells in its group and of its region; worst setup slack of the read paths, which
+# leave its storage flip-flops through the read multiplexers to the read-data registers, and of
+# the write paths, which end at the storage flip-flops' data pins. The storage is found by
+# structure, which also takes in registers that drive nothing but the read multiplexers, such as
+# read selects.
 source flow/units.tcl
 set group [$block findGroup u_orf]
 if {$group eq "NULL"} {
@@ -45,22 +84,27 @@ foreach inst [$group getInsts] {
 set region [lindex [[$group getRegion] getBoundaries] 0]
 figure rf_cell_area_um2 [format %.0f $area]
 figure rf_region_area_um2 [format %.0f [expr {[ord::dbu_to_microns [$region dx]] * [ord::dbu_to_microns [$region dy]]}]]
-set storage [lmap inst [storage_flops] {get_pins [$inst getName]/CLK}]
+set storage [storage_flops]
 if {[llength $storage] == 0} {
     error "register file: no storage flip-flops found"
 }
 figure rf_storage_flops [llength $storage]
-set worst ""
-foreach path [find_timing_paths -from $storage -path_delay max -group_path_count 1 -endpoint_path_count 1] {
-    if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} {
-        set worst $path
+
+proc worst_path {name args} {
+    set worst ""
+    foreach path [find_timing_paths {*}$args -path_delay max -group_path_count 1 -endpoint_path_count 1] {
+        if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} {
+            set worst $path
+        }
     }
+    if {$worst eq ""} {
+        error "register file: no timed $name path"
+    }
+    figure rf_${name}_slack_ns [format %.3f [get_property $worst slack]]
+    figure rf_${name}_worst_path "[get_full_name [get_property $worst startpoint]]->[get_full_name [get_property $worst endpoint]]"
 }
-if {$worst eq ""} {
-    error "register file: no timed path from the storage flip-flops"
-}
-figure rf_read_slack_ns [format %.3f [get_property $worst slack]]
-figure rf_read_worst_path "[get_full_name [get_property $worst startpoint]]->[get_full_name [get_property $worst endpoint]]"
+worst_path read -from [lmap inst $storage {get_pins [$inst getName]/CLK}]
+worst_path write -to [lmap inst $storage {get_pins [$inst getName]/D}]
 
 # UTILIZATION
 # Standard cells, fill left out, over the rows: the core less macros, halos and keep-outs.
@@ -135,11 +179,19 @@ lassign [arrival_range [concat $register_pins $macro_pins]] low high mean
 figure all_sinks_skew_ns [format %.3f [expr {$high - $low}]]
 
 # MEMORY LEAD
-# Each memory's clock against the registers that capture its read data
+# Each memory's clock against the registers that capture its read data. The window is held at
+# the slow corner on the corner's SPEF, where the lead is largest.
 source flow/sram_clock.tcl
-set leads [dict values [memory_leads]]
-figure memory_lead_min_ns [format %.3f [tcl::mathfunc::min {*}$leads]]
-figure memory_lead_max_ns [format %.3f [tcl::mathfunc::max {*}$leads]]
+set leads [memory_leads]
+dict for {memory lead} $leads {
+    figure memory_lead_ns.$memory [format %.3f $lead]
+    if {$parasitics eq "corner_rc" && $corner eq "slow"
+            && ($lead < $::env(SRAM_LEAD_MIN) || $lead > $::env(SRAM_LEAD_MAX))} {
+        fail [format "memory clock lead %.3f ns at %s, outside %s to %s ns" $lead $memory $::env(SRAM_LEAD_MIN) $::env(SRAM_LEAD_MAX)]
+    }
+}
+figure memory_lead_min_ns [format %.3f [tcl::mathfunc::min {*}[dict values $leads]]]
+figure memory_lead_max_ns [format %.3f [tcl::mathfunc::max {*}[dict values $leads]]]
 
 # CLOCK SLEW
 # Only where the mode's SDC sets set_max_transition -clock_path; the limit is its value.
@@ -167,7 +219,7 @@ if {$limit eq ""} {
         }
         if {$slew > $limit} {
             incr over
-            puts "FAIL clock slew [format %.3f $slew] ns at $pin, limit $limit ns"
+            fail "clock slew [format %.3f $slew] ns at $pin, limit $limit ns"
         }
     }
     figure clock_slew_limit_ns $limit
@@ -175,11 +227,10 @@ if {$limit eq ""} {
     figure clock_slew_worst_pin $worst_pin
     figure clock_slew_pins_over $over
     figure clock_tree_pins [llength $tree_pins]
-    set failures $over
 }
 
-set file [open $::env(REPORT_DIR)/${mode}_$corner.txt w]
-puts $file "# Project figures of $::env(REPORT_DB), mode $mode, corner $corner, written by flow/signoff_reports.tcl"
+set file [open $::env(REPORT_DIR)/${mode}_${corner}_$parasitics.txt w]
+puts $file "# Project figures of $::env(REPORT_DB), mode $mode, corner $corner, parasitics $spef, written by flow/signoff_reports.tcl"
 foreach item $figures {
     puts $file [join $item " "]
 }
