@@ -164,11 +164,33 @@ reports: $(LAYOUT)/7_eco.odb $(PARASITICS)/$(DESIGN_TOP)_slow.spef $(PARASITICS)
 	cat $(REPORTS)/figures.txt; exit $$status
 
 # Each check of the layout flow must fail on an input made to break it: a clock-path slew limit
-# that no pin meets, a memory lead window that the tree cannot reach, a GDS stream without the
-# memories' layouts, and a router DRC report with a marker ahead of the final DEF.
+# that no pin meets, a memory lead window that the tree cannot reach, at the tree and on the slow
+# corner's SPEF, the fast corner's SPEF read at the slow one, a SPEF without the memories' clock
+# net, a typical SPEF whose capacitance unit is not 1 PF, a GDS stream without the memories'
+# layouts, and a router DRC report with a marker ahead of the final DEF.
 FAULTS := $(BUILD)/flow_faults
-check-flow-faults: $(LAYOUT)/7_eco.odb $(FINAL)/$(DESIGN_TOP).def
+check-flow-faults: $(LAYOUT)/7_eco.odb $(FINAL)/$(DESIGN_TOP).def $(PARASITICS)/$(DESIGN_TOP)_slow.spef \
+		$(PARASITICS)/$(DESIGN_TOP)_fast.spef tests/cases/spef_unit_ff.spef
 	mkdir -p $(FAULTS)
+	! REPORT_DB=$(LAYOUT)/7_eco.odb REPORT_DIR=$(FAULTS) REPORT_MODE=func REPORT_CORNER=slow \
+		REPORT_SPEF=$(PARASITICS)/$(DESIGN_TOP)_slow.spef SRAM_LEAD_MIN=0.9 SRAM_LEAD_MAX=1.2 \
+		$(PNR_RUN) flow/signoff_reports.tcl > $(FAULTS)/corner_rc_lead.log 2>&1
+	grep -q "FAIL memory clock lead .* outside 0.9 to 1.2 ns" $(FAULTS)/corner_rc_lead.log
+	! REPORT_DB=$(LAYOUT)/7_eco.odb REPORT_DIR=$(FAULTS) REPORT_MODE=func REPORT_CORNER=slow \
+		REPORT_SPEF=$(PARASITICS)/$(DESIGN_TOP)_fast.spef $(PNR_RUN) flow/signoff_reports.tcl > $(FAULTS)/swapped_spef.log 2>&1
+	grep -q "FAIL parasitics: .* has C_UNIT '0.88 PF', the slow corner takes 1.12 PF" $(FAULTS)/swapped_spef.log
+	net=$$(grep -m 1 " sram_clock$$" $(PARASITICS)/$(DESIGN_TOP)_slow.spef | cut -d " " -f 1); test -n "$$net" \
+		&& awk -v net="$$net" '$$1 == "*D_NET" && $$2 == net {skip = 1} !skip {print} skip && $$1 == "*END" {skip = 0}' \
+		$(PARASITICS)/$(DESIGN_TOP)_slow.spef > $(FAULTS)/no_sram_clock.spef
+	! REPORT_DB=$(LAYOUT)/7_eco.odb REPORT_DIR=$(FAULTS) REPORT_MODE=func REPORT_CORNER=slow \
+		REPORT_SPEF=$(FAULTS)/no_sram_clock.spef $(PNR_RUN) flow/signoff_reports.tcl > $(FAULTS)/missing_net.log 2>&1
+	grep -q "FAIL parasitics: 1 unannotated and 0 partially annotated drivers" $(FAULTS)/missing_net.log
+	mkdir -p $(FAULTS)/parasitics
+	cp tests/cases/spef_unit_ff.spef $(FAULTS)/parasitics/$(DESIGN_TOP)_typical.spef
+	! $(MAKE) -s PARASITICS=$(FAULTS)/parasitics -o $(FAULTS)/parasitics/$(DESIGN_TOP)_typical.spef \
+		$(FAULTS)/parasitics/$(DESIGN_TOP)_slow.spef > $(FAULTS)/spef_unit.log 2>&1
+	grep -q "parasitics: no single line '\*C_UNIT 1 PF'" $(FAULTS)/spef_unit.log
+	test ! -e $(FAULTS)/parasitics/$(DESIGN_TOP)_slow.spef
 	! REPORT_DB=$(LAYOUT)/7_eco.odb REPORT_DIR=$(FAULTS) REPORT_MODE=func REPORT_CORNER=slow \
 		REPORT_SDC=tests/cases/clock_slew_tight.sdc $(PNR_RUN) flow/signoff_reports.tcl > $(FAULTS)/clock_slew.log 2>&1
 	grep -q "FAIL clock slew" $(FAULTS)/clock_slew.log
