@@ -10,7 +10,7 @@ SYNTH_DIR := $(BUILD)/synth
 export SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
 LAYOUT := $(BUILD)/layout
 
-.PHONY: synth floorplan place cts grt route finish eco final flow views reports signoff check-flow-faults early check-floorplan check-floorplan-faults picture route-picture clean-layout
+.PHONY: synth floorplan place cts grt route finish eco final flow views parasitics reports signoff check-flow-faults early check-floorplan check-floorplan-faults picture route-picture clean-layout
 
 # SYNTHESIS
 synth: $(SYNTH_NETLIST)
@@ -126,22 +126,72 @@ views: $(FINAL)/$(DESIGN_TOP).gds flow/views.tcl flow/views_common.tcl flow/view
 	ls -l $(VIEWS)
 
 # SIGN-OFF
-# The sign-off command, then the project's figures in each mode at each corner; either failing fails.
+# Sign-off's RC corners: one extraction with its rules and cut resistances, written once a corner
+# with the capacitance unit of the SPEF header scaled, max RC at the slow corner and min RC at the
+# fast one. Resistance is not scaled.
+PARASITICS := $(BUILD)/parasitics
+export SLOW_CAP_SCALE := 1.12
+export FAST_CAP_SCALE := 0.88
+parasitics: $(PARASITICS)/$(DESIGN_TOP)_slow.spef $(PARASITICS)/$(DESIGN_TOP)_fast.spef
+$(PARASITICS)/$(DESIGN_TOP)_slow.spef: CAP_SCALE := $(SLOW_CAP_SCALE)
+$(PARASITICS)/$(DESIGN_TOP)_fast.spef: CAP_SCALE := $(FAST_CAP_SCALE)
+
+$(PARASITICS)/$(DESIGN_TOP)_typical.spef: $(LAYOUT)/7_eco.odb flow/corner_parasitics.tcl
+	mkdir -p $(PARASITICS)
+	PARASITICS_DB=$< PARASITICS_SPEF=$@ $(PNR_RUN) flow/corner_parasitics.tcl > $(PARASITICS)/extract.log 2>&1 \
+		|| (tail -20 $(PARASITICS)/extract.log; exit 1)
+
+$(PARASITICS)/$(DESIGN_TOP)_slow.spef $(PARASITICS)/$(DESIGN_TOP)_fast.spef: $(PARASITICS)/$(DESIGN_TOP)_%.spef: $(PARASITICS)/$(DESIGN_TOP)_typical.spef
+	@test "$$(grep -c '^\*C_UNIT 1 PF$$' $<)" -eq 1 || { echo "parasitics: no single line '*C_UNIT 1 PF' in $<"; exit 1; }
+	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT $(CAP_SCALE) PF/' $< > $@.tmp
+	mv $@.tmp $@
+
+# The sign-off command, then the project's figures in each mode at each corner, on the flow's own
+# extraction (nominal) and on the corner's SPEF; any failure fails.
 REPORTS := $(BUILD)/reports
-reports: $(LAYOUT)/7_eco.odb flow/signoff_reports.tcl flow/sram_clock.tcl
+reports: $(LAYOUT)/7_eco.odb $(PARASITICS)/$(DESIGN_TOP)_slow.spef $(PARASITICS)/$(DESIGN_TOP)_fast.spef \
+		flow/signoff_reports.tcl flow/sram_clock.tcl flow/figures_table.py
 	mkdir -p $(REPORTS)
 	status=0; for mode in func shift; do for corner in slow fast; do \
 		REPORT_DB=$< REPORT_DIR=$(REPORTS) REPORT_MODE=$$mode REPORT_CORNER=$$corner \
-			$(PNR_RUN) flow/signoff_reports.tcl > $(REPORTS)/$${mode}_$$corner.log 2>&1 \
-			|| { grep -h "FAIL\|rror" $(REPORTS)/$${mode}_$$corner.log | head -20; status=1; }; \
-	done; done; cat $(REPORTS)/func_slow.txt; exit $$status
+			$(PNR_RUN) flow/signoff_reports.tcl > $(REPORTS)/$${mode}_$${corner}_nominal.log 2>&1 \
+			|| { grep -h "FAIL\|rror" $(REPORTS)/$${mode}_$${corner}_nominal.log | head -20; status=1; }; \
+		REPORT_DB=$< REPORT_DIR=$(REPORTS) REPORT_MODE=$$mode REPORT_CORNER=$$corner \
+			REPORT_SPEF=$(PARASITICS)/$(DESIGN_TOP)_$$corner.spef \
+			$(PNR_RUN) flow/signoff_reports.tcl > $(REPORTS)/$${mode}_$${corner}_corner_rc.log 2>&1 \
+			|| { grep -h "FAIL\|rror" $(REPORTS)/$${mode}_$${corner}_corner_rc.log | head -20; status=1; }; \
+	done; done; \
+	python3 flow/figures_table.py $(REPORTS) > $(REPORTS)/figures.txt || status=1; \
+	cat $(REPORTS)/figures.txt; exit $$status
 
 # Each check of the layout flow must fail on an input made to break it: a clock-path slew limit
-# that no pin meets, a memory lead window that the tree cannot reach, a GDS stream without the
-# memories' layouts, and a router DRC report with a marker ahead of the final DEF.
+# that no pin meets, a memory lead window that the tree cannot reach, at the tree and on the slow
+# corner's SPEF, the fast corner's SPEF read at the slow one, a SPEF without the memories' clock
+# net, a typical SPEF whose capacitance unit is not 1 PF, a GDS stream without the memories'
+# layouts, and a router DRC report with a marker ahead of the final DEF.
 FAULTS := $(BUILD)/flow_faults
-check-flow-faults: $(LAYOUT)/7_eco.odb $(FINAL)/$(DESIGN_TOP).def
+check-flow-faults: $(LAYOUT)/7_eco.odb $(FINAL)/$(DESIGN_TOP).def $(PARASITICS)/$(DESIGN_TOP)_slow.spef \
+		$(PARASITICS)/$(DESIGN_TOP)_fast.spef tests/cases/spef_unit_ff.spef
 	mkdir -p $(FAULTS)
+	! REPORT_DB=$(LAYOUT)/7_eco.odb REPORT_DIR=$(FAULTS) REPORT_MODE=func REPORT_CORNER=slow \
+		REPORT_SPEF=$(PARASITICS)/$(DESIGN_TOP)_slow.spef SRAM_LEAD_MIN=0.9 SRAM_LEAD_MAX=1.2 \
+		$(PNR_RUN) flow/signoff_reports.tcl > $(FAULTS)/corner_rc_lead.log 2>&1
+	grep -q "FAIL memory clock lead .* outside 0.9 to 1.2 ns" $(FAULTS)/corner_rc_lead.log
+	! REPORT_DB=$(LAYOUT)/7_eco.odb REPORT_DIR=$(FAULTS) REPORT_MODE=func REPORT_CORNER=slow \
+		REPORT_SPEF=$(PARASITICS)/$(DESIGN_TOP)_fast.spef $(PNR_RUN) flow/signoff_reports.tcl > $(FAULTS)/swapped_spef.log 2>&1
+	grep -q "FAIL parasitics: .* has C_UNIT '0.88 PF', the slow corner takes 1.12 PF" $(FAULTS)/swapped_spef.log
+	net=$$(grep -m 1 " sram_clock$$" $(PARASITICS)/$(DESIGN_TOP)_slow.spef | cut -d " " -f 1); test -n "$$net" \
+		&& awk -v net="$$net" '$$1 == "*D_NET" && $$2 == net {skip = 1} !skip {print} skip && $$1 == "*END" {skip = 0}' \
+		$(PARASITICS)/$(DESIGN_TOP)_slow.spef > $(FAULTS)/no_sram_clock.spef
+	! REPORT_DB=$(LAYOUT)/7_eco.odb REPORT_DIR=$(FAULTS) REPORT_MODE=func REPORT_CORNER=slow \
+		REPORT_SPEF=$(FAULTS)/no_sram_clock.spef $(PNR_RUN) flow/signoff_reports.tcl > $(FAULTS)/missing_net.log 2>&1
+	grep -q "FAIL parasitics: 1 unannotated and 0 partially annotated drivers" $(FAULTS)/missing_net.log
+	mkdir -p $(FAULTS)/parasitics
+	cp tests/cases/spef_unit_ff.spef $(FAULTS)/parasitics/$(DESIGN_TOP)_typical.spef
+	! $(MAKE) -s PARASITICS=$(FAULTS)/parasitics -o $(FAULTS)/parasitics/$(DESIGN_TOP)_typical.spef \
+		$(FAULTS)/parasitics/$(DESIGN_TOP)_slow.spef > $(FAULTS)/spef_unit.log 2>&1
+	grep -q "parasitics: no single line '\*C_UNIT 1 PF'" $(FAULTS)/spef_unit.log
+	test ! -e $(FAULTS)/parasitics/$(DESIGN_TOP)_slow.spef
 	! REPORT_DB=$(LAYOUT)/7_eco.odb REPORT_DIR=$(FAULTS) REPORT_MODE=func REPORT_CORNER=slow \
 		REPORT_SDC=tests/cases/clock_slew_tight.sdc $(PNR_RUN) flow/signoff_reports.tcl > $(FAULTS)/clock_slew.log 2>&1
 	grep -q "FAIL clock slew" $(FAULTS)/clock_slew.log
