@@ -47,13 +47,30 @@ if {[info exists ::env(REPORT_SPEF)]} {
     }
     read_spef $spef
     set annotation $::env(REPORT_DIR)/${mode}_${corner}_annotation.txt
-    report_parasitic_annotation > $annotation
+    report_parasitic_annotation -report_unannotated > $annotation
     set file [open $annotation]
     set text [read $file]
     close $file
-    if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]
+    if {![regexp {Found (\d+) unannotated drivers} $text -> listed]
             || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
         error "parasitics: no count of unannotated drivers in $annotation"
+    }
+    # An open output, such as a spare gate's, has no net to annotate.
+    set unannotated 0
+    set open 0
+    set section ""
+    foreach line [split $text \n] {
+        if {[regexp {^Found \d+ (unannotated|partially)} $line -> section]} continue
+        if {$section ne "unannotated" || ![regexp {^\s+(\S+)$} $line -> name]} continue
+        set iterm [$block findITerm $name]
+        if {$iterm ne "NULL" && [$iterm getNet] eq "NULL"} {
+            incr open
+        } else {
+            incr unannotated
+        }
+    }
+    if {$unannotated + $open != $listed} {
+        error "parasitics: $listed unannotated drivers counted in $annotation, [expr {$unannotated + $open}] listed"
     }
     if {$unannotated + $partial > 0} {
         fail "parasitics: $unannotated unannotated and $partial partially annotated drivers from $spef"
