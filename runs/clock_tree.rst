@@ -7,7 +7,7 @@ outline, 1,417.50 um), e2c3fec (frozen outline, memory branch balanced pin by pi
 (branch of strong buffers, lead set again in the ECO; the signed-off layout), all on the RTL of
 commit 83c84ea, 8 threads. Figures are from ``build/anc_engine/layout/4_cts.log``,
 ``cts_sram_lead.rpt`` and the project figures of ``make reports`` on the ECO database
-(``build/anc_engine/reports/func_slow.txt``), slow corner unless named.
+(``build/anc_engine/reports/func_slow_nominal.txt`` since the corner figures were added), slow corner unless named.
 
 Structure
 =========
