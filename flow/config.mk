@@ -85,6 +85,13 @@ export DONT_USE_CELLS := sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dlhq
 export TIE_FANOUT := 8
 export TIE_BIN := 40
 
+# PORT BUFFERS
+# Inputs whose loads lie beyond this reach of the pin, in um, get a buffer beside it. The clocks'
+# sources and the ports that case analysis holds in every mode are left out.
+export PORT_BUFFER_REACH := 50
+export PORT_BUFFER := sg13g2_buf_4
+export PORT_BUFFER_EXCLUDE := scan_en test_mode
+
 # CLOCK TREE
 export CTS_BUFFERS := sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CTS_ROOT_BUFFER := sg13g2_buf_16

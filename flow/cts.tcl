@@ -16,6 +16,38 @@ distribute_ties $::env(TIE_FANOUT) $::env(TIE_BIN)
 # left out; the scan enable already drives its own tree.
 buffer_ports -inputs -outputs
 
+# An input whose net placement repair had already buffered gets no port buffer, and its wire
+# then runs to that buffer deep in the band (scan_in[0] ran 1.5 mm to the west end of its
+# chain). Every such input gets a buffer beside its pin, so that the port's own net stays short
+# and the block's timing model sees the pin, not the wire. Timing repair would take the buffer
+# out again, so it is dont-touch.
+set block [ord::get_db_block]
+set reach [ord::microns_to_dbu $::env(PORT_BUFFER_REACH)]
+set left_out $::env(PORT_BUFFER_EXCLUDE)
+foreach clock [all_clocks] {
+    lappend left_out {*}[get_full_name [get_property $clock sources]]
+}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $left_out} continue
+    lassign [$bterm getFirstPinLocation] placed pin_x pin_y
+    set far 0
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        if {abs($x - $pin_x) + abs($y - $pin_y) > $reach} {
+            set far 1
+        }
+    }
+    if {!$far} continue
+    set name [$bterm getName]
+    set buffer [insert_buffer -net [get_nets -of_objects [get_ports $name]] -buffer_cell $::env(PORT_BUFFER) \
+        -buffer_name port_buffer -net_name port_net]
+    $buffer setLocation $pin_x [expr {min($pin_y, [[$block getDieArea] yMax] - [[$buffer getMaster] getHeight])}]
+    $buffer setPlacementStatus PLACED
+    set_dont_touch $buffer
+    puts "port buffers: $name buffered at its pin"
+}
+
 # SRAM CLOCK PINS
 # The memories' clock pins leave the clock net while the register tree is built, so that the
 # tree builder neither balances them with the registers nor puts them on the registers' branches.

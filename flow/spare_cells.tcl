@@ -41,8 +41,9 @@ foreach inst [$block getInsts] {
 set wanted [expr {round($::env(SPARE_SHARE) / 100.0 * $cell_area / $group_area)}]
 
 # DENSE WINDOW
-# Twice the density over the register file's region and the control units, whose registers are
-# found by name; the window spans the middle 80% of their placed registers in x and y.
+# Twice the density around the register file's region and over the control units, whose
+# registers are found by name; the window spans the region and the middle 80% of their placed
+# registers in x and y.
 proc percentile {values share} {
     set sorted [lsort -integer $values]
     lindex $sorted [expr {int($share * ([llength $sorted] - 1))}]
@@ -65,8 +66,10 @@ set window [list \
 lassign $window window_x1 window_y1 window_x2 window_y2
 
 # SITES
-# A group stands where one row holds its whole width; a site inside the register file's region
-# joins its group. Rows are looked up by their bottom edge.
+# A group stands where one row holds its whole width, outside the register file's region. That
+# region is sized for 55% cell density so that its read and write nets route; spare groups
+# inside it raised the density and brought global-route overflow back there. Rows are looked up
+# by their bottom edge.
 set group_width [expr {[$flop_master getWidth] + $low_ties * [$tie_low getWidth] + [$tie_high getWidth]}]
 foreach master $gate_masters {
     incr group_width [$master getWidth]
@@ -77,7 +80,7 @@ foreach row [$block getRows] {
     dict lappend rows_by_y [[$row getBBox] yMin] [$row getBBox]
 }
 proc grid_sites {pitch offset x1 y1 x2 y2} {
-    upvar rows_by_y rows_by_y row_height row_height group_width group_width
+    upvar rows_by_y rows_by_y row_height row_height group_width group_width orf_box orf_box
     set sites {}
     for {set y $offset} {$y < $y2} {set y [expr {$y + $pitch}]} {
         if {$y < $y1} continue
@@ -85,6 +88,7 @@ proc grid_sites {pitch offset x1 y1 x2 y2} {
         if {![dict exists $rows_by_y $bottom]} continue
         for {set x $offset} {$x < $x2} {set x [expr {$x + $pitch}]} {
             if {$x < $x1} continue
+            if {$x + $group_width > [$orf_box xMin] && $x < [$orf_box xMax] && $y >= [$orf_box yMin] && $y < [$orf_box yMax]} continue
             foreach box [dict get $rows_by_y $bottom] {
                 if {$x >= [$box xMin] && $x + $group_width <= [$box xMax]} {
                     lappend sites [list $x $bottom]
@@ -115,7 +119,6 @@ for {set pitch_um 400} {$pitch_um > 20} {incr pitch_um -1} {
 }
 
 # GROUPS
-set orf_group [$block findGroup u_orf]
 set clock_net [[$block findBTerm clk_core] getNet]
 set scan_enable [[$block findBTerm scan_en] getNet]
 set spare_area 0.0
@@ -123,7 +126,6 @@ set index 0
 foreach site $sites {
     lassign $site x y
     set prefix [format spare_%03d $index]
-    set inside [expr {$x >= [$orf_box xMin] && $x < [$orf_box xMax] && $y >= [$orf_box yMin] && $y < [$orf_box yMax]}]
     set members {}
 
     set low_nets {}
@@ -180,9 +182,6 @@ foreach site $sites {
         $inst setPlacementStatus PLACED
         incr x [[$inst getMaster] getWidth]
         set spare_area [expr {$spare_area + [area_of [$inst getMaster]]}]
-        if {$inside} {
-            $orf_group addInst $inst
-        }
     }
     incr index
 }
