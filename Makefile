@@ -106,23 +106,34 @@ $(FINAL)/$(DESIGN_TOP).gds: $(FINAL)/$(DESIGN_TOP).def flow/stream_gds.py
 flow: final
 
 # HAND-OFF VIEWS
-# Liberty and SPEF in one session a corner, from the functional SDC without its driving cells
+# Every file that the chip takes goes into one folder with its manifest. The models are written
+# one mode and corner a session on sign-off's parasitics, which are also the SPEF views.
 VIEWS := $(BUILD)/views
-views: $(FINAL)/$(DESIGN_TOP).gds flow/views.tcl flow/views_common.tcl flow/views_sdc.tcl
-	mkdir -p $(VIEWS)
-	cp $(FINAL)/$(DESIGN_TOP).gds $(VIEWS)/
-	grep -v '^set_driving_cell' $(FUNC_SDC) > $(LAYOUT)/func_no_drivers.sdc
-	for corner in slow fast; do \
-		VIEWS_DB=$(LAYOUT)/7_eco.odb VIEWS_DIR=$(VIEWS) VIEWS_CORNER=$$corner VIEWS_SDC=$(LAYOUT)/func_no_drivers.sdc \
-			$(PNR_RUN) flow/views.tcl > $(VIEWS)/views_$$corner.log 2>&1 || { tail -20 $(VIEWS)/views_$$corner.log; exit 1; }; \
+VIEWS_WORK := $(BUILD)/views_work
+PARASITICS := $(BUILD)/parasitics
+VIEW_MODES := func shift
+VIEW_CORNERS := slow fast
+VIEW_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(PARASITICS)/$(DESIGN_TOP)_$(corner).spef)
+
+views: $(FINAL)/$(DESIGN_TOP).gds $(VIEW_SPEFS) flow/views.tcl flow/views_common.tcl flow/views_sdc.tcl \
+		flow/views_manifest.tcl constraints/func.sdc constraints/shift.sdc
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS) $(VIEWS_WORK)
+	cp $(FINAL)/$(DESIGN_TOP).gds $(VIEW_SPEFS) $(VIEWS)/
+	for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+		VIEWS_DB=$(LAYOUT)/7_eco.odb VIEWS_DIR=$(VIEWS) VIEWS_WORK=$(VIEWS_WORK) VIEWS_MODE=$$mode VIEWS_CORNER=$$corner \
+			VIEWS_SPEF=$(PARASITICS)/$(DESIGN_TOP)_$$corner.spef \
+			$(PNR_RUN) flow/views.tcl > $(VIEWS_WORK)/model_$${mode}_$$corner.log 2>&1 \
+			|| { tail -20 $(VIEWS_WORK)/model_$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	VIEWS_DB=$(LAYOUT)/7_eco.odb VIEWS_DIR=$(VIEWS) $(PNR_RUN) flow/views_common.tcl > $(VIEWS_WORK)/common.log 2>&1 \
+		|| { tail -20 $(VIEWS_WORK)/common.log; exit 1; }
+	for mode in $(VIEW_MODES); do \
+		VIEWS_DB=$(LAYOUT)/7_eco.odb VIEWS_DIR=$(VIEWS) VIEWS_MODE=$$mode VIEWS_SPEF=$(PARASITICS)/$(DESIGN_TOP)_slow.spef \
+			$(PNR_RUN) flow/views_sdc.tcl > $(VIEWS_WORK)/sdc_$$mode.log 2>&1 || { tail -20 $(VIEWS_WORK)/sdc_$$mode.log; exit 1; }; \
 	done
-	VIEWS_DB=$(LAYOUT)/7_eco.odb VIEWS_DIR=$(VIEWS) $(PNR_RUN) flow/views_common.tcl > $(VIEWS)/views_common.log 2>&1 \
-		|| { tail -20 $(VIEWS)/views_common.log; exit 1; }
-	for mode in func shift; do \
-		VIEWS_DB=$(LAYOUT)/7_eco.odb VIEWS_DIR=$(VIEWS) VIEWS_MODE=$$mode \
-			$(PNR_RUN) flow/views_sdc.tcl > $(VIEWS)/views_$$mode.log 2>&1 || { tail -20 $(VIEWS)/views_$$mode.log; exit 1; }; \
-	done
-	ls -l $(VIEWS)
+	tclsh flow/views_manifest.tcl $(VIEWS) $(DESIGN_TOP) $$(git describe --always --dirty 2>/dev/null || echo "no-git")
+	cat $(VIEWS)/manifest.txt
 
 # SIGN-OFF
 # The sign-off command, then the project's figures in each mode at each corner; either failing fails.

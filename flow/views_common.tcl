@@ -1,5 +1,5 @@
-# HAND-OFF VIEWS SHARED BY THE CORNERS
-# LEF abstract and the netlist without fill cells
+# HAND-OFF VIEWS SHARED BY THE MODES AND CORNERS
+# LEF abstract, with the pins' antenna data, and the netlist without fill cells
 read_db $::env(VIEWS_DB)
 set top $::env(DESIGN_TOP)
 set views $::env(VIEWS_DIR)

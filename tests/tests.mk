@@ -37,14 +37,15 @@ check-flow-slack: final tests/flow/check_slack.sh
 # HAND-OFF VIEWS
 # The views held to the final DEF and to each other (tests/views/check_views.py), after each
 # mode's SDC view has been read in a timing session with the netlist and both corners' libraries.
-# The fault case copies the views with a moved pin, a narrow SIZE, a fast arc slower than the
-# slow one, a net missing from a SPEF and no fast SPEF: the check must find each.
+# The fault case copies the views with a moved pin, a narrow SIZE, a pin without its diffusion
+# area, a fast arc slower than the slow one, a net missing from a SPEF and no fast SPEF: the
+# check must find each.
 .PHONY: check-views check-views-faults
 VIEWS_CHECK = build/views_check
 read_sdc_views = mkdir -p $(2); for mode in func shift; do \
 	CHECK_VIEWS=$(1) CHECK_MODE=$$mode $(PNR_RUN) tests/views/read_sdc.tcl > $(2)/sdc_$$mode.log 2>&1; done
 check_views = $(PYTHON_EXE) -B tests/views/check_views.py $(1) $(FINAL)/$(DESIGN_TOP).def $(2) \
-	$(firstword $(SLOW_LIBS)) $(firstword $(FAST_LIBS))
+	$(firstword $(SLOW_LIBS)) $(firstword $(FAST_LIBS)) $(CELL_LEF) $(MACRO_LEFS)
 
 check-views: views
 	$(call read_sdc_views,$(VIEWS),$(VIEWS_CHECK))
@@ -58,7 +59,9 @@ check-views-faults: views tests/cases/views_faults.py
 	! $(call check_views,$(VIEWS_CHECK)/faults,$(VIEWS_CHECK)/faults) > $(VIEWS_CHECK)/faults/check_views.log 2>&1
 	grep -q "^FAIL lef size: SIZE (4519.68 1417.5), DEF die (4520.16 1417.5)" $(VIEWS_CHECK)/faults/check_views.log
 	grep -q "^FAIL lef signal shapes: 1 of 106 signal pins differ from the DEF: s_axis_tvalid" $(VIEWS_CHECK)/faults/check_views.log
-	grep -q "^FAIL lib fast below slow: 1 of 621 tables not faster at the fast corner: m_axis_tvalid rising_edge cell_rise" $(VIEWS_CHECK)/faults/check_views.log
+	grep -q "^FAIL lef antenna: 1 of 106 signal pins without the layout's antenna areas: m_axis_tvalid" $(VIEWS_CHECK)/faults/check_views.log
+	grep -q "^FAIL lib func fast below slow: 1 of 621 tables not faster at the fast corner: m_axis_tvalid rising_edge cell_rise" $(VIEWS_CHECK)/faults/check_views.log
+	grep -q "^PASS lib shift fast below slow" $(VIEWS_CHECK)/faults/check_views.log
 	grep -q "^FAIL spef slow nets: nets with wires and no \*D_NET: s_axis_tvalid;" $(VIEWS_CHECK)/faults/check_views.log
 	grep -q "^FAIL spef fast design: cannot read fast SPEF: .*No such file" $(VIEWS_CHECK)/faults/check_views.log
 	grep -q "^PASS spef slow design" $(VIEWS_CHECK)/faults/check_views.log

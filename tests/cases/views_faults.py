@@ -1,9 +1,10 @@
 """Fault case of check-views: a copy of the hand-off views with one fault of each kind that the
 check must find. Usage: views_faults.py VIEWS_DIR FAULT_DIR
 
-- LEF: pin s_axis_tvalid moved 2 um east, and SIZE one site (0.48 um) narrower than the die.
-- Liberty: the fast corner's rise delay from clk_core to m_axis_tvalid three times its own,
-  above the slow corner's.
+- LEF: pin s_axis_tvalid moved 2 um east, SIZE one site (0.48 um) narrower than the die, and
+  the diffusion area of pin m_axis_tvalid left out.
+- Liberty: in the functional model of the fast corner, the rise delay from clk_core to
+  m_axis_tvalid three times its own, above the slow corner's.
 - SPEF: the *D_NET of net s_axis_tvalid left out of the slow corner's file.
 - The fast corner's SPEF missing.
 The other views are links to the originals."""
@@ -14,7 +15,7 @@ from pathlib import Path
 TOP = "anc_engine"
 source, target = (Path(name).resolve() for name in sys.argv[1:3])
 target.mkdir(parents=True)
-changed = {f"{TOP}.lef", f"{TOP}_fast.lib", f"{TOP}_slow.spef", f"{TOP}_fast.spef"}
+changed = {f"{TOP}.lef", f"{TOP}_func_fast.lib", f"{TOP}_slow.spef", f"{TOP}_fast.spef"}
 for view in source.iterdir():
     if view.name not in changed and view.suffix in (".gds", ".v", ".lib", ".spef", ".sdc"):
         (target / view.name).symlink_to(view)
@@ -33,10 +34,12 @@ lef = replace_once(lef, r"(PIN s_axis_tvalid\n.*?RECT\s+)(\S+) (\S+) (\S+) (\S+)
                    lambda m: f"{m.group(1)}{float(m.group(2)) + 2:.2f} {m.group(3)} {float(m.group(4)) + 2:.2f} {m.group(5)}",
                    "LEF pin s_axis_tvalid")
 lef = replace_once(lef, r"SIZE (\S+) BY", lambda m: f"SIZE {float(m.group(1)) - 0.48:.2f} BY", "LEF SIZE")
+lef = replace_once(lef, r"(PIN m_axis_tvalid\n.*?)    ANTENNADIFFAREA [^\n]*\n", lambda m: m.group(1),
+                   "diffusion area of LEF pin m_axis_tvalid")
 (target / f"{TOP}.lef").write_text(lef)
 
 # Liberty: one fast arc slower than the slow one
-lib = (source / f"{TOP}_fast.lib").read_text()
+lib = (source / f"{TOP}_func_fast.lib").read_text()
 
 
 def tripled(match):
@@ -46,7 +49,7 @@ def tripled(match):
 
 lib = replace_once(lib, r'(pin\("m_axis_tvalid"\).*?timing_type : rising_edge;.*?cell_rise\(\w+\) \{\s*values)(\(.*?\);)',
                    tripled, "fast arc of m_axis_tvalid")
-(target / f"{TOP}_fast.lib").write_text(lib)
+(target / f"{TOP}_func_fast.lib").write_text(lib)
 
 # SPEF: one net's parasitics left out
 index = None
@@ -64,4 +67,5 @@ with open(source / f"{TOP}_slow.spef") as spef, open(target / f"{TOP}_slow.spef"
             skipping = False
 if index is None:
     sys.exit("views_faults: net s_axis_tvalid not in the SPEF's name map")
-print(f"views_faults: {target} with a moved pin, a narrow SIZE, a slow fast arc, a missing net and no fast SPEF")
+print(f"views_faults: {target} with a moved pin, a narrow SIZE, a missing diffusion area, a slow fast arc, "
+      "a missing net and no fast SPEF")

@@ -2,11 +2,12 @@
 FAIL line per item and exits 1 if any item fails; a file that is missing or that a reader cannot
 follow fails the items that need it.
 
-Usage: check_views.py VIEWS_DIR FINAL_DEF SDC_LOG_DIR SLOW_CELL_LIB FAST_CELL_LIB
+Usage: check_views.py VIEWS_DIR FINAL_DEF SDC_LOG_DIR SLOW_CELL_LIB FAST_CELL_LIB CELL_LEF...
 
-VIEWS_DIR holds TOP.gds, TOP.lef, TOP.v, TOP_{slow,fast}.lib, TOP_{slow,fast}.spef and
-TOP_{func,shift}.sdc; SDC_LOG_DIR holds sdc_{func,shift}.log of tests/views/read_sdc.tcl. The
-cell libraries give each corner's nominal voltage and temperature."""
+VIEWS_DIR holds TOP.gds, TOP.lef, TOP.v, TOP_{func,shift}_{slow,fast}.lib,
+TOP_{slow,fast}.spef and TOP_{func,shift}.sdc; SDC_LOG_DIR holds sdc_{func,shift}.log of
+tests/views/read_sdc.tcl. The cell libraries give each corner's nominal voltage and temperature,
+the cell LEFs (cells and macros) the antenna areas of the cells' pins."""
 import bisect
 import fnmatch
 import re
@@ -14,7 +15,7 @@ import sys
 from pathlib import Path
 
 import liberty
-from readers import ReadError, plain, read_def, read_lef, read_netlist, read_spef
+from readers import ReadError, plain, read_cell_antennas, read_def, read_lef, read_netlist, read_spef
 
 TOP = "anc_engine"
 CORNERS = ("slow", "fast")
@@ -26,9 +27,10 @@ SUPPLY_USES = ("POWER", "GROUND")
 DELAY_TABLES = ("cell_rise", "cell_fall", "rise_transition", "fall_transition")
 CLOCK_CHECKS = ("minimum_period", "min_pulse_width")
 
-if len(sys.argv) != 6:
+if len(sys.argv) < 7:
     sys.exit("FAIL usage: " + __doc__.split("Usage: ")[1].split("\n")[0])
-views_dir, def_path, sdc_logs, *cell_libs = sys.argv[1:]
+views_dir, def_path, sdc_logs, *cell_libs = sys.argv[1:6]
+cell_lefs = sys.argv[6:]
 views = Path(views_dir)
 cell_lib = dict(zip(CORNERS, cell_libs))
 failures = 0
@@ -97,10 +99,10 @@ def sdc_ports(pattern_text, ports):
     return names
 
 
-def functional_roles():
-    """The clock port, the ports held by case analysis, and those declared asynchronous
-    (the start of a false path) in the functional SDC view."""
-    text = load("func SDC", sdc_text, "func")
+def mode_roles(mode):
+    """The clock port, the ports held by case analysis, the ports whose paths are false, and those
+    whose hold alone is false (asynchronous inputs), in the mode's SDC view."""
+    text = load(f"{mode} SDC", sdc_text, mode)
     ports = netlist()[0]
     clocks = set()
     for match in re.finditer(r"create_clock [^\n]*\[get_ports ([^\]]+)\]", text):
@@ -108,12 +110,15 @@ def functional_roles():
     held = set()
     for match in re.finditer(r"set_case_analysis \S+ \[get_ports ([^\]]+)\]", text):
         held |= sdc_ports(match.group(1), ports)
-    asynchronous = set()
-    for match in re.finditer(r"set_false_path [^\n]*-from \[get_ports ([^\]]+)\]", text):
-        asynchronous |= sdc_ports(match.group(1), ports)
+    false, no_hold = set(), set()
+    for match in re.finditer(r"set_false_path ([^\n]*)-from \[get_ports ([^\]]+)\]", text):
+        options = match.group(1).split()
+        if "-setup" in options:
+            continue
+        (no_hold if "-hold" in options else false).update(sdc_ports(match.group(2), ports))
     if len(clocks) != 1:
-        raise ReadError(f"func SDC: clock ports {sorted(clocks)}, expected one")
-    return clocks.pop(), held, asynchronous
+        raise ReadError(f"{mode} SDC: clock ports {sorted(clocks)}, expected one")
+    return clocks.pop(), held, false, no_hold
 
 
 # LEF ITEMS
@@ -229,23 +234,62 @@ def lef_chip_layer():
     return True, f"no pin and no OBS on {CHIP_LAYER}"
 
 
+def lef_antenna():
+    """Each signal pin carries the gate area of the cell inputs on its net and the diffusion area
+    of the outputs and diodes on it, as the DEF connects them and the cell LEFs give them."""
+    pins = lef()[TOP]["pins"]
+    cells = load("cell LEFs", read_cell_antennas, cell_lefs)
+    components = layout()["components"]
+    signals = [pin for pin in layout()["pins"].values() if pin["use"] not in SUPPLY_USES]
+    bad = []
+    for pin in signals:
+        want = [0.0, 0.0]
+        for inst, term in layout()["connections"].get(plain(pin["net"] or pin["name"]), []):
+            if inst == "PIN":
+                continue
+            if inst not in components or term not in cells.get(components[inst], {}):
+                raise ReadError(f"final DEF: {inst} {term} on net {pin['name']} is no cell pin of the LEFs")
+            gate, diffusion = cells[components[inst]][term]
+            want[0] += gate
+            want[1] += diffusion
+        # The abstract gives, by layer, the area that the pin reaches up to that layer: the largest
+        # is the whole net's.
+        given = [0.0, 0.0]
+        for kind, value, _ in pins.get(pin["name"], {}).get("antenna", []):
+            side = int(kind == "ANTENNADIFFAREA")
+            given[side] = max(given[side], value)
+        if pin["direction"] == "INPUT" and want[0] <= 0 or pin["direction"] == "OUTPUT" and want[1] <= 0:
+            bad.append(f"{pin['name']} (the layout gives it no {'gate' if pin['direction'] == 'INPUT' else 'diffusion'} area)")
+        elif any(abs(g - w) > 5e-4 for g, w in zip(given, want)):
+            bad.append(f"{pin['name']} (LEF gate {given[0]:.4f} diffusion {given[1]:.4f} um2, "
+                       f"layout gate {want[0]:.4f} diffusion {want[1]:.4f} um2)")
+    if bad:
+        return False, f"{len(bad)} of {len(signals)} signal pins without the layout's antenna areas: {first(bad, 2)}"
+    inputs = sum(pin["direction"] == "INPUT" for pin in signals)
+    return True, (f"{len(signals)} signal pins with the layout's areas: gate area on each of {inputs} inputs, "
+                  f"diffusion area on each of {len(signals) - inputs} outputs")
+
+
 # LIBERTY ITEMS
 
-def library(corner):
-    return load(f"{corner} Liberty", liberty.parse, views / f"{TOP}_{corner}.lib")
+VIEWS = [f"{mode}_{corner}" for mode in MODES for corner in CORNERS]
 
 
-def lib_cell(corner):
-    cells = library(corner).subgroups("cell")
+def library(view):
+    return load(f"{view} Liberty", liberty.parse, views / f"{TOP}_{view}.lib")
+
+
+def lib_cell(view):
+    cells = library(view).subgroups("cell")
     if [cell.args for cell in cells] != [[TOP]]:
-        raise ReadError(f"{corner} Liberty: cells {[cell.args for cell in cells]}, expected one {TOP}")
+        raise ReadError(f"{view} Liberty: cells {[cell.args for cell in cells]}, expected one {TOP}")
     return cells[0]
 
 
-def lib_pins(corner):
+def lib_pins(view):
     """Bit pins of the cell: name to (direction, pin group); bus members take the bus's direction."""
     pins = {}
-    for group in lib_cell(corner).groups:
+    for group in lib_cell(view).groups:
         if group.kind == "pin":
             pins[group.args[0]] = (group.attr("direction"), group)
         elif group.kind == "bus":
@@ -259,13 +303,13 @@ def arcs_of(pin_group, clock):
     return [timing for timing in pin_group.subgroups("timing") if timing.attr("related_pin") == clock]
 
 
-def lib_cell_item(corner):
-    lib_cell(corner)
-    return True, f"one cell {TOP} in library {library(corner).args[0]}"
+def lib_cell_item(view):
+    lib_cell(view)
+    return True, f"one cell {TOP} in library {library(view).args[0]}"
 
 
-def lib_pins_item(corner):
-    pins = lib_pins(corner)
+def lib_pins_item(view):
+    pins = lib_pins(view)
     ports = netlist()[0]
     bad = [port for port, direction in ports.items() if port not in pins or pins[port][0] != direction]
     extra = set(pins) - set(ports)
@@ -274,32 +318,36 @@ def lib_pins_item(corner):
     return True, f"{len(pins)} pins, the netlist's ports with their directions"
 
 
-def lib_clock_item(corner):
-    clock = functional_roles()[0]
-    pin = lib_pins(corner).get(clock)
+def lib_clock_item(view):
+    clock = mode_roles(view.split("_")[0])[0]
+    pin = lib_pins(view).get(clock)
     ok = pin is not None and pin[1].attr("clock") == "true"
     return ok, f"{clock} {'is' if ok else 'is not'} a clock pin"
 
 
-def lib_input_arcs(corner):
-    clock, held, asynchronous = functional_roles()
-    pins = lib_pins(corner)
+def lib_input_arcs(view):
+    """Setup and hold against the clock on every input the mode times; setup alone where the
+    mode's hold from it is false, as for an asynchronous reset."""
+    clock, held, false, no_hold = mode_roles(view.split("_")[0])
+    pins = lib_pins(view)
     inputs = [port for port, direction in netlist()[0].items() if direction == "input"]
-    checked = [port for port in inputs if port != clock and port not in held | asynchronous]
+    checked = [port for port in inputs if port != clock and port not in held | false]
     bad = []
     for port in checked:
         kinds = {timing.attr("timing_type") for timing in arcs_of(pins[port][1], clock)} if port in pins else set()
-        if not {"setup_rising", "hold_rising"} <= kinds:
+        wanted = {"setup_rising"} if port in no_hold else {"setup_rising", "hold_rising"}
+        if not wanted <= kinds:
             bad.append(port)
-    excused = f"excused: {clock} (clock), {first(held)} (case analysis), {first(asynchronous)} (asynchronous)"
+    excused = (f"excused: {clock} (clock), {first(held)} (case analysis), {first(false)} (false path); "
+               f"setup alone: {first(no_hold)} (false hold)")
     if bad or not checked:
-        return False, f"inputs without setup and hold against {clock}: {first(bad) if bad else 'no input checked'}; {excused}"
-    return True, f"{len(checked)} inputs with setup and hold arcs against {clock}; {excused}"
+        return False, f"inputs without their arcs against {clock}: {first(bad) if bad else 'no input checked'}; {excused}"
+    return True, f"{len(checked)} inputs with their setup and hold arcs against {clock}; {excused}"
 
 
-def lib_output_arcs(corner):
-    clock = functional_roles()[0]
-    pins = lib_pins(corner)
+def lib_output_arcs(view):
+    clock = mode_roles(view.split("_")[0])[0]
+    pins = lib_pins(view)
     outputs = [port for port, direction in netlist()[0].items() if direction == "output"]
     bad = [port for port in outputs if port not in pins
            or "rising_edge" not in {t.attr("timing_type") for t in arcs_of(pins[port][1], clock)}]
@@ -323,12 +371,13 @@ def nominal(path):
     return values["nom_voltage"], values["nom_temperature"]
 
 
-def lib_conditions(corner):
-    view = library(corner)
+def lib_conditions(view):
+    corner = view.split("_")[1]
+    model = library(view)
     want_voltage, want_temperature = load(f"{corner} cell library", nominal, cell_lib[corner])
-    pairs = [("nominal", view.attr("nom_voltage"), view.attr("nom_temperature"))]
+    pairs = [("nominal", model.attr("nom_voltage"), model.attr("nom_temperature"))]
     pairs += [(f"operating_conditions {group.args[0]}", group.attr("voltage"), group.attr("temperature"))
-              for group in view.subgroups("operating_conditions")]
+              for group in model.subgroups("operating_conditions")]
     bad = [label for label, voltage, temperature in pairs
            if voltage is None or temperature is None
            or float(voltage) != want_voltage or float(temperature) != want_temperature]
@@ -338,11 +387,11 @@ def lib_conditions(corner):
 
 # FAST AGAINST SLOW
 
-def tables(corner):
+def tables(view):
     """Every table of every timing group, keyed by pin, group and table; with its index lists."""
-    templates = {group.args[0]: group for group in library(corner).subgroups("lu_table_template")}
+    templates = {group.args[0]: group for group in library(view).subgroups("lu_table_template")}
     result = {}
-    for pin, (_, group) in lib_pins(corner).items():
+    for pin, (_, group) in lib_pins(view).items():
         seen = {}
         for timing in group.subgroups("timing"):
             arc = (pin, timing.attr("related_pin"), timing.attr("timing_type"), timing.attr("sdf_cond"))
@@ -356,7 +405,7 @@ def tables(corner):
                         index.append(liberty.numbers(given))
                 values = liberty.numbers(table.attr("values") or [])
                 if len(values) != max(1, len(index[0]) if index else 1) * (len(index[1]) if len(index) > 1 else 1):
-                    raise ReadError(f"{corner} Liberty: table {table.kind} of {arc} has {len(values)} values")
+                    raise ReadError(f"{view} Liberty: table {table.kind} of {arc} has {len(values)} values")
                 result[arc + (seen[arc], table.kind)] = (index, values)
     return result
 
@@ -387,9 +436,9 @@ def points(index):
     return [(x, y) for x in index[0] for y in index[1]]
 
 
-def fast_below_slow():
-    slow = load("slow tables", tables, "slow")
-    fast = load("fast tables", tables, "fast")
+def fast_below_slow(mode):
+    slow = load(f"{mode}_slow tables", tables, f"{mode}_slow")
+    fast = load(f"{mode}_fast tables", tables, f"{mode}_fast")
     if set(slow) != set(fast):
         return False, f"arcs in one corner only: {first(str(key[:3]) for key in set(slow) ^ set(fast))}"
     ordered = same = unordered = 0
@@ -426,12 +475,12 @@ def netlist_ports():
     ports = set(netlist()[0])
     supply = {name for name, pin in layout()["pins"].items() if pin["use"] in SUPPLY_USES}
     lef_pins = set(lef()[TOP]["pins"]) - supply
-    lib = {corner: set(lib_pins(corner)) for corner in CORNERS}
-    differ = [name for name, pins in [("LEF", lef_pins)] + [(f"{c} Liberty", p) for c, p in lib.items()]
+    lib = {view: set(lib_pins(view)) for view in VIEWS}
+    differ = [name for name, pins in [("LEF", lef_pins)] + [(f"{v} Liberty", p) for v, p in lib.items()]
               if pins != ports]
     if differ or not ports:
         return False, f"module {TOP}: ports differ from those of {', '.join(differ)}"
-    return True, f"module {TOP} with {len(ports)} ports, the same in the LEF and both Liberty views"
+    return True, f"module {TOP} with {len(ports)} ports, the same in the LEF and the {len(VIEWS)} Liberty views"
 
 
 def netlist_nets():
@@ -503,14 +552,17 @@ def main():
     report("lef obs", lef_obs)
     report("lef outline", lef_outline)
     report(f"lef {CHIP_LAYER}", lef_chip_layer)
-    for corner in CORNERS:
-        report(f"lib {corner} cell", lambda: lib_cell_item(corner))
-        report(f"lib {corner} pins", lambda: lib_pins_item(corner))
-        report(f"lib {corner} clock", lambda: lib_clock_item(corner))
-        report(f"lib {corner} input arcs", lambda: lib_input_arcs(corner))
-        report(f"lib {corner} output arcs", lambda: lib_output_arcs(corner))
-        report(f"lib {corner} conditions", lambda: lib_conditions(corner))
-    report("lib fast below slow", fast_below_slow)
+    report("lef antenna", lef_antenna)
+    for view in VIEWS:
+        label = view.replace("_", " ")
+        report(f"lib {label} cell", lambda: lib_cell_item(view))
+        report(f"lib {label} pins", lambda: lib_pins_item(view))
+        report(f"lib {label} clock", lambda: lib_clock_item(view))
+        report(f"lib {label} input arcs", lambda: lib_input_arcs(view))
+        report(f"lib {label} output arcs", lambda: lib_output_arcs(view))
+        report(f"lib {label} conditions", lambda: lib_conditions(view))
+    for mode in MODES:
+        report(f"lib {mode} fast below slow", lambda: fast_below_slow(mode))
     report("netlist ports", netlist_ports)
     report("netlist nets", netlist_nets)
     for corner in CORNERS:

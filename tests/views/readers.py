@@ -83,10 +83,12 @@ def special_rects(match):
 def read_def(path, strap_layer):
     """Die, units, pins, the special nets' stripes on strap_layer, the nets and whether each has
     wires, and the layers that carry wires."""
-    layout = {"die": None, "units": None, "pins": {}, "straps": {}, "nets": {}, "wire_layers": set()}
+    layout = {"die": None, "units": None, "pins": {}, "straps": {}, "nets": {}, "wire_layers": set(),
+              "components": {}, "connections": {}}
     section = None
     statement = []
     net = None
+    connecting = False
     with open(path) as handle:
         for line in handle:
             words = line.split()
@@ -96,7 +98,7 @@ def read_def(path, strap_layer):
                 section = None
                 continue
             if section is None:
-                if words[0] in ("PINS", "SPECIALNETS", "NETS"):
+                if words[0] in ("PINS", "SPECIALNETS", "NETS", "COMPONENTS"):
                     section = words[0]
                 elif words[0] == "DIEAREA":
                     numbers = [int(w) for w in words if w.lstrip("-").isdigit()]
@@ -113,10 +115,21 @@ def read_def(path, strap_layer):
                     layout["pins"][pin["name"]] = pin
                     statement = []
                 continue
+            if section == "COMPONENTS":
+                if words[0] == "-":
+                    layout["components"][plain(words[1])] = words[2]
+                continue
             if words[0] == "-":
                 net = plain(words[1])
+                connecting = section == "NETS"
                 if section == "NETS":
                     layout["nets"].setdefault(net, False)
+            if section == "NETS" and connecting:
+                # Connections stand ahead of the first '+' of a net.
+                head = line.split("+")[0]
+                for inst, term in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head):
+                    layout["connections"].setdefault(net, []).append((plain(inst), term))
+                connecting = "+" not in line and ";" not in line
             wire = WIRE.search(line)
             if not wire:
                 continue
@@ -188,7 +201,7 @@ def read_lef(path, units):
         elif shapes is not None:
             raise ReadError(f"LEF {macro['name']}: cannot read {word!r} in a port or OBS")
         elif word == "PIN":
-            pin = {"name": words[i + 1], "direction": None, "use": "SIGNAL", "shapes": []}
+            pin = {"name": words[i + 1], "direction": None, "use": "SIGNAL", "shapes": [], "antenna": []}
             macro["pins"][pin["name"]] = pin
             i += 2
         elif word == "PORT" and pin is not None:
@@ -208,6 +221,11 @@ def read_lef(path, units):
             if len(values) != 3 or values[1] != "BY":
                 raise ReadError(f"LEF {macro['name']}: SIZE {' '.join(values)}")
             macro["size"] = (length(values[0]), length(values[2]))
+        elif word in ("ANTENNAGATEAREA", "ANTENNADIFFAREA") and pin is not None:
+            values, i = until_semicolon(i + 1)
+            if len(values) not in (1, 3) or (len(values) == 3 and values[1] != "LAYER"):
+                raise ReadError(f"LEF {macro['name']} pin {pin['name']}: {word} {' '.join(values)}")
+            pin["antenna"].append((word, float(values[0]), values[2] if len(values) == 3 else None))
         elif word.startswith("ANTENNA") or word in ("SHAPE", "FOREIGN", "ORIGIN", "SYMMETRY", "SITE"):
             i = until_semicolon(i)[1]
         elif word == "END" and pin is not None and words[i + 1] == pin["name"]:
@@ -287,3 +305,39 @@ def read_spef(path):
     if design is None:
         raise ReadError("SPEF has no *DESIGN")
     return design, nets
+
+
+def read_cell_antennas(paths):
+    """Gate and diffusion areas of the cells' pins in the cell and macro LEFs: macro to pin to
+    (gate, diffusion), each the largest of the layers that a pin lists, in um2."""
+    areas = {}
+    for path in paths:
+        macro = pin = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    macro, pin = words[1], None
+                    areas.setdefault(macro, {})
+                elif words[0] == "PIN" and macro is not None:
+                    pin = words[1]
+                    areas[macro].setdefault(pin, (0.0, 0.0))
+                elif words[0] == "END" and len(words) > 1 and words[1] in (pin, macro):
+                    pin = None if words[1] == pin else pin
+                    macro = None if words[1] == macro else macro
+                elif words[0] in ("ANTENNAGATEAREA", "ANTENNADIFFAREA") and pin is not None:
+                    try:
+                        value = float(words[1])
+                    except (IndexError, ValueError):
+                        raise ReadError(f"{path}: cannot read {line.strip()!r}") from None
+                    gate, diffusion = areas[macro][pin]
+                    if words[0] == "ANTENNAGATEAREA":
+                        gate = max(gate, value)
+                    else:
+                        diffusion = max(diffusion, value)
+                    areas[macro][pin] = (gate, diffusion)
+    if not areas:
+        raise ReadError("no macro in the cell LEFs")
+    return areas
