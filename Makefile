@@ -10,7 +10,7 @@ SYNTH_DIR := $(BUILD)/synth
 export SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
 LAYOUT := $(BUILD)/layout
 
-.PHONY: synth floorplan place cts grt route finish eco final flow views reports signoff check-flow-faults early check-floorplan check-floorplan-faults picture route-picture clean-layout
+.PHONY: synth floorplan place cts grt route finish eco final flow views views-correlation views-correlation-flat reports signoff check-flow-faults early check-floorplan check-floorplan-faults picture route-picture clean-layout
 
 # SYNTHESIS
 synth: $(SYNTH_NETLIST)
@@ -135,8 +135,37 @@ views: $(FINAL)/$(DESIGN_TOP).gds $(VIEW_SPEFS) flow/views.tcl flow/views_common
 	tclsh flow/views_manifest.tcl $(VIEWS) $(DESIGN_TOP) $$(git describe --always --dirty 2>/dev/null || echo "no-git")
 	cat $(VIEWS)/manifest.txt
 
+# Each model in a wrapper of one instance against flat timing of the routed block on the same
+# parasitics, port by port, in every mode at every corner (tests/views/correlate.py)
+CORRELATION := $(BUILD)/views_correlation
+correlate_views = (status=0; for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+	CORRELATION_MODE=$$mode CORRELATION_CORNER=$$corner CORRELATION_KIND=model CORRELATION_DIR=$(2) \
+		CORRELATION_LIB=$(1)/$(DESIGN_TOP)_$${mode}_$$corner.lib CORRELATION_NETLIST=$(VIEWS)/$(DESIGN_TOP).v \
+		$(PNR_RUN) flow/views_correlation.tcl > $(2)/$${mode}_$${corner}_model.log 2>&1 \
+		|| { tail -20 $(2)/$${mode}_$${corner}_model.log; status=1; }; \
+	$(PYTHON_EXE) -B tests/views/correlate.py $(2) $$mode $$corner || status=1; \
+done; done; exit $$status)
+
+$(CORRELATION)/flat.done: $(LAYOUT)/7_eco.odb $(VIEW_SPEFS) flow/views_correlation.tcl constraints/func.sdc constraints/shift.sdc
+	rm -rf $(CORRELATION)
+	mkdir -p $(CORRELATION)
+	for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+		CORRELATION_MODE=$$mode CORRELATION_CORNER=$$corner CORRELATION_KIND=flat CORRELATION_DIR=$(CORRELATION) \
+			CORRELATION_DB=$(LAYOUT)/7_eco.odb CORRELATION_SPEF=$(PARASITICS)/$(DESIGN_TOP)_$$corner.spef \
+			$(PNR_RUN) flow/views_correlation.tcl > $(CORRELATION)/$${mode}_$${corner}_flat.log 2>&1 \
+			|| { tail -20 $(CORRELATION)/$${mode}_$${corner}_flat.log; exit 1; }; \
+	done; done
+	touch $@
+
+views-correlation-flat: $(CORRELATION)/flat.done
+
+views-correlation: views views-correlation-flat tests/views/correlate.py
+	$(call correlate_views,$(VIEWS),$(CORRELATION)) > $(CORRELATION)/correlation.log 2>&1; \
+		status=$$?; cat $(CORRELATION)/correlation.log; exit $$status
+
 # SIGN-OFF
-# The sign-off command, then the project's figures in each mode at each corner; either failing fails.
+# The sign-off command, the project's figures in each mode at each corner and the views' correlation;
+# any of them failing fails.
 REPORTS := $(BUILD)/reports
 reports: $(LAYOUT)/7_eco.odb flow/signoff_reports.tcl flow/sram_clock.tcl
 	mkdir -p $(REPORTS)
@@ -180,7 +209,7 @@ check-flow-faults: $(LAYOUT)/7_eco.odb $(FINAL)/$(DESIGN_TOP).def
 
 signoff: $(FINAL)/$(DESIGN_TOP).gds
 	status=0; signoff run signoff/$(DESIGN_TOP).toml --out build/signoff || status=1; \
-	$(MAKE) reports || status=1; exit $$status
+	$(MAKE) reports || status=1; $(MAKE) views-correlation || status=1; exit $$status
 
 # CHECKS
 early: $(LAYOUT)/3_place.def

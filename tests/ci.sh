@@ -40,6 +40,8 @@ step flow-slack make check-flow-slack
 step flow-faults make check-flow-faults
 step views make check-views
 step views-faults make check-views-faults
+step views-correlation make views-correlation
+step views-correlation-faults make views-correlation-faults
 
 # PROJECT CHECKS ON THE LAYOUT NETLIST
 step scan-flush make scan-flush

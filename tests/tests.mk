@@ -40,7 +40,7 @@ check-flow-slack: final tests/flow/check_slack.sh
 # The fault case copies the views with a moved pin, a narrow SIZE, a pin without its diffusion
 # area, a fast arc slower than the slow one, a net missing from a SPEF and no fast SPEF: the
 # check must find each.
-.PHONY: check-views check-views-faults
+.PHONY: check-views check-views-faults views-correlation-faults
 VIEWS_CHECK = build/views_check
 read_sdc_views = mkdir -p $(2); for mode in func shift; do \
 	CHECK_VIEWS=$(1) CHECK_MODE=$$mode $(PNR_RUN) tests/views/read_sdc.tcl > $(2)/sdc_$$mode.log 2>&1; done
@@ -66,3 +66,13 @@ check-views-faults: views tests/cases/views_faults.py
 	grep -q "^FAIL spef fast design: cannot read fast SPEF: .*No such file" $(VIEWS_CHECK)/faults/check_views.log
 	grep -q "^PASS spef slow design" $(VIEWS_CHECK)/faults/check_views.log
 	@echo "check-views found every fault"
+
+# The correlation must fail on a copy of the models in which one setup arc (s_axis_tvalid, func
+# mode, slow corner) is 0.1 ns later, at that port and in that model alone.
+views-correlation-faults: views views-correlation-flat tests/cases/views_arc_fault.py
+	rm -rf $(CORRELATION)/faults
+	$(PYTHON_EXE) -B tests/cases/views_arc_fault.py $(VIEWS) $(CORRELATION) $(CORRELATION)/faults
+	! $(call correlate_views,$(CORRELATION)/faults,$(CORRELATION)/faults) > $(CORRELATION)/faults/correlation.log 2>&1
+	grep -Eq "^FAIL correlation func slow: s_axis_tvalid setup slack: .*difference -(9[0-9]|10[0-9])\.[0-9] ps" $(CORRELATION)/faults/correlation.log
+	test "$$(grep -c '^FAIL correlation .*: s_axis_tvalid ' $(CORRELATION)/faults/correlation.log)" -eq 1
+	@echo "views-correlation found the changed arc"
