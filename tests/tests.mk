@@ -38,8 +38,8 @@ check-flow-slack: final tests/flow/check_slack.sh
 # The views held to the final DEF and to each other (tests/views/check_views.py), after each
 # mode's SDC view has been read in a timing session with the netlist and both corners' libraries.
 # The fault case copies the views with a moved pin, a narrow SIZE, a pin without its diffusion
-# area, a fast arc slower than the slow one, a net missing from a SPEF and no fast SPEF: the
-# check must find each.
+# area, a fast arc slower than the slow one, a net missing from a SPEF, no fast SPEF and a
+# manifest without a row: the check must find each.
 .PHONY: check-views check-views-faults views-correlation-faults
 VIEWS_CHECK = build/views_check
 read_sdc_views = mkdir -p $(2); for mode in func shift; do \
@@ -54,9 +54,9 @@ check-views: views
 
 check-views-faults: views tests/cases/views_faults.py
 	rm -rf $(VIEWS_CHECK)/faults
-	$(PYTHON_EXE) -B tests/cases/views_faults.py $(VIEWS) $(VIEWS_CHECK)/faults
-	$(call read_sdc_views,$(VIEWS_CHECK)/faults,$(VIEWS_CHECK)/faults)
-	! $(call check_views,$(VIEWS_CHECK)/faults,$(VIEWS_CHECK)/faults) > $(VIEWS_CHECK)/faults/check_views.log 2>&1
+	$(PYTHON_EXE) -B tests/cases/views_faults.py $(VIEWS) $(VIEWS_CHECK)/faults/views
+	$(call read_sdc_views,$(VIEWS_CHECK)/faults/views,$(VIEWS_CHECK)/faults)
+	! $(call check_views,$(VIEWS_CHECK)/faults/views,$(VIEWS_CHECK)/faults) > $(VIEWS_CHECK)/faults/check_views.log 2>&1
 	grep -q "^FAIL lef size: SIZE (4519.68 1417.5), DEF die (4520.16 1417.5)" $(VIEWS_CHECK)/faults/check_views.log
 	grep -q "^FAIL lef signal shapes: 1 of 106 signal pins differ from the DEF: s_axis_tvalid" $(VIEWS_CHECK)/faults/check_views.log
 	grep -q "^FAIL lef antenna: 1 of 106 signal pins without the layout's antenna areas: m_axis_tvalid" $(VIEWS_CHECK)/faults/check_views.log
@@ -65,6 +65,8 @@ check-views-faults: views tests/cases/views_faults.py
 	grep -q "^FAIL spef slow nets: nets with wires and no \*D_NET: s_axis_tvalid;" $(VIEWS_CHECK)/faults/check_views.log
 	grep -q "^FAIL spef fast design: cannot read fast SPEF: .*No such file" $(VIEWS_CHECK)/faults/check_views.log
 	grep -q "^PASS spef slow design" $(VIEWS_CHECK)/faults/check_views.log
+	grep -q "^FAIL manifest: files not listed: anc_engine_shift_fast.lib; listed and not there: anc_engine_fast.spef" \
+		$(VIEWS_CHECK)/faults/check_views.log
 	@echo "check-views found every fault"
 
 # The correlation must fail on a copy of the models in which one setup arc (s_axis_tvalid, func

@@ -7,6 +7,7 @@ check must find. Usage: views_faults.py VIEWS_DIR FAULT_DIR
   m_axis_tvalid three times its own, above the slow corner's.
 - SPEF: the *D_NET of net s_axis_tvalid left out of the slow corner's file.
 - The fast corner's SPEF missing.
+- The manifest without its row of the shift mode's fast model.
 The other views are links to the originals."""
 import re
 import sys
@@ -67,5 +68,12 @@ with open(source / f"{TOP}_slow.spef") as spef, open(target / f"{TOP}_slow.spef"
             skipping = False
 if index is None:
     sys.exit("views_faults: net s_axis_tvalid not in the SPEF's name map")
+# Manifest: one row left out
+manifest = (source / "manifest.txt").read_text().splitlines(keepends=True)
+kept = [line for line in manifest if not line.startswith(f"{TOP}_shift_fast.lib ")]
+if len(kept) != len(manifest) - 1:
+    sys.exit("views_faults: manifest row of the shift fast model not found")
+(target / "manifest.txt").write_text("".join(kept))
+
 print(f"views_faults: {target} with a moved pin, a narrow SIZE, a missing diffusion area, a slow fast arc, "
-      "a missing net and no fast SPEF")
+      "a missing net, no fast SPEF and a manifest without a row")

@@ -536,6 +536,27 @@ def gds_item():
     return bbox == layout()["die"], f"top cell {TOP}, bounding box {um(bbox)}, DEF die {um(layout()['die'])} um"
 
 
+def manifest_item():
+    """The manifest lists each file of the views folder once, with a mode, a corner, a commit and
+    what made it, and no file that is not there."""
+    with open(views / "manifest.txt") as handle:
+        lines = handle.read().splitlines()
+    if not lines or lines[0].split()[:4] != ["file", "mode", "corner", "commit"]:
+        raise ReadError("manifest: no header 'file mode corner commit made by'")
+    rows = {}
+    for line in lines[1:]:
+        words = line.split(None, 4)
+        if len(words) != 5 or words[0] in rows:
+            raise ReadError(f"manifest: cannot read {line!r}")
+        rows[words[0]] = words[1:]
+    present = {path.name for path in views.iterdir()} - {"manifest.txt"}
+    unlisted, absent = present - set(rows), set(rows) - present
+    if unlisted or absent:
+        return False, f"files not listed: {first(unlisted)}; listed and not there: {first(absent)}"
+    commits = {row[2] for row in rows.values()}
+    return True, f"{len(rows)} files listed with mode, corner and maker; commit {', '.join(sorted(commits))}"
+
+
 def sdc_file_item(mode):
     try:
         return sdc_item(mode)
@@ -571,6 +592,7 @@ def main():
     for mode in MODES:
         report(f"sdc {mode}", lambda: sdc_file_item(mode))
     report("gds", lambda: load("GDS", gds_item))
+    report("manifest", manifest_item)
     print(f"check-views: {failures} of the items failed" if failures else "check-views: every item passed")
     return 1 if failures else 0
 
