@@ -8,10 +8,156 @@ the final DEF and to each other (``tests/views/check_views.py``). It prints one 
 line an item and exits 1 on any FAIL; a file that is missing, or a line that a reader does not
 understand, fails every item that needs it. ``make check-views-faults`` runs the same check on a
 copy of the views with faults put in by ``tests/cases/views_faults.py`` and expects each by its
-message.
+message. ``make views-correlation`` times each Liberty model against flat timing of the layout
+(``flow/views_correlation.tcl``, ``tests/views/correlate.py``), and ``make
+views-correlation-faults`` sees it fail on a model with one arc changed
+(``tests/cases/views_arc_fault.py``).
+
+Views for each mode and corner (28bc249)
+========================================
+
+The Liberty views modelled the functional mode alone, so ``rst_n`` and the scan ports could not
+be timed at the block's boundary. The models and the SPEF views came from the flow's nominal
+extraction, not from sign-off's corners, and nothing timed a model against the layout. The
+requirements for the hand-off views ask for both modes at both corners, a correlation with the
+layout, antenna data on the LEF pins and a manifest of the views folder.
+
+We changed the following:
+
+- ``flow/views.tcl`` writes one model a mode and corner (four), each in a session with one
+  corner's libraries, on sign-off's corner SPEF, from the mode's SDC with ``set_driving_cell``
+  kept on the data inputs only (``[all_inputs -no_clocks]``). It stops if the SDC has other than
+  one such line.
+- ``make views`` takes the SPEF views from ``build/anc_engine/parasitics/`` (``make
+  parasitics``), empties the views folder first, puts the logs in ``build/anc_engine/views_work``
+  and ends with ``manifest.txt`` (``flow/views_manifest.tcl``), which stops on a file it does not
+  know or a view that is missing. The SDC views are written after the slow SPEF is read, as
+  sign-off reads them, so their reference pin is picked on extracted wires.
+- ``check-views`` judges each of the four models, fast against slow in each mode, the LEF pins'
+  gate and diffusion areas against the DEF's connections and the cell LEFs, and the manifest
+  (45 items). An input under ``set_false_path -hold`` needs a setup arc alone.
+- ``make views-correlation`` compares each model with flat timing port by port (below), and
+  ``make signoff`` and CI run it and its fault case.
+
+Two probes in scratch sessions (func at slow, on the SPEF of sign-off's extraction) explained
+what the model writer does. A model written with ``set_driving_cell`` on ``clk_core`` was equal
+byte for byte to one written without it, so this writer does not count the clock's driver; the
+views leave it out all the same. With the derates set to 1.0, the setup and hold tables, the
+minimum period and the pulse width changed (209 tables), and the 408 clock-to-output tables and
+the clock-tree tables did not. The delay arcs are therefore underated and the checks derated,
+and the wrapper of the correlation keeps the mode's derates.
+
+The antenna data was not missing. ``write_abstract_lef``, unchanged, writes each pin's
+``ANTENNAGATEAREA`` and ``ANTENNADIFFAREA`` by layer (the area that the pin reaches up to that
+layer), with partial metal areas and the largest ratios. What was missing was a check of them.
 
 Run
-===
+---
+
+The layout was built in this worktree with ``make final PNR_THREADS=4 SYNTH_THREADS=4`` (3 min
+10 s) from sources equal to 09ab163; the later commits change no layout script. ``make
+parasitics`` is not on this branch, so the SPEFs came from ``signoff run signoff/anc_engine.toml
+--only parasitics -j 4 --out build/so_par`` on that layout (5 min 9 s, ``PASS parasitics 3 of 3
+items passed``), copied as ``build/anc_engine/parasitics/anc_engine_slow.spef`` and
+``anc_engine_fast.spef`` (the files ``slow_1p08V_125C.spef`` and ``fast_1p32V_m40C.spef``). The
+targets then ran on commit 28bc249, each with ``PNR_THREADS=4``:
+
+=================================== ========= ===========================================
+Target                              Wall time Result
+=================================== ========= ===========================================
+``make views``                      18.6 s    11 files and the manifest
+``make check-views``                31.3 s    45 of 45 items passed
+``make check-views-faults``         33.5 s    every fault found
+``make views-correlation``          30.6 s    failed at 3 of 105 ports, in every mode
+                                              and corner
+``make views-correlation-faults``   23.0 s    the changed arc found
+=================================== ========= ===========================================
+
+The correlation's time includes ``make views``. Its four flat sessions took 1.8 to 2.8 s each.
+
+========================= =================================== ==================================
+                          Before (52c1dda)                    After (28bc249)
+========================= =================================== ==================================
+Liberty views             func at slow and fast               func and shift at slow and fast
+SPEF views                flow's nominal extraction           sign-off's slow and fast SPEF
+Models written on         flow's nominal extraction           sign-off's corner SPEF
+check-views items         30                                  45
+Timed against the layout  no                                  every port, both modes and corners
+========================= =================================== ==================================
+
+Lines of ``build/views_check/check_views.log``::
+
+    PASS lef antenna: 106 signal pins with the layout's areas: gate area on each of 55 inputs,
+      diffusion area on each of 51 outputs
+    PASS lib func slow input arcs: 52 inputs with their setup and hold arcs against clk_core;
+      excused: clk_core (clock), scan_en, test_mode (case analysis), none (false path); setup
+      alone: rst_n (false hold)
+    PASS lib shift fast below slow: 416 delay and clock tables smaller at the fast corner at
+      every index point; 206 setup and hold tables differ from the slow ones (95 of them are not
+      smaller at every point, which a difference of delays allows)
+    PASS manifest: 11 files listed with mode, corner and maker; commit 28bc249
+
+``check-views-faults`` found, beside the five earlier faults, ``FAIL lef antenna: 1 of 106
+signal pins without the layout's antenna areas: m_axis_tvalid (LEF gate 0.0000 diffusion 0.0000
+um2, layout gate 0.0000 diffusion 0.7086 um2)`` and ``FAIL manifest: files not listed:
+anc_engine_shift_fast.lib; listed and not there: anc_engine_fast.spef``. The fast arc that is
+made slower now lies in the functional model, and the shift models' own item still passes.
+
+Correlation
+-----------
+
+Each flat session reads ``layout/7_eco.odb``, the corner's SPEF and the mode's SDC, and writes
+the SDC as read and the reference register's arrivals. The wrapper session links a module with
+the block's ports around one instance of the model and reads that SDC with each
+``-reference_pin`` replaced by its arrival. The tolerance is 10 ps or 2% of the delay inside the
+block (doc/integration.rst, "Hand-off views", where it is derived). Worst differences, model less
+flat, in ps:
+
+====== ====== ======== ======== ======= ======= ============== ============== ==============
+Mode   Corner Latest   Earliest Setup   Hold    ``scan_in[0]`` ``scan_in[1]`` ``scan_in[2]``
+              clock to clock to slack   slack   setup, hold    setup, hold    setup, hold
+              output   output
+====== ====== ======== ======== ======= ======= ============== ============== ==============
+func   slow   +8.6     +6.7     -8.6    -7.4    -78.6, +63.4   -23.6, +18.3   -24.3, +22.2
+func   fast   +6.1     +4.6     -6.1    -5.6    -39.2, +26.8   -15.8, +10.7   -16.8, +13.5
+shift  slow   +8.6     +6.7     -8.6    -7.4    -78.6, +63.4   -23.6, +18.3   -24.3, +22.2
+shift  fast   +6.1     +4.6     -6.1    -5.6    -39.2, +26.8   -15.8, +10.7   -16.8, +13.5
+====== ====== ======== ======== ======= ======= ============== ============== ==============
+
+The setup and hold columns give the ports that meet the tolerance. From
+``build/anc_engine/views_correlation/correlation.log``::
+
+    NOTE correlation func slow: rst_n setup slack: bound by set_max_delay -ignore_clock_latency,
+      which the model's arc counts from the clock pin, so not compared; flat 1.5544 ns, model
+      3.4557 ns; 0.6448 ns inside the block, latest arrival at the pin 3.6534 ns
+    FAIL correlation func slow: scan_in[0] hold slack: model 1.2516 ns, flat 1.1882 ns,
+      difference +63.4 ps, allowed 15.5 ps
+    FAIL correlation func slow: scan_in[0] setup slack: model 3.9850 ns, flat 4.0636 ns,
+      difference -78.6 ps, allowed 19.5 ps
+
+The check fails, and stays failing, at ``scan_in[0]``, ``scan_in[1]`` and ``scan_in[2]``. Their
+nets run 1,227, 1,026 and 831 um from the pins on the north edge to their first cells, the
+slew-repair buffers ``load_slew18526`` to ``load_slew18528`` near (1,868 to 2,205, 1,017 to
+1,032) um. The nets of the other timed inputs carry at most 17.4 um of wire. The model turns that
+wire into 0.27 pF of pin capacitance, and in the wrapper the driver brings the signal to the pin
+83 ps later for setup and 79 ps later for hold than in flat timing (5.113 ns against 5.030 ns,
+and 2.131 ns against 2.052 ns, at slow), close to the whole difference. The remedy lies
+in the layout, a buffer at each of those pins, and not in the views. ``rst_n`` in functional
+mode is reported and not compared, and in shift mode its recovery and removal arcs agree within
+6 ps.
+
+``views-correlation-faults`` made the setup arc of ``s_axis_tvalid`` in the functional slow
+model 0.1 ns later at every index point: ``FAIL correlation func slow: s_axis_tvalid setup
+slack: model 2.2315 ns, flat 2.3253 ns, difference -93.8 ps, allowed 45.0 ps``, and no other
+model or port changed its lines.
+
+Not checked in this run: ``make signoff`` itself, since a whole sign-off is not run here, and
+the views with ``make parasitics``, which this branch lacks. The correlation covers the SDC's
+driver and load only, not the range of the models' tables.
+
+
+Run at 52c1dda
+==============
 
 Commit 52c1dda (the view scripts ``flow/views*.tcl`` and the Makefile's ``views`` target as at
 cc24e05), in the shared build: ``make check-views PNR_THREADS=4`` (31.0 s, of which the views
@@ -168,19 +314,23 @@ slow libraries would not, and prints the count of those not smaller at every poi
 What the check does not cover
 =============================
 
-- The values of the views are not recomputed: no arc is timed against the layout, and the SPEF
-  values are not compared with an extraction. The two SPEF files come from the one nominal
-  extraction model and differ only in rounding (28 lines of 2.46 million).
-- Antenna values of the LEF pins, the LEF's site, symmetry and foreign data, and the pins'
-  USE CLOCK (clk_core is USE SIGNAL in both the DEF and the LEF) are not judged.
+- The SPEF values are not compared with an extraction; the files are sign-off's own. The
+  models' arcs are timed against the layout by ``make views-correlation``, at the SDC's driver
+  and load only.
+- Of the LEF pins' antenna data, only the gate and diffusion areas are judged. The partial metal
+  areas, the largest ratios, the LEF's site, symmetry and foreign data, and the pins' USE CLOCK
+  (clk_core is USE SIGNAL in both the DEF and the LEF) are not.
 - The GDS is judged by its top cell and bounding box only; it is not compared with the DEF shape
   by shape, and it is not run through DRC or LVS here.
 - The netlist is compared by ports and net names, not by instances or connections.
 - Inputs excused from setup and hold are those of ``set_case_analysis`` and the start points of
-  ``set_false_path -from [get_ports ...]`` in the functional SDC view; the shift mode's arcs are
-  not modelled in the Liberty views and are not checked.
-- In the DEF, only DIEAREA, UNITS, PINS, the special nets' TopMetal1 wires and the layers and
-  names of the NETS are read; other DEF lines are passed over.
+  ``set_false_path -from [get_ports ...]`` in each mode's SDC view; a start point of
+  ``set_false_path -hold`` needs a setup arc alone. ``scan_en`` and ``test_mode`` are held in
+  both modes, so no model times them.
+- In the DEF, only DIEAREA, UNITS, COMPONENTS (names and cells), PINS, the special nets'
+  TopMetal1 wires and the layers, names and connections of the NETS are read; other DEF lines
+  are passed over.
 - The SDC views are read, not judged against ``constraints/``; a warning or error while reading
   fails the item.
-- ``make ci`` runs both targets (since b8800cc).
+- ``make ci`` runs both targets (since b8800cc), and the correlation and its fault case since
+  66e927e.
