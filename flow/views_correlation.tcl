@@ -1,7 +1,6 @@
 # PORT TIMING OF ONE MODE AT ONE CORNER
-# CORRELATION_KIND flat times the routed block on sign-off's parasitics with the mode's SDC;
-# model times the Liberty model in a wrapper of one instance. Each port's worst paths go to
-# MODE_CORNER_KIND.jsonl as report_checks prints them in JSON, one line a port and side.
+# The routed block on sign-off's parasitics, or its Liberty model in a wrapper of one instance,
+# with each port's worst paths written to MODE_CORNER_KIND.jsonl.
 set top $::env(DESIGN_TOP)
 set mode $::env(CORRELATION_MODE)
 set corner $::env(CORRELATION_CORNER)
