@@ -110,8 +110,15 @@ Each flat session reads ``layout/7_eco.odb``, the corner's SPEF and the mode's S
 the SDC as read and the reference register's arrivals. The wrapper session links a module with
 the block's ports around one instance of the model and reads that SDC with each
 ``-reference_pin`` replaced by its arrival. The tolerance is 10 ps or 2% of the delay inside the
-block (doc/integration.rst, "Hand-off views", where it is derived). Worst differences, model less
-flat, in ps:
+block (doc/integration.rst, "Hand-off views", where it is derived).
+
+The flat sessions agree with sign-off's own timing of the same layout and SPEF, which the
+parasitics run above also wrote (``build/so_par/timing``). In shift mode the worst paths of
+sign-off's reports are those of ``rst_n``: recovery slack +27.1853 ns and removal slack
++0.4478 ns at slow against +27.1841 ns and +0.4476 ns here, and +31.7872 ns and +0.1836 ns at
+fast in both.
+
+Worst differences, model less flat, in ps:
 
 ====== ====== ======== ======== ======= ======= ============== ============== ==============
 Mode   Corner Latest   Earliest Setup   Hold    ``scan_in[0]`` ``scan_in[1]`` ``scan_in[2]``
