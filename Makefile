@@ -10,7 +10,8 @@ SYNTH_DIR := $(BUILD)/synth
 export SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
 LAYOUT := $(BUILD)/layout
 
-.PHONY: synth floorplan place cts grt route finish eco final flow views parasitics reports signoff check-flow-faults early check-floorplan check-floorplan-faults picture route-picture clean-layout
+.PHONY: synth floorplan place cts grt route finish eco final flow views views-correlation views-correlation-flat parasitics \
+	reports signoff check-flow-faults early check-floorplan check-floorplan-faults picture route-picture clean-layout
 
 # SYNTHESIS
 synth: $(SYNTH_NETLIST)
@@ -107,29 +108,67 @@ $(FINAL)/$(DESIGN_TOP).gds: $(FINAL)/$(DESIGN_TOP).def flow/stream_gds.py
 flow: final
 
 # HAND-OFF VIEWS
-# Liberty and SPEF in one session a corner, from the functional SDC without its driving cells
+# Every file that the chip takes goes into one folder with its manifest. The models are written
+# one mode and corner a session on sign-off's parasitics, which are also the SPEF views.
 VIEWS := $(BUILD)/views
-views: $(FINAL)/$(DESIGN_TOP).gds flow/views.tcl flow/views_common.tcl flow/views_sdc.tcl
-	mkdir -p $(VIEWS)
-	cp $(FINAL)/$(DESIGN_TOP).gds $(VIEWS)/
-	grep -v '^set_driving_cell' $(FUNC_SDC) > $(LAYOUT)/func_no_drivers.sdc
-	for corner in slow fast; do \
-		VIEWS_DB=$(LAYOUT)/7_eco.odb VIEWS_DIR=$(VIEWS) VIEWS_CORNER=$$corner VIEWS_SDC=$(LAYOUT)/func_no_drivers.sdc \
-			$(PNR_RUN) flow/views.tcl > $(VIEWS)/views_$$corner.log 2>&1 || { tail -20 $(VIEWS)/views_$$corner.log; exit 1; }; \
+VIEWS_WORK := $(BUILD)/views_work
+PARASITICS := $(BUILD)/parasitics
+VIEW_MODES := func shift
+VIEW_CORNERS := slow fast
+VIEW_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(PARASITICS)/$(DESIGN_TOP)_$(corner).spef)
+
+views: $(FINAL)/$(DESIGN_TOP).gds $(VIEW_SPEFS) flow/views.tcl flow/views_common.tcl flow/views_sdc.tcl \
+		flow/views_manifest.tcl constraints/func.sdc constraints/shift.sdc
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS) $(VIEWS_WORK)
+	cp $(FINAL)/$(DESIGN_TOP).gds $(VIEW_SPEFS) $(VIEWS)/
+	for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+		VIEWS_DB=$(LAYOUT)/7_eco.odb VIEWS_DIR=$(VIEWS) VIEWS_WORK=$(VIEWS_WORK) VIEWS_MODE=$$mode VIEWS_CORNER=$$corner \
+			VIEWS_SPEF=$(PARASITICS)/$(DESIGN_TOP)_$$corner.spef \
+			$(PNR_RUN) flow/views.tcl > $(VIEWS_WORK)/model_$${mode}_$$corner.log 2>&1 \
+			|| { tail -20 $(VIEWS_WORK)/model_$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	VIEWS_DB=$(LAYOUT)/7_eco.odb VIEWS_DIR=$(VIEWS) $(PNR_RUN) flow/views_common.tcl > $(VIEWS_WORK)/common.log 2>&1 \
+		|| { tail -20 $(VIEWS_WORK)/common.log; exit 1; }
+	for mode in $(VIEW_MODES); do \
+		VIEWS_DB=$(LAYOUT)/7_eco.odb VIEWS_DIR=$(VIEWS) VIEWS_MODE=$$mode VIEWS_SPEF=$(PARASITICS)/$(DESIGN_TOP)_slow.spef \
+			$(PNR_RUN) flow/views_sdc.tcl > $(VIEWS_WORK)/sdc_$$mode.log 2>&1 || { tail -20 $(VIEWS_WORK)/sdc_$$mode.log; exit 1; }; \
 	done
-	VIEWS_DB=$(LAYOUT)/7_eco.odb VIEWS_DIR=$(VIEWS) $(PNR_RUN) flow/views_common.tcl > $(VIEWS)/views_common.log 2>&1 \
-		|| { tail -20 $(VIEWS)/views_common.log; exit 1; }
-	for mode in func shift; do \
-		VIEWS_DB=$(LAYOUT)/7_eco.odb VIEWS_DIR=$(VIEWS) VIEWS_MODE=$$mode \
-			$(PNR_RUN) flow/views_sdc.tcl > $(VIEWS)/views_$$mode.log 2>&1 || { tail -20 $(VIEWS)/views_$$mode.log; exit 1; }; \
-	done
-	ls -l $(VIEWS)
+	tclsh flow/views_manifest.tcl $(VIEWS) $(DESIGN_TOP) $$(git describe --always --dirty 2>/dev/null || echo "no-git")
+	cat $(VIEWS)/manifest.txt
+
+# Each model in a wrapper of one instance against flat timing of the routed block on the same
+# parasitics, port by port, in every mode at every corner (tests/views/correlate.py)
+CORRELATION := $(BUILD)/views_correlation
+correlate_views = (status=0; for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+	CORRELATION_MODE=$$mode CORRELATION_CORNER=$$corner CORRELATION_KIND=model CORRELATION_DIR=$(2) \
+		CORRELATION_LIB=$(1)/$(DESIGN_TOP)_$${mode}_$$corner.lib CORRELATION_NETLIST=$(VIEWS)/$(DESIGN_TOP).v \
+		$(PNR_RUN) flow/views_correlation.tcl > $(2)/$${mode}_$${corner}_model.log 2>&1 \
+		|| { tail -20 $(2)/$${mode}_$${corner}_model.log; status=1; }; \
+	$(PYTHON_EXE) -B tests/views/correlate.py $(2) $$mode $$corner || status=1; \
+done; done; exit $$status)
+
+$(CORRELATION)/flat.done: $(LAYOUT)/7_eco.odb $(VIEW_SPEFS) flow/views_correlation.tcl constraints/func.sdc constraints/shift.sdc
+	rm -rf $(CORRELATION)
+	mkdir -p $(CORRELATION)
+	for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+		CORRELATION_MODE=$$mode CORRELATION_CORNER=$$corner CORRELATION_KIND=flat CORRELATION_DIR=$(CORRELATION) \
+			CORRELATION_DB=$(LAYOUT)/7_eco.odb CORRELATION_SPEF=$(PARASITICS)/$(DESIGN_TOP)_$$corner.spef \
+			$(PNR_RUN) flow/views_correlation.tcl > $(CORRELATION)/$${mode}_$${corner}_flat.log 2>&1 \
+			|| { tail -20 $(CORRELATION)/$${mode}_$${corner}_flat.log; exit 1; }; \
+	done; done
+	touch $@
+
+views-correlation-flat: $(CORRELATION)/flat.done
+
+views-correlation: views views-correlation-flat tests/views/correlate.py
+	$(call correlate_views,$(VIEWS),$(CORRELATION)) > $(CORRELATION)/correlation.log 2>&1; \
+		status=$$?; cat $(CORRELATION)/correlation.log; exit $$status
 
 # SIGN-OFF
 # Sign-off's RC corners: one extraction with its rules and cut resistances, written once a corner
 # with the capacitance unit of the SPEF header scaled, max RC at the slow corner and min RC at the
 # fast one. Resistance is not scaled.
-PARASITICS := $(BUILD)/parasitics
 export SLOW_CAP_SCALE := 1.12
 export FAST_CAP_SCALE := 0.88
 parasitics: $(PARASITICS)/$(DESIGN_TOP)_slow.spef $(PARASITICS)/$(DESIGN_TOP)_fast.spef
@@ -146,8 +185,8 @@ $(PARASITICS)/$(DESIGN_TOP)_slow.spef $(PARASITICS)/$(DESIGN_TOP)_fast.spef: $(P
 	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT $(CAP_SCALE) PF/' $< > $@.tmp
 	mv $@.tmp $@
 
-# The sign-off command, then the project's figures in each mode at each corner, on the flow's own
-# extraction (nominal) and on the corner's SPEF; any failure fails.
+# The sign-off command, the project's figures in each mode at each corner, on the flow's own
+# extraction (nominal) and on the corner's SPEF, and the views' correlation; any failure fails.
 REPORTS := $(BUILD)/reports
 reports: $(LAYOUT)/7_eco.odb $(PARASITICS)/$(DESIGN_TOP)_slow.spef $(PARASITICS)/$(DESIGN_TOP)_fast.spef \
 		flow/signoff_reports.tcl flow/sram_clock.tcl flow/figures_table.py
@@ -220,7 +259,7 @@ check-flow-faults: $(LAYOUT)/7_eco.odb $(FINAL)/$(DESIGN_TOP).def $(PARASITICS)/
 
 signoff: $(FINAL)/$(DESIGN_TOP).gds
 	status=0; signoff run signoff/$(DESIGN_TOP).toml --out build/signoff || status=1; \
-	$(MAKE) reports || status=1; exit $$status
+	$(MAKE) reports || status=1; $(MAKE) views-correlation || status=1; exit $$status
 
 # CHECKS
 early: $(LAYOUT)/3_place.def
