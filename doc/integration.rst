@@ -2,76 +2,276 @@
 Integration notes
 =================
 
-anc_engine is hardened as one flat block and handed to chip integration as GDS, a LEF abstract,
-the final netlist, SPEF, the SDC per mode and Liberty timing models at the slow and fast
-corners. ``make views`` builds them into build/anc_engine/views/: anc_engine.gds,
-anc_engine.lef, anc_engine_slow.lib and anc_engine_fast.lib (each written in a session with one
-corner loaded), anc_engine.v, anc_engine_slow.spef and anc_engine_fast.spef, and
-anc_engine_func.sdc and anc_engine_shift.sdc. Both SPEF files come from the flow platform's one
-nominal extraction model; the sign-off scales that model's capacitance by 1.12 and 0.88 for its
-slow and fast corners, so the chip should extract the block again at its own corners.
-``make check-views`` holds the views to the final layout and to each other (runs/views.rst): no
-shape of the GDS and no LEF rectangle lies outside the die, 4,520.16 x 1,417.50 um. This note
-lists what the chip must provide and what it can rely on. The port-level behaviour is in
-*anc_engine interface* (doc/interface.rst).
+anc_engine is one flat hard block of 4,520.16 x 1,417.50 um on IHP SG13G2, clocked by
+``clk_core`` at 110.592 MHz. It sits in the strip between the sensor hub (north) and the output
+mixer (south), with its long edges north and south. It uses Metal1 to TopMetal1 over its whole
+area and draws nothing on TopMetal2, which is left to the chip for the supply grid. The
+port-level behaviour is in *anc_engine interface* (doc/interface.rst). ``make views`` builds the
+views handed to the chip and ``make check-views`` holds them to the layout (runs/views.rst).
 
-Placement and pins
-==================
+These notes give what the chip must provide and what it can rely on. Figures that depend on
+the layout come from the runs listed in `Runs behind the figures`_ and name their run. They
+will change with the final layout and are to be read again from the same runs after the final
+sign-off.
 
-The block sits in the strip between the sensor hub (north) and the output mixer (south). Its
-outline is a rectangle of about 3:1 with the long edges north and south. Ingress, ``clk_core``,
-``rst_n``, ``scan_en``, ``test_mode`` and ``scan_in`` pins are on the north edge; egress and
-``scan_out`` pins on the south edge. No signal pin is on the east or west edge. Signal pins are on
-Metal2 to Metal5; the block uses no layer above TopMetal1.
+Pins
+====
 
-Power
+All 106 signal pins are on the north and south edges, and none is on the east or west edge.
+Ingress, ``clk_core``, ``rst_n``, ``scan_en``, ``test_mode`` and ``scan_in`` are on the north
+edge, in the 72 um channel between the MODEL and TAP2 macros. Egress and ``scan_out`` are on the
+south edge, in the gap between MICH and TAP6. In the layout of ``make pin-table`` the pins are
+on Metal2 and Metal4, 0.20 um wide and 0.72 um deep and at least 0.96 um apart on one layer,
+and a Metal2 and a Metal4 pin often share an x position. The north pins lie between
+x = 2,627.52 and 2,688.96 um and the south pins between x = 2,294.40 and 2,361.60 um.
+
+The table below is written by ``make pin-table`` (flow/pin_table.tcl) from the routed database,
+and the target stops if any port lacks a pin or a pin shape. It is ordered by edge and then by
+position from west to east.
+
+.. include:: pin_table.rst
+
+Supply
+======
+
+Block straps
+------------
+
+The supply pins are the block's TopMetal1 straps at the end of the pin table, 52 for VDD and
+52 for VSS, 4 um wide and running the full height of the block. VDD straps are centred at
+32.4 um + k x 86.4 um from the west edge and VSS straps 43.2 um east of each (``TM1_*`` in
+flow/config.mk). The block's grid below them is Metal5 straps, 2 um wide every 52.92 um, and
+Metal1 rails, joined to every TopMetal1 strap of their net through via stacks (doc/plan.rst,
+Power).
+
+What the chip must provide
+--------------------------
+
+- TopMetal2 straps of both nets running east-west across the whole block, VDD and VSS
+  alternating, with a pitch of at most 100 um per net. The IR figure below assumes VDD straps at
+  y = 25 + k x 100 um and VSS straps at y = 75 + k x 100 um, so every TopMetal1 strap is crossed
+  14 times by its own net: 728 feed points per net (signoff/anc_engine.power.toml, written by
+  ``make power-sources`` from the routed database).
+- TopVia2 at every crossing of a TopMetal2 strap with a TopMetal1 strap of the same net. A 4 um
+  strap holds two columns of TopVia2: two 0.9 um cuts (TV2.a) 1.06 um apart (TV2.b) take
+  2.86 um of the 3.0 um left inside the 0.5 um TopMetal1 enclosure (TV2.c).
+- The chip's own drop from its supply to those crossings. The 3% per rail budget covers the
+  block's drop from the crossings plus the chip's, and the block uses the share given in
+  `Power and IR drop`_.
+
+TopMetal2 spacing
+-----------------
+
+The kit's rule TM2.bR sets 5 um between TopMetal2 lines where at least one of them is wider than
+5 um and the two run side by side for more than 50 um. The minimum TopMetal2 width is 2 um
+(TM2.a) and the minimum space otherwise is 2 um (TM2.b). The chip's straps cross the whole block,
+so every strap wider than 5 um must keep 5 um from the next TopMetal2 shape, strap or signal.
+With VDD and VSS straps 50 um apart centre to centre, straps up to 45 um wide meet the rule.
+Note that the kit's DRC deck runs TM2.bR only among its recommended rules, so a run with the
+main rules alone will not flag it.
+
+Power and IR drop
+-----------------
+
+Power at the workload comes from ``signoff run signoff/anc_engine.toml --only power,ir -j 4
+--out build/so_power`` on the layout of ``make final`` at 42f3d07, the bench's ``test=workload``
+run over its window of five frame periods at the real rate (1.25 ms, after 191 prefill frames,
+with adaptation and leakage on).
+
+========================================= ==============================================
+Figure                                    Value
+========================================= ==============================================
+Power, typical corner (1.20 V, 25 C)      23.29 mW (29,111 nJ over 1,249,966 ns)
+Internal, switching, leakage              16.53 mW, 6.72 mW, 0.035 mW
+Clock, sequential, combinational, macros  8.77 mW, 10.44 mW, 2.77 mW, 1.31 mW
+Static drop, VDD                          1.28 mV (0.107%), worst at ``clkbuf_0_clk_core``
+Static drop, VSS                          1.58 mV (0.132%), at the same buffer
+Budget per rail                           3%, 36 mV
+========================================= ==============================================
+
+The activity comes from a run without cell delays, so glitch power is not included, and
+100% of the 413,109 pins were annotated. The block takes 1.58 mV of the 36 mV, which leaves the
+chip 34.4 mV on VSS and 34.7 mV on VDD from its supply to the crossings. The worst drop lies at
+the root buffer of the clock tree, in the north pin channel (2,629.68, 1,247.01 um).
+
+The static drop is measured with ideal sources at the 728 feed points of each net and no
+resistance above them, so the chip's TopMetal2 grid and its vias are not in the figure.
+
+Clock
 =====
 
-The block's supply pins are its TopMetal1 vertical straps (VDD and VSS), 4 um wide and running
-the full height of the block: VDD centred at 32.4 um + k x 86.4 um from the west edge, VSS
-43.2 um east of each VDD strap (``flow/config.mk``, ``TM1_*``; the LEF view gives the shapes).
-TopMetal2 belongs to the chip, which must cross the block with TopMetal2 straps of both nets
-and via them down to every TopMetal1 strap it crosses. The static IR drop figures of the block assume feed points at
-those crossings; the pitch assumed is stated with each sign-off run in runs/. The block's share
-of the 3% drop budget is what it measures from those points; the chip's grid down to them comes
-on top.
+``clk_core`` enters at one pin on the north edge and drives one tree. The tree balances the
+registers and clock gates among themselves. The 12 SRAM clock pins are on a branch of their own
+that reaches them 0.5 to 0.8 ns before the registers that capture their read data
+(runs/clock_tree.rst). The chip sees only the register insertion delay.
 
-Clock and reset
-===============
+The constraints count every port budget from the clock arrival at the register nearest the mean
+register arrival (``at_mean_arrival`` in constraints/func.sdc). The chip must therefore balance
+the clock of its registers that face the block to the block's ``clk_core`` pin plus the mean
+register insertion delay below: 1.841 ns at the slow corner and 0.835 ns at the fast one. The
+difference between the corners, 1.006 ns, appears as skew at the ports where the chip's own
+tree does not scale the same way.
 
-- ``clk_core`` is 110.592 MHz from the audio PLL. The tree inside the block is balanced to its
-  registers; the SRAM clock pins are clocked 0.5 to 0.8 ns early on a branch of their own. The
-  Liberty models give the insertion delay.
-- ``rst_n`` may be asserted at any time; it is released inside the block through a two-stage
-  synchronizer. It must be held low for at least 2 cycles of a running ``clk_core``.
-- ``rst_n`` of this block is also the stream reset of the hub's ingress port and of the mixer's
-  egress port: after it, both streams restart at a packet header (doc/interface.rst, "Reset and
+Figures of ``make reports PNR_THREADS=4`` on the layout of ``make final`` at 42f3d07
+(build/anc_engine/reports/func_slow.txt and func_fast.txt, the flow's extraction with the
+platform's nominal rules; mode ``shift`` gives the same arrivals):
+
+================================= ======================== =========================
+Figure                            Slow (1.08 V, 125 C)     Fast (1.32 V, -40 C)
+================================= ======================== =========================
+Register insertion delay, mean    1.841 ns                 0.835 ns
+Register insertion delay, range   1.746 to 1.992 ns        0.791 to 0.898 ns
+Register skew                     0.246 ns                 0.107 ns
+Memory clock pins, range          1.273 to 1.333 ns        0.569 to 0.596 ns
+Memory lead over capture          0.512 to 0.639 ns        0.234 to 0.304 ns
+Clock pins                        17,744 registers, 12     same
+                                  memories
+================================= ======================== =========================
+
+Reset
+=====
+
+- ``rst_n`` is active low and may be asserted at any time. It clears the two flip-flops of the
+  synchronizer ``u_sync`` asynchronously, and through them every other flip-flop at once. The
+  engine leaves reset on the second rising edge of ``clk_core`` after ``rst_n`` rises.
+- The minimum reset pulse is 2 cycles of a running ``clk_core`` (18.1 ns). A shorter pulse is
+  not supported.
+- In mode ``func`` the path from the ``rst_n`` pin to the synchronizer is held to half a period
+  (4.52 ns) inside the block, and its release is not timed against ``clk_core``.
+- With ``test_mode`` high a kit multiplexer in the synchronizer (``u_sync.u_bypass``) passes
+  ``rst_n`` straight to every flip-flop's clear, so the tester controls reset directly. In mode
+  ``shift`` ``rst_n`` is timed like the other test inputs.
+- ``rst_n`` of this block is also the stream reset of the hub's ingress port and the mixer's
+  egress port. After it both streams restart at a packet header (doc/interface.rst, "Reset and
   clear").
-- ``rst_n`` must be asserted after scan test, since shifting leaves arbitrary state in every
-  register and memory contents are not cleared by scan.
+- After reset the engine clears its memories for 1,024 cycles, and the first header can be
+  accepted on the 1,026th rising edge after ``rst_n`` rises.
 
 Streams
 =======
+
+The ingress budget is 3.6 ns of input delay on ``s_axis_*`` and output delay on
+``s_axis_tready``. The egress budget is 4.1 ns of output delay on ``m_axis_*`` and input delay
+on ``m_axis_tready``. Every stream output is driven from a flip-flop.
 
 - Ingress: the hub must expect ``s_axis_tready`` to stay low for a whole frame's processing at a
   header. The longest time a header is held is one adapting FRAME (about 4,200 cycles at 16
   lanes, 38 us) plus a clear (1,024 cycles) if a CLEAR came first.
 - Egress: the mixer should keep ``m_axis_tready`` high. An anti-noise packet that cannot start
   before the next frame's result is ready is replaced, and one that has started and is stalled
-  makes the next result be discarded; both are counted in EGRESS_DROPS.
+  makes the next result be discarded. Both are counted in EGRESS_DROPS.
 
 Test
 ====
 
-``scan_en`` selects shift in every scan flip-flop and enables every clock gate. ``test_mode``
-bypasses the reset synchronizer. 16 chains run from ``scan_in[i]`` to ``scan_out[i]``; the shift
-clock is 20 MHz. The SRAM BIST ports are tied inactive inside the block.
+The block is full scan with 16 chains. In mode ``shift`` (constraints/shift.sdc) ``scan_en`` and
+``test_mode`` are both high and the shift clock is 20 MHz (50 ns). Every input and output is
+given 30% of the period, 15 ns, for the tester. ``scan_en`` selects the scan input of every
+flip-flop and enables every clock gate. In functional use ``scan_en`` and ``test_mode`` are held
+low and ``scan_in`` is ignored.
+
+The chains of the layout of ``make final`` at 42f3d07, traced by ``make scan-flush``
+(build/checks/scan/trace.log) and each flushed with 72 bits in the same run:
+
+========= =============== ================ ============ =============
+Chain     Input           Output           Flip-flops   Polarity
+========= =============== ================ ============ =============
+0 to 5    ``scan_in[i]``  ``scan_out[i]``  1,109 each   not inverting
+6         ``scan_in[6]``  ``scan_out[6]``  1,109        inverting
+7, 8      ``scan_in[i]``  ``scan_out[i]``  1,109 each   not inverting
+9         ``scan_in[9]``  ``scan_out[9]``  1,109        inverting
+10 to 15  ``scan_in[i]``  ``scan_out[i]``  1,109 each   not inverting
+========= =============== ================ ============ =============
+
+The chains hold all 17,744 flip-flops, the 186 spare flip-flops among them. A load or an
+unload takes 1,109 shift cycles, 55.5 us at 20 MHz. The register file's storage flip-flops hand
+the chain on from Q_N. Chain 6 holds 255 of them and chain 9 holds 87, so both chains invert
+(build/checks/scan/chain_members.txt of the same run). The order of the flip-flops comes from
+placement and will change with every layout, and so will the polarity.
+
+The SRAMs are on no chain and keep their contents through scan, so ``rst_n`` must be asserted
+after scan test. Their BIST ports are tied inactive inside the block, so the chip has no access
+to test them.
 
 Spare cells
 ===========
 
-The block holds 186 groups of spare cells for metal-only changes (doc/plan.rst, Spare cells):
-per group two NAND2, two NOR2, two inverters, a MUX2, a buffer and a scan flip-flop, 152 um
-apart over the band and 76 um apart over the register file and the control logic. Gate inputs
-are tied low through the group's own tie cells and gate outputs are open. The flip-flops are on
-``clk_core`` and on the scan chains. All are named ``spare_NNN_*`` in the netlist and the DEF.
+The block holds 186 groups of spare cells for metal-only changes (doc/plan.rst, Spare cells).
+A group has two NAND2, two NOR2, two inverters, a MUX2, a buffer (sg13g2_buf_2), a scan
+flip-flop (sg13g2_sdfrbpq_1) and its two tie-low cells and one tie-high cell. The groups stand
+152 um apart over the die and 76 um apart in the window (1,433, 207) to (3,060, 1,013) um over
+the register file and the control units. They take 28,348 um2, 1.47% of the other cells'
+area (``make check-floorplan`` and the global placement log of ``make final`` at 42f3d07).
+
+- Gate inputs are tied low and gate outputs are open. The gates are dont-touch.
+- The flip-flops have D tied low and RESET_B tied high, run on ``clk_core`` and are on the scan
+  chains.
+- Every spare cell is named ``spare_NNN_*`` in the netlist and the DEF.
+
+Halos and keep-outs
+===================
+
+Inside the block (flow/floorplan.tcl):
+
+- Every macro keeps a 40 um halo without cells along its pin edge.
+- The four corners beside REFH0 and REFH1 and the 10 um gaps between neighbouring strip macros
+  hold no rows.
+- The north pin channel, 72 um wide between MODEL and TAP2, carries a soft blockage, so only
+  buffers are placed there.
+- The register file is an exclusive region of 448,883 um2 at the middle of the band.
+- No row lies along the north or south edge, so the nearest rail there is centred one row
+  height, 3.78 um, inside the outline.
+
+``make check-floorplan`` at 42f3d07 found no cell in the 12 pin-edge halos, no signal pin within
+0.5 um of the 104 TopMetal1 strap columns, and 66.1% of the rows' area in cells.
+
+For the chip, the block's shapes reach its outline. REFH0 and REFH1 abut the west and east
+edges, the TopMetal1 straps run to the north and south edges and the pins lie on them. The chip
+keeps its own shapes at the kit's spacing from the outline on every layer up to TopMetal1, and it
+routes nothing but TopMetal2 over the block.
+
+Not checked or not provided
+===========================
+
+- The layout of these runs (42f3d07, with the spare cells) has had no whole sign-off. It has had
+  ``--only power,ir`` and the project's checks named above, and ``make final`` wrote it with no
+  router DRC marker, no antenna violation and no global-route overflow, at setup +0.741 ns and
+  hold +0.071 ns by the flow's own timing (build/anc_engine/layout/eco_summary.txt). The last
+  whole sign-off, SIGNOFF PASS, is of commit b8800cc without the spare cells (runs/signoff.rst).
+- The chip's TopMetal2 grid is not part of the block and was not checked. The IR figure assumes
+  ideal feed points at the crossings of `What the chip must provide`_.
+- The static drop is the only supply check. No dynamic drop or electromigration analysis was run.
+- The kit's extra DRC rules and its density rules are not run by the sign-off. The block's
+  TopMetal1 straps cover 9.2% of its area (104 straps of 4 um over 4,520.16 um), below the kit's
+  25% minimum global TopMetal1 density (TM1.c), and the block draws no fill on TopMetal1 or
+  TopMetal2. The chip's density check must take this into account.
+- The SRAMs are black boxes in DRC and LVS, their timing is the kit's Liberty and they cannot be
+  tested from the chip.
+- The clock figures come from the flow's extraction with the platform's one nominal rules model,
+  not from sign-off's RC corners. The constraints set no clock slew limit, so no clock slew is
+  checked by the project's reports.
+- Only the modes ``func`` and ``shift`` are constrained. Scan capture (``scan_en`` low,
+  ``test_mode`` high) and at-speed test are not timed.
+
+Runs behind the figures
+=======================
+
+All runs were made in one working tree with 4 threads. The layout inputs are those of commit
+42f3d07, and the later commits of these notes change no layout input.
+
+=============== ======================================== ======= ======= ======================================
+Run             Command                                  Commit  Time    Figures taken
+=============== ======================================== ======= ======= ======================================
+Layout          ``make final PNR_THREADS=4``             42f3d07 3 min   layout of every other run; spare-cell
+                                                                 31 s    pitch and window (3_gpl.log)
+Pin table       ``make pin-table``                       2195011 1.4 s   doc/pin_table.rst, pin spans of
+                                                                         `Pins`_
+Clock figures   ``make reports PNR_THREADS=4``           42f3d07 38 s    insertion delay, skew and leads of
+                                                                         `Clock`_, register file region
+Floorplan check ``make check-floorplan``                 42f3d07 1.3 s   spare-cell area and share, halos, pins
+                                                                         off the strap columns, utilization
+Scan            ``make scan-flush``                      42f3d07 14 s    chains, lengths, polarity, flush
+Power and IR    ``signoff run signoff/anc_engine.toml    42f3d07 15 min  power and static drop of `Power and IR
+                --only power,ir -j 4 --out                       51 s    drop`_
+                build/so_power``
+=============== ======================================== ======= ======= ======================================
