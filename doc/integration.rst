@@ -26,8 +26,9 @@ and a Metal2 and a Metal4 pin often share an x position. The north pins lie betw
 x = 2,627.52 and 2,688.96 um and the south pins between x = 2,294.40 and 2,361.60 um.
 
 The table below is written by ``make pin-table`` (flow/pin_table.tcl) from the routed database,
-and the target stops if any port lacks a pin or a pin shape. It is ordered by edge and then by
-position from west to east.
+and the target stops if any port lacks a pin or a pin shape. ``make pin-table-faults`` sees it
+stop on a copy of the database with a port's pin removed and on one with a pin left without a
+shape. The table is ordered by edge and then by position from west to east.
 
 .. include:: pin_table.rst
 
@@ -137,7 +138,7 @@ Reset
 - The minimum reset pulse is 2 cycles of a running ``clk_core`` (18.1 ns). A shorter pulse is
   not supported.
 - In mode ``func`` the path from the ``rst_n`` pin to the synchronizer is held to half a period
-  (4.52 ns) inside the block, and its release is not timed against ``clk_core``.
+  (4.52 ns) inside the block. Removal is not checked, since the synchronizer times the release.
 - With ``test_mode`` high a kit multiplexer in the synchronizer (``u_sync.u_bypass``) passes
   ``rst_n`` straight to every flip-flop's clear, so the tester controls reset directly. In mode
   ``shift`` ``rst_n`` is timed like the other test inputs.
@@ -189,9 +190,11 @@ the chain on from Q_N. Chain 6 holds 255 of them and chain 9 holds 87, so both c
 (build/checks/scan/chain_members.txt of the same run). The order of the flip-flops comes from
 placement and will change with every layout, and so will the polarity.
 
-The SRAMs are on no chain and keep their contents through scan, so ``rst_n`` must be asserted
-after scan test. Their BIST ports are tied inactive inside the block, so the chip has no access
-to test them.
+The SRAMs are on no chain. Their enables and addresses come from flip-flops on the chains, so
+shifting can leave arbitrary data in them as well as in every register. ``rst_n`` must therefore
+be asserted after scan test, and the clear that follows reset writes every memory word to zero.
+The SRAMs' BIST ports are tied inactive inside the block, so the chip has no access to test
+them.
 
 Spare cells
 ===========
