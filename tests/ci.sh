@@ -42,6 +42,7 @@ step views make check-views
 step views-faults make check-views-faults
 step views-correlation make views-correlation
 step views-correlation-faults make views-correlation-faults
+step pin-table-faults make pin-table-faults
 
 # PROJECT CHECKS ON THE LAYOUT NETLIST
 step scan-flush make scan-flush
