@@ -257,9 +257,15 @@ check-flow-faults: $(LAYOUT)/7_eco.odb $(FINAL)/$(DESIGN_TOP).def $(PARASITICS)/
 	test ! -e $(FAULTS)/final/$(DESIGN_TOP).def
 	@echo "check-flow-faults: each flow check failed on its fault"
 
+# The sign-off command, then every project check that it does not make. SIGNOFF_FLAGS passes
+# --release and --record for a release run.
+SIGNOFF_FLAGS :=
+PROJECT_CHECKS := reports views-correlation check-views check-floorplan scan-flush xcheck xcheck-netlist equiv
 signoff: $(FINAL)/$(DESIGN_TOP).gds
-	status=0; signoff run signoff/$(DESIGN_TOP).toml --out build/signoff || status=1; \
-	$(MAKE) reports || status=1; $(MAKE) views-correlation || status=1; exit $$status
+	status=0; signoff run signoff/$(DESIGN_TOP).toml $(SIGNOFF_FLAGS) --out build/signoff || status=1; \
+	for check in $(PROJECT_CHECKS); do \
+		$(MAKE) $$check > build/signoff_$$check.log 2>&1 && echo "PASS $$check" || { echo "FAIL $$check (build/signoff_$$check.log)"; status=1; }; \
+	done; exit $$status
 
 # CHECKS
 early: $(LAYOUT)/3_place.def
