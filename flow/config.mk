@@ -87,8 +87,11 @@ export TIE_BIN := 40
 
 # PORT BUFFERS
 # Inputs whose loads lie beyond this reach of the pin, in um, get a buffer beside it. The clocks'
-# sources and the ports that case analysis holds in every mode are left out.
-export PORT_BUFFER_REACH := 50
+# sources and the ports that case analysis holds in every mode are left out. At 50 um rst_n, whose
+# first buffer stood 140 um away, took one too, and the later repair moved that buffer 270 um
+# off, which cost its path to the synchronizer 0.73 ns; the timing models held to flat timing
+# within 6 ps at 140 um of wire.
+export PORT_BUFFER_REACH := 200
 export PORT_BUFFER := sg13g2_buf_4
 export PORT_BUFFER_EXCLUDE := scan_en test_mode
 
