@@ -276,8 +276,8 @@ inputs keep theirs), since the chip drives the clock with its own tree.
   arcs against it. There is no combinational arc from an input to an output.
 - ``clk_core`` carries the clock insertion delay (``min_clock_tree_path`` and
   ``max_clock_tree_path``), the minimum period and the minimum pulse width. At the slow corner
-  the insertion lies between 1.26 and 2.06 ns for a clock slew of 0.1 ns, and the minimum period
-  of the functional model is 8.448 ns (9.042 ns less the worst setup slack, 0.594 ns).
+  the insertion lies between 1.27 and 2.00 ns for a clock slew of 0.1 ns, and the minimum period
+  of the functional model is 8.517 ns (``make views`` at commit 24cba27).
 - The delay arcs are written without the OCV derates and the setup and hold checks with them.
   The chip must derate the block's cell delays as those of any cell (0.95 early, 1.05 late) and
   leave its checks as they are.
@@ -293,13 +293,13 @@ the block, which at_mean_arrival picks near the mean of all registers. A chip th
 block by its model has no such pin, so it sets the budgets against ``clk_core`` and adds the
 arrival below. The figures are the reference register's early and late arrival, measured from
 the clock edge at the SDC's driver of ``clk_core`` (``make views-correlation``, layout of
-09ab163).
+commit 24cba27).
 
 ====== ====================================================== ========= ========
 Corner Reference register (clock pin)                         Early, ns Late, ns
 ====== ====================================================== ========= ========
-slow   ``gen_lane[11].u_lane.gen_slot[7].slot_q[12]$_DFF_P_`` 1.877     2.075
-fast   ``u_rsw.pair_sum[89]$_DFF_P_``                         0.840     0.928
+slow   ``gen_lane[15].u_lane.a_op[10]$_DFF_P_``               1.846     2.040
+fast   ``gen_lane[3].u_lane.w_hold[11]$_DFF_P_``              0.849     0.938
 ====== ====================================================== ========= ========
 
 An input's maximum delay takes the late arrival and its minimum the early one. An output's
@@ -311,19 +311,20 @@ Reset at the boundary
 In functional mode ``rst_n`` is asynchronous. The SDC bounds its assertion with ``set_max_delay
 -ignore_clock_latency`` of half a period, 4.521 ns, from the port with no removal check, and the
 synchronizer releases it. Inside the block the path to the synchronizer's clear pins takes
-0.645 ns at slow and 0.262 ns at fast, and the first stage's recovery is 0.223 ns at slow. The
-chip must therefore bring an assertion of ``rst_n`` to the block's pin within 3.653 ns (slow) and
-4.174 ns (fast) of the ``clk_core`` edge that it counts from, without clock latency. The
+0.664 ns at slow and 0.258 ns at fast, and the first stage's recovery is 0.223 ns at slow. The
+chip must therefore bring an assertion of ``rst_n`` to the block's pin within 3.638 ns (slow) and
+4.181 ns (fast) of the ``clk_core`` edge that it counts from, without clock latency
+(``make views-correlation`` at commit 24cba27). The
 functional models carry a setup arc on ``rst_n``, which is that recovery check counted from the
 clock pin, and no hold arc. That arc must not be combined with the bound above, which leaves the
-clock latency out: in the wrapper of the correlation it gave 1.90 ns more slack than flat timing
+clock latency out: in the wrapper of the correlation it gave 1.81 ns more slack than flat timing
 at slow.
 
 In shift mode ``test_mode`` bypasses the synchronizer and ``rst_n`` drives the flip-flops' clear
 pins directly. The shift models carry setup and hold arcs on ``rst_n`` (recovery and removal
 against ``clk_core``). With the tester's budget of 15 ns, flat timing gives recovery slack of
-+27.184 ns and removal slack of +0.448 ns at slow, and +31.787 ns and +0.184 ns at fast. The
-models agree within 6 ps.
++28.114 ns and removal slack of +0.399 ns at slow, and +32.163 ns and +0.156 ns at fast. The
+models agree within 3 ps.
 
 Correlation with the layout
 ---------------------------
@@ -352,27 +353,26 @@ A figure beyond the tolerance is an arc that does not stand for the layout, or a
 the model cannot stand for. ``make views-correlation-faults`` sees the check fail on a copy of the
 models with one setup arc 0.1 ns later (-93.8 ps against 45 ps allowed).
 
-Worst differences of the model from flat timing, in ps, on the layout of 09ab163:
+Worst differences of the model from flat timing, in ps, on the layout of commit 24cba27
+(``make views-correlation``):
 
-====== ====== ========== ========== ======= ======= ==========================
-Mode   Corner Latest     Earliest   Setup   Hold    ``scan_in[0]`` setup, hold
+====== ====== ========== ========== ======= =======
+Mode   Corner Latest     Earliest   Setup   Hold
               clock to   clock to   slack   slack
               output     output
-====== ====== ========== ========== ======= ======= ==========================
-func   slow   +8.6       +6.7       -8.6    -7.4    -78.6, +63.4
-func   fast   +6.1       +4.6       -6.1    -5.6    -39.2, +26.8
-shift  slow   +8.6       +6.7       -8.6    -7.4    -78.6, +63.4
-shift  fast   +6.1       +4.6       -6.1    -5.6    -39.2, +26.8
-====== ====== ========== ========== ======= ======= ==========================
+====== ====== ========== ========== ======= =======
+func   slow   +9.6       +4.2       -9.6    -4.7
+func   fast   +3.8       +2.7       -3.8    -3.2
+shift  slow   +9.6       +4.2       -9.6    -4.7
+shift  fast   +3.8       +2.7       -3.8    -3.2
+====== ====== ========== ========== ======= =======
 
-The setup and hold columns give the other ports, those that meet the tolerance.
-
-Every port meets the tolerance but ``scan_in[0]``, ``scan_in[1]`` and ``scan_in[2]``, so the
-check fails. Their nets run 1,227, 1,026 and 831 um from the pin on the north edge to their
-first buffer, and the model lumps 0.27 pF of wire into ``scan_in[0]`` at slow. At those pins the
-model is pessimistic for setup by up to 79 ps and optimistic for hold by up to 64 ps at slow
-(27 ps at fast). Until buffers sit at those pins, the chip must time them flat with the SPEF, or
-keep 70 ps of hold margin on them. ``rst_n`` in functional mode is not compared, for the reason
+Every port meets the tolerance, 306 figures of 103 ports in mode ``func`` and 308 in ``shift``.
+On the layout of 09ab163 ``scan_in[0]``, ``scan_in[1]`` and ``scan_in[2]`` did not: their nets
+ran 1,227, 1,026 and 831 um from the pins to the first buffer, and the model lumped that wire
+into the pin (up to 79 ps pessimistic for setup and 64 ps optimistic for hold at slow). The
+clock-tree stage now puts a buffer beside the pin of every input whose loads lie over 200 um
+away (runs/views.rst, Port buffers). ``rst_n`` in functional mode is not compared, for the reason
 given above.
 
 What the views do not cover

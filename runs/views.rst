@@ -318,6 +318,41 @@ of 103 setup, 6 of 102 hold) are not smaller at every point. The check therefore
 setup or hold table only to differ from the slow corner's, which a fast view written with the
 slow libraries would not, and prints the count of those not smaller at every point.
 
+Port buffers
+============
+
+The correlation above failed at ``scan_in[0]`` to ``scan_in[2]``. Placement repair had buffered
+those nets before the clock-tree stage, so ``buffer_ports`` gave them no port buffer, and their
+wires ran from the north pins to repair buffers near the west end of each chain. The clock-tree
+stage (flow/cts.tcl) now puts a buffer (sg13g2_buf_4, dont-touch) beside the pin of every input
+whose loads lie over ``PORT_BUFFER_REACH`` = 200 um from it, the clock and the ports held by case
+analysis aside. A first try at 50 um also buffered ``rst_n``, whose repair buffer then moved
+270 um off and lengthened its path to the synchronizer by 0.73 ns, so the reach was raised; at
+142 um of wire ``rst_n`` correlates within 3 ps in shift mode.
+
+Rerun on the layout of commit 24cba27 (``make final views check-views views-correlation
+views-correlation-faults``, 8 threads): check-views 45 of 45 items, and every port within the
+tolerance. Worst differences, model less flat, in ps:
+
+====== ====== ============================= ============================
+Mode   Corner Before (09ab163):             After (24cba27):
+              setup, hold at scan_in[0]     worst setup, hold of any port
+====== ====== ============================= ============================
+func   slow   -78.6, +63.4 (FAIL)           -9.6, -4.7
+func   fast   -39.2, +26.8 (FAIL)           -3.8, -3.2
+shift  slow   -78.6, +63.4 (FAIL)           -9.6, -4.7
+shift  fast   -39.2, +26.8 (FAIL)           -3.8, -3.2
+====== ====== ============================= ============================
+
+::
+
+    PASS correlation func slow: 306 figures of 103 ports within 10 ps or 2% of the delay inside
+      the block; worst hold clock to output scan_out[10] +4.2 ps; hold slack s_axis_tdata[31]
+      -4.7 ps; setup clock to output scan_out[1] +9.6 ps; setup slack scan_out[1] -9.6 ps
+
+The worst setup difference, 9.6 ps, lies close to the 10 ps bound and is a scan output's
+clock-to-output delay.
+
 What the check does not cover
 =============================
 
