@@ -184,7 +184,7 @@ Chain     Input           Output           Flip-flops   Polarity
 10 to 15  ``scan_in[i]``  ``scan_out[i]``  1,109 each   not inverting
 ========= =============== ================ ============ =============
 
-The chains hold all 17,744 flip-flops, the 186 spare flip-flops among them. A load or an
+The chains hold all 17,744 flip-flops, the 185 spare flip-flops among them. A load or an
 unload takes 1,109 shift cycles, 55.5 us at 20 MHz. The register file's storage flip-flops hand
 the chain on from Q_N. Chain 6 holds 255 of them and chain 9 holds 87, so both chains invert
 (build/checks/scan/chain_members.txt of the same run). The order of the flip-flops comes from
@@ -199,12 +199,13 @@ them.
 Spare cells
 ===========
 
-The block holds 186 groups of spare cells for metal-only changes (doc/plan.rst, Spare cells).
+The block holds 185 groups of spare cells for metal-only changes (doc/plan.rst, Spare cells).
 A group has two NAND2, two NOR2, two inverters, a MUX2, a buffer (sg13g2_buf_2), a scan
 flip-flop (sg13g2_sdfrbpq_1) and its two tie-low cells and one tie-high cell. The groups stand
-152 um apart over the die and 76 um apart in the window (1,433, 207) to (3,060, 1,013) um over
-the register file and the control units. They take 28,348 um2, 1.47% of the other cells'
-area (``make check-floorplan`` and the global placement log of ``make final`` at 42f3d07).
+132 um apart over the die and 66 um apart in the window (1,433, 207) to (3,060, 1,013) um over
+the control units and around the register file, and none inside the register file's region.
+They take 28,196 um2, 1.46% of the other cells' area (``make check-floorplan`` and the global
+placement log of ``make final`` at 24cba27).
 
 - Gate inputs are tied low and gate outputs are open. The gates are dont-touch.
 - The flip-flops have D tied low and RESET_B tied high, run on ``clk_core`` and are on the scan

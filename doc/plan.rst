@@ -262,8 +262,10 @@ stitched, on two square grids. The first covers the die, the second the window o
 file's region and the middle 80% of the control units' registers (``u_ing``, ``u_hist``,
 ``u_egr``), offset from the first by half a pitch, so the groups stand twice as dense there. The
 pitch is the largest whole micron that gives the wanted count; a site counts only where one row
-holds the whole group, so no group lands in a halo, a keep-out or a macro. Groups inside the
-register file's region join its group. Legalization then settles them into their rows.
+holds the whole group, so no group lands in a halo, a keep-out or a macro. No group stands
+inside the register file's region, which is held at 55% cell density for routing: with groups
+inside it the global route overflowed there again (runs/spare_cells.rst). The groups around it
+serve its logic. Legalization then settles them into their rows.
 
 - Gate inputs are tied low and gate outputs are left open. The gates are dont-touch, so that
   timing repair neither sizes nor removes them, and the tie-off stage takes a spare buffer or
@@ -274,21 +276,22 @@ register file's region join its group. Legalization then settles them into their
   exceptions. In functional mode its Q reaches only the next scan input, so it changes no
   output, and the equivalence checks pass with it (sign-off ``equiv`` and ``make equiv``).
 - The starting utilization keeps its definition (the scan-inserted netlist at global placement)
-  and so leaves the spare cells out. They add 28,348 um2, 0.96 points of the rows, and are
+  and so leaves the spare cells out. They add 28,196 um2, 0.95 points of the rows, and are
   counted in the placed utilization that ``make check-floorplan`` reports (66.1% at commit
-  96d212b).
+  24cba27).
 
-On the layout of commit 96d212b (``make final``, global-placement log and ``make
+On the layout of commit 24cba27 (``make final``, global-placement log and ``make
 check-floorplan``) the result is:
 
 ================================ ==========================================
-Groups                           186 (185 wanted)
-Pitch                            152 um, 76 um apart in the window
-Window                           (1,433, 207) to (3,060, 1,017) um
-Cells                            2,232: 372 each of NAND2, NOR2, inverter
-                                 and tie-low; 186 each of MUX2, buffer,
+Groups                           185 (185 wanted)
+Pitch                            132 um, 66 um apart in the window
+Window                           (1,433, 207) to (3,060, 1,013) um, less
+                                 the register file's region
+Cells                            2,220: 370 each of NAND2, NOR2, inverter
+                                 and tie-low; 185 each of MUX2, buffer,
                                  flip-flop and tie-high
-Area                             28,348 um2, 1.47% of the other cells
+Area                             28,196 um2, 1.46% of the other cells
 ================================ ==========================================
 
 Power
