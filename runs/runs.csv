@@ -14,3 +14,4 @@ signoff_grid_rework,final GDS,0.809,0,-0.005,0,0,2027400,sign-off --record (SIGN
 signoff_both_modes,final GDS,0.809,0,0.077,0,0,2027400,sign-off --record (SIGNOFF PASS; 29 pass; memory leads over the window per make reports),cdc2c82,signoff.rst
 signoff_lead_eco,final GDS,0.809,0,0.077,0,0,2029500,sign-off --record (SIGNOFF PASS; 29 pass; this record),f645a19,signoff.rst
 signoff_edge_rows,final GDS,0.594,0,0.080,0,0,2050600,sign-off --record (SIGNOFF PASS; 29 pass; this record; views 30 of 30),b8800cc,signoff.rst
+signoff_spares,final GDS,0.545,0,0.075,0,0,2060825,sign-off --record (SIGNOFF PASS; 29 pass; this record; spare cells and port buffers),24cba27,signoff.rst

@@ -3,16 +3,16 @@ anc_engine,bench_frame_cycles,4149
 anc_engine,bench_latency_cycles,1043
 anc_engine,bench_window_end_ns,3.24224e+06
 anc_engine,bench_window_start_ns,1.99227e+06
-anc_engine,cell_area_um2,2.05064e+06
+anc_engine,cell_area_um2,2.06082e+06
 anc_engine,core_area_um2,5.72075e+06
 anc_engine,die_area_um2,6.40733e+06
 anc_engine,excepted_endpoints,6
 anc_engine,exceptions,6
-anc_engine,hold_slack_ns,0.080354
+anc_engine,hold_slack_ns,0.075334
 anc_engine,max_delays_ns,4.5211
 anc_engine,period_ns,9.0422
-anc_engine,power_mw,22.4279
-anc_engine,setup_slack_ns,0.594195
+anc_engine,power_mw,23.2575
+anc_engine,setup_slack_ns,0.545101
 anc_engine,synth_cells,91225
-anc_engine,timed_endpoints,76107
-anc_engine,wire_length_um,7.74195e+06
+anc_engine,timed_endpoints,76477
+anc_engine,wire_length_um,7.69893e+06

@@ -1,40 +1,41 @@
 =================================
-Sign-off on the frozen outline
+Sign-off with the spare cells
 =================================
 
-Run: a clean export of commit b8800cc (RTL frozen at 83c84ea, outline 4,520.16 x 1,417.50 um),
-``make final`` (synthesis to GDS, 8 threads, about 3 minutes), then ``signoff run
-signoff/anc_engine.toml -j 8 --out build/signoff --record`` (about 27 minutes), ``make
-reports``, ``make check-views`` and ``make route-picture``. ``runs/signoff.csv`` is that run's
-record; ``runs/route_final.png`` is its routed picture.
+Run: commit 24cba27 in a clean working tree (RTL frozen at 83c84ea, outline 4,520.16 x 1,417.50
+um, 185 spare groups, port buffers at ``scan_in[0]`` to ``scan_in[2]``), ``make final``
+(synthesis to GDS, 8 threads, about 2 minutes), then ``signoff run signoff/anc_engine.toml -j 8
+--out build/signoff --record`` (1,529 s wall, 8.7 GB peak), ``make reports``,
+``make views-correlation`` and ``make route-picture``. ``runs/signoff.csv`` is that run's record;
+``runs/route_final.png`` is its routed picture.
 
 Verdict
 =======
 
 ::
 
-    PASS  slack        42 of 42 items passed, 590 s
-    PASS  electrical   19 of 19 items passed, 588 s
-    PASS  routing      6 of 6 items passed, 1069 s
-    PASS  lvs          12 of 12 items passed, 1103 s
-    PASS  drc          3 of 3 items passed, 1171 s
+    PASS  slack        42 of 42 items passed, 931 s
+    PASS  electrical   19 of 19 items passed, 924 s
+    PASS  routing      6 of 6 items passed, 972 s
+    PASS  lvs          12 of 12 items passed, 1292 s
+    PASS  mutants      2 of 2 items passed, 1430 s
+    PASS  drc          3 of 3 items passed, 1517 s
             note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
             note: density was not checked
-    PASS  mutants      2 of 2 items passed, 1354 s
-    PASS  ir           2 of 2 items passed, 1591 s
-            note: static, with ideal supplies: VDD at the 728 points of power.sources; VSS at the 728 points of power.sources
-    PASS  goals        7 of 7 items passed, 0 s
-    figures: ... core_area_um2=5.7207e+06 cell_area_um2=2.0506e+06 wire_length_um=7.7419e+06 power_mw=22.428 period_ns=9.0422 setup_slack_ns=0.5942 hold_slack_ns=0.080354 ...
+    PASS  ir           2 of 2 items passed, 1519 s
+    PASS  goals        8 of 8 items passed, 0 s
+    figures: ... cell_area_um2=2.0608e+06 wire_length_um=7.6989e+06 power_mw=23.258 period_ns=9.0422 setup_slack_ns=0.5451 hold_slack_ns=0.075334 ...
     SIGNOFF PASS anc_engine: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-Every other check (lock, design, size, structure, placement, bench, equiv, coverage, grid,
-crossings, antenna, parasitics, corners, exceptions, clocks, constrained, sdc, macros, gatesim,
-rtl, power) passed as well; ``signoff/pending`` is empty.
+Every other check (lock, design, size, structure, crossings, equiv, placement, antenna, coverage,
+bench, grid, parasitics, corners, rtl, exceptions, clocks, constrained, sdc, macros, gatesim,
+power) passed as well; ``signoff/pending`` is empty. ``goals`` now holds eight goals, the locked
+die area among them (6,407,327 um2).
 
 Worst paths (``build/signoff/timing/MODE/CORNER/*.rpt`` of the run)::
 
-    setup/func/slow_1p08V_125C   +0.5942 ns  gen_lane[8].u_lane.slot_out[0]$_DFF_P_/Q to u_rsw.pair_sum[252]$_DFF_P_/D
-    hold/func/fast_1p32V_m40C    +0.0804 ns  u_orf.gen_entry[9].entry_q[31]$_DFF_P_/Q_N to u_orf.gen_entry[13].entry_q[31]$_DFF_P_/SCD
+    setup/func/slow_1p08V_125C   +0.5451 ns  u_hist.req_load$_DFF_PN0_ to the enable of u_tapwrite.gen_bank[0].u_low_gate.u_cell
+    hold/func/fast_1p32V_m40C    +0.0753 ns  u_orf.gen_entry[18].entry_q[27]$_DFF_P_ to u_orf.gen_read[1].select_q[1]$_DFF_P_
 
 Figures
 =======
@@ -42,41 +43,38 @@ Figures
 =========================== ==============================================================
 Figure                      Value
 =========================== ==============================================================
-Setup slack                 +0.594 ns (worst of both modes and three corners)
-Hold slack                  +0.080 ns
-Placed cells                112,374 (fill excluded); 91,225 after synthesis
-Cell area                   2,050,600 um2
-Power (workload window)     22.43 mW
-Static IR drop              VDD 1.65 mV (0.137%), VSS 1.46 mV (0.122%); limit 3%
-Clock                       clock-pin slew 55.7 ps at typical; port skew 0.096 ns (slow)
-Coverage                    100% of lines, 99.7% of branches (299 of 300)
+Setup slack                 +0.545 ns (worst of both modes and three corners)
+Hold slack                  +0.075 ns
+Placed cells                114,057 (fill excluded); 91,225 after synthesis
+Cell area                   2,060,825 um2
+Power (workload window)     23.26 mW
+Static IR drop              VDD 1.86 mV (0.155%), VSS 1.43 mV (0.12%); limit 3%
+Clock                       clock-pin slew 65.5 ps at typical; port skew 0.126 ns (slow)
+Coverage                    100% of lines, 99.7% of branches
 Mutants                     27 of 30 caught (90%), 16 of 20 in control (80%)
 DRC, router, LVS            0 markers (main rules), 0 router violations, LVS clean
 Global route                0 gcell edges over the adjusted capacity (final route)
-Hand-off views              30 of 30 items of ``make check-views`` (``runs/views.rst``)
 =========================== ==============================================================
 
-The drop is higher than the 0.049% of dbf680c because the rail stacks have two cut columns
-instead of ten (``runs/grt_congestion.rst``).
+Against b8800cc the spare cells and port buffers add 1,683 placed cells and about 10,200 um2,
+and the power rises by 0.83 mW. The spare flip-flops and their clock leaves, the port buffers and
+the changed placement all take part; their shares were not separated.
 
-Project reports (``make reports``, flow extraction, slow corner, func mode)::
+Project reports (``make reports``, func mode; the corner columns read the SPEFs of ``make
+parasitics``, made as sign-off extracts)::
 
-    rf_cell_area_um2 259526
-    rf_region_area_um2 448883
-    rf_read_slack_ns 4.968
-    rf_read_worst_path u_orf.gen_entry[7].entry_q[17]$_DFF_P_/Q->u_orf.gen_read[7].read_q[17]$_DFF_P_/D
-    placeable_utilization_pct 69.2
-    register_insertion_min_ns 1.813
-    register_insertion_max_ns 2.052
-    register_skew_ns 0.239
-    memory_insertion_min_ns 1.295
-    memory_insertion_max_ns 1.348
-    memory_skew_ns 0.053
-    memory_lead_min_ns 0.537
-    memory_lead_max_ns 0.730
-    clock_slew_check not made: constraints/func.sdc sets no set_max_transition -clock_path
+    figure                          slow nominal   slow max RC  fast nominal   fast min RC
+    rf_cell_area_um2                      256288        256288        256288        256288
+    rf_read_slack_ns                       5.049         4.771         7.246         7.301
+    rf_write_slack_ns                      4.115         3.766         6.840         6.872
+    register_insertion_mean_ns             1.876         2.041         0.859         0.938
+    register_skew_ns                       0.237         0.227         0.091         0.118
+    memory_skew_ns                         0.042         0.041         0.023         0.030
+    memory_lead_min_ns                     0.551         0.625         0.270         0.321
+    memory_lead_max_ns                     0.643         0.714         0.308         0.360
 
-At the fast corner the memory leads are 0.248 to 0.318 ns and the register skew 0.121 ns.
+The lead window, 0.5 to 0.8 ns, is held at the slow corner on maximum RC. The views' correlation
+passed at every mode and corner (runs/views.rst, Port buffers).
 
 Runs since the first record
 ===========================
@@ -97,9 +95,12 @@ cdc2c82          whole, --record; the ECO times both modes; setup            PAS
 f645a19          whole, --record; the ECO sets the memory lead again on      PASS, 29
                  extracted wires: 0.606 to 0.739 ns; ``make check-views``
                  then found shapes up to 0.63 um outside the die
-b8800cc          whole, --record (this record); no rows on the long edges,   PASS, 29
-                 register file's region at 55% density; setup +0.594 ns,
-                 hold +0.080 ns, leads 0.537 to 0.730 ns, views 30 of 30
+b8800cc          whole, --record; no rows on the long edges, register        PASS, 29
+                 file's region at 55% density; setup +0.594 ns, hold
+                 +0.080 ns, leads 0.537 to 0.730 ns, views 30 of 30
+24cba27          whole, --record (this record); 185 spare groups, port       PASS, 29
+                 buffers at scan_in[0] to [2]; setup +0.545 ns, hold
+                 +0.075 ns, leads 0.625 to 0.714 ns on max RC
 ================ =========================================================== ==================
 
 What was not checked
@@ -109,11 +110,11 @@ What was not checked
   --only drc -j 4`` on an uncommitted copy of the configuration with ``extra_rules = true``, on
   the layouts of commits 97084b3 and f645a19) found no marker in five of their six tiles and in
   the front-end and well rules; the sixth tile had run for an hour, and 75 minutes in the second
-  run, when it was stopped. The layout of b8800cc was not run with them.
+  run, when it was stopped. The run on this layout is recorded in runs/drc_extra.rst.
 - The memories are the kit's black boxes in DRC and LVS, and their timing is the kit's Liberty.
 - ``rtl`` rests on 20,000 random cycles for 544 of 56,005 compare points in the lane
   multipliers; ``make equiv`` proves the layout netlist equal to the RTL in full (CI).
-- The three mutant survivors of all modules and four of control are listed in the run;
-  ``doc/verification.rst`` gives, for each, the RTL lines that keep it from the ports.
-- The memory leads and the skew figures come from this flow's extraction with the platform's
-  one rules model, not from sign-off's RC corners.
+- The mutant survivors are listed in the run (27 of 30 and 16 of 20 caught);
+  ``doc/verification.rst`` gives what was done for each.
+- The corner figures of ``make reports`` come from the project's own extraction made as
+  sign-off's (runs/corner_parasitics.rst), not from sign-off's SPEF files themselves.
