@@ -18,61 +18,57 @@ the run, its commit and the report lines) unless another run is named.
 
 | Target | Specification | Measured |
 |---|---|---|
-| Clock, setup | 110.592 MHz (9.0422 ns) at slow, 1.08 V, 125 C, 5% OCV, 0.27 ns uncertainty | +0.594 ns, worst over modes `func` and `shift` and three corners |
-| Hold | slow and fast corners, 50 ps uncertainty | +0.080 ns |
-| Scan shift | 20 MHz, own mode, full scan | mode `shift` timed at every corner; 16 chains flushed (`make scan-flush`) |
+| Clock, setup | 110.592 MHz (9.0422 ns) at slow, 1.08 V, 125 C, 5% OCV, 0.27 ns uncertainty | +0.545 ns, worst over modes `func` and `shift` and three corners |
+| Hold | slow and fast corners, 50 ps uncertainty | +0.075 ns |
+| Scan shift | 20 MHz, own mode, full scan | mode `shift` timed at every corner; 16 chains of 1,108 to 1,109 flip-flops flushed (`make scan-flush`) |
 | Frame time (16 lanes) | under 5,000 cycles | 4,149 cycles (bench `test=workload`) |
 | Anti-noise latency | at most 16,384/LANES + 40 = 1,064 cycles | 1,043 cycles (bench `test=workload`) |
 | Ingress / egress port budgets | 3.6 ns / 4.1 ns | in the SDC, checked by sign-off `sdc` |
-| Outline | about 3:1, at most 7 mm2 | 4,520.16 x 1,417.50 um, 6.41 mm2, 3.19:1 |
-| Starting utilization | 62% | 61.8% at the freeze (rows come in 3.78 um steps; 62.2% is the next); 61.9% since the rows on the long edges were taken out (doc/plan.rst, Floorplan) |
-| Cells | about 105,000 placed | 112,374 placed cells (fill excluded); 91,225 after synthesis |
+| Outline | about 3:1, the frozen die area of the limits | 4,520.16 x 1,417.50 um, 6,407,327 um2, 3.19:1 (sign-off `goals`) |
+| Starting utilization | 62% | 61.8% at the freeze (rows come in 3.78 um steps; 62.2% is the next); 61.9% since the rows on the long edges were taken out; the spare cells add 0.95 points after it (doc/plan.rst) |
+| Cells | about 105,000 placed | 114,057 placed cells (fill excluded), 185 groups of spare cells among them; 91,225 after synthesis |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | sign-off `routing` |
-| Static IR drop | at most 3% per rail | VDD 1.65 mV (0.137%), VSS 1.46 mV (0.122%), from feed points at assumed TopMetal2 crossings, 100 um pitch |
-| Register file | one region, single-cycle read and write paths | 259,526 um2 of cells in a 448,883 um2 region; worst read-port slack +4.968 ns (`make reports`, flow extraction) |
-| Memory clock lead | 0.5 to 0.8 ns ahead of the capture registers | 0.537 to 0.730 ns; memory pins within 0.053 ns (`make reports`, flow extraction, slow corner) |
+| Static IR drop | at most 3% per rail | VDD 1.86 mV (0.155%), VSS 1.43 mV (0.12%), from feed points at assumed TopMetal2 crossings, 100 um pitch |
+| Register file | one region, single-cycle read and write paths | 256,288 um2 of cells in a 448,883 um2 region; worst read-port slack +4.771 ns at slow on maximum RC (+5.049 ns on the flow's nominal extraction) (`make reports`) |
+| Memory clock lead | 0.5 to 0.8 ns ahead of the capture registers | 0.625 to 0.714 ns at slow on maximum RC (0.551 to 0.643 ns nominal); memory pins within 0.041 ns (`make reports`) |
 | Global route | no overflow before detailed route | 0 gcell edges over the adjusted capacity (`make final`, `5_grt.log`) |
-| DRC, LVS | clean | DRC markers: 0 (kit's main rules); LVS clean |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | 30 of 30 items of `make check-views` (runs/views.rst) |
+| DRC, LVS | clean | DRC markers: 0 (kit's main rules); LVS clean; the extra rules in runs/drc_extra.rst |
+| Hand-off views | GDS, LEF, Liberty at both corners, netlist, SPEF, SDC | a Liberty model per mode and corner; 45 of 45 items of `make check-views`; every port's model within 10 ps or 2% of flat timing (`make views-correlation`, runs/views.rst) |
 
 ## Status
 
-**SIGNOFF PASS** at the frozen outline: `signoff run signoff/anc_engine.toml` on a clean export of
-commit b8800cc passed all 29 checks that apply and wrote the record `runs/signoff.csv`
+**SIGNOFF PASS** at the frozen outline: `signoff run signoff/anc_engine.toml --record` at commit
+24cba27 passed all 29 checks that apply and wrote the record `runs/signoff.csv`
 (`runs/signoff.rst`, with the earlier runs). `signoff/pending` is empty. The project's own checks
-(scan flush of all 16 chains, four-state runs, equivalence of the layout netlist, floorplan
-check, flow gates, hand-off views, each with its faults) pass in CI.
+(scan flush of all 16 chains, four-state runs, equivalence of the layout netlist, floorplan and
+spare-cell check, flow gates, figures at sign-off's RC corners, hand-off views and their
+correlation with flat timing, pin table, each with its faults) pass in CI.
 
-The grid and placement were reworked for routing after the outline was frozen
-(`runs/grt_congestion.rst`): rail stacks of two cut columns, TopMetal1 straps every 86.4 um
-centred in the global router's cells, pins kept off the strap columns by the floorplan,
-routability-driven global placement, no rows on the long edges (whose rails, NWell and stacks
-reached 0.63 um outside the die) and the register file's region at 55% cell density. The final
+Since the previous record the layout carries 185 groups of spare cells for metal-only changes
+(doc/plan.rst, Spare cells; runs/spare_cells.rst), and the clock-tree stage buffers every input
+whose loads lie over 200 um from its pin (three scan inputs). The grid and placement were
+reworked for routing after the outline was frozen (`runs/grt_congestion.rst`), and the final
 global route has no overflow.
 
 Open items and limits of what was checked:
 
-- `make check-views` holds the views to the layout by ports, pin shapes, outline, arcs, corners,
-  nets and SDC reading; it does not time the views against the layout or compare SPEF values
-  (runs/views.rst, What the check does not cover).
-- The kit's extra DRC rules and the density rules are not run (`[decks] extra_rules = false`,
-  as a release of over 10,000 cells runs). Two runs with the extra rules (`signoff run --only
-  drc` on a copy of the configuration with `extra_rules = true`, layouts of 97084b3 and f645a19)
-  found no marker in five of their six tiles; the sixth had not finished after an hour (75
-  minutes in the second run) and was stopped.
+- The kit's extra DRC rules and the density rules are not part of the sign-off configuration
+  (`[decks] extra_rules = false`, as a release of over 10,000 cells runs); what was run with
+  them is in runs/drc_extra.rst.
 - The SRAM timing comes from the kit's Liberty views at each corner; the macros are black boxes
   in DRC and LVS.
 - The `rtl` check rests on 20,000 random cycles for 544 of 56,005 compare points inside the lane
   multipliers; `make equiv` proves the layout netlist equal to the RTL in full.
-- Seven mutants survive the bench (3 of 30 over all modules, 4 of 20 in control logic, within
-  the bars); `doc/verification.rst` gives, for each, the RTL lines that keep it from the ports,
-  by reasoning that no formal tool has checked.
+- Mutant survivors of the bench (3 of 30 over all modules, 4 of 20 in control logic, within the
+  bars) are handled one by one in `doc/verification.rst`.
 - Static IR drop is measured from feed points at the chip's assumed TopMetal2 crossings
   (`signoff/anc_engine.power.toml`, written by `flow/power_sources.tcl`); the chip's own grid
   above them is not included.
-- The memory clock lead and the skew figures come from the flow's extraction with the
-  platform's one rules model, not from sign-off's RC corners; the constraints set no clock-path
-  slew limit, so the project's clock slew check is not made.
+- The project's corner figures use its own extraction made as sign-off's (capacitance times 1.12
+  and 0.88, runs/corner_parasitics.rst); the constraints set no clock-path slew limit, so the
+  project's clock slew check is not made.
+- The timing models were held to flat timing at the SDC's driver and load only; `scan_en` and
+  `test_mode` have no arcs (runs/views.rst).
 
 ## Building and testing
 
@@ -84,13 +80,17 @@ It runs, in order: the model's tests; the bench through sign-off (`lock,design,b
 mutants`); the bench at LANES = 8; synthesis and the early sign-off on its netlist; placement,
 the early sign-off on the placed design, the floorplan check and its faults; the layout through
 detailed routing, fill and GDS, with the routed slack held to `signoff/pending`, and the flow's
-gates on their faults; the hand-off views, their check and its faults; then the scan flush, the
-four-state runs and the equivalence of the layout netlist to the RTL. It ends with a line
-`ci: N passed, N failed`.
+gates on their faults; the hand-off views, their check, their correlation with flat timing and
+the faults of each; the pin table's faults; then the scan flush, the four-state runs and the
+equivalence of the layout netlist to the RTL. It ends with a line `ci: N passed, N failed`.
 
-Other targets: `make synth`, `make place`, `make final` (GDS), `make views` (hand-off views, judged by `make check-views`:
-GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF, SDC), `make signoff` (the whole
-sign-off and the project's reports), `make model-test`, `make lanes8`.
+Other targets: `make synth`, `make place`, `make final` (GDS), `make parasitics` (SPEF at
+sign-off's two RC corners), `make reports` (register file, clock tree and memory leads at both
+corners), `make views` (every hand-off file with its manifest in build/anc_engine/views/: GDS,
+LEF, a Liberty model per mode and corner, netlist, SPEF per corner, SDC per mode), `make
+check-views`, `make views-correlation`, `make pin-table` (doc/pin_table.rst), `make signoff`
+(the whole sign-off, then every project check; `SIGNOFF_FLAGS="--release --record"` for a
+release), `make model-test`, `make lanes8`.
 
 ## Repository
 
