@@ -10,9 +10,7 @@ port-level behaviour is in *anc_engine interface* (doc/interface.rst). ``make vi
 views handed to the chip and ``make check-views`` holds them to the layout (runs/views.rst).
 
 These notes give what the chip must provide and what it can rely on. Figures that depend on
-the layout come from the runs listed in `Runs behind the figures`_ and name their run. They
-will change with the final layout and are to be read again from the same runs after the final
-sign-off.
+the layout come from the runs listed in `Runs behind the figures`_ and name their run.
 
 Pins
 ====
@@ -74,26 +72,27 @@ main rules alone will not flag it.
 Power and IR drop
 -----------------
 
-Power at the workload comes from ``signoff run signoff/anc_engine.toml --only power,ir -j 4
---out build/so_power`` on the layout of ``make final`` at 42f3d07, the bench's ``test=workload``
+Power at the workload comes from the whole sign-off of commit 24cba27 (runs/signoff.rst), the
+bench's ``test=workload``
 run over its window of five frame periods at the real rate (1.25 ms, after 191 prefill frames,
 with adaptation and leakage on).
 
 ========================================= ==============================================
 Figure                                    Value
 ========================================= ==============================================
-Power, typical corner (1.20 V, 25 C)      23.29 mW (29,111 nJ over 1,249,966 ns)
-Internal, switching, leakage              16.53 mW, 6.72 mW, 0.035 mW
-Clock, sequential, combinational, macros  8.77 mW, 10.44 mW, 2.77 mW, 1.31 mW
-Static drop, VDD                          1.28 mV (0.107%), worst at ``clkbuf_0_clk_core``
-Static drop, VSS                          1.58 mV (0.132%), at the same buffer
+Power, typical corner (1.20 V, 25 C)      23.26 mW (29,071 nJ over 1,249,966 ns)
+Internal, switching, leakage              16.37 mW, 6.85 mW, 0.034 mW
+Clock, sequential, combinational, macros  8.75 mW, 10.42 mW, 2.78 mW, 1.31 mW
+Static drop, VDD                          1.86 mV (0.155%)
+Static drop, VSS                          1.43 mV (0.12%)
 Budget per rail                           3%, 36 mV
 ========================================= ==============================================
 
-The activity comes from a run without cell delays, so glitch power is not included, and
-100% of the 413,109 pins were annotated. The block takes 1.58 mV of the 36 mV, which leaves the
-chip 34.4 mV on VSS and 34.7 mV on VDD from its supply to the crossings. The worst drop lies at
-the root buffer of the clock tree, in the north pin channel (2,629.68, 1,247.01 um).
+The activity comes from a run without cell delays, so glitch power is not included. The block
+takes 1.86 mV of the 36 mV, which leaves the chip 34.1 mV on VDD and 34.6 mV on VSS from its
+supply to the crossings. The worst drop on both nets lies in the north pin channel near
+(2,679, 1,370) um, beside the clock tree's root (build/signoff/ir/VDD.voltage.csv and
+VSS.voltage.csv of the same run).
 
 The static drop is measured with ideal sources at the 728 feed points of each net and no
 resistance above them, so the chip's TopMetal2 grid and its vias are not in the figure.
@@ -109,23 +108,24 @@ that reaches them 0.5 to 0.8 ns before the registers that capture their read dat
 The constraints count every port budget from the clock arrival at the register nearest the mean
 register arrival (``at_mean_arrival`` in constraints/func.sdc). The chip must therefore balance
 the clock of its registers that face the block to the block's ``clk_core`` pin plus the mean
-register insertion delay below: 1.841 ns at the slow corner and 0.835 ns at the fast one. The
-difference between the corners, 1.006 ns, appears as skew at the ports where the chip's own
+register insertion delay below: 2.041 ns at the slow corner and 0.938 ns at the fast one. The
+difference between the corners, 1.103 ns, appears as skew at the ports where the chip's own
 tree does not scale the same way.
 
-Figures of ``make reports PNR_THREADS=4`` on the layout of ``make final`` at 42f3d07
-(build/anc_engine/reports/func_slow.txt and func_fast.txt, the flow's extraction with the
-platform's nominal rules; mode ``shift`` gives the same arrivals):
+Figures of ``make reports`` on the layout of commit 24cba27, on the SPEFs of ``make
+parasitics`` (maximum RC at slow, minimum RC at fast, made as sign-off extracts;
+build/anc_engine/reports/func_slow_corner_rc.txt and func_fast_corner_rc.txt; mode ``shift``
+gives the same arrivals):
 
 ================================= ======================== =========================
 Figure                            Slow (1.08 V, 125 C)     Fast (1.32 V, -40 C)
 ================================= ======================== =========================
-Register insertion delay, mean    1.841 ns                 0.835 ns
-Register insertion delay, range   1.746 to 1.992 ns        0.791 to 0.898 ns
-Register skew                     0.246 ns                 0.107 ns
-Memory clock pins, range          1.273 to 1.333 ns        0.569 to 0.596 ns
-Memory lead over capture          0.512 to 0.639 ns        0.234 to 0.304 ns
-Clock pins                        17,744 registers, 12     same
+Register insertion delay, mean    2.041 ns                 0.938 ns
+Register insertion delay, range   1.904 to 2.132 ns        0.861 to 0.979 ns
+Register skew                     0.227 ns                 0.118 ns
+Memory clock pins, range          1.367 to 1.408 ns        0.586 to 0.617 ns
+Memory lead over capture          0.625 to 0.714 ns        0.321 to 0.360 ns
+Clock pins                        17,743 registers, 12     same
                                   memories
 ================================= ======================== =========================
 
@@ -171,22 +171,23 @@ given 30% of the period, 15 ns, for the tester. ``scan_en`` selects the scan inp
 flip-flop and enables every clock gate. In functional use ``scan_en`` and ``test_mode`` are held
 low and ``scan_in`` is ignored.
 
-The chains of the layout of ``make final`` at 42f3d07, traced by ``make scan-flush``
+The chains of the layout of commit 24cba27, traced by ``make scan-flush``
 (build/checks/scan/trace.log) and each flushed with 72 bits in the same run:
 
 ========= =============== ================ ============ =============
 Chain     Input           Output           Flip-flops   Polarity
 ========= =============== ================ ============ =============
-0 to 5    ``scan_in[i]``  ``scan_out[i]``  1,109 each   not inverting
+0         ``scan_in[0]``  ``scan_out[0]``  1,108        not inverting
+1 to 5    ``scan_in[i]``  ``scan_out[i]``  1,109 each   not inverting
 6         ``scan_in[6]``  ``scan_out[6]``  1,109        inverting
 7, 8      ``scan_in[i]``  ``scan_out[i]``  1,109 each   not inverting
 9         ``scan_in[9]``  ``scan_out[9]``  1,109        inverting
 10 to 15  ``scan_in[i]``  ``scan_out[i]``  1,109 each   not inverting
 ========= =============== ================ ============ =============
 
-The chains hold all 17,744 flip-flops, the 185 spare flip-flops among them. A load or an
+The chains hold all 17,743 flip-flops, the 185 spare flip-flops among them. A load or an
 unload takes 1,109 shift cycles, 55.5 us at 20 MHz. The register file's storage flip-flops hand
-the chain on from Q_N. Chain 6 holds 255 of them and chain 9 holds 87, so both chains invert
+the chain on from Q_N. Chain 6 holds 249 of them and chain 9 holds 85, so both chains invert
 (build/checks/scan/chain_members.txt of the same run). The order of the flip-flops comes from
 placement and will change with every layout, and so will the polarity.
 
@@ -226,7 +227,7 @@ Inside the block (flow/floorplan.tcl):
 - No row lies along the north or south edge, so the nearest rail there is centred one row
   height, 3.78 um, inside the outline.
 
-``make check-floorplan`` at 42f3d07 found no cell in the 12 pin-edge halos, no signal pin within
+``make check-floorplan`` at 24cba27 found no cell in the 12 pin-edge halos, no signal pin within
 0.5 um of the 104 TopMetal1 strap columns, and 66.1% of the rows' area in cells.
 
 For the chip, the block's shapes reach its outline. REFH0 and REFH1 abut the west and east
@@ -391,11 +392,8 @@ What the views do not cover
 Not checked or not provided
 ===========================
 
-- The layout of these runs (42f3d07, with the spare cells) has had no whole sign-off. It has had
-  ``--only power,ir`` and the project's checks named above, and ``make final`` wrote it with no
-  router DRC marker, no antenna violation and no global-route overflow, at setup +0.741 ns and
-  hold +0.071 ns by the flow's own timing (build/anc_engine/layout/eco_summary.txt). The last
-  whole sign-off, SIGNOFF PASS, is of commit b8800cc without the spare cells (runs/signoff.rst).
+- The layout of these runs (24cba27) passed the whole sign-off (runs/signoff.rst). The kit's
+  extra DRC rules are not part of it (runs/drc_extra.rst).
 - The chip's TopMetal2 grid is not part of the block and was not checked. The IR figure assumes
   ideal feed points at the crossings of `What the chip must provide`_.
 - The static drop is the only supply check. No dynamic drop or electromigration analysis was run.
@@ -405,31 +403,32 @@ Not checked or not provided
   TopMetal2. The chip's density check must take this into account.
 - The SRAMs are black boxes in DRC and LVS, their timing is the kit's Liberty and they cannot be
   tested from the chip.
-- The clock figures come from the flow's extraction with the platform's one nominal rules model,
-  not from sign-off's RC corners. The constraints set no clock slew limit, so no clock slew is
-  checked by the project's reports.
+- The clock figures come from the project's own extraction made as sign-off's at its two RC
+  corners, not from sign-off's SPEF files themselves (runs/corner_parasitics.rst). The
+  constraints set no clock slew limit, so no clock slew is checked by the project's reports.
 - Only the modes ``func`` and ``shift`` are constrained. Scan capture (``scan_en`` low,
   ``test_mode`` high) and at-speed test are not timed.
 
 Runs behind the figures
 =======================
 
-All runs were made in one working tree with 4 threads. The layout inputs are those of commit
-42f3d07, and the later commits of these notes change no layout input.
+All runs were made in one working tree at 8 threads, on the layout of commit 24cba27. Later
+commits of these notes change no layout input.
 
-=============== ======================================== ======= ======= ======================================
-Run             Command                                  Commit  Time    Figures taken
-=============== ======================================== ======= ======= ======================================
-Layout          ``make final PNR_THREADS=4``             42f3d07 3 min   layout of every other run; spare-cell
-                                                                 31 s    pitch and window (3_gpl.log)
-Pin table       ``make pin-table``                       2195011 1.4 s   doc/pin_table.rst, pin spans of
-                                                                         `Pins`_
-Clock figures   ``make reports PNR_THREADS=4``           42f3d07 38 s    insertion delay, skew and leads of
-                                                                         `Clock`_, register file region
-Floorplan check ``make check-floorplan``                 42f3d07 1.3 s   spare-cell area and share, halos, pins
-                                                                         off the strap columns, utilization
-Scan            ``make scan-flush``                      42f3d07 14 s    chains, lengths, polarity, flush
-Power and IR    ``signoff run signoff/anc_engine.toml    42f3d07 15 min  power and static drop of `Power and IR
-                --only power,ir -j 4 --out                       51 s    drop`_
-                build/so_power``
-=============== ======================================== ======= ======= ======================================
+=============== ======================================== ======= ======================================
+Run             Command                                  Commit  Figures taken
+=============== ======================================== ======= ======================================
+Layout          ``make final``                           24cba27 layout of every other run; spare-cell
+                                                                 pitch and window (3_gpl.log)
+Sign-off        ``signoff run signoff/anc_engine.toml    24cba27 power and static drop of `Power and IR
+                -j 8 --record``                                  drop`_ (runs/signoff.rst)
+Pin table       ``make pin-table``                       24cba27 doc/pin_table.rst, pin spans of
+                                                                 `Pins`_
+Clock figures   ``make reports``                         24cba27 insertion delay, skew and leads of
+                                                                 `Clock`_, register file region
+Views           ``make views views-correlation``         24cba27 model insertion, reference arrivals,
+                                                                 ``rst_n`` bounds, correlation
+Floorplan check ``make check-floorplan``                 24cba27 spare-cell area and share, halos, pins
+                                                                 off the strap columns, utilization
+Scan            ``make scan-flush``                      24cba27 chains, lengths, polarity, flush
+=============== ======================================== ======= ======================================
