@@ -198,3 +198,4 @@ route-picture: $(FINAL)/$(DESIGN_TOP).def flow/layout_picture.tcl
 clean-layout:
 	rm -rf $(LAYOUT)
 include tests/checks.mk
+include tests/formal.mk
