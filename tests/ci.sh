@@ -27,6 +27,7 @@ step tools   make check-tools
 step model   make model-test
 step signoff-bench make signoff-bench
 step lanes8  make lanes8
+step mutant-proofs make mutant-proofs
 
 # SYNTHESIS AND LAYOUT
 step synth   make synth

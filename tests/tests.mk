@@ -7,7 +7,7 @@ ci:
 
 # Tools that the tests and the flow need, with a clear failure when one is missing
 check-tools:
-	@missing=0; for tool in python3 verilator openroad klayout signoff $(TOOL_COMMANDS); do \
+	@missing=0; for tool in python3 verilator openroad klayout signoff yosys yosys-abc patch $(TOOL_COMMANDS); do \
 		command -v $$tool >/dev/null || { echo "missing tool: $$tool"; missing=1; }; done; \
 	test -d "$(PDK_ROOT)/ihp-sg13g2" || { echo "missing kit: $(PDK_ROOT)/ihp-sg13g2"; missing=1; }; \
 	test -d "$(FLOW_HOME)/platforms/ihp-sg13g2" || { echo "missing platform: $(FLOW_HOME)/platforms/ihp-sg13g2"; missing=1; }; \
