@@ -21,11 +21,15 @@ MICH_WRAP = ['rtl/cg_gate.sv', 'rtl/mem_sram256x32.sv', 'tests/formal/fp_sram_tr
 MICH_RULE = SEQ + ['rtl/ing_stream.sv', 'tests/formal/fp_mich_rule.sv']
 REFH = SEQ + ['rtl/ing_stream.sv', 'rtl/mem_sram512x64.sv', 'tests/formal/fp_sram_track.sv',
               'tests/formal/fp_refh.sv']
+REFH_PAIR = SEQ + ['rtl/ing_stream.sv', 'tests/formal/fp_refh_side.sv', 'tests/formal/fp_refh_pair.sv']
+REFH_MEM = ['rtl/cg_gate.sv', 'rtl/mem_sram512x64.sv', 'tests/formal/fp_sram_track.sv',
+            'tests/formal/fp_refh_mem.sv']
 
 # PROOFS
 # An equivalence proof names its patch, the module that the patch changes and the proof top; a
 # property proof (property=True) has one copy of its top, whose outputs must stay low, and takes
-# a patch only as a fault case. Open proofs run only when named.
+# a patch only as a fault case, or as the mutant's side of a pair (side). Open proofs run only
+# when named.
 PROOFS = {
     'mutant_15': dict(patch='tests/cases/mutant_15.patch', module='hist_sequencer',
                       top='fp_seq', files=SEQ_TOP, expect='equal'),
@@ -42,6 +46,11 @@ PROOFS = {
     'mutant_10_rule': dict(property=True, top='fp_mich_rule', files=MICH_RULE, expect='equal'),
     'mutant_14': dict(patch='tests/cases/mutant_14.patch', module='ing_stream', top='fp_refh',
                       files=REFH, expect='equal', open=True),
+    'mutant_14_pair': dict(property=True, patch='tests/cases/mutant_14.patch', module='ing_stream',
+                           side='fp_refh_side', top='fp_refh_pair', files=REFH_PAIR, expect='equal',
+                           open=True),
+    'mutant_14_memory': dict(property=True, top='fp_refh_mem', files=REFH_MEM, expect='equal',
+                             open=True),
 
     # Observable changes that each proof top must find
     'fault_seq': dict(patch='tests/cases/mutant_fault_seq.patch', module='hist_sequencer',
@@ -56,6 +65,11 @@ PROOFS = {
                             top='fp_mich_rule', files=MICH_RULE, expect='differ'),
     'fault_refh': dict(patch='tests/cases/mutant_fault_refh.patch', module='hist_sequencer',
                        top='fp_refh', files=REFH, expect='differ', open=True),
+    'fault_refh_memory': dict(property=True, patch='tests/cases/mutant_fault_refh_memory.patch',
+                              top='fp_refh_mem', files=REFH_MEM, expect='differ', open=True),
+    'fault_refh_pair': dict(property=True, patch='tests/cases/mutant_fault_refh_pair.patch',
+                            module='ing_stream', side='fp_refh_side', top='fp_refh_pair',
+                            files=REFH_PAIR, expect='differ', open=True),
 }
 
 PDR_SECONDS = 120
@@ -120,8 +134,15 @@ def prepare(name, proof, out):
 
     # The patched module as NAME_mut, in a copy of the top that is TOP_mut
     top = proof['top']
+    if proof.get('property') and 'side' in proof:
+        target, mutated = apply_patch(proof, work)
+        module, side = proof['module'], proof['side']
+        (src / f'{module}_mut.sv').write_text(rename(mutated, module, f'{module}_mut'))
+        text = rename(rename((src / f'{side}.sv').read_text(), side, f'{side}_mut'), module, f'{module}_mut')
+        (src / f'{side}_mut.sv').write_text(text)
+        files += [f'{module}_mut.sv', f'{side}_mut.sv']
     if proof.get('property'):
-        if 'patch' in proof:
+        if 'patch' in proof and 'side' not in proof:
             target, mutated = apply_patch(proof, work)
             (src / pathlib.Path(target).name).write_text(mutated)
         read = f"--top {top} {' '.join(files)}"
