@@ -4,26 +4,28 @@ anc_engine verification: mutant survivors
 
 The sign-off (``signoff run signoff/anc_engine.toml``, checks ``coverage`` and ``mutants``) draws
 mutants of the RTL and runs the twelve runs of the bench (``tb/anc_engine_tb.sv``) on each. A
-mutant that no run fails is a survivor. This document lists the survivors of the run before
-this change, what was added to the bench for each, and, where no input can make a mutant
-visible at the ports, the RTL lines that mask it.
+mutant that no run fails is a survivor. Each survivor is answered by a bench check that fails
+with it, or by a formal proof that the mutated RTL is equal to the original at the ports, or it
+stays listed below as a weakness with its reason.
 
-The bench already has twelve runs, the most that the sign-off allows, so the new stimulus and
-checks are parts of existing runs. Expected values come from doc/interface.rst and from the
-bench's reference (``tb/anc_reference_pkg.sv``).
+The bench already has twelve runs, the most that the sign-off allows, so new stimulus and
+checks go into existing runs. Expected values come from doc/interface.rst and from the bench's
+reference (``tb/anc_reference_pkg.sv``).
 
 Result
 ======
 
-Run: ``signoff run signoff/anc_engine.toml -j 4 --only bench,coverage,mutants`` on the bench of
-commit 290612d (RTL unchanged from the RTL freeze, 83c84ea).
+Run: ``signoff run signoff/anc_engine.toml --only bench,coverage,mutants -j 4`` on commit 09ab163
+(RTL unchanged from the RTL freeze, 83c84ea). The draw is the same as in the run before it.
 
-- bench: all twelve runs pass; 19.2 s of simulation over the twelve runs (sum of Verilator's
-  wall times in the run logs), against the sign-off's limit of 40 s.
-- coverage: lines 100 % (1,024 of 1,024), branches 99.667 % (299 of 300).
+- bench: all twelve runs pass, with 21.3 s of simulation over the twelve runs
+  (``rtl_simulation_s``) against the sign-off's limit of 40 s.
+- coverage: lines 100 %, branches 99.667 %.
 - mutants, all: 27 of 30 caught (bar 26); control: 16 of 20 caught (bar 14).
-- Survivors 11 and 110 are caught (by ``test=reset`` and ``test=back_to_back``). Survivors 10,
-  14, 15, 91, 99, 106 and 111 pass all twelve runs, as below.
+- Survivors 11 and 110 are caught by the bench (below). Survivors 10, 14, 15, 91, 99, 106 and
+  111 pass all twelve runs. No legal input makes any of them visible at the ports, so each is
+  answered by a proof (``make mutant-proofs``). 10, 15, 91, 99, 106 and 111 are proved equal to
+  the RTL. The proof of 14 is undecided, so 14 stays a weakness.
 
 Survivors that the bench now catches
 ====================================
@@ -71,120 +73,189 @@ run sent frames only into the zeroed taps, where the history does not show.
 Seen to fail: with the mutant on, the run fails on the anti-noise of that frame (for example
 ``anti-noise of frame 0154 beat 0: f748f7a5, expected fea8ff91``).
 
-Survivors that no input makes visible at the ports
-==================================================
+Survivors proved equal to the RTL
+=================================
 
-For each of these the sign-off's own proof did not conclude, so the mutant stays drawn as a
-survivor. The reasoning below is from the RTL named; it was not checked by a formal tool of
-the project.
+No legal stimulus makes survivors 10, 14, 15, 91, 99, 106 or 111 visible at the ports (the
+reasons are given with each below), so we prove them instead. ``make mutant-proofs``
+(``tests/formal.mk``, ``tests/formal/mutant_proofs.py``) runs the proofs, and CI runs it as the
+step ``mutant-proofs``. The run is recorded in ``runs/mutant_proofs.rst``.
+
+How the proofs are made
+-----------------------
+
+Each survivor's change is a patch, ``tests/cases/mutant_NUMBER.patch``, which the script applies
+to a copy of the one RTL file it changes, outside the source tree. The copy's module is renamed
+``NAME_mut``. A proof top in ``tests/formal/`` connects the mutated module to the neighbours
+that the proof needs, as ``rtl/anc_engine.sv`` connects them. The top is read twice by Yosys
+(read_slang), once as written and once with ``NAME_mut`` in place of the module, and the miter of
+the two shares every input and compares every output in every step. Where the rest of the
+engine reads the mutated module only through some of the top's outputs, those are the outputs
+of the top, and the rest of the engine, which is the same in both, needs no proof.
+
+The miter is modelled with ``clk2fflogic``: ``clk`` toggles at every step of the solver, and
+each clock-gate latch, each gated flip-flop and each asynchronous reset acts on its own events.
+``rst_n``, ``scan_en`` and every data and control input are free in every step, so a reset may
+be asserted and released between two clock edges. ABC's ``dprove`` (register correspondence,
+induction, interpolation and PDR) proves the miter's output constant 0 or gives a
+counterexample. Where it is undecided after its PDR limit of 120 s, the miter that it has reduced
+is handed to k-induction: the inductive step (``ind``) and the base case (``bmc3``) to at least
+the same depth. An undecided proof or a time-out is a failure of the target.
+
+What every proof assumes:
+
+- Both copies start with every flip-flop, latch and memory bit at 0. A start in which the two
+  copies hold the same nonzero state is not covered.
+- The sequencer runs at 16 lanes, as in the engine. The 8-lane build is not proved.
+- The history SRAMs are modelled by ``tests/formal/fp_sram_track.sv``: the kit's behavioural
+  model (``SRAM_1P_behavioral_bm_bist``) for one word, at a free address held from the first
+  clock edge on, and zero for a read of any other word. If the two designs ever read unlike data
+  at some address, the proof in which that address is tracked shows it, so the free address
+  stands for every address.
+
+Each proof top is seen to fail once on a bad input: a fault patch,
+``tests/cases/mutant_fault_*.patch``, makes an observable change in the same top, and the same
+script must report it as not equal (or, for a property, as failing).
+
+=========== ============================ ================= =============================== ======
+Survivor    Change                       Proof top         Result                          Time
+=========== ============================ ================= =============================== ======
+10          ``u_mich`` capture on every  ``fp_mich_wrap``  equal, under two rules, which   1 s
+            cycle without a write        ``fp_mich_rule``  are proved of the sequencer
+14          reference write decoded      ``fp_refh``       undecided after 900 s           open
+            without a beat
+15          FIR register-file write      ``fp_seq``        equal                           6 s
+            decoded from count 3
+91          ``upd3`` of lane 12 without  ``fp_lane``       equal                           31 s
+            reset
+99          FIR register-file read       ``fp_seq``        equal                           6 s
+            decoded from count 0
+106         ``upd1`` of lane 4 stuck at  ``fp_lane``       equal (k-induction on the       151 s
+            1                                              reduced miter, 12 steps)
+111         ``beat_valid`` without reset ``fp_ing``        equal, with ``test_mode`` at 0  3 s
+=========== ============================ ================= =============================== ======
+
+Times are from ``make mutant-proofs`` on commit 1e046c1, with four proofs side by side (152 s in
+all).
 
 Survivor 10: read capture of the mic history on every cycle without a write
 ---------------------------------------------------------------------------
 
 Change: ``rtl/mem_sram256x32.sv`` line 43, ``men & ren`` stuck at 1 in ``u_mich.read_issued``,
-so the capture register ``dout`` (line 56) takes ``macro_dout`` after every cycle without a
-write instead of only after a read.
+so the capture register ``dout`` takes ``macro_dout`` after every cycle without a write instead
+of only after a read.
 
-Why it is masked: the macro's ``A_DOUT`` changes only in a cycle with ``A_MEN`` and ``A_REN``
-high (the kit's behavioural model of ``RM_IHPSG13_1P_256x32_c2_bm_bist``: ``dr_r`` is written
-only on a read or on a write with ``A_REN`` high). The sequencer never raises ``mich_ren``
-together with ``mich_wen`` (``rtl/hist_sequencer.sv`` lines 413 to 416, 497 to 499 and 700 to
-705). Every read is captured in the same cycle with or without the mutant, and the extra
-captures load the word that ``dout`` already holds. Before the first read after reset,
-``dout`` is not used: port 0 of the register file takes ``mich_word`` only in the adjoint pass,
-two positions after a read (``rtl/hist_sequencer.sv`` lines 502 to 507,
-``rtl/orf_writestage.sv`` line 34). The mutant only clocks the capture register more often.
+The wrapper alone is not equal to the original under free inputs. After a read with
+``A_REN`` and ``A_WEN`` high together, the macro's read register holds the write-through data,
+which the mutant captures and the original does not. A reset between a read and its capture
+also leaves the original's ``dout`` behind the macro's read register until the next read.
+Neither reaches the ports, because of two rules of the wrapper's environment in the engine:
 
-Tried: every run that adapts reads the mic history (``test=delay``, ``test=workload``,
-``test=backpressure,seed=7`` and others); all pass with the mutant.
+- no cycle has ``mich_men``, ``mich_wen`` and ``mich_ren`` high together;
+- the register file takes ``mich_word`` (write port 0 with ``rf_port0_source`` 2) only in a cycle
+  t with ``rst_n`` high and a read of the mic history in cycle t - 2, with no reset since.
 
-Survivor 14: reference write decoded in cycles without a beat
--------------------------------------------------------------
+The proof has two parts. ``fp_mich_rule`` (the ingress and the sequencer, every input free) shows
+that both rules hold: its output, high in any cycle that breaks one, is proved constant 0.
+``fp_mich_wrap`` (the wrapper, with its inputs free but for the two rules) shows that the read
+data are equal in every cycle in which the register file can take them. ``mich_word`` reaches the
+rest of the engine only through write port 0 of the register file, whose data register loads
+only with ``rf_wr_en[0]``, so the two parts together give the engine's ports. That last step is
+read from ``rtl/orf_writestage.sv`` and ``rtl/orf_regfile.sv``; it is not part of a proof run.
 
-Change: ``rtl/ing_stream.sv`` line 233, ``beat_valid`` stuck at 1 in ``if (beat_valid)`` of
-state ``ST_REF``, in the logic of ``ref_write``. ``ref_write`` is then ``index[0]`` in every
-cycle of ``ST_REF``, beat or not.
+Fault cases: ``mutant_fault_mich.patch`` (capture after ``men & ~ren & ~wen``) is not equal at
+step 5 in ``fp_mich_wrap``; ``mutant_fault_mich_rule.patch`` (a mic write with ``mich_ren`` high)
+breaks the rules at step 25 in ``fp_mich_rule``.
 
-Why it is masked: ``index`` is odd only between an even-numbered reference beat and the odd
-one that follows it. An extra write in that gap writes the word {``beat_data``, ``hold``}, both
-the even beat, to the history word that the odd beat then writes again with its own data
-(``rtl/ing_stream.sv`` line 236, ``rtl/hist_sequencer.sv`` lines 693 to 698): ``ST_REF`` is left
-only on an accepted beat (lines 237 to 255), and every beat with an odd index writes, dropped
-frames included. All writes go to slot n + 1, which the FIR (slots n - 1 - k) and the update
-(slots n - 64 - w) do not read; a dropped frame's slot is written in full by the next frame's
-reference beats before its commit. The extra load of ``req_beat`` (``rtl/hist_sequencer.sv``
-line 310) takes ``beat_data`` again, which has not changed in a cycle without a beat.
+Survivors 15 and 99: FIR register-file decode from count 3 and count 0
+-----------------------------------------------------------------------
 
-Tried: ``test=backpressure,seed=7`` puts 1 to 4 idle cycles before a quarter of all beats,
-reference beats and dropped frames included; it passes with the mutant.
+Changes: ``rtl/hist_sequencer.sv`` line 481, ``q >= 13'd2`` becomes ``q >= 13'd3``; line 430,
+``q >= 13'd1`` becomes ``q >= 13'd0``.
 
-Survivor 15: FIR register-file write decoded from count 3
----------------------------------------------------------
+The conditions differ only where the rest of the line is false (at q = 2, ``word`` is 0; at
+q = 0, ``rel`` is 8,191, not below ``FIR_WORDS``). ``fp_seq`` holds the sequencer alone with every
+input free and compares every output; both proofs close by register correspondence in under a
+second of solving. Fault case: ``mutant_fault_seq.patch`` (``q >= 13'd2`` on line 430, which drops
+the register-file read at q = 1) is not equal at step 5.
 
-Change: ``rtl/hist_sequencer.sv`` line 481, ``q >= 13'd2`` becomes ``q >= 13'd3``.
+Survivors 91 and 106: lane update pipeline
+------------------------------------------
 
-Why it is masked: the two differ only at q = 2, where ``rel`` (line 478) is 0 and ``word``
-(line 480) is 0, so ``(word == 13'd3 || word == 13'd4)`` on the same line is false and the
-condition is false either way, at 16 and at 8 lanes. The mutant changes no signal.
+Changes: ``rtl/lane_mac.sv`` line 155, ``upd3`` without reset (91, lane 12) and ``upd1`` stuck at 1
+(106, lane 4). The patches change the module, and the proof top instantiates one lane.
 
-Survivor 91: ``upd3`` of lane 12 without reset
-----------------------------------------------
-
-Change: ``rtl/lane_mac.sv`` line 155, ``gen_lane[12].u_lane.upd3`` has no reset; it keeps taking
-``upd2`` at each edge, also in reset.
-
-Why it is masked: ``upd3`` only enables the load of ``upd_result`` (``rtl/lane_mac.sv`` lines
-272 to 281). ``upd_result`` is read only by the tap write-data registers, when
-``lane_load_low`` or ``lane_load_high`` is high (``rtl/rsw_tapwrite.sv`` lines 36 to 56), which
-the sequencer raises at position 15 + 2v of the update (``rtl/hist_sequencer.sv`` lines 632
-to 636), one cycle after ``upd3`` has loaded the result of lane word v. ``upd2`` is reset, so
-``upd3`` is 0 from the first edge in reset, and any load out of the schedule is overwritten
-before it is read.
-
-Tried: ``test=reset`` resets the engine 2,500 cycles after a commit, inside the tap update;
-it passes with the mutant.
-
-Survivor 99: FIR register-file read decoded from count 0
---------------------------------------------------------
-
-Change: ``rtl/hist_sequencer.sv`` line 430, ``q >= 13'd1`` becomes ``q >= 13'd0``, which always
-holds.
-
-Why it is masked: the two differ only at q = 0, where ``rel = q - 13'd1`` (line 429) is 8,191,
-not below ``FIR_WORDS`` (1,024 at 16 lanes, 2,048 at 8), so the condition is false either way.
-The mutant changes no signal.
-
-Survivor 106: ``upd1`` of lane 4 stuck at 1
--------------------------------------------
-
-Change: ``rtl/lane_mac.sv`` line 155, ``gen_lane[4].u_lane.upd1`` stuck at 1, so ``upd2`` and
-``upd3`` are 1 in every cycle and the update stage (lines 254 to 258) and ``upd_result``
-(line 280) load in every cycle.
-
-Why it is masked: for lane word v the sequencer raises ``upd_en`` at position 11 + 2v; the
-product is loaded at the end of position 12 + 2v, the stage at the end of 13 + 2v and
-``upd_result`` at the end of 14 + 2v, and the tap write-data register takes it at the end of
-position 15 + 2v (``rtl/hist_sequencer.sv`` lines 621 to 636). The value of ``upd_result`` in
-position 15 + 2v comes from the stage loaded at the end of 13 + 2v, the same load with or
-without the mutant. The extra loads pair the product of word v with the tap of word v + 1 and
-reach ``upd_result`` in position 16 + 2v, where it is not read, and the regular load at the end
-of 16 + 2v replaces it. The spacing is two cycles at 16 and at 8 lanes.
-
-Tried: every adapting run (``test=delay`` checks single taps after each update,
-``test=saturation``, ``test=workload``); all pass with the mutant.
+``upd_result`` differs from the original's in both mutants, but the engine reads it only in the
+tap write-data registers, at position 15 + 2v of the update, one cycle after ``upd3`` has loaded
+the result of lane word v. ``fp_lane`` holds the sequencer, one lane at index ``LANE`` (12 and 4)
+and ``rsw_tapwrite``. The lane's data inputs, its tied inputs ``lane_parity`` and ``adjoint_lane``
+and the other fifteen lanes' results are free. The sequencer's outputs, the lane's
+``slot_out`` and ``tap_din`` are compared. ``rst_n`` reaches all three directly, without the
+synchronizer, so resets of any length and at any time are covered. 91 is proved by ``dprove``;
+106 is undecided in ``dprove`` and proved by k-induction on the reduced miter (12-inductive,
+base case clean to 60 steps). Fault case: ``mutant_fault_lane.patch`` (``slot_out`` loaded with
+every accumulation, not only the last) is not equal at step 15.
 
 Survivor 111: ``beat_valid`` without reset
 ------------------------------------------
 
-Change: ``rtl/ing_stream.sv`` line 104, ``u_ing.beat_valid`` has no reset; it keeps taking
-``accept`` at each edge, also in reset.
+Change: ``rtl/ing_stream.sv`` line 104, ``u_ing.beat_valid`` has no reset.
 
-Why it is masked: ``s_axis_tready`` is reset (line 133), so ``accept`` (line 102) is 0 in
-reset and ``beat_valid`` is 0 after the first edge in reset. With ``test_mode`` low the
-synchronizer holds the engine's reset low up to the second edge after ``rst_n`` rises
-(``rtl/sync_reset.sv`` lines 12 to 20), so such an edge always comes. With ``test_mode`` high
-only a pulse of ``rst_n`` without a clock edge would show the mutant, and doc/interface.rst,
-*Reset and clear*, does not support a pulse shorter than 2 cycles with the clock running.
+``fp_ing`` holds the ingress behind ``u_sync``, as in the engine, with ``test_mode`` at 0 as in
+functional use (doc/interface.rst, *Ports*), and compares every output of the ingress. With the
+synchronizer, every low pulse of the engine's reset contains a clock edge, at which
+``beat_valid`` takes ``accept``, which is 0 while ``s_axis_tready`` is in reset. The proof covers
+only ``test_mode`` at 0: with ``test_mode`` held at 1 the same script finds a difference at step 5,
+a pulse of ``rst_n`` between two clock edges, which doc/interface.rst, *Reset and clear*, does
+not allow (at least 2 cycles with the clock running). Fault case: ``mutant_fault_ing.patch``
+(``beat_valid`` reset to 1) is not equal at step 7.
 
-Tried: ``test=reset`` resets the engine four times in mid-traffic, one of them in test mode;
-it passes with the mutant.
+Survivor still open
+===================
+
+Survivor 14: reference write decoded in cycles without a beat
+-------------------------------------------------------------
+
+Change: ``rtl/ing_stream.sv`` line 233, ``beat_valid`` stuck at 1 in ``if (beat_valid)`` of state
+``ST_REF``, in the logic of ``ref_write``. ``ref_write`` is then ``index[0]`` in every cycle of
+``ST_REF``, beat or not.
+
+Why no input shows it, by reasoning from the RTL: ``index`` is odd only between an even-numbered
+reference beat and the odd one that follows it. An extra write in that gap writes the word
+{``beat_data``, ``hold``} to the history word that the odd beat then writes again with its own
+data (``rtl/ing_stream.sv`` line 236, ``rtl/hist_sequencer.sv`` lines 693 to 698), since
+``ST_REF`` is left only on an accepted beat. All these writes go to slot n + 1, which neither the
+FIR (slots n - 1 - k) nor the update (slots n - 64 - w) reads, and a reset in the gap starts a
+clear that writes every word before any pass reads one. The extra load of ``req_beat``
+(``rtl/hist_sequencer.sv`` line 310) takes ``beat_data`` again, which has not changed in a cycle
+without a beat.
+
+Proofs attempted, all kept as open proofs that run only when named
+(``tests/formal/mutant_proofs.py NAME``) and are not part of ``make mutant-proofs``:
+
+- ``mutant_14`` on ``fp_refh``: the ingress, the sequencer and both reference history wrappers
+  with the tracking models. ``ref_write`` and the history's write commands are internal, and the
+  reads and the read data are compared in their place. ``dprove`` is undecided when the 900 s
+  time-out of the script ends it.
+- ``mutant_14_pair`` on ``fp_refh_pair``: the ingress and the sequencer, original and mutant side
+  by side, with a property in place of the memories. Every other output is equal, and each
+  history memory's commands are the same on both sides or the mutant writes where the original
+  is idle. Such an extra write leaves a pending address, which both sides must write over before
+  either reads it. The property also states where a pending address can be: in a gap of the
+  reference beats, in the odd beat's write on its way through the sequencer, or ahead of the
+  clear that a reset starts. It is undecided. ``dprove`` runs out of its 120 s of PDR, and no k up
+  to 60 makes the reduced miter inductive.
+- ``mutant_14_memory`` on ``fp_refh_mem``: two reference history wrappers with the tracking
+  models, one with the extra writes that the pair property allows. The read data are the same
+  on both while the pair property's rules hold. This part holds (``dprove``, 6 s).
+
+The memory part and the pair part together would prove survivor 14 equal, but the pair part is
+undecided. The hard step is the pending history word, which has to be carried across gaps of
+any length and across a reset in the gap, up to the odd beat's write or the clear. Every top is
+seen to fail on a fault patch. ``mutant_fault_refh.patch`` (reference words written to slot n)
+is not equal at step 33 in ``fp_refh``. ``mutant_fault_refh_pair.patch`` (references written on
+the even beats) breaks the pair property at step 11. ``mutant_fault_refh_memory.patch`` (the
+wrappers capture after writes) breaks the memory property at step 5.
+
+Survivor 14 stays a weakness. It counts against the bar of all modules, which the draw still
+meets (27 of 30, bar 26).

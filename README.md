@@ -65,8 +65,10 @@ Open items and limits of what was checked:
 - The `rtl` check rests on 20,000 random cycles for 544 of 56,005 compare points inside the lane
   multipliers; `make equiv` proves the layout netlist equal to the RTL in full.
 - Seven mutants survive the bench (3 of 30 over all modules, 4 of 20 in control logic, within
-  the bars); `doc/verification.rst` gives, for each, the RTL lines that keep it from the ports,
-  by reasoning that no formal tool has checked.
+  the bars). `make mutant-proofs` proves six of them equal to the RTL at the ports of their
+  proof tops, from an all-zero start and at 16 lanes (`doc/verification.rst`,
+  `runs/mutant_proofs.rst`). The proof of survivor 14 is undecided, so it stays a weakness,
+  argued only by reasoning from the RTL.
 - Static IR drop is measured from feed points at the chip's assumed TopMetal2 crossings
   (`signoff/anc_engine.power.toml`, written by `flow/power_sources.tcl`); the chip's own grid
   above them is not included.
@@ -81,7 +83,7 @@ The test command, which `.ci/run` calls, is:
     make ci
 
 It runs, in order: the model's tests; the bench through sign-off (`lock,design,bench,coverage,
-mutants`); the bench at LANES = 8; synthesis and the early sign-off on its netlist; placement,
+mutants`); the bench at LANES = 8; the proofs of the mutant survivors; synthesis and the early sign-off on its netlist; placement,
 the early sign-off on the placed design, the floorplan check and its faults; the layout through
 detailed routing, fill and GDS, with the routed slack held to `signoff/pending`, and the flow's
 gates on their faults; the hand-off views, their check and its faults; then the scan flush, the
@@ -90,7 +92,7 @@ four-state runs and the equivalence of the layout netlist to the RTL. It ends wi
 
 Other targets: `make synth`, `make place`, `make final` (GDS), `make views` (hand-off views, judged by `make check-views`:
 GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF, SDC), `make signoff` (the whole
-sign-off and the project's reports), `make model-test`, `make lanes8`.
+sign-off and the project's reports), `make model-test`, `make lanes8`, `make mutant-proofs`.
 
 ## Repository
 
@@ -105,11 +107,12 @@ sign-off and the project's reports), `make model-test`, `make lanes8`.
 | `signoff/` | sign-off configuration, the specification's limits and the feed points |
 | `doc/` | plan, interface, integration notes, design review, verification (mutant survivors) |
 | `runs/` | run records, the run table, cell counts and layout pictures |
-| `tests/` | CI steps, project checks, test cases and the 8-lane bench script |
+| `tests/` | CI steps, project checks, test cases, the 8-lane bench script and the mutant proofs (`tests/formal/`) |
 
 ## Tools the project needs
 
 - `signoff`, the project's sign-off command (`signoff run signoff/anc_engine.toml`).
 - The synthesis, layout, simulation and equivalence tools named in `tools/README.rst`.
-- OpenROAD (pictures), KLayout (GDS), Verilator, Python 3, and the IHP SG13G2 kit in
+- OpenROAD (pictures), KLayout (GDS), Verilator, Python 3, Yosys with read_slang and its ABC
+  (mutant proofs), patch, and the IHP SG13G2 kit in
   `$PDK_ROOT/ihp-sg13g2` with the flow platform's views in `$FLOW_HOME/platforms/ihp-sg13g2`.
