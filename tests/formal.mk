@@ -13,3 +13,10 @@ MUTANT_PROOFS_JOBS := 4
 
 mutant-proofs:
 	python3 tests/formal/mutant_proofs.py --out $(MUTANT_PROOFS_DIR) -j $(MUTANT_PROOFS_JOBS)
+
+# Survivor 14 in two parts, the pair property and the memory property, with their fault cases;
+# the pair needs up to 20 minutes of PDR, so this target is not a CI step
+.PHONY: mutant-proofs-14
+
+mutant-proofs-14:
+	python3 tests/formal/mutant_proofs.py --out $(MUTANT_PROOFS_DIR) -j $(MUTANT_PROOFS_JOBS) --group 14

@@ -28,8 +28,9 @@ REFH_MEM = ['rtl/cg_gate.sv', 'rtl/mem_sram512x64.sv', 'tests/formal/fp_sram_tra
 # PROOFS
 # An equivalence proof names its patch, the module that the patch changes and the proof top; a
 # property proof (property=True) has one copy of its top, whose outputs must stay low, and takes
-# a patch only as a fault case, or as the mutant's side of a pair (side). Open proofs run only
-# when named.
+# a patch only as a fault case, or as the mutant's side of a pair (side). A proof with pdr gets
+# that many seconds of PDR when dprove and k-induction leave it undecided. The proofs of a group
+# run with --group, and open proofs only when named.
 PROOFS = {
     'mutant_15': dict(patch='tests/cases/mutant_15.patch', module='hist_sequencer',
                       top='fp_seq', files=SEQ_TOP, expect='equal'),
@@ -48,9 +49,9 @@ PROOFS = {
                       files=REFH, expect='equal', open=True),
     'mutant_14_pair': dict(property=True, patch='tests/cases/mutant_14.patch', module='ing_stream',
                            side='fp_refh_side', top='fp_refh_pair', files=REFH_PAIR, expect='equal',
-                           open=True),
+                           pdr=1200, group='14'),
     'mutant_14_memory': dict(property=True, top='fp_refh_mem', files=REFH_MEM, expect='equal',
-                             open=True),
+                             group='14'),
 
     # Observable changes that each proof top must find
     'fault_seq': dict(patch='tests/cases/mutant_fault_seq.patch', module='hist_sequencer',
@@ -66,10 +67,10 @@ PROOFS = {
     'fault_refh': dict(patch='tests/cases/mutant_fault_refh.patch', module='hist_sequencer',
                        top='fp_refh', files=REFH, expect='differ', open=True),
     'fault_refh_memory': dict(property=True, patch='tests/cases/mutant_fault_refh_memory.patch',
-                              top='fp_refh_mem', files=REFH_MEM, expect='differ', open=True),
+                              top='fp_refh_mem', files=REFH_MEM, expect='differ', group='14'),
     'fault_refh_pair': dict(property=True, patch='tests/cases/mutant_fault_refh_pair.patch',
                             module='ing_stream', side='fp_refh_side', top='fp_refh_pair',
-                            files=REFH_PAIR, expect='differ', open=True),
+                            files=REFH_PAIR, expect='differ', group='14'),
 }
 
 PDR_SECONDS = 120
@@ -213,6 +214,16 @@ def run(name, proof, out, timeout):
             verdict = 'equal'
             how = (f'dprove undecided, its reduced miter {depth.group(1)}-inductive '
                    f'with the base case clean to {clean.group(1)} steps')
+        elif proof.get('pdr'):
+            # PDR alone on the reduced miter, for as long as the proof allows
+            more = abc(src, f"read_aiger sm01.aig; print_stats; pdr -v -T {proof['pdr']}", timeout + proof['pdr'])
+            text += '\n==== PDR on sm01.aig\n' + more
+            if re.search(r'^Property proved', more, re.M):
+                verdict, how = 'equal', f'dprove and k-induction undecided, PDR on the reduced miter proves it'
+            elif re.search(r'was asserted in frame (\d+)', more):
+                verdict, how = 'differ', 'PDR on the reduced miter finds a counterexample'
+            else:
+                verdict, how = 'undecided', 'dprove, k-induction and PDR undecided'
         else:
             verdict, how = 'undecided', 'dprove and k-induction undecided'
     else:
@@ -226,9 +237,14 @@ def main():
     parser.add_argument('--out', default=str(ROOT / 'build' / 'formal'))
     parser.add_argument('--timeout', type=int, default=900, help='seconds for each solver run')
     parser.add_argument('-j', type=int, default=4, help='proofs that run side by side')
-    parser.add_argument('names', nargs='*', help='proofs to run; all but the open ones by default')
+    parser.add_argument('--group', help='run the proofs of this group')
+    parser.add_argument('names', nargs='*', help='proofs to run; those of no group, not open, by default')
     args = parser.parse_args()
-    names = args.names or [name for name, proof in PROOFS.items() if not proof.get('open')]
+    if args.group:
+        names = [name for name, proof in PROOFS.items() if proof.get('group') == args.group]
+    else:
+        names = args.names or [name for name, proof in PROOFS.items()
+                               if not proof.get('open') and not proof.get('group')]
     out = pathlib.Path(args.out).resolve()
     out.mkdir(parents=True, exist_ok=True)
 
