@@ -24,8 +24,8 @@ Run: ``signoff run signoff/anc_engine.toml --only bench,coverage,mutants -j 4`` 
 - mutants, all: 27 of 30 caught (bar 26); control: 16 of 20 caught (bar 14).
 - Survivors 11 and 110 are caught by the bench (below). Survivors 10, 14, 15, 91, 99, 106 and
   111 pass all twelve runs. No legal input makes any of them visible at the ports, so each is
-  answered by a proof (``make mutant-proofs``). 10, 15, 91, 99, 106 and 111 are proved equal to
-  the RTL. The proof of 14 is undecided, so 14 stays a weakness.
+  answered by a proof. 10, 15, 91, 99, 106 and 111 are proved equal to the RTL by
+  ``make mutant-proofs``, and 14 by ``make mutant-proofs-14``.
 
 Survivors that the bench now catches
 ====================================
@@ -78,8 +78,10 @@ Survivors proved equal to the RTL
 
 No legal stimulus makes survivors 10, 14, 15, 91, 99, 106 or 111 visible at the ports (the
 reasons are given with each below), so we prove them instead. ``make mutant-proofs``
-(``tests/formal.mk``, ``tests/formal/mutant_proofs.py``) runs the proofs, and CI runs it as the
-step ``mutant-proofs``. The run is recorded in ``runs/mutant_proofs.rst``.
+(``tests/formal.mk``, ``tests/formal/mutant_proofs.py``) runs the proofs of six of them in under
+3 minutes, and CI runs it as the step ``mutant-proofs``. ``make mutant-proofs-14`` runs those of
+survivor 14, which take about 14 minutes and are not a CI step. The runs are recorded in
+``runs/mutant_proofs.rst``.
 
 How the proofs are made
 -----------------------
@@ -122,8 +124,8 @@ Survivor    Change                       Proof top         Result               
 =========== ============================ ================= =============================== ======
 10          ``u_mich`` capture on every  ``fp_mich_wrap``  equal, under two rules, which   1 s
             cycle without a write        ``fp_mich_rule``  are proved of the sequencer
-14          reference write decoded      ``fp_refh``       undecided after 900 s           open
-            without a beat
+14          reference write decoded      ``fp_refh_pair``  equal, in two parts (PDR on the  807 s
+            without a beat               ``fp_refh_mem``   pair's reduced miter)
 15          FIR register-file write      ``fp_seq``        equal                           6 s
             decoded from count 3
 91          ``upd3`` of lane 12 without  ``fp_lane``       equal                           31 s
@@ -135,8 +137,8 @@ Survivor    Change                       Proof top         Result               
 111         ``beat_valid`` without reset ``fp_ing``        equal, with ``test_mode`` at 0  3 s
 =========== ============================ ================= =============================== ======
 
-Times are from ``make mutant-proofs`` on commit 1e046c1, with four proofs side by side (152 s in
-all).
+Times are from ``make mutant-proofs`` on commit 1e046c1 (152 s in all) and
+``make mutant-proofs-14`` on commit c171456 (807 s), each with four proofs side by side.
 
 Survivor 10: read capture of the mic history on every cycle without a write
 ---------------------------------------------------------------------------
@@ -210,9 +212,6 @@ a pulse of ``rst_n`` between two clock edges, which doc/interface.rst, *Reset an
 not allow (at least 2 cycles with the clock running). Fault case: ``mutant_fault_ing.patch``
 (``beat_valid`` reset to 1) is not equal at step 7.
 
-Survivor still open
-===================
-
 Survivor 14: reference write decoded in cycles without a beat
 -------------------------------------------------------------
 
@@ -220,42 +219,34 @@ Change: ``rtl/ing_stream.sv`` line 233, ``beat_valid`` stuck at 1 in ``if (beat_
 ``ST_REF``, in the logic of ``ref_write``. ``ref_write`` is then ``index[0]`` in every cycle of
 ``ST_REF``, beat or not.
 
-Why no input shows it, by reasoning from the RTL: ``index`` is odd only between an even-numbered
-reference beat and the odd one that follows it. An extra write in that gap writes the word
-{``beat_data``, ``hold``} to the history word that the odd beat then writes again with its own
-data (``rtl/ing_stream.sv`` line 236, ``rtl/hist_sequencer.sv`` lines 693 to 698), since
-``ST_REF`` is left only on an accepted beat. All these writes go to slot n + 1, which neither the
-FIR (slots n - 1 - k) nor the update (slots n - 64 - w) reads, and a reset in the gap starts a
-clear that writes every word before any pass reads one. The extra load of ``req_beat``
-(``rtl/hist_sequencer.sv`` line 310) takes ``beat_data`` again, which has not changed in a cycle
-without a beat.
+``index`` is odd only between an even-numbered reference beat and the odd one that follows it.
+An extra write in that gap writes the word {``beat_data``, ``hold``} to the history word that the
+odd beat then writes again with its own data (``rtl/ing_stream.sv`` line 236,
+``rtl/hist_sequencer.sv`` lines 693 to 698), since ``ST_REF`` is left only on an accepted beat.
+A reset in the gap starts a clear, which writes every word before any pass reads one.
 
-Proofs attempted, all kept as open proofs that run only when named
-(``tests/formal/mutant_proofs.py NAME``) and are not part of ``make mutant-proofs``:
+The proof has two parts, run by ``make mutant-proofs-14`` (about 14 minutes, so not a CI step):
 
-- ``mutant_14`` on ``fp_refh``: the ingress, the sequencer and both reference history wrappers
-  with the tracking models. ``ref_write`` and the history's write commands are internal, and the
-  reads and the read data are compared in their place. ``dprove`` is undecided when the 900 s
-  time-out of the script ends it.
 - ``mutant_14_pair`` on ``fp_refh_pair``: the ingress and the sequencer, original and mutant side
-  by side, with a property in place of the memories. Every other output is equal, and each
-  history memory's commands are the same on both sides or the mutant writes where the original
-  is idle. Such an extra write leaves a pending address, which both sides must write over before
-  either reads it. The property also states where a pending address can be: in a gap of the
-  reference beats, in the odd beat's write on its way through the sequencer, or ahead of the
-  clear that a reset starts. It is undecided. ``dprove`` runs out of its 120 s of PDR, and no k up
-  to 60 makes the reduced miter inductive.
+  by side, with a property in place of the history memories. Every other output is equal, and
+  each history memory's commands are the same on both sides or the mutant writes where the
+  original is idle. Such an extra write leaves a pending address, which both sides must write
+  over before either reads it. The property also states where a pending address can be: in a
+  gap of the reference beats, in the odd beat's write on its way through the sequencer, or ahead
+  of the clear that a reset starts. ``dprove`` and k-induction leave it undecided, and PDR on the
+  miter that ``dprove`` has reduced proves it.
 - ``mutant_14_memory`` on ``fp_refh_mem``: two reference history wrappers with the tracking
-  models, one with the extra writes that the pair property allows. The read data are the same
-  on both while the pair property's rules hold. This part holds (``dprove``, 6 s).
+  models, one given the extra writes that the pair property allows. The read data are the same
+  on both while the pair property's rules hold (``dprove``).
 
-The memory part and the pair part together would prove survivor 14 equal, but the pair part is
-undecided. The hard step is the pending history word, which has to be carried across gaps of
-any length and across a reset in the gap, up to the odd beat's write or the clear. Every top is
-seen to fail on a fault patch. ``mutant_fault_refh.patch`` (reference words written to slot n)
-is not equal at step 33 in ``fp_refh``. ``mutant_fault_refh_pair.patch`` (references written on
-the even beats) breaks the pair property at step 11. ``mutant_fault_refh_memory.patch`` (the
+The reference history's commands reach the rest of the engine only through the two memories, so
+the two parts together give the engine's ports. That step is read from ``rtl/anc_engine.sv``; it
+is not part of a proof run. Fault cases: ``mutant_fault_refh_pair.patch`` (references written on
+the even beats) breaks the pair property at step 11, and ``mutant_fault_refh_memory.patch`` (the
 wrappers capture after writes) breaks the memory property at step 5.
 
-Survivor 14 stays a weakness. It counts against the bar of all modules, which the draw still
-meets (27 of 30, bar 26).
+A first proof of the whole, ``mutant_14`` on ``fp_refh`` (the ingress, the sequencer and both
+wrappers with the tracking models, the reads and the read data compared in place of the write
+commands), is undecided when the script's 900 s time-out ends it. It is kept as an open proof,
+with its fault case ``mutant_fault_refh.patch`` (reference words written to slot n, not equal at
+step 33), and runs only when named (``tests/formal/mutant_proofs.py mutant_14 fault_refh``).

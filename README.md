@@ -65,10 +65,10 @@ Open items and limits of what was checked:
 - The `rtl` check rests on 20,000 random cycles for 544 of 56,005 compare points inside the lane
   multipliers; `make equiv` proves the layout netlist equal to the RTL in full.
 - Seven mutants survive the bench (3 of 30 over all modules, 4 of 20 in control logic, within
-  the bars). `make mutant-proofs` proves six of them equal to the RTL at the ports of their
-  proof tops, from an all-zero start and at 16 lanes (`doc/verification.rst`,
-  `runs/mutant_proofs.rst`). The proof of survivor 14 is undecided, so it stays a weakness,
-  argued only by reasoning from the RTL.
+  the bars). Each is proved equal to the RTL at the ports of its proof top, from an all-zero
+  start and at 16 lanes: six by `make mutant-proofs` (a CI step) and survivor 14 by
+  `make mutant-proofs-14` (about 14 minutes, not in CI). The proofs of survivors 10 and 14 come
+  in two parts, joined by reading the RTL (`doc/verification.rst`, `runs/mutant_proofs.rst`).
 - Static IR drop is measured from feed points at the chip's assumed TopMetal2 crossings
   (`signoff/anc_engine.power.toml`, written by `flow/power_sources.tcl`); the chip's own grid
   above them is not included.
@@ -92,7 +92,8 @@ four-state runs and the equivalence of the layout netlist to the RTL. It ends wi
 
 Other targets: `make synth`, `make place`, `make final` (GDS), `make views` (hand-off views, judged by `make check-views`:
 GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF, SDC), `make signoff` (the whole
-sign-off and the project's reports), `make model-test`, `make lanes8`, `make mutant-proofs`.
+sign-off and the project's reports), `make model-test`, `make lanes8`, `make mutant-proofs`,
+`make mutant-proofs-14`.
 
 ## Repository
 
