@@ -296,3 +296,4 @@ clean-layout:
 	rm -rf $(LAYOUT)
 include tests/checks.mk
 include flow/docs.mk
+include tests/formal.mk

@@ -59,8 +59,11 @@ Open items and limits of what was checked:
   in DRC and LVS.
 - The `rtl` check rests on 20,000 random cycles for 544 of 56,005 compare points inside the lane
   multipliers; `make equiv` proves the layout netlist equal to the RTL in full.
-- Mutant survivors of the bench (3 of 30 over all modules, 4 of 20 in control logic, within the
-  bars) are handled one by one in `doc/verification.rst`.
+- Seven mutants survive the bench (3 of 30 over all modules, 4 of 20 in control logic, within
+  the bars). Each is proved equal to the RTL at the ports of its proof top, from an all-zero
+  start and at 16 lanes: six by `make mutant-proofs` (a CI step) and survivor 14 by
+  `make mutant-proofs-14` (about 14 minutes, not in CI). The proofs of survivors 10 and 14 come
+  in two parts, joined by reading the RTL (`doc/verification.rst`, `runs/mutant_proofs.rst`).
 - Static IR drop is measured from feed points at the chip's assumed TopMetal2 crossings
   (`signoff/anc_engine.power.toml`, written by `flow/power_sources.tcl`); the chip's own grid
   above them is not included.
@@ -77,12 +80,13 @@ The test command, which `.ci/run` calls, is:
     make ci
 
 It runs, in order: the model's tests; the bench through sign-off (`lock,design,bench,coverage,
-mutants`); the bench at LANES = 8; synthesis and the early sign-off on its netlist; placement,
-the early sign-off on the placed design, the floorplan check and its faults; the layout through
-detailed routing, fill and GDS, with the routed slack held to `signoff/pending`, and the flow's
-gates on their faults; the hand-off views, their check, their correlation with flat timing and
-the faults of each; the pin table's faults; then the scan flush, the four-state runs and the
-equivalence of the layout netlist to the RTL. It ends with a line `ci: N passed, N failed`.
+mutants`); the bench at LANES = 8; the proofs of the mutant survivors; synthesis and the early
+sign-off on its netlist; placement, the early sign-off on the placed design, the floorplan check
+and its faults; the layout through detailed routing, fill and GDS, with the routed slack held to
+`signoff/pending`, and the flow's gates on their faults; the hand-off views, their check, their
+correlation with flat timing and the faults of each; the pin table's faults; then the scan flush,
+the four-state runs and the equivalence of the layout netlist to the RTL. It ends with a line
+`ci: N passed, N failed`.
 
 Other targets: `make synth`, `make place`, `make final` (GDS), `make parasitics` (SPEF at
 sign-off's two RC corners), `make reports` (register file, clock tree and memory leads at both
@@ -90,7 +94,7 @@ corners), `make views` (every hand-off file with its manifest in build/anc_engin
 LEF, a Liberty model per mode and corner, netlist, SPEF per corner, SDC per mode), `make
 check-views`, `make views-correlation`, `make pin-table` (doc/pin_table.rst), `make signoff`
 (the whole sign-off, then every project check; `SIGNOFF_FLAGS="--release --record"` for a
-release), `make model-test`, `make lanes8`.
+release), `make model-test`, `make lanes8`, `make mutant-proofs`, `make mutant-proofs-14`.
 
 ## Repository
 
@@ -105,11 +109,12 @@ release), `make model-test`, `make lanes8`.
 | `signoff/` | sign-off configuration, the specification's limits and the feed points |
 | `doc/` | plan, interface, integration notes, design review, verification (mutant survivors) |
 | `runs/` | run records, the run table, cell counts and layout pictures |
-| `tests/` | CI steps, project checks, test cases and the 8-lane bench script |
+| `tests/` | CI steps, project checks, test cases, the 8-lane bench script and the mutant proofs (`tests/formal/`) |
 
 ## Tools the project needs
 
 - `signoff`, the project's sign-off command (`signoff run signoff/anc_engine.toml`).
 - The synthesis, layout, simulation and equivalence tools named in `tools/README.rst`.
-- OpenROAD (pictures), KLayout (GDS), Verilator, Python 3, and the IHP SG13G2 kit in
+- OpenROAD (pictures), KLayout (GDS), Verilator, Python 3, Yosys with read_slang and its ABC
+  (mutant proofs), patch, and the IHP SG13G2 kit in
   `$PDK_ROOT/ihp-sg13g2` with the flow platform's views in `$FLOW_HOME/platforms/ihp-sg13g2`.
