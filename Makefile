@@ -260,7 +260,8 @@ check-flow-faults: $(LAYOUT)/7_eco.odb $(FINAL)/$(DESIGN_TOP).def $(PARASITICS)/
 # The sign-off command, then every project check that it does not make. SIGNOFF_FLAGS passes
 # --release and --record for a release run.
 SIGNOFF_FLAGS :=
-PROJECT_CHECKS := reports views-correlation check-views check-floorplan scan-flush xcheck xcheck-netlist equiv
+PROJECT_CHECKS := reports views-correlation check-views check-floorplan scan-flush xcheck xcheck-netlist equiv \
+	mutant-proofs mutant-proofs-14
 signoff: $(FINAL)/$(DESIGN_TOP).gds
 	status=0; signoff run signoff/$(DESIGN_TOP).toml $(SIGNOFF_FLAGS) --out build/signoff || status=1; \
 	for check in $(PROJECT_CHECKS); do \
