@@ -6,7 +6,9 @@ The plan was reviewed against the requirements before any RTL was written, by wo
 cases through it. A second review of the plan added three cases (R2-1 to R2-3). Each row gives
 the failing case, its severity, the fix now in the specification and the test or run that shows
 it, with its result. A result names the run that gave it; "not run" means that the test exists
-or is planned but has not produced a result yet.
+or is planned but has not produced a result yet. The spare cells and the port buffers added
+since are layout changes that leave the architecture as planned, so they had no review of their
+own; their runs are in runs/spare_cells.rst.
 
 .. list-table::
    :header-rows: 1
@@ -23,7 +25,7 @@ or is planned but has not produced a result yet.
      - serious
      - The update uses x[n-64-k]; REFH keeps frames n to n-191 of its 256 slots.
      - Bench run ``delay``: one model tap and one reference sample; tap k may move only in frame 65 + k. Model test of the same case.
-     - pass (signoff ``--only lock,design,bench`` at b2e1f8b; model tests)
+     - pass (bench of the whole sign-off at 24cba27, 15 of 15 items; model tests)
    * - DR-2
      - At 8 lanes the adjoint took 2,048 cycles, and two products met one accumulator slot in consecutive cycles.
      - serious
@@ -35,61 +37,61 @@ or is planned but has not produced a result yet.
      - serious
      - Every header waits (s_axis_tready low) until the engine is idle.
      - Bench run ``back_to_back``: FRAMEs back to back, a FRAME behind a 1,024-word model load, mic beats 1,500 and 3,000 cycles late. RTL assertion: no packet write meets a pass.
-     - pass (b2e1f8b)
+     - pass (bench of the whole sign-off at 24cba27)
    * - DR-4
      - A FRAME ending after its references left the adjoint waiting or took the next packet's beats as mics.
      - serious
      - Commit at the 8th reference beat; before it nothing moves; after it missing mics are written as 0, adaptation is skipped and the error is counted.
      - Bench run ``malformed_frames``: TLAST on every beat, over-long frames, counters read back. Model tests of each case.
-     - pass (b2e1f8b)
+     - pass (bench of the whole sign-off at 24cba27)
    * - DR-5
      - An enable changed inside a frame updated some taps and not others.
      - serious
      - Configuration packets are applied only while the engine is idle.
      - Bench run ``queued_config``.
-     - pass (b2e1f8b)
+     - pass (bench of the whole sign-off at 24cba27)
    * - DR-6
      - Egress back-pressure kept y values in the accumulator slots and stalled the engine.
      - serious
      - One-packet anti-noise buffer; a newer packet replaces one that has not started, and a drop is counted.
      - Bench run ``egress_hold``.
-     - pass (b2e1f8b)
+     - pass (bench of the whole sign-off at 24cba27)
    * - DR-7
      - A long readback before a FRAME broke the latency bound and collided with the FIR.
      - serious
      - One-word readback into a one-reply buffer; a started 3-beat reply is in the latency budget.
      - Bench run ``readback_frame``.
-     - pass (b2e1f8b); latency 1,043 cycles without a reply, 1,046 by the schedule with one
+     - pass (bench of the whole sign-off at 24cba27); latency 1,043 cycles without a reply, 1,046 by the schedule with one
    * - DR-8
      - The turned REFH macros have Metal4 supply bars parallel to the Metal5 straps, and Metal2 pins that leave against Metal2's direction.
      - serious
      - TopMetal1 straps with stacked vias across each turned macro.
      - Trial route of the REFH pin rows and grid check (runs/place_first.rst); sign-off grid and routing on the first routed layout.
-     - pass: 0 router violations on the 653 REFH nets; sign-off grid 7 of 7, routing 6 of 6 (first whole sign-off run)
+     - pass: 0 router violations on the 653 REFH nets (first whole sign-off run); sign-off grid 7 of 7 and routing 6 of 6 again at 24cba27
    * - DR-9
      - Register-file storage flip-flops drove 9 or 10 loads against the kit's fanout limit of 8.
      - serious
      - Entries written through clock gates (no hold multiplexer); scan from Q_N; repair buffers on register-file nets join its group.
      - Floorplan check after scan stitching; sign-off electrical fanout after the tree.
-     - pass after scan (make check-floorplan at b2e1f8b: 1,024 storage flip-flops, Q to 8 pins or fewer); after the tree: sign-off fanout items pass on the first routed layout
+     - pass after scan (make check-floorplan at 24cba27: 1,024 storage flip-flops, Q to 8 pins or fewer); after the tree: sign-off electrical 19 of 19 at 24cba27
    * - R2-1
      - New anti-noise while a started packet is stalled had no rule; a packet could mix two frames.
      - serious
      - A packet has started once its header has been offered; a new result meeting a started packet is discarded whole and counted.
      - Bench run ``egress_stall``: header and one beat taken, then TREADY low for over 27,700 cycles across 7 frames.
-     - pass (b2e1f8b): the started packet ends intact, EGRESS_DROPS = 7
+     - pass (bench of the whole sign-off at 24cba27): the started packet ends intact, EGRESS_DROPS = 7
    * - R2-2
      - The cross-lane sum wrapped at 48 bits, so a large output saturated with the wrong sign.
      - serious
      - Lane accumulators stay 48 bits (they cannot overflow at 8 or 16 lanes); the reduction, rounding and saturation are 52 bits wide, so sums are exact.
      - Model test with an exact sum of 3 x 2^46; bench run ``saturation``: 0.5 taps and 0.75 references give +32767.
-     - pass (model tests; b2e1f8b)
+     - pass (model tests; bench of the whole sign-off at 24cba27)
    * - R2-3
      - After a reset of this block alone in mid-packet, the rest of the packet was decoded as a header.
      - serious
      - rst_n also resets the stream state of the hub and the mixer; both streams restart at a header (doc/interface.rst, Reset and clear; doc/integration.rst).
      - Bench run ``reset``: 2-cycle resets mid-load, mid-FRAME, mid-reply and during an update; a header in the first cycle that s_axis_tready allows.
-     - pass (b2e1f8b)
+     - pass (bench of the whole sign-off at 24cba27)
 
 Other points taken into the plan
 ================================

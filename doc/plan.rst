@@ -194,7 +194,10 @@ on the north edge and outputs on the south edge.
 
 Constraints are per mode: ``func`` (``scan_en`` = 0, ``test_mode`` = 0, 9.0422 ns) and
 ``shift`` (``scan_en`` = 1, ``test_mode`` = 1, 50 ns), in constraints/func.sdc and
-constraints/shift.sdc. Port budgets count from the mean clock arrival at the registers.
+constraints/shift.sdc. Port budgets count from the mean clock arrival at the registers. Every
+switching port has a buffer beside its pin. An input whose first loads the placement repair had
+already buffered far from the pin gets one too, when those loads lie over 200 um away, so that
+the chip's timing model sees the pin and not a long port net (runs/views.rst, Port buffers).
 
 Floorplan
 =========
