@@ -258,7 +258,8 @@ check-flow-faults: $(LAYOUT)/7_eco.odb $(FINAL)/$(DESIGN_TOP).def $(PARASITICS)/
 	@echo "check-flow-faults: each flow check failed on its fault"
 
 # The sign-off command, then every project check that it does not make. SIGNOFF_FLAGS passes
-# --release and --record for a release run.
+# --release for a release, which holds the figures to runs/signoff.csv, or --record in a run of
+# its own, which writes them.
 SIGNOFF_FLAGS :=
 PROJECT_CHECKS := reports views-correlation check-views check-floorplan scan-flush xcheck xcheck-netlist equiv \
 	mutant-proofs mutant-proofs-14

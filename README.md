@@ -93,8 +93,8 @@ sign-off's two RC corners), `make reports` (register file, clock tree and memory
 corners), `make views` (every hand-off file with its manifest in build/anc_engine/views/: GDS,
 LEF, a Liberty model per mode and corner, netlist, SPEF per corner, SDC per mode), `make
 check-views`, `make views-correlation`, `make pin-table` (doc/pin_table.rst), `make signoff`
-(the whole sign-off, then every project check; `SIGNOFF_FLAGS="--release --record"` for a
-release), `make model-test`, `make lanes8`, `make mutant-proofs`, `make mutant-proofs-14`.
+(the whole sign-off, then every project check; `SIGNOFF_FLAGS=--release` for a release,
+`SIGNOFF_FLAGS=--record` to write the record), `make model-test`, `make lanes8`, `make mutant-proofs`, `make mutant-proofs-14`.
 
 ## Repository
 
