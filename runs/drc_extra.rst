@@ -1,0 +1,91 @@
+==============================
+DRC with the kit's extra rules
+==============================
+
+The sign-off configuration runs the kit's main DRC rules only (``[decks] extra_rules = false``),
+as a release of over 10,000 cells does. Two earlier probes with the extra rules had been stopped:
+five of the six parts of the extra deck were clean, and the sixth had not finished after 60 and
+75 minutes. This time the run was left to finish, and the slow part was traced to one rule.
+
+Runs
+====
+
+Each run is ``signoff run build/drc_extra/anc_engine.toml --only drc -j 4`` on an uncommitted
+copy of ``signoff/anc_engine.toml`` with ``extra_rules = true`` and ``patience = 16``. Its
+``[files]`` point at a copy of the final DEF and GDS, so that later builds could not change them
+during the run.
+
+=========================== ======= ======= ==================== ========================
+Layout                      Wall    Peak    Verdict              Markers
+=========================== ======= ======= ==================== ========================
+b8800cc (the layout signed  7,271 s 6.5 GB  drc 3 of 3 passed    0 in every part
+off before the spare cells)
+24cba27 (spare cells, port  see the section on the second run below
+buffers)
+=========================== ======= ======= ==================== ========================
+
+The sign-off cuts the extra deck into six copies, each with some rules and the layers that
+those use, and runs each on one core in flat mode beside the main rules' three parts. Times of
+the first run (``completed in`` of each part's log):
+
+======= ================================================================== =========
+Part    Rules                                                              Time
+======= ================================================================== =========
+extra0  front end: NW, PWB, NBL, Act, AFil, TGO, Gat, GFil, pSD, Cnt,       6,897 s
+        CntB, Sal, resistors, devices, MIM, Pad, Seal, LBE (179 outputs)
+extra1  back end                                                           629 s
+extra2  back end                                                           1,796 s
+extra3  back end                                                           1,584 s
+extra4  back end                                                           2,431 s
+extra5  back end and slits                                                 663 s
+front   main rules, front end                                              542 s
+back    main rules, back end                                               573 s
+wells   main rules, wells                                                  323 s
+======= ================================================================== =========
+
+::
+
+    PASS  drc          3 of 3 items passed, 7267 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_1024x64_c2_bm_bist, RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+            note: density was not checked
+
+The slow rule
+=============
+
+We ran the run's own ``extra0.drc`` again by hand, on one core in flat mode as the sign-off does,
+with KLayout's operation log (``-d 11``) stamped with the time of each line. The n-th rule output
+in the log is the n-th output of the deck, which names the rule.
+
+On the GDS that the sign-off checked (``out/drc/checked.gds``), the first 16 rules were done at
+600 s. The 17th, **Act.c** (Activ drain/source extension of 0.23 um, written as
+``GatPoly.ext_enclosed(Act_Nsram, 0.23.um, metric: projection)``), had then run for 1,269 s
+and reported 22% of its scan, which puts it near 5,800 s, most of the part's 6,897 s.
+``Act_Nsram`` is ``Activ.ext_not(SRAM)``, with ``SRAM`` the kit's memory layer 25/0.
+
+The checked GDS carries 24 shapes on 25/0, two inside each SRAM's outline; it holds no SRAM
+cell, since the sign-off takes the macros as black boxes, but it keeps these shapes. With them, the boolean NOT returns the
+Activ of the whole die as merged polygons: the diffusion of abutting cells in every row of the
+band joins into long shapes, and the projection check across them is slow. We removed only those
+24 shapes from a copy of the checked GDS and ran the same deck: Act.c took 35 s, and the 31st
+rule output was reached at 602 s. A copy of the flow's own GDS with the SRAM cells emptied, which
+therefore has no 25/0 either, ran the whole part in 1,129 s.
+
+So the region that keeps the part slow is the standard-cell band, every row of it, and the
+trigger is the memory layer of the SRAMs, not a fault: the check found no marker. The layout
+cannot avoid the trigger, since the layer belongs to the kit's macros. No change was made.
+
+Second run
+==========
+
+The same run on the layout of this release, 24cba27, was started once that layout was final. Its
+result is given here when it has finished; until then only the first run above stands for the
+extra rules.
+
+Not checked
+===========
+
+- The kit's density rules were not run, and the block draws no fill.
+- The extra rules are not part of the sign-off configuration or of CI; they were run by hand.
+- Naming the rule by log order rests on the deck's outputs being reached in file order. The
+  operation in progress during the long stretch, an enclosure check, agrees with Act.c, and
+  removing the memory layer moved exactly that stretch.
