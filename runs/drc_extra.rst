@@ -20,7 +20,7 @@ Layout                      Wall    Peak    Verdict              Markers
 =========================== ======= ======= ==================== ========================
 b8800cc (the layout signed  7,271 s 6.5 GB  drc 3 of 3 passed    0 in every part
 off before the spare cells)
-24cba27 (spare cells, port  see the section on the second run below
+24cba27 (spare cells, port  below   below   below                below
 buffers)
 =========================== ======= ======= ==================== ========================
 
