@@ -9,12 +9,14 @@ lanes, clocked by `clk_core` at 110.592 MHz.
 
 ![Routed layout](runs/route_final.png)
 
-RTL freeze: commit 83c84ea. Frozen outline: 4,520.16 x 1,417.50 um (doc/plan.rst, Floorplan).
+Release 1.0: commit 5f92e66, signed off from a clean clone (runs/release.rst). RTL freeze: commit
+83c84ea. Frozen outline: 4,520.16 x 1,417.50 um (doc/plan.rst, Floorplan).
 
 ## Targets and results
 
-Figures from the whole sign-off run recorded in `runs/signoff.csv` (see `runs/signoff.rst` for
-the run, its commit and the report lines) unless another run is named.
+Figures from the release run, `make signoff SIGNOFF_FLAGS=--release` on a clean clone of commit
+5f92e66 (`runs/release.rst`); they equal the record in `runs/signoff.csv` (`runs/signoff.rst`,
+commit 24cba27, the same layout inputs) unless another run is named.
 
 | Target | Specification | Measured |
 |---|---|---|
@@ -37,12 +39,13 @@ the run, its commit and the report lines) unless another run is named.
 
 ## Status
 
-**SIGNOFF PASS** at the frozen outline: `signoff run signoff/anc_engine.toml --record` at commit
-24cba27 passed all 29 checks that apply and wrote the record `runs/signoff.csv`
-(`runs/signoff.rst`, with the earlier runs). `signoff/pending` is empty. The project's own checks
-(scan flush of all 16 chains, four-state runs, equivalence of the layout netlist, floorplan and
-spare-cell check, flow gates, figures at sign-off's RC corners, hand-off views and their
-correlation with flat timing, pin table, each with its faults) pass in CI.
+**SIGNOFF PASS**, release 1.0 at commit 5f92e66: `make signoff SIGNOFF_FLAGS=--release` on a
+clean clone ran `signoff run signoff/anc_engine.toml --release`, which passed all 30 checks
+that apply (the record check among them), and then every project check (figures at both RC
+corners, the views' check and correlation, floorplan and spare-cell check, scan flush,
+four-state runs, equivalence, mutant proofs). `signoff/pending` is empty. The record
+`runs/signoff.csv` comes from the whole run with `--record` at 24cba27 (`runs/signoff.rst`).
+CI runs the project checks and their faults at every landing.
 
 Since the previous record the layout carries 185 groups of spare cells for metal-only changes
 (doc/plan.rst, Spare cells; runs/spare_cells.rst), and the clock-tree stage buffers every input
@@ -53,8 +56,10 @@ global route has no overflow.
 Open items and limits of what was checked:
 
 - The kit's extra DRC rules and the density rules are not part of the sign-off configuration
-  (`[decks] extra_rules = false`, as a release of over 10,000 cells runs); what was run with
-  them is in runs/drc_extra.rst.
+  (`[decks] extra_rules = false`, as a release of over 10,000 cells runs). Run by hand with the
+  extra rules, `signoff run --only drc` found no marker in 7,271 s on the layout of b8800cc; one
+  rule (Act.c over the band's merged diffusion, which the SRAMs' memory layer brings about)
+  takes most of that time (runs/drc_extra.rst). The density rules were not run.
 - The SRAM timing comes from the kit's Liberty views at each corner; the macros are black boxes
   in DRC and LVS.
 - The `rtl` check rests on 20,000 random cycles for 544 of 56,005 compare points inside the lane
