@@ -20,28 +20,31 @@ Layout                      Wall    Peak    Verdict              Markers
 =========================== ======= ======= ==================== ========================
 b8800cc (the layout signed  7,271 s 6.5 GB  drc 3 of 3 passed    0 in every part
 off before the spare cells)
-24cba27 (spare cells, port  below   below   below                below
-buffers)
+24cba27 (spare cells, port  6,912 s 6.2 GB  drc 3 of 3 passed    0 in every part
+buffers), as released
 =========================== ======= ======= ==================== ========================
 
 The sign-off cuts the extra deck into six copies, each with some rules and the layers that
 those use, and runs each on one core in flat mode beside the main rules' three parts. Times of
-the first run (``completed in`` of each part's log):
+both runs (``completed in`` of each part's log):
 
-======= ================================================================== =========
-Part    Rules                                                              Time
-======= ================================================================== =========
-extra0  front end: NW, PWB, NBL, Act, AFil, TGO, Gat, GFil, pSD, Cnt,       6,897 s
+======= ================================================================ ======== ========
+Part    Rules                                                            b8800cc  24cba27
+======= ================================================================ ======== ========
+extra0  front end: NW, PWB, NBL, Act, AFil, TGO, Gat, GFil, pSD, Cnt,     6,897 s  6,599 s
         CntB, Sal, resistors, devices, MIM, Pad, Seal, LBE (179 outputs)
-extra1  back end                                                           629 s
-extra2  back end                                                           1,796 s
-extra3  back end                                                           1,584 s
-extra4  back end                                                           2,431 s
-extra5  back end and slits                                                 663 s
-front   main rules, front end                                              542 s
-back    main rules, back end                                               573 s
-wells   main rules, wells                                                  323 s
-======= ================================================================== =========
+extra1  back end                                                         629 s    400 s
+extra2  back end                                                         1,796 s  1,206 s
+extra3  back end                                                         1,584 s  1,245 s
+extra4  back end                                                         2,431 s  1,794 s
+extra5  back end and slits                                               663 s    637 s
+front   main rules, front end                                            542 s    565 s
+back    main rules, back end                                             573 s    609 s
+wells   main rules, wells                                                323 s    302 s
+======= ================================================================ ======== ========
+
+The back-end parts ran shorter in the second run. The machine's load differed between the two
+runs, and the difference was not looked into further.
 
 ::
 
@@ -77,9 +80,11 @@ cannot avoid the trigger, since the layer belongs to the kit's macros. No change
 Second run
 ==========
 
-The same run on the layout of this release, 24cba27, was started once that layout was final. Its
-result is given here when it has finished; until then only the first run above stands for the
-extra rules.
+The same run on the GDS of ``make final`` at 24cba27, whose layout inputs are those of the
+release, passed as well, with no marker in any part, in 6,912 s::
+
+    PASS  drc          3 of 3 items passed, 6907 s
+            note: density was not checked
 
 Not checked
 ===========

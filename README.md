@@ -34,7 +34,7 @@ commit 24cba27, the same layout inputs) unless another run is named.
 | Register file | one region, single-cycle read and write paths | 256,288 um2 of cells in a 448,883 um2 region; worst read-port slack +4.771 ns at slow on maximum RC (+5.049 ns on the flow's nominal extraction) (`make reports`) |
 | Memory clock lead | 0.5 to 0.8 ns ahead of the capture registers | 0.625 to 0.714 ns at slow on maximum RC (0.551 to 0.643 ns nominal); memory pins within 0.041 ns (`make reports`) |
 | Global route | no overflow before detailed route | 0 gcell edges over the adjusted capacity (`make final`, `5_grt.log`) |
-| DRC, LVS | clean | DRC markers: 0 (kit's main rules); LVS clean; the extra rules in runs/drc_extra.rst |
+| DRC, LVS | clean | DRC markers: 0 (kit's main rules); LVS clean; 0 markers with the kit's extra rules too, run by hand (runs/drc_extra.rst) |
 | Hand-off views | GDS, LEF, Liberty at both corners, netlist, SPEF, SDC | a Liberty model per mode and corner; 45 of 45 items of `make check-views`; every port's model within 10 ps or 2% of flat timing (`make views-correlation`, runs/views.rst) |
 
 ## Status
@@ -57,9 +57,10 @@ Open items and limits of what was checked:
 
 - The kit's extra DRC rules and the density rules are not part of the sign-off configuration
   (`[decks] extra_rules = false`, as a release of over 10,000 cells runs). Run by hand with the
-  extra rules, `signoff run --only drc` found no marker in 7,271 s on the layout of b8800cc; one
-  rule (Act.c over the band's merged diffusion, which the SRAMs' memory layer brings about)
-  takes most of that time (runs/drc_extra.rst). The density rules were not run.
+  extra rules, `signoff run --only drc` found no marker on the release's layout (24cba27,
+  6,912 s) nor on that of b8800cc; one rule (Act.c over the band's merged diffusion, which the
+  SRAMs' memory layer brings about) takes most of that time (runs/drc_extra.rst). The density
+  rules were not run.
 - The SRAM timing comes from the kit's Liberty views at each corner; the macros are black boxes
   in DRC and LVS.
 - The `rtl` check rests on 20,000 random cycles for 544 of 56,005 compare points inside the lane
