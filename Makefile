@@ -299,3 +299,4 @@ clean-layout:
 include tests/checks.mk
 include flow/docs.mk
 include tests/formal.mk
+include eco/eco1/eco.mk
