@@ -1,0 +1,95 @@
+include = ["signoff/anc_engine_eco1.limits.toml", "signoff/anc_engine.power.toml"]
+design = "build/eco1/design.json"
+patience = 4
+
+# ECO 1 is signed off on its patched sources (make eco1-src) and its metal-only layout
+[files]
+synth = "build/eco1/synth/anc_engine.v"
+def = "build/eco1/final/anc_engine.def"
+gds = "build/eco1/final/anc_engine.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["build/eco1/src/constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["build/eco1/src/constraints/shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flip-flops are swapped for scan flip-flops after the floorplan and stitched by location after global placement"
+
+# RESET
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous reset input, released through the two-stage synchronizer u_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizer so the tester controls reset directly"
+
+# POWER
+[power]
+workload = "test=workload"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
+
+# DECKS
+[decks]
+extra_rules = false
+
+# FROZEN BASE
+# Release 1.0 rebuilt from this checkout. Only the patch's nets change, on the layers that are
+# not listed here.
+[frozen]
+start = "build/anc_engine/final/anc_engine.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1"]
+reason = "ECO 1 is a metal-only change through the spare cells"
+
+# ECO TARGETS
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# FROZEN OUTLINE
+[[goal]]
+figure = "die_width_um"
+min = 4520.15
+max = 4520.17
+
+[[goal]]
+figure = "die_height_um"
+min = 1417.49
+max = 1417.51
