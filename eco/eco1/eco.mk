@@ -17,7 +17,7 @@ $(ECO1_DESIGN): $(ECO1_SOURCES) $(ECO1_PATCHES) eco/eco1/design_json.py
 	mkdir -p $(ECO1_SRC)
 	cp --parents $(ECO1_SOURCES) $(ECO1_SRC)/
 	for patch in $(ECO1_PATCHES); do patch -d $(ECO1_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
-	python3 eco/eco1/design_json.py design.json $(ECO1_SRC) > $@
+	python3 eco/eco1/design_json.py $(ECO1_SRC)/design.json $(ECO1_SRC) > $@
 
 # SYNTHESIS OF THE PATCHED RTL
 ECO1_SYNTH_DIR := $(ECO1)/synth
