@@ -83,6 +83,12 @@ max = 0
 figure = "cells_moved"
 max = 0
 
+# The patch's own nets: the spare's output, the two nets that gain its inputs, the old next state
+# that loses the register's D pin, and the tie net that loses the spare's inputs
+[[goal]]
+figure = "nets_rerouted"
+max = 5
+
 # FROZEN OUTLINE
 [[goal]]
 figure = "die_width_um"

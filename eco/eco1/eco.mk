@@ -30,3 +30,57 @@ $(ECO1_SYNTH): DESIGN_FILES = $(shell python3 -c 'import json; print(" ".join(js
 $(ECO1_SYNTH): $(ECO1_DESIGN) tools/synth.tcl
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
+
+# RELEASE 1.0 DATABASE
+# Rebuilt in this tree from committed files, never in the patched copy: the base flow reads
+# constraints/ by relative path. Its DEF must match the digest recorded from a clean 1.0 build,
+# since the GDS header carries a time stamp. The digest was written by sha256sum from a build of
+# release 1.0 (commit 5f92e66) in a clean checkout, and a second clean build gave the same.
+ECO1_LAYOUT := $(ECO1)/layout
+ECO1_FINAL := $(ECO1)/final
+ECO1_BASE_DIGEST := runs/release_1_0_def.sha256
+
+.PHONY: eco1-base eco1-layout
+
+eco1-base: $(ECO1_LAYOUT)/base.ok
+
+$(ECO1_LAYOUT)/base.ok: $(FINAL)/$(DESIGN_TOP).def $(ECO1_BASE_DIGEST)
+	mkdir -p $(ECO1_LAYOUT)
+	sha256sum --check $(ECO1_BASE_DIGEST) || { echo "eco1: $(FINAL)/$(DESIGN_TOP).def is not the DEF of release 1.0"; exit 1; }
+	touch $@
+
+# FUNCTIONAL PATCH
+$(ECO1_LAYOUT)/1_patch.def: $(ECO1_LAYOUT)/base.ok eco/eco1/functional.tcl
+	ECO_BASE_DB=$(LAYOUT)/7_eco.odb ECO_STAGE_DB=$(ECO1_LAYOUT)/1_patch.odb ECO_STAGE_DEF=$@ \
+		ECO_PATCH_NETS=$(ECO1_LAYOUT)/patch_nets.txt ECO_SPARES=$(ECO1_LAYOUT)/spares.txt \
+		$(PNR_RUN) eco/eco1/functional.tcl > $(ECO1_LAYOUT)/1_patch.log 2>&1 || (tail -20 $(ECO1_LAYOUT)/1_patch.log; exit 1)
+	cat $(ECO1_LAYOUT)/spares.txt
+
+# ROUTE OF THE PATCH NETS
+# The scratch session's DEF is taken only with no router DRC marker and no antenna violation.
+$(ECO1_LAYOUT)/2_route.def: $(ECO1_LAYOUT)/1_patch.def eco/eco1/route.tcl
+	rm -f $(ECO1_LAYOUT)/route_drc.rpt $(ECO1_LAYOUT)/antennas.rpt
+	ECO_STAGE_DEF=$< ECO_PATCH_NETS=$(ECO1_LAYOUT)/patch_nets.txt ECO_ROUTED_DEF=$@.tmp \
+		ECO_ROUTE_DRC=$(ECO1_LAYOUT)/route_drc.rpt ECO_ANTENNAS=$(ECO1_LAYOUT)/antennas.rpt \
+		$(PNR_RUN) eco/eco1/route.tcl > $(ECO1_LAYOUT)/2_route.log 2>&1 || (tail -20 $(ECO1_LAYOUT)/2_route.log; exit 1)
+	@test -f $(ECO1_LAYOUT)/route_drc.rpt && ! grep -q "violation type" $(ECO1_LAYOUT)/route_drc.rpt \
+		|| { echo "eco1: router DRC markers, or no report, in $(ECO1_LAYOUT)/route_drc.rpt"; exit 1; }
+	@test -f $(ECO1_LAYOUT)/antennas.rpt && test ! -s $(ECO1_LAYOUT)/antennas.rpt \
+		|| { echo "eco1: antenna violations, or no report, in $(ECO1_LAYOUT)/antennas.rpt"; exit 1; }
+	mv $@.tmp $@
+
+# FINAL DEF, DATABASE AND GDS
+eco1-layout: $(ECO1_FINAL)/$(DESIGN_TOP).gds $(ECO1_LAYOUT)/eco1.odb
+
+$(ECO1_FINAL)/$(DESIGN_TOP).def: $(ECO1_LAYOUT)/1_patch.def $(ECO1_LAYOUT)/2_route.def eco/eco1/splice_def.py
+	mkdir -p $(ECO1_FINAL)
+	python3 eco/eco1/splice_def.py $(ECO1_LAYOUT)/1_patch.def $(ECO1_LAYOUT)/2_route.def $(ECO1_LAYOUT)/patch_nets.txt $@
+
+$(ECO1_LAYOUT)/eco1.odb: $(ECO1_FINAL)/$(DESIGN_TOP).def eco/eco1/read_def.tcl
+	ECO_FINAL_DEF=$< ECO_FINAL_DB=$@ $(PNR_RUN) eco/eco1/read_def.tcl > $(ECO1_LAYOUT)/3_read_def.log 2>&1 \
+		|| (tail -20 $(ECO1_LAYOUT)/3_read_def.log; exit 1)
+
+$(ECO1_FINAL)/$(DESIGN_TOP).gds: $(ECO1_FINAL)/$(DESIGN_TOP).def flow/stream_gds.py
+	$(PYTHON_EXE) flow/stream_gds.py $(FLOW_PLATFORM)/sg13g2.lyt $< $@ $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) -- $(CELL_GDS) \
+		> $(ECO1_FINAL)/stream.log 2>&1 || (tail -20 $(ECO1_FINAL)/stream.log; exit 1)
+	cat $(ECO1_FINAL)/stream.log
