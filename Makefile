@@ -257,7 +257,8 @@ check-flow-faults: $(LAYOUT)/7_eco.odb $(FINAL)/$(DESIGN_TOP).def $(PARASITICS)/
 	test ! -e $(FAULTS)/final/$(DESIGN_TOP).def
 	@echo "check-flow-faults: each flow check failed on its fault"
 
-# The sign-off command, then every project check that it does not make. SIGNOFF_FLAGS passes
+# The sign-off command, then every project check that it does not make, for release 1.0 and then
+# for ECO 1 (eco/eco1/eco.mk). SIGNOFF_FLAGS passes
 # --release for a release, which holds the figures to runs/signoff.csv, or --record in a run of
 # its own, which writes them.
 SIGNOFF_FLAGS :=
@@ -267,7 +268,8 @@ signoff: $(FINAL)/$(DESIGN_TOP).gds
 	status=0; signoff run signoff/$(DESIGN_TOP).toml $(SIGNOFF_FLAGS) --out build/signoff || status=1; \
 	for check in $(PROJECT_CHECKS); do \
 		$(MAKE) $$check > build/signoff_$$check.log 2>&1 && echo "PASS $$check" || { echo "FAIL $$check (build/signoff_$$check.log)"; status=1; }; \
-	done; exit $$status
+	done; \
+	$(MAKE) eco1-signoff || status=1; exit $$status
 
 # CHECKS
 early: $(LAYOUT)/3_place.def

@@ -326,6 +326,40 @@ RTL freeze
 The RTL is frozen at commit 83c84ea. A later RTL change needs a reason from a sign-off report, a
 review or a failing test, named in its commit message, and the same review as the plan.
 
+ECO 1
+=====
+
+Release 1.0 (commit 5f92e66) is signed off, so later changes are made as after tape-out: the
+base layers stay those of release 1.0 and the function changes through the spare cells and the
+metal and via layers only.
+
+ECO 1 answers a change request. A committed FRAME whose mic beats are missing, the case that
+MIC_ERRORS counts, also clears CTRL.adapt_en in the same cycle, so that a microphone fault stops
+adaptation until the host writes CTRL again. CTRL.leak_en, MU, LAMBDA, the counters and the
+handling of the faulty frame are unchanged, and the clear wins over a register write in the
+same cycle (such a write cannot occur, since REG_WRITE is decoded only between packets). The
+RTL change is in ``ing_stream`` alone (eco/eco1/rtl.patch), and synthesis of the patched RTL
+changes only the next state of ``ctrl[0]``, to NOR2(complement of the old next state,
+count_mic_error).
+
+The release's sources stay as they are, so that make rebuilds its database unchanged, and ECO 1
+lives in eco/eco1/:
+
+- Patches of the RTL, the model, the testbench, the interface document and the shift-mode
+  constraints, which ``make eco1-src`` applies to a copy in build/eco1/src.
+- ``make eco1-layout`` rebuilds release 1.0 in this tree, holds its DEF to the digest in
+  runs/release_1_0_def.sha256, connects one spare NOR2 (eco/eco1/functional.tcl), routes the
+  patch's five nets in a scratch session in which every other net is held as fixed special
+  wiring (eco/eco1/route.tcl), and splices that wiring into the patched DEF
+  (eco/eco1/splice_def.py).
+- signoff/anc_engine_eco1.toml signs it off against the patched RTL, with a ``[frozen]`` table
+  on the release's DEF and goals of no cell added, removed, resized or moved and five nets
+  rerouted.
+
+The patch's nets had their wires on Metal1 to Metal3 before the change, so these layers and Via1
+and Via2 change whatever route is chosen. The new wiring is held to the same layers, and Via3 to
+TopMetal1 stay as in release 1.0.
+
 Size
 ====
 
