@@ -30,3 +30,85 @@ $(ECO1_SYNTH): DESIGN_FILES = $(shell python3 -c 'import json; print(" ".join(js
 $(ECO1_SYNTH): $(ECO1_DESIGN) tools/synth.tcl
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
+
+# ECO 1 VIEWS
+# The hand-off views of ECO 1, as make views writes the release's, from the ECO's database, DEF
+# and GDS and from its own constraints, so that the shift models carry the arcs of scan_en.
+ECO1_DB := $(ECO1)/layout/eco1.odb
+ECO1_DEF := $(ECO1)/final/$(DESIGN_TOP).def
+ECO1_GDS := $(ECO1)/final/$(DESIGN_TOP).gds
+ECO1_CONSTRAINTS := $(ECO1_SRC)/constraints
+ECO1_PARASITICS := $(ECO1)/parasitics
+ECO1_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(ECO1_PARASITICS)/$(DESIGN_TOP)_$(corner).spef)
+
+.PHONY: eco1-parasitics eco1-scan-enable eco1-scan-enable-faults eco1-force
+
+# The inputs may be named on the command line, so a change of name must also rebuild what
+# was made from the others.
+ECO1_INPUTS := $(ECO1)/inputs.txt
+$(ECO1_INPUTS): eco1-force
+	mkdir -p $(@D)
+	echo "$(ECO1_DB) $(ECO1_DEF) $(ECO1_GDS)" > $@.tmp
+	cmp -s $@.tmp $@ && rm $@.tmp || mv $@.tmp $@
+
+# PARASITICS
+eco1-parasitics: $(ECO1_SPEFS)
+$(ECO1_PARASITICS)/$(DESIGN_TOP)_slow.spef: CAP_SCALE := $(SLOW_CAP_SCALE)
+$(ECO1_PARASITICS)/$(DESIGN_TOP)_fast.spef: CAP_SCALE := $(FAST_CAP_SCALE)
+
+$(ECO1_PARASITICS)/$(DESIGN_TOP)_typical.spef: $(ECO1_DB) $(ECO1_INPUTS) flow/corner_parasitics.tcl
+	mkdir -p $(@D)
+	PARASITICS_DB=$(ECO1_DB) PARASITICS_SPEF=$@ $(PNR_RUN) flow/corner_parasitics.tcl > $(@D)/extract.log 2>&1 \
+		|| (tail -20 $(@D)/extract.log; exit 1)
+
+$(ECO1_SPEFS): $(ECO1_PARASITICS)/$(DESIGN_TOP)_%.spef: $(ECO1_PARASITICS)/$(DESIGN_TOP)_typical.spef
+	@test "$$(grep -c '^\*C_UNIT 1 PF$$' $<)" -eq 1 || { echo "eco1-parasitics: no single line '*C_UNIT 1 PF' in $<"; exit 1; }
+	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT $(CAP_SCALE) PF/' $< > $@.tmp
+	mv $@.tmp $@
+
+# SCAN ENABLE IN SHIFT MODE
+# scan_en to every scan flip-flop and clock gate on ECO 1's shift constraints: setup at slow and
+# hold at fast, one corner a session on the corner's SPEF. A negative slack, an untimed endpoint,
+# a slew over its limit or a figure missing from a corner's report fails.
+ECO1_SCAN_ENABLE := $(ECO1)/scan_enable
+SCAN_ENABLE_FIGURES := network_buffers network_inverters network_depth network_furthest_pin endpoints_flip_flops \
+	endpoints_clock_gates endpoints_other slew_max_ns slew_pins_over_limit network_delay_max_ns
+
+# $(call scan_enable,SDC FILES,FOLDER) leaves FOLDER/slow.txt and FOLDER/fast.txt with their logs.
+scan_enable = (status=0; for corner in slow fast; do \
+	check=$$(test $$corner = slow && echo setup || echo hold); \
+	rm -f $(2)/$$corner.txt; \
+	SCAN_ENABLE_DB=$(ECO1_DB) SCAN_ENABLE_CORNER=$$corner SCAN_ENABLE_SPEF=$(ECO1_PARASITICS)/$(DESIGN_TOP)_$$corner.spef \
+		SCAN_ENABLE_SDC="$(1)" SCAN_ENABLE_REPORT=$(2)/$$corner.txt $(PNR_RUN) eco/eco1/scan_enable.tcl \
+		> $(2)/$$corner.log 2>&1 || { grep -h "^FAIL\|rror" $(2)/$$corner.log; status=1; }; \
+	for name in $(SCAN_ENABLE_FIGURES) $${check}_rise_endpoints $${check}_fall_endpoints $${check}_slack_ns; do \
+		grep -q "^$$name " $(2)/$$corner.txt 2>/dev/null || { echo "FAIL scan enable: no $$name in $(2)/$$corner.txt"; status=1; }; \
+	done; \
+	awk '$$1 ~ /_slack_ns$$/ && $$2 < 0 {print "FAIL scan enable: " $$1 " " $$2 " in " FILENAME; bad = 1} END {exit bad}' \
+		$(2)/$$corner.txt 2>/dev/null || status=1; \
+done; exit $$status)
+
+eco1-scan-enable: $(ECO1_DB) $(ECO1_SPEFS) $(ECO1_DESIGN) eco/eco1/scan_enable.tcl
+	rm -rf $(ECO1_SCAN_ENABLE)
+	mkdir -p $(ECO1_SCAN_ENABLE)
+	$(call scan_enable,$(ECO1_CONSTRAINTS)/shift.sdc,$(ECO1_SCAN_ENABLE)) > $(ECO1_SCAN_ENABLE)/check.log 2>&1; \
+		status=$$?; grep -hv "^#" $(ECO1_SCAN_ENABLE)/slow.txt $(ECO1_SCAN_ENABLE)/fast.txt 2>/dev/null; \
+		cat $(ECO1_SCAN_ENABLE)/check.log; \
+		test $$status -eq 0 && echo "eco1-scan-enable: PASS" || echo "eco1-scan-enable: FAIL"; exit $$status
+
+# The check must fail on a tester budget that scan_en cannot meet, late at slow and early at
+# fast, and on the release's shift constraints, which hold scan_en and so time no path from it.
+ECO1_SCAN_FAULTS := $(ECO1)/scan_enable_faults
+eco1-scan-enable-faults: $(ECO1_DB) $(ECO1_SPEFS) $(ECO1_DESIGN) eco/eco1/scan_enable.tcl tests/cases/scan_enable_tight.sdc
+	rm -rf $(ECO1_SCAN_FAULTS)
+	mkdir -p $(ECO1_SCAN_FAULTS)/tight $(ECO1_SCAN_FAULTS)/held
+	! $(call scan_enable,$(ECO1_CONSTRAINTS)/shift.sdc tests/cases/scan_enable_tight.sdc,$(ECO1_SCAN_FAULTS)/tight) \
+		> $(ECO1_SCAN_FAULTS)/tight/check.log 2>&1
+	grep -h "^FAIL" $(ECO1_SCAN_FAULTS)/tight/check.log
+	grep -q "^FAIL scan enable: setup slack -.* from a" $(ECO1_SCAN_FAULTS)/tight/check.log
+	grep -q "^FAIL scan enable: hold slack -.* from a" $(ECO1_SCAN_FAULTS)/tight/check.log
+	! $(call scan_enable,constraints/shift.sdc,$(ECO1_SCAN_FAULTS)/held) > $(ECO1_SCAN_FAULTS)/held/check.log 2>&1
+	grep -h "^FAIL" $(ECO1_SCAN_FAULTS)/held/check.log
+	grep -q "^FAIL scan enable: \([0-9]*\) of \1 endpoints without a setup check" $(ECO1_SCAN_FAULTS)/held/check.log
+	grep -q "^FAIL scan enable: no setup_slack_ns in" $(ECO1_SCAN_FAULTS)/held/check.log
+	@echo "eco1-scan-enable-faults: the tight budget and the held scan_en both failed"
