@@ -12,12 +12,13 @@ read_spef $::env(VIEWS_SPEF)
 
 # The chip drives clk_core with its own tree, so the mode's driving cell is kept on the data
 # inputs only. A model written with a driver on the clock port carries its delay in every arc.
-set handle [open constraints/$mode.sdc]
+set constraints [expr {[info exists ::env(CONSTRAINTS_DIR)] ? $::env(CONSTRAINTS_DIR) : "constraints"}]
+set handle [open $constraints/$mode.sdc]
 set sdc [read $handle]
 close $handle
 set drivers [regsub -all -line {^(set_driving_cell .*)\[all_inputs\]$} $sdc {\1[all_inputs -no_clocks]} sdc]
 if {$drivers != 1} {
-    error "views: constraints/$mode.sdc has $drivers set_driving_cell lines on \[all_inputs\], expected one"
+    error "views: $constraints/$mode.sdc has $drivers set_driving_cell lines on \[all_inputs\], expected one"
 }
 file mkdir $::env(VIEWS_WORK)
 set handle [open $::env(VIEWS_WORK)/${mode}_no_clock_driver.sdc w]

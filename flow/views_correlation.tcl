@@ -16,7 +16,8 @@ if {$kind eq "flat"} {
     read_db $::env(CORRELATION_DB)
     read_spef $::env(CORRELATION_SPEF)
     set ::clock_tree_built 1
-    read_sdc constraints/$mode.sdc
+    set constraints [expr {[info exists ::env(CONSTRAINTS_DIR)] ? $::env(CONSTRAINTS_DIR) : "constraints"}]
+    read_sdc $constraints/$mode.sdc
 
     # The port budgets count from the clock arrival at a register chosen by at_mean_arrival.
     # The wrapper has no such pin, so its arrivals are kept for it as numbers.

@@ -7,11 +7,17 @@ set commit [lindex $argv 2]
 set modes {func shift}
 set corners {slow fast}
 
-set rows [list [list $top.gds all all "make final (flow/stream_gds.py, the final DEF with the cells' layouts)"]]
+# Makers of the GDS and the SPEF files, which an ECO's views take from its own layout
+set gds_maker [expr {[info exists ::env(VIEWS_GDS_MAKER)] ? $::env(VIEWS_GDS_MAKER)
+    : "make final (flow/stream_gds.py, the final DEF with the cells' layouts)"}]
+set spef_maker [expr {[info exists ::env(VIEWS_SPEF_MAKER)] ? $::env(VIEWS_SPEF_MAKER)
+    : "make parasitics (sign-off's extraction of layout/7_eco.odb)"}]
+
+set rows [list [list $top.gds all all $gds_maker]]
 lappend rows [list $top.lef all all "flow/views_common.tcl (write_abstract_lef, with the pins' antenna data)"]
 lappend rows [list $top.v all all "flow/views_common.tcl (write_verilog, fill cells left out)"]
 foreach corner $corners {
-    lappend rows [list ${top}_$corner.spef all $corner "make parasitics (sign-off's extraction of layout/7_eco.odb)"]
+    lappend rows [list ${top}_$corner.spef all $corner $spef_maker]
 }
 foreach mode $modes {
     lappend rows [list ${top}_$mode.sdc $mode all "flow/views_sdc.tcl (write_sdc, port budgets resolved at slow)"]

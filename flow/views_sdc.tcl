@@ -7,5 +7,6 @@ foreach lib $::env(SLOW_LIBS) {
 }
 read_spef $::env(VIEWS_SPEF)
 set ::clock_tree_built 1
-read_sdc constraints/$::env(VIEWS_MODE).sdc
+set constraints [expr {[info exists ::env(CONSTRAINTS_DIR)] ? $::env(CONSTRAINTS_DIR) : "constraints"}]
+read_sdc $constraints/$::env(VIEWS_MODE).sdc
 write_sdc -no_timestamp $::env(VIEWS_DIR)/$::env(DESIGN_TOP)_$::env(VIEWS_MODE).sdc

@@ -38,10 +38,16 @@ ECO1_DB := $(ECO1)/layout/eco1.odb
 ECO1_DEF := $(ECO1)/final/$(DESIGN_TOP).def
 ECO1_GDS := $(ECO1)/final/$(DESIGN_TOP).gds
 ECO1_CONSTRAINTS := $(ECO1_SRC)/constraints
+ECO1_VIEWS := $(ECO1)/views
+ECO1_VIEWS_WORK := $(ECO1)/views_work
 ECO1_PARASITICS := $(ECO1)/parasitics
 ECO1_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(ECO1_PARASITICS)/$(DESIGN_TOP)_$(corner).spef)
+ECO1_CORRELATION := $(ECO1)/views_correlation
+ECO1_VIEWS_CHECK := $(ECO1)/views_check
+ECO1_PIN_TABLE := $(ECO1)/pin_table.rst
 
-.PHONY: eco1-parasitics eco1-scan-enable eco1-scan-enable-faults eco1-force
+.PHONY: eco1-parasitics eco1-views eco1-check-views eco1-views-correlation eco1-pin-table eco1-pin-table-faults \
+	eco1-scan-enable eco1-scan-enable-faults eco1-force
 
 # The inputs may be named on the command line, so a change of name must also rebuild what
 # was made from the others.
@@ -65,6 +71,81 @@ $(ECO1_SPEFS): $(ECO1_PARASITICS)/$(DESIGN_TOP)_%.spef: $(ECO1_PARASITICS)/$(DES
 	@test "$$(grep -c '^\*C_UNIT 1 PF$$' $<)" -eq 1 || { echo "eco1-parasitics: no single line '*C_UNIT 1 PF' in $<"; exit 1; }
 	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT $(CAP_SCALE) PF/' $< > $@.tmp
 	mv $@.tmp $@
+
+# VIEWS
+eco1-views: $(ECO1_DB) $(ECO1_GDS) $(ECO1_SPEFS) $(ECO1_DESIGN) flow/views.tcl flow/views_common.tcl \
+		flow/views_sdc.tcl flow/views_manifest.tcl
+	rm -rf $(ECO1_VIEWS)
+	mkdir -p $(ECO1_VIEWS) $(ECO1_VIEWS_WORK)
+	cp $(ECO1_GDS) $(ECO1_SPEFS) $(ECO1_VIEWS)/
+	for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+		VIEWS_DB=$(ECO1_DB) VIEWS_DIR=$(ECO1_VIEWS) VIEWS_WORK=$(ECO1_VIEWS_WORK) VIEWS_MODE=$$mode VIEWS_CORNER=$$corner \
+			VIEWS_SPEF=$(ECO1_PARASITICS)/$(DESIGN_TOP)_$$corner.spef CONSTRAINTS_DIR=$(ECO1_CONSTRAINTS) \
+			$(PNR_RUN) flow/views.tcl > $(ECO1_VIEWS_WORK)/model_$${mode}_$$corner.log 2>&1 \
+			|| { tail -20 $(ECO1_VIEWS_WORK)/model_$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	VIEWS_DB=$(ECO1_DB) VIEWS_DIR=$(ECO1_VIEWS) $(PNR_RUN) flow/views_common.tcl > $(ECO1_VIEWS_WORK)/common.log 2>&1 \
+		|| { tail -20 $(ECO1_VIEWS_WORK)/common.log; exit 1; }
+	for mode in $(VIEW_MODES); do \
+		VIEWS_DB=$(ECO1_DB) VIEWS_DIR=$(ECO1_VIEWS) VIEWS_MODE=$$mode VIEWS_SPEF=$(ECO1_PARASITICS)/$(DESIGN_TOP)_slow.spef \
+			CONSTRAINTS_DIR=$(ECO1_CONSTRAINTS) $(PNR_RUN) flow/views_sdc.tcl > $(ECO1_VIEWS_WORK)/sdc_$$mode.log 2>&1 \
+			|| { tail -20 $(ECO1_VIEWS_WORK)/sdc_$$mode.log; exit 1; }; \
+	done
+	VIEWS_GDS_MAKER="ECO 1 layout ($(ECO1_GDS))" \
+		VIEWS_SPEF_MAKER="make eco1-parasitics (sign-off's extraction of $(notdir $(ECO1_DB)))" \
+		tclsh flow/views_manifest.tcl $(ECO1_VIEWS) $(DESIGN_TOP) $$(git describe --always --dirty 2>/dev/null || echo "no-git")
+	cat $(ECO1_VIEWS)/manifest.txt
+
+# CHECK AND CORRELATION
+eco1-check-views: eco1-views $(ECO1_DEF)
+	$(call read_sdc_views,$(ECO1_VIEWS),$(ECO1_VIEWS_CHECK))
+	$(PYTHON_EXE) -B tests/views/check_views.py $(ECO1_VIEWS) $(ECO1_DEF) $(ECO1_VIEWS_CHECK) \
+		$(firstword $(SLOW_LIBS)) $(firstword $(FAST_LIBS)) $(CELL_LEF) $(MACRO_LEFS) > $(ECO1_VIEWS_CHECK)/check_views.log 2>&1; \
+		status=$$?; cat $(ECO1_VIEWS_CHECK)/check_views.log; exit $$status
+
+$(ECO1_CORRELATION)/flat.done: $(ECO1_DB) $(ECO1_INPUTS) $(ECO1_SPEFS) $(ECO1_DESIGN) flow/views_correlation.tcl
+	rm -rf $(ECO1_CORRELATION)
+	mkdir -p $(ECO1_CORRELATION)
+	for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+		CORRELATION_MODE=$$mode CORRELATION_CORNER=$$corner CORRELATION_KIND=flat CORRELATION_DIR=$(ECO1_CORRELATION) \
+			CORRELATION_DB=$(ECO1_DB) CORRELATION_SPEF=$(ECO1_PARASITICS)/$(DESIGN_TOP)_$$corner.spef \
+			CONSTRAINTS_DIR=$(ECO1_CONSTRAINTS) $(PNR_RUN) flow/views_correlation.tcl \
+			> $(ECO1_CORRELATION)/$${mode}_$${corner}_flat.log 2>&1 \
+			|| { tail -20 $(ECO1_CORRELATION)/$${mode}_$${corner}_flat.log; exit 1; }; \
+	done; done
+	touch $@
+
+eco1-views-correlation: VIEWS = $(ECO1_VIEWS)
+eco1-views-correlation: eco1-views $(ECO1_CORRELATION)/flat.done tests/views/correlate.py
+	$(call correlate_views,$(ECO1_VIEWS),$(ECO1_CORRELATION)) > $(ECO1_CORRELATION)/correlation.log 2>&1; \
+		status=$$?; cat $(ECO1_CORRELATION)/correlation.log; exit $$status
+
+# PIN TABLE
+# Written from the ECO's database and held to the release's table, all but the line that names
+# the database and the commit.
+pin_table_body = sed -e '3s/database .* of$$/database DATABASE of/' -e '4s/^.*\. The die/RUN. The die/' $(1) > $(2)
+
+eco1-pin-table: $(ECO1_DB) $(ECO1_INPUTS) flow/pin_table.tcl $(PIN_TABLE)
+	PIN_DB=$(ECO1_DB) PIN_TABLE=$(ECO1_PIN_TABLE) PIN_TABLE_RUN="commit $$(git describe --always --dirty)" \
+		$(PNR_RUN) flow/pin_table.tcl > $(ECO1)/pin_table.log 2>&1 || { grep -h "rror" $(ECO1)/pin_table.log; exit 1; }
+	$(call pin_table_body,$(PIN_TABLE),$(ECO1)/pin_table_release_body.rst)
+	$(call pin_table_body,$(ECO1_PIN_TABLE),$(ECO1)/pin_table_eco1_body.rst)
+	diff $(ECO1)/pin_table_release_body.rst $(ECO1)/pin_table_eco1_body.rst > $(ECO1)/pin_table.diff \
+		|| { head -20 $(ECO1)/pin_table.diff; echo "eco1-pin-table: $(ECO1_PIN_TABLE) differs from $(PIN_TABLE)"; exit 1; }
+	@echo "eco1-pin-table: the table of $(ECO1_DB) equals $(PIN_TABLE)"
+
+# The comparison must fail on a copy of the database with one pin moved.
+ECO1_PIN_FAULTS := $(ECO1)/pin_table_faults
+eco1-pin-table-faults: $(ECO1_DB) $(ECO1_INPUTS) flow/pin_table.tcl tests/cases/pin_moved.tcl
+	mkdir -p $(ECO1_PIN_FAULTS)
+	GOOD_DB=$(ECO1_DB) FAULT_DB=$(ECO1_PIN_FAULTS)/pin_moved.odb $(PNR_RUN) tests/cases/pin_moved.tcl \
+		> $(ECO1_PIN_FAULTS)/pin_moved.log 2>&1 || { tail -20 $(ECO1_PIN_FAULTS)/pin_moved.log; exit 1; }
+	! $(MAKE) -s eco1-pin-table ECO1=$(ECO1_PIN_FAULTS) ECO1_DB=$(ECO1_PIN_FAULTS)/pin_moved.odb \
+		> $(ECO1_PIN_FAULTS)/check.log 2>&1
+	cat $(ECO1_PIN_FAULTS)/check.log
+	grep -q "^> s_axis_tvalid .* 2671.68 " $(ECO1_PIN_FAULTS)/check.log
+	grep -q "eco1-pin-table: .* differs from $(PIN_TABLE)" $(ECO1_PIN_FAULTS)/check.log
+	@echo "eco1-pin-table-faults: the moved pin was found"
 
 # SCAN ENABLE IN SHIFT MODE
 # scan_en to every scan flip-flop and clock gate on ECO 1's shift constraints: setup at slow and
