@@ -178,7 +178,8 @@ eco1-scan-enable: $(ECO1_DB) $(ECO1_SPEFS) $(ECO1_DESIGN) eco/eco1/scan_enable.t
 		test $$status -eq 0 && echo "eco1-scan-enable: PASS" || echo "eco1-scan-enable: FAIL"; exit $$status
 
 # The check must fail on a tester budget that scan_en cannot meet, late at slow and early at
-# fast, and on the release's shift constraints, which hold scan_en and so time no path from it.
+# fast, on a slew limit that its network does not meet, and on the release's shift constraints,
+# which hold scan_en and so time no path from it.
 ECO1_SCAN_FAULTS := $(ECO1)/scan_enable_faults
 eco1-scan-enable-faults: $(ECO1_DB) $(ECO1_SPEFS) $(ECO1_DESIGN) eco/eco1/scan_enable.tcl tests/cases/scan_enable_tight.sdc
 	rm -rf $(ECO1_SCAN_FAULTS)
@@ -188,8 +189,9 @@ eco1-scan-enable-faults: $(ECO1_DB) $(ECO1_SPEFS) $(ECO1_DESIGN) eco/eco1/scan_e
 	grep -h "^FAIL" $(ECO1_SCAN_FAULTS)/tight/check.log
 	grep -q "^FAIL scan enable: setup slack -.* from a" $(ECO1_SCAN_FAULTS)/tight/check.log
 	grep -q "^FAIL scan enable: hold slack -.* from a" $(ECO1_SCAN_FAULTS)/tight/check.log
+	grep -q "^FAIL scan enable: slew over its limit at " $(ECO1_SCAN_FAULTS)/tight/check.log
 	! $(call scan_enable,constraints/shift.sdc,$(ECO1_SCAN_FAULTS)/held) > $(ECO1_SCAN_FAULTS)/held/check.log 2>&1
 	grep -h "^FAIL" $(ECO1_SCAN_FAULTS)/held/check.log
 	grep -q "^FAIL scan enable: \([0-9]*\) of \1 endpoints without a setup check" $(ECO1_SCAN_FAULTS)/held/check.log
 	grep -q "^FAIL scan enable: no setup_slack_ns in" $(ECO1_SCAN_FAULTS)/held/check.log
-	@echo "eco1-scan-enable-faults: the tight budget and the held scan_en both failed"
+	@echo "eco1-scan-enable-faults: the tight budget, the slew limit and the held scan_en each failed"
