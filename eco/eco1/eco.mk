@@ -49,8 +49,8 @@ ECO1_PIN_TABLE := $(ECO1)/pin_table.rst
 .PHONY: eco1-parasitics eco1-views eco1-check-views eco1-views-correlation eco1-pin-table eco1-pin-table-faults \
 	eco1-scan-enable eco1-scan-enable-faults eco1-force
 
-# The inputs may be named on the command line, so a change of name must also rebuild what
-# was made from the others.
+# The inputs can be named on the command line. Their names are kept in a file that changes only
+# with them, so that naming other inputs rebuilds what was made from the old ones.
 ECO1_INPUTS := $(ECO1)/inputs.txt
 $(ECO1_INPUTS): eco1-force
 	mkdir -p $(@D)
