@@ -102,12 +102,16 @@ eco1-equiv: $(ECO1_LAYOUT)/eco1.odb $(ECO1_DESIGN) tests/write_netlist.tcl tools
 
 eco1-equiv: DESIGN_FILES = $(ECO1_DESIGN_FILES)
 
-# The ECO netlist against the release's RTL must fail: the patch changes ctrl[0]'s next state.
-eco1-equiv-fault: $(ECO1_LAYOUT)/eco1.odb tests/write_netlist.tcl tools/equiv.sh
+# A copy of the ECO netlist in which two output register bits take each other's data must fail,
+# as the release's equiv-fault does.
+eco1-equiv-fault: $(ECO1_LAYOUT)/eco1.odb $(ECO1_DESIGN) tests/write_netlist.tcl tools/equiv.sh tests/cases/equiv_swap_data.tcl
 	rm -rf $(ECO1_CHECKS)/equiv_fault
 	$(call eco1_netlist,$(ECO1_CHECKS)/equiv_fault,1)
-	$(EQUIV_RUN) $(ECO1_CHECKS)/equiv_fault/run $(ECO1_CHECKS)/equiv_fault/netlist.v; test $$? -eq 1
-	@echo "eco1-equiv: the ECO netlist differs from the release 1.0 RTL"
+	tclsh tests/cases/equiv_swap_data.tcl $(ECO1_CHECKS)/equiv_fault/netlist.v $(ECO1_CHECKS)/equiv_fault/swapped.v
+	$(EQUIV_RUN) $(ECO1_CHECKS)/equiv_fault/run $(ECO1_CHECKS)/equiv_fault/swapped.v; test $$? -eq 1
+	@echo "eco1-equiv: the swapped data inputs were found not equivalent"
+
+eco1-equiv-fault: DESIGN_FILES = $(ECO1_DESIGN_FILES)
 
 eco1-xcheck: SIM_TOP := xcheck_tb
 eco1-xcheck: SIM_MODELS := $(KIT_CELLS)/sg13g2_udp.v $(KIT_CELLS)/sg13g2_stdcell.v
@@ -175,3 +179,167 @@ eco1-signoff: $(ECO1_FINAL)/$(DESIGN_TOP).gds $(ECO1_LAYOUT)/eco1.odb $(ECO1_SYN
 	for check in $(ECO1_PROJECT_CHECKS); do \
 		$(MAKE) $$check > build/signoff_$$check.log 2>&1 && echo "PASS $$check" || { echo "FAIL $$check (build/signoff_$$check.log)"; status=1; }; \
 	done; exit $$status
+
+# ECO 1 VIEWS
+# The hand-off views of ECO 1, as make views writes the release's, from the ECO's database, DEF
+# and GDS and from its own constraints, so that the shift models carry the arcs of scan_en.
+ECO1_DB := $(ECO1)/layout/eco1.odb
+ECO1_DEF := $(ECO1)/final/$(DESIGN_TOP).def
+ECO1_GDS := $(ECO1)/final/$(DESIGN_TOP).gds
+ECO1_CONSTRAINTS := $(ECO1_SRC)/constraints
+ECO1_VIEWS := $(ECO1)/views
+ECO1_VIEWS_WORK := $(ECO1)/views_work
+ECO1_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(ECO1_PARASITICS)/$(DESIGN_TOP)_$(corner).spef)
+ECO1_CORRELATION := $(ECO1)/views_correlation
+ECO1_VIEWS_CHECK := $(ECO1)/views_check
+ECO1_PIN_TABLE := $(ECO1)/pin_table.rst
+
+.PHONY: eco1-parasitics eco1-views eco1-check-views eco1-views-correlation eco1-pin-table eco1-pin-table-faults \
+	eco1-scan-enable eco1-scan-enable-faults eco1-force
+
+# The inputs can be named on the command line. Their names are kept in a file that changes only
+# with them, so that naming other inputs rebuilds what was made from the old ones.
+ECO1_INPUTS := $(ECO1)/inputs.txt
+$(ECO1_INPUTS): eco1-force
+	mkdir -p $(@D)
+	echo "$(ECO1_DB) $(ECO1_DEF) $(ECO1_GDS)" > $@.tmp
+	cmp -s $@.tmp $@ && rm $@.tmp || mv $@.tmp $@
+
+# PARASITICS
+eco1-parasitics: $(ECO1_SPEFS)
+$(ECO1_PARASITICS)/$(DESIGN_TOP)_slow.spef: CAP_SCALE := $(SLOW_CAP_SCALE)
+$(ECO1_PARASITICS)/$(DESIGN_TOP)_fast.spef: CAP_SCALE := $(FAST_CAP_SCALE)
+
+$(ECO1_PARASITICS)/$(DESIGN_TOP)_typical.spef: $(ECO1_DB) $(ECO1_INPUTS) flow/corner_parasitics.tcl
+	mkdir -p $(@D)
+	PARASITICS_DB=$(ECO1_DB) PARASITICS_SPEF=$@ $(PNR_RUN) flow/corner_parasitics.tcl > $(@D)/extract.log 2>&1 \
+		|| (tail -20 $(@D)/extract.log; exit 1)
+
+$(ECO1_SPEFS): $(ECO1_PARASITICS)/$(DESIGN_TOP)_%.spef: $(ECO1_PARASITICS)/$(DESIGN_TOP)_typical.spef
+	@test "$$(grep -c '^\*C_UNIT 1 PF$$' $<)" -eq 1 || { echo "eco1-parasitics: no single line '*C_UNIT 1 PF' in $<"; exit 1; }
+	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT $(CAP_SCALE) PF/' $< > $@.tmp
+	mv $@.tmp $@
+
+# VIEWS
+eco1-views: $(ECO1_DB) $(ECO1_GDS) $(ECO1_SPEFS) $(ECO1_DESIGN) flow/views.tcl flow/views_common.tcl \
+		flow/views_sdc.tcl flow/views_manifest.tcl
+	rm -rf $(ECO1_VIEWS)
+	mkdir -p $(ECO1_VIEWS) $(ECO1_VIEWS_WORK)
+	cp $(ECO1_GDS) $(ECO1_SPEFS) $(ECO1_VIEWS)/
+	for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+		VIEWS_DB=$(ECO1_DB) VIEWS_DIR=$(ECO1_VIEWS) VIEWS_WORK=$(ECO1_VIEWS_WORK) VIEWS_MODE=$$mode VIEWS_CORNER=$$corner \
+			VIEWS_SPEF=$(ECO1_PARASITICS)/$(DESIGN_TOP)_$$corner.spef CONSTRAINTS_DIR=$(ECO1_CONSTRAINTS) \
+			$(PNR_RUN) flow/views.tcl > $(ECO1_VIEWS_WORK)/model_$${mode}_$$corner.log 2>&1 \
+			|| { tail -20 $(ECO1_VIEWS_WORK)/model_$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	VIEWS_DB=$(ECO1_DB) VIEWS_DIR=$(ECO1_VIEWS) $(PNR_RUN) flow/views_common.tcl > $(ECO1_VIEWS_WORK)/common.log 2>&1 \
+		|| { tail -20 $(ECO1_VIEWS_WORK)/common.log; exit 1; }
+	for mode in $(VIEW_MODES); do \
+		VIEWS_DB=$(ECO1_DB) VIEWS_DIR=$(ECO1_VIEWS) VIEWS_MODE=$$mode VIEWS_SPEF=$(ECO1_PARASITICS)/$(DESIGN_TOP)_slow.spef \
+			CONSTRAINTS_DIR=$(ECO1_CONSTRAINTS) $(PNR_RUN) flow/views_sdc.tcl > $(ECO1_VIEWS_WORK)/sdc_$$mode.log 2>&1 \
+			|| { tail -20 $(ECO1_VIEWS_WORK)/sdc_$$mode.log; exit 1; }; \
+	done
+	VIEWS_GDS_MAKER="ECO 1 layout ($(ECO1_GDS))" \
+		VIEWS_SPEF_MAKER="make eco1-parasitics (sign-off's extraction of $(notdir $(ECO1_DB)))" \
+		tclsh flow/views_manifest.tcl $(ECO1_VIEWS) $(DESIGN_TOP) $$(git describe --always --dirty 2>/dev/null || echo "no-git")
+	cat $(ECO1_VIEWS)/manifest.txt
+
+# CHECK AND CORRELATION
+eco1-check-views: eco1-views $(ECO1_DEF)
+	$(call read_sdc_views,$(ECO1_VIEWS),$(ECO1_VIEWS_CHECK))
+	$(PYTHON_EXE) -B tests/views/check_views.py $(ECO1_VIEWS) $(ECO1_DEF) $(ECO1_VIEWS_CHECK) \
+		$(firstword $(SLOW_LIBS)) $(firstword $(FAST_LIBS)) $(CELL_LEF) $(MACRO_LEFS) > $(ECO1_VIEWS_CHECK)/check_views.log 2>&1; \
+		status=$$?; cat $(ECO1_VIEWS_CHECK)/check_views.log; exit $$status
+
+$(ECO1_CORRELATION)/flat.done: $(ECO1_DB) $(ECO1_INPUTS) $(ECO1_SPEFS) $(ECO1_DESIGN) flow/views_correlation.tcl
+	rm -rf $(ECO1_CORRELATION)
+	mkdir -p $(ECO1_CORRELATION)
+	for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+		CORRELATION_MODE=$$mode CORRELATION_CORNER=$$corner CORRELATION_KIND=flat CORRELATION_DIR=$(ECO1_CORRELATION) \
+			CORRELATION_DB=$(ECO1_DB) CORRELATION_SPEF=$(ECO1_PARASITICS)/$(DESIGN_TOP)_$$corner.spef \
+			CONSTRAINTS_DIR=$(ECO1_CONSTRAINTS) $(PNR_RUN) flow/views_correlation.tcl \
+			> $(ECO1_CORRELATION)/$${mode}_$${corner}_flat.log 2>&1 \
+			|| { tail -20 $(ECO1_CORRELATION)/$${mode}_$${corner}_flat.log; exit 1; }; \
+	done; done
+	touch $@
+
+eco1-views-correlation: VIEWS = $(ECO1_VIEWS)
+eco1-views-correlation: eco1-views $(ECO1_CORRELATION)/flat.done tests/views/correlate.py
+	$(call correlate_views,$(ECO1_VIEWS),$(ECO1_CORRELATION)) > $(ECO1_CORRELATION)/correlation.log 2>&1; \
+		status=$$?; cat $(ECO1_CORRELATION)/correlation.log; exit $$status
+
+# PIN TABLE
+# Written from the ECO's database and held to the release's table, all but the line that names
+# the database and the commit.
+pin_table_body = sed -e '3s/database .* of$$/database DATABASE of/' -e '4s/^.*\. The die/RUN. The die/' $(1) > $(2)
+
+eco1-pin-table: $(ECO1_DB) $(ECO1_INPUTS) flow/pin_table.tcl $(PIN_TABLE)
+	PIN_DB=$(ECO1_DB) PIN_TABLE=$(ECO1_PIN_TABLE) PIN_TABLE_RUN="commit $$(git describe --always --dirty)" \
+		$(PNR_RUN) flow/pin_table.tcl > $(ECO1)/pin_table.log 2>&1 || { grep -h "rror" $(ECO1)/pin_table.log; exit 1; }
+	$(call pin_table_body,$(PIN_TABLE),$(ECO1)/pin_table_release_body.rst)
+	$(call pin_table_body,$(ECO1_PIN_TABLE),$(ECO1)/pin_table_eco1_body.rst)
+	diff $(ECO1)/pin_table_release_body.rst $(ECO1)/pin_table_eco1_body.rst > $(ECO1)/pin_table.diff \
+		|| { head -20 $(ECO1)/pin_table.diff; echo "eco1-pin-table: $(ECO1_PIN_TABLE) differs from $(PIN_TABLE)"; exit 1; }
+	@echo "eco1-pin-table: the table of $(ECO1_DB) equals $(PIN_TABLE)"
+
+# The comparison must fail on a copy of the database with one pin moved.
+ECO1_PIN_FAULTS := $(ECO1)/pin_table_faults
+eco1-pin-table-faults: $(ECO1_DB) $(ECO1_INPUTS) flow/pin_table.tcl tests/cases/pin_moved.tcl
+	mkdir -p $(ECO1_PIN_FAULTS)
+	GOOD_DB=$(ECO1_DB) FAULT_DB=$(ECO1_PIN_FAULTS)/pin_moved.odb $(PNR_RUN) tests/cases/pin_moved.tcl \
+		> $(ECO1_PIN_FAULTS)/pin_moved.log 2>&1 || { tail -20 $(ECO1_PIN_FAULTS)/pin_moved.log; exit 1; }
+	! $(MAKE) -s eco1-pin-table ECO1=$(ECO1_PIN_FAULTS) ECO1_DB=$(ECO1_PIN_FAULTS)/pin_moved.odb \
+		> $(ECO1_PIN_FAULTS)/check.log 2>&1
+	cat $(ECO1_PIN_FAULTS)/check.log
+	grep -q "^> s_axis_tvalid .* 2671.68 " $(ECO1_PIN_FAULTS)/check.log
+	grep -q "eco1-pin-table: .* differs from $(PIN_TABLE)" $(ECO1_PIN_FAULTS)/check.log
+	@echo "eco1-pin-table-faults: the moved pin was found"
+
+# SCAN ENABLE IN SHIFT MODE
+# scan_en to every scan flip-flop and clock gate on ECO 1's shift constraints: setup at slow and
+# hold at fast, one corner a session on the corner's SPEF. A negative slack, an untimed endpoint,
+# a slew over its limit or a figure missing from a corner's report fails.
+ECO1_SCAN_ENABLE := $(ECO1)/scan_enable
+SCAN_ENABLE_FIGURES := network_buffers network_inverters network_depth network_furthest_pin endpoints_flip_flops \
+	endpoints_clock_gates endpoints_other slew_max_ns slew_pins_over_limit network_delay_max_ns
+
+# $(call scan_enable,SDC FILES,FOLDER) leaves FOLDER/slow.txt and FOLDER/fast.txt with their logs.
+scan_enable = (status=0; for corner in slow fast; do \
+	check=$$(test $$corner = slow && echo setup || echo hold); \
+	rm -f $(2)/$$corner.txt; \
+	SCAN_ENABLE_DB=$(ECO1_DB) SCAN_ENABLE_CORNER=$$corner SCAN_ENABLE_SPEF=$(ECO1_PARASITICS)/$(DESIGN_TOP)_$$corner.spef \
+		SCAN_ENABLE_SDC="$(1)" SCAN_ENABLE_REPORT=$(2)/$$corner.txt $(PNR_RUN) eco/eco1/scan_enable.tcl \
+		> $(2)/$$corner.log 2>&1 || { grep -h "^FAIL\|rror" $(2)/$$corner.log; status=1; }; \
+	for name in $(SCAN_ENABLE_FIGURES) $${check}_rise_endpoints $${check}_fall_endpoints $${check}_slack_ns; do \
+		grep -q "^$$name " $(2)/$$corner.txt 2>/dev/null || { echo "FAIL scan enable: no $$name in $(2)/$$corner.txt"; status=1; }; \
+	done; \
+	awk '$$1 ~ /_slack_ns$$/ && $$2 < 0 {print "FAIL scan enable: " $$1 " " $$2 " in " FILENAME; bad = 1} END {exit bad}' \
+		$(2)/$$corner.txt 2>/dev/null || status=1; \
+done; exit $$status)
+
+eco1-scan-enable: $(ECO1_DB) $(ECO1_SPEFS) $(ECO1_DESIGN) eco/eco1/scan_enable.tcl
+	rm -rf $(ECO1_SCAN_ENABLE)
+	mkdir -p $(ECO1_SCAN_ENABLE)
+	$(call scan_enable,$(ECO1_CONSTRAINTS)/shift.sdc,$(ECO1_SCAN_ENABLE)) > $(ECO1_SCAN_ENABLE)/check.log 2>&1; \
+		status=$$?; grep -hv "^#" $(ECO1_SCAN_ENABLE)/slow.txt $(ECO1_SCAN_ENABLE)/fast.txt 2>/dev/null; \
+		cat $(ECO1_SCAN_ENABLE)/check.log; \
+		test $$status -eq 0 && echo "eco1-scan-enable: PASS" || echo "eco1-scan-enable: FAIL"; exit $$status
+
+# The check must fail on a tester budget that scan_en cannot meet, late at slow and early at
+# fast, on a slew limit that its network does not meet, and on the release's shift constraints,
+# which hold scan_en and so time no path from it.
+ECO1_SCAN_FAULTS := $(ECO1)/scan_enable_faults
+eco1-scan-enable-faults: $(ECO1_DB) $(ECO1_SPEFS) $(ECO1_DESIGN) eco/eco1/scan_enable.tcl tests/cases/scan_enable_tight.sdc
+	rm -rf $(ECO1_SCAN_FAULTS)
+	mkdir -p $(ECO1_SCAN_FAULTS)/tight $(ECO1_SCAN_FAULTS)/held
+	! $(call scan_enable,$(ECO1_CONSTRAINTS)/shift.sdc tests/cases/scan_enable_tight.sdc,$(ECO1_SCAN_FAULTS)/tight) \
+		> $(ECO1_SCAN_FAULTS)/tight/check.log 2>&1
+	grep -h "^FAIL" $(ECO1_SCAN_FAULTS)/tight/check.log
+	grep -q "^FAIL scan enable: setup slack -.* from a" $(ECO1_SCAN_FAULTS)/tight/check.log
+	grep -q "^FAIL scan enable: hold slack -.* from a" $(ECO1_SCAN_FAULTS)/tight/check.log
+	grep -q "^FAIL scan enable: slew over its limit at " $(ECO1_SCAN_FAULTS)/tight/check.log
+	! $(call scan_enable,constraints/shift.sdc,$(ECO1_SCAN_FAULTS)/held) > $(ECO1_SCAN_FAULTS)/held/check.log 2>&1
+	grep -h "^FAIL" $(ECO1_SCAN_FAULTS)/held/check.log
+	grep -q "^FAIL scan enable: \([0-9]*\) of \1 endpoints without a setup check" $(ECO1_SCAN_FAULTS)/held/check.log
+	grep -q "^FAIL scan enable: no setup_slack_ns in" $(ECO1_SCAN_FAULTS)/held/check.log
+	@echo "eco1-scan-enable-faults: the tight budget, the slew limit and the held scan_en each failed"
