@@ -45,6 +45,17 @@ step views-correlation make views-correlation
 step views-correlation-faults make views-correlation-faults
 step pin-table-faults make pin-table-faults
 
+# ECO 1
+step eco1-layout make eco1-layout
+step eco1-frozen make eco1-frozen
+step eco1-equiv make eco1-equiv
+step eco1-patch-timing make eco1-patch-timing
+step eco1-scan-enable make eco1-scan-enable
+step eco1-scan-enable-faults make eco1-scan-enable-faults
+step eco1-views make eco1-check-views
+step eco1-pin-table make eco1-pin-table
+step eco1-pin-table-faults make eco1-pin-table-faults
+
 # PROJECT CHECKS ON THE LAYOUT NETLIST
 step scan-flush make scan-flush
 step xcheck  make xcheck

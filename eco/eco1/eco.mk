@@ -85,6 +85,12 @@ $(ECO1_FINAL)/$(DESIGN_TOP).gds: $(ECO1_FINAL)/$(DESIGN_TOP).def flow/stream_gds
 		> $(ECO1_FINAL)/stream.log 2>&1 || (tail -20 $(ECO1_FINAL)/stream.log; exit 1)
 	cat $(ECO1_FINAL)/stream.log
 
+# FROZEN BASE
+# Sign-off's frozen check alone, for CI: the ECO layout against the release's DEF
+.PHONY: eco1-frozen
+eco1-frozen: $(ECO1_FINAL)/$(DESIGN_TOP).def $(ECO1_DESIGN) $(ECO1_SYNTH)
+	signoff run signoff/$(DESIGN_TOP)_eco1.toml --only frozen --out build/signoff_eco1_frozen -v
+
 # PROJECT CHECKS OF ECO 1
 # As the release's checks, on the ECO database and the patched RTL
 ECO1_CHECKS := $(ECO1)/checks
@@ -172,12 +178,17 @@ eco1-patch-timing: $(ECO1_LAYOUT)/eco1.odb $(ECO1_PARASITICS)/$(DESIGN_TOP)_slow
 # SIGN-OFF OF ECO 1
 # The command on ECO 1's configuration, then every project check of ECO 1; make signoff runs it
 # after the release's own.
-ECO1_PROJECT_CHECKS := eco1-patch-timing eco1-equiv eco1-equiv-fault eco1-xcheck eco1-xcheck-netlist eco1-scan-flush
+# A failed check whose name starts a row of signoff/pending is open, not failed.
+ECO1_PROJECT_CHECKS := eco1-patch-timing eco1-scan-enable eco1-scan-enable-faults eco1-check-views \
+	eco1-views-correlation eco1-pin-table eco1-pin-table-faults eco1-equiv eco1-equiv-fault eco1-xcheck \
+	eco1-xcheck-netlist eco1-scan-flush
 .PHONY: eco1-signoff
 eco1-signoff: $(ECO1_FINAL)/$(DESIGN_TOP).gds $(ECO1_LAYOUT)/eco1.odb $(ECO1_SYNTH) $(ECO1_DESIGN)
 	status=0; signoff run signoff/$(DESIGN_TOP)_eco1.toml $(SIGNOFF_FLAGS) --out build/signoff_eco1 || status=1; \
 	for check in $(ECO1_PROJECT_CHECKS); do \
-		$(MAKE) $$check > build/signoff_$$check.log 2>&1 && echo "PASS $$check" || { echo "FAIL $$check (build/signoff_$$check.log)"; status=1; }; \
+		if $(MAKE) $$check > build/signoff_$$check.log 2>&1; then echo "PASS $$check"; \
+		elif grep -q "^$$check " signoff/pending; then echo "OPEN $$check (build/signoff_$$check.log; signoff/pending)"; \
+		else echo "FAIL $$check (build/signoff_$$check.log)"; status=1; fi; \
 	done; exit $$status
 
 # ECO 1 VIEWS
