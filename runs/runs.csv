@@ -17,3 +17,4 @@ signoff_edge_rows,final GDS,0.594,0,0.080,0,0,2050600,sign-off --record (SIGNOFF
 signoff_spares,final GDS,0.545,0,0.075,0,0,2060825,sign-off --record (SIGNOFF PASS; 29 pass; this record; spare cells and port buffers),24cba27,signoff.rst
 release_1_0,final GDS,0.545,0,0.075,0,0,2060825,make signoff SIGNOFF_FLAGS=--release on a clean clone (SIGNOFF PASS; 30 pass; every project check passes),5f92e66,release.rst
 eco1_scan_en_release_layout,final GDS,0.545,0,0.075,,,,sign-off --only timing with ECO 1's constraints on the release layout (SIGNOFF PARTIAL; 8 pass; scan_en setup +25.483 ns slow and hold +0.550 ns fast),e5119e7,scan_enable.rst
+eco1_layout,ECO GDS,0.545,0,0.075,0,0,2060825,"sign-off --only logic,timing,layout,decks on ECO 1 (SIGNOFF PARTIAL; 23 pass; frozen 13 of 13, nets_rerouted 5, no cell added, removed, resized or moved)",b40d562,eco1.rst
