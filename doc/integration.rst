@@ -380,9 +380,10 @@ given above.
 What the views do not cover
 ---------------------------
 
-- The switch of ``scan_en`` between shift and capture, and any change of ``test_mode``, is timed
-  in neither mode, so no model has an arc for them. The chip must time them itself, or change
-  them only while ``clk_core`` is stopped.
+- In release 1.0 the switch of ``scan_en`` between shift and capture, and any change of
+  ``test_mode``, is timed in neither mode, so no model has an arc for them. The chip must time
+  them itself, or change them only while ``clk_core`` is stopped. ECO 1 times ``scan_en`` in
+  mode ``shift`` (`ECO 1 (release 1.1)`_); ``test_mode`` stays untimed.
 - The models were compared with flat timing at the SDC's driver (``sg13g2_buf_4``) and load
   (20 fF) only, not over the range of their tables.
 - Of the LEF's antenna data, only each pin's gate and diffusion area are checked against the
@@ -406,14 +407,86 @@ Not checked or not provided
 - The clock figures come from the project's own extraction made as sign-off's at its two RC
   corners, not from sign-off's SPEF files themselves (runs/corner_parasitics.rst). The
   constraints set no clock slew limit, so no clock slew is checked by the project's reports.
-- Only the modes ``func`` and ``shift`` are constrained. Scan capture (``scan_en`` low,
-  ``test_mode`` high) and at-speed test are not timed.
+- Only the modes ``func`` and ``shift`` are constrained. In release 1.0 scan capture
+  (``scan_en`` low, ``test_mode`` high) is not timed; ECO 1 times it at the 20 MHz shift clock.
+  At-speed test is timed in neither.
+
+ECO 1 (release 1.1)
+===================
+
+ECO 1 is a metal-only change of release 1.0. Cells, their places, the fill and the pins are
+those of release 1.0, so the LEF abstract, the pin table and the floorplan data above stay
+valid.
+
+Behaviour
+---------
+
+A committed FRAME whose mic beats are missing, the case that MIC_ERRORS counts, now also clears
+CTRL.adapt_en, so adaptation stops until the host writes CTRL again (*anc_engine interface*,
+FRAME and Registers, as patched by ECO 1). CTRL.leak_en, MU, LAMBDA, the counters and the
+anti-noise are unchanged. A host that used to rely on adaptation running on after a microphone
+fault must write CTRL after reading MIC_ERRORS.
+
+Masks
+-----
+
+================================== ===================================================
+Changed                            Metal1, Via1, Metal2, Via2, Metal3
+Unchanged                          the base layers (wells, diffusion, poly, contacts),
+                                   Via3, Metal4, Via4, Metal5, TopVia1, TopMetal1
+================================== ===================================================
+
+Five nets are rerouted (sign-off ``frozen``, nets_rerouted 5), all on the changed layers.
+
+Spare cells
+-----------
+
+ECO 1 uses one NOR2 of group ``spare_130`` (``spare_130_nor2_2``, near the ingress registers at
+(2,844, 990) um). The other 184 groups are untouched, and ``spare_130`` keeps its second
+NOR2, two NAND2, two inverters, MUX2, buffer and flip-flop (runs/eco1.rst).
+
+Scan enable in mode shift
+-------------------------
+
+ECO 1's shift constraints no longer hold ``scan_en`` by case analysis, and ``test_mode`` stays
+at 1. ``scan_en`` has the tester's budget of the other ports, 15 ns late and 0 ns early from the
+mean register clock arrival. Both its edges are timed to the scan enable of all 17,743 scan
+flip-flops and the test enable of all 371 clock gates, so the chip can switch ``scan_en``
+between shift and capture with ``clk_core`` running at the 20 MHz shift clock, within that
+budget. Capture is timed at 20 MHz as part of mode ``shift``, and at-speed capture is not
+constrained.
+
+========================================= ======================== =======================
+Figure (``make eco1-scan-enable``)        Slow (1.08 V, 125 C)     Fast (1.32 V, -40 C)
+========================================= ======================== =======================
+Worst setup slack from ``scan_en``        +25.538 ns               not the bound
+Worst hold slack from ``scan_en``         not the bound            +0.546 ns
+Latest arrival at a network pin           8.290 ns                 3.017 ns
+Worst slew in the network                 1.493 ns                 0.573 ns
+Network                                   2,280 buffers and 976 inverters in 17 levels
+========================================= ======================== =======================
+
+The shift models of ECO 1 carry setup and hold arcs on ``scan_en``. The pin has no buffer beside
+it, since release 1.0 held it in every mode, so the model puts its 2.1 mm port net into the pin
+capacitance of 0.436 pF. Its hold slack is 84.8 ps above flat timing at slow and 53.9 ps at
+fast, beyond the tolerance of ``make eco1-views-correlation`` (listed in signoff/pending). A chip
+that times the block by its shift model must keep that margin on ``scan_en`` hold, or time the
+block flat. A port buffer would mend it, but it is a new cell and the port net runs on Metal4
+and Metal5, which ECO 1 keeps unchanged.
+
+Views
+-----
+
+``make eco1-views`` writes ECO 1's views into build/eco1/views with their manifest, the models
+from ECO 1's constraints; ``make eco1-check-views`` holds them to the ECO layout, and
+``make eco1-pin-table`` finds the pin table equal to doc/pin_table.rst.
 
 Runs behind the figures
 =======================
 
-All runs were made in one working tree at 8 threads, on the layout of commit 24cba27. Later
-commits of these notes change no layout input.
+All runs were made in one working tree at 8 threads, on the layout of commit 24cba27, and those
+of ECO 1 on its layout from ``make eco1-layout`` at commit b40d562. Later commits of these notes
+change no layout input.
 
 =============== ======================================== ======= ======================================
 Run             Command                                  Commit  Figures taken
@@ -431,4 +504,11 @@ Views           ``make views views-correlation``         24cba27 model insertion
 Floorplan check ``make check-floorplan``                 24cba27 spare-cell area and share, halos, pins
                                                                  off the strap columns, utilization
 Scan            ``make scan-flush``                      24cba27 chains, lengths, polarity, flush
+ECO 1 layout    ``make eco1-layout``, ``signoff run      b40d562 spare used, masks, nets rerouted
+                signoff/anc_engine_eco1.toml --only              (runs/eco1.rst)
+                frozen``
+ECO 1 scan      ``make eco1-scan-enable``                b40d562 `Scan enable in mode shift`_
+enable                                                           (runs/scan_enable.rst)
+ECO 1 views     ``make eco1-check-views                  b40d562 model miss at ``scan_en``, pin table
+                eco1-views-correlation eco1-pin-table``
 =============== ======================================== ======= ======================================

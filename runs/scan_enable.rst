@@ -160,14 +160,26 @@ the pin below the MODEL macro. A port net of that length was not tried, but the 
 10.7 ps allowed at fast. The miss therefore stays with ECO 1 and is reported with its figures.
 Flat timing of the layout meets hold on ``scan_en`` by +0.546 ns at fast.
 
+On ECO 1's layout
+=================
+
+Every target was run again with its defaults on ECO 1's own database, DEF and GDS (``make
+eco1-layout`` at commit b40d562, 8 threads): ``make eco1-scan-enable`` passed with the figures
+above to the last digit (setup +25.538 ns at slow, hold +0.546 ns at fast, 18,114 endpoints, 17
+levels, worst slew 1.493 ns and 0.573 ns), ``make eco1-check-views`` passed every item, ``make
+eco1-pin-table`` found the table equal to doc/pin_table.rst, and ``make eco1-views-correlation``
+failed at ``scan_en`` hold with the same figures (+84.8 ps at slow, +53.9 ps at fast), now listed
+in signoff/pending. ECO 1 does not touch the network, and its spare NOR2 is no load of it.
+
+The ECO also keeps ``scan_en``'s port net as it is: its wires run on Metal1 to Metal5, and ECO 1
+leaves Metal4, Via4 and Metal5 unchanged, so even a spare buffer within reach could not be joined
+to it without changing those masks.
+
 What was not run
 ================
 
-- None of these runs used ECO 1's database, DEF or GDS, which did not exist yet. Every target
-  above and the sign-off run must be repeated on them with the defaults of ``ECO1_DB``,
-  ``ECO1_DEF`` and ``ECO1_GDS``.
 - ``make eco1-scan-enable`` judges setup at slow and hold at fast only. The other corners come
-  from sign-off's run above.
+  from sign-off's run above, on the release layout.
 - The switch between shift and capture is timed at the 20 MHz shift clock only. At-speed capture
   is not constrained.
 - The failure on an endpoint that is neither a flip-flop nor a clock gate was not provoked.
