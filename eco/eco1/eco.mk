@@ -40,7 +40,7 @@ ECO1_LAYOUT := $(ECO1)/layout
 ECO1_FINAL := $(ECO1)/final
 ECO1_BASE_DIGEST := runs/release_1_0_def.sha256
 
-.PHONY: eco1-base eco1-layout
+.PHONY: eco1-base eco1-layout eco1-picture
 
 eco1-base: $(ECO1_LAYOUT)/base.ok
 
@@ -84,6 +84,11 @@ $(ECO1_FINAL)/$(DESIGN_TOP).gds: $(ECO1_FINAL)/$(DESIGN_TOP).def flow/stream_gds
 	$(PYTHON_EXE) flow/stream_gds.py $(FLOW_PLATFORM)/sg13g2.lyt $< $@ $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) -- $(CELL_GDS) \
 		> $(ECO1_FINAL)/stream.log 2>&1 || (tail -20 $(ECO1_FINAL)/stream.log; exit 1)
 	cat $(ECO1_FINAL)/stream.log
+
+# PICTURE
+eco1-picture: $(ECO1_FINAL)/$(DESIGN_TOP).def eco/eco1/patch_picture.py
+	$(PYTHON_EXE) eco/eco1/patch_picture.py $(FLOW_PLATFORM)/sg13g2.lyt $< $(ECO1_LAYOUT)/patch_nets.txt \
+		$(ECO1_FINAL)/eco1_patch.png $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
 
 # FROZEN BASE
 # Sign-off's frozen check alone, for CI: the ECO layout against the release's DEF
