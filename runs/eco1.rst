@@ -76,8 +76,8 @@ Net                     Release 1.0           ECO 1
 
 The picture (``make eco1-picture``, eco/eco1/patch_picture.py) shows the patch nets' Metal2
 (green), Metal3 (orange) and Metal1 (blue) over the unchanged wiring of those layers, 122 x 102 um
-around the patch; the spare stands at the top, the counter's logic at the lower left and the
-register ``ctrl[0]`` at the lower right.
+around the patch; the spare stands at the top, the counter's logic at the lower left, and the
+register ``ctrl[0]`` and its old next-state gates at the lower right.
 
 The router reported 0 markers after its repair rounds and ``check_antennas`` 0 violations; the
 route took 6 s of a 6 s session at 8 threads (``build/eco1/layout/2_route.log``).
