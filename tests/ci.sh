@@ -29,6 +29,9 @@ step signoff-bench make signoff-bench
 step lanes8  make lanes8
 step mutant-proofs make mutant-proofs
 
+# ECO 1 BENCH
+step eco1-model make eco1-model-test
+
 # SYNTHESIS AND LAYOUT
 step synth   make synth
 step early-synth make early-synth

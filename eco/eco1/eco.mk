@@ -30,3 +30,12 @@ $(ECO1_SYNTH): DESIGN_FILES = $(shell python3 -c 'import json; print(" ".join(js
 $(ECO1_SYNTH): $(ECO1_DESIGN) tools/synth.tcl
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
+
+# ECO 1 BENCH
+.PHONY: eco1-model-test
+
+# The model's tests read their case files from tests/cases beside the model
+eco1-model-test: $(ECO1_DESIGN)
+	mkdir -p $(ECO1_SRC)/tests/cases
+	cp tests/cases/*.case $(ECO1_SRC)/tests/cases/
+	$(PYTHON) -B -m unittest discover -s $(ECO1_SRC)/model -p 'test_*.py' -v
