@@ -31,6 +31,10 @@ step mutant-proofs make mutant-proofs
 
 # ECO 1 BENCH
 step eco1-model make eco1-model-test
+step eco1-signoff-bench make eco1-signoff-bench
+step eco1-adapting-frames make eco1-adapting-frames
+step eco1-adapting-frames-fault make eco1-adapting-frames-fault
+step eco1-new-logic-mutants make eco1-new-logic-mutants
 
 # SYNTHESIS AND LAYOUT
 step synth   make synth
