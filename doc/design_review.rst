@@ -10,6 +10,9 @@ or is planned but has not produced a result yet. The spare cells and the port bu
 since are layout changes that leave the architecture as planned, so they had no review of their
 own; their runs are in runs/spare_cells.rst.
 
+Rows ECO1-1 and ECO1-2 come from the bench work of ECO 1, in which a mic fault clears
+``CTRL.adapt_en``.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 24 7 24 24 15
@@ -92,6 +95,18 @@ own; their runs are in runs/spare_cells.rst.
      - rst_n also resets the stream state of the hub and the mixer; both streams restart at a header (doc/interface.rst, Reset and clear; doc/integration.rst).
      - Bench run ``reset``: 2-cycle resets mid-load, mid-FRAME, mid-reply and during an update; a header in the first cycle that s_axis_tready allows.
      - pass (bench of the whole sign-off at 24cba27)
+   * - ECO1-1
+     - CTRL readback value with leak_en set: with CTRL = 1 alone, a mic fault that cleared the whole of CTRL read back 0, as the rule gives, so a clear that also took leak_en passed. A host that sets adapt_en again by read-modify-write would then run without leakage.
+     - serious
+     - Bench test ``mic_fault`` sends every fault position with CTRL = 3 and with CTRL = 1, and expects CTRL to read 0x0002 and 0.
+     - Bench run ``malformed_frames+mic_fault`` of make eco1-signoff-bench; make eco1-new-logic-mutants with ``eco1_mutant_whole_ctrl.patch``.
+     - pass (12 of 12 runs, c59d17a); the whole-register mutant fails the four cases with CTRL = 3 and passes those with CTRL = 1 (runs/eco1_bench.rst)
+   * - ECO1-2
+     - Existing tests that stop adapting after a frame with missing mic beats: under ECO 1, ``malformed_frames``, ``back_to_back`` and ``backpressure`` still passed but checked fewer tap updates (20 to 8 adapting frames in ``malformed_frames``, 17 to 11 in ``back_to_back``).
+     - serious
+     - The bench writes CTRL again after each such frame and prints the adapting frames of each test.
+     - make eco1-adapting-frames: the patched bench on the release RTL and on the ECO 1 RTL, counts compared; make eco1-adapting-frames-fault without the CTRL writes.
+     - pass: 12 of 12 tests equal at 16 and at 8 lanes (c59d17a); the fault case fails on both differences (runs/eco1_bench.rst)
 
 Other points taken into the plan
 ================================
