@@ -10,8 +10,8 @@ or is planned but has not produced a result yet. The spare cells and the port bu
 since are layout changes that leave the architecture as planned, so they had no review of their
 own; their runs are in runs/spare_cells.rst.
 
-Rows ECO1-1 and ECO1-2 come from the bench work of ECO 1, in which a mic fault clears
-``CTRL.adapt_en``.
+Rows ECO1-1 to ECO1-8 come from the review of ECO 1, in which a mic fault clears
+``CTRL.adapt_en`` through a metal-only change (doc/plan.rst, ECO 1).
 
 .. list-table::
    :header-rows: 1
@@ -107,6 +107,42 @@ Rows ECO1-1 and ECO1-2 come from the bench work of ECO 1, in which a mic fault c
      - The bench writes CTRL again after each such frame and prints the adapting frames of each test.
      - make eco1-adapting-frames: the patched bench on the release RTL and on the ECO 1 RTL, counts compared; make eco1-adapting-frames-fault without the CTRL writes.
      - pass: 12 of 12 tests equal at 16 and at 8 lanes (c59d17a); the fault case fails on both differences (runs/eco1_bench.rst)
+   * - ECO1-3
+     - Sense of frozen's layer list: listing the layers that the patch changes (Metal1 to Metal3) would fail ``frozen`` on the patch's own wires, and listing none would let a change on Metal4 or Metal5 pass unseen, since the check judges each listed layer and fails it on any changed wire.
+     - moderate
+     - ``layers`` lists every layer that must stay unchanged: Via3, Metal4, Via4, Metal5, TopVia1 and TopMetal1; the changed masks are the rest, named in runs/eco1.rst and the integration notes.
+     - ``signoff run signoff/anc_engine_eco1.toml --only frozen`` (CI step eco1-frozen).
+     - pass: 13 of 13 items, every listed layer with 0 changes (b40d562, runs/eco1.rst)
+   * - ECO1-4
+     - The router moves untouched nets: an incremental detailed route on the routed database also reroutes neighbours and clock trunks, whatever their wire type, which adds masks and shifts the clock tree under a hold margin of +0.075 ns.
+     - serious
+     - The patch's nets are routed in a scratch session from the DEF in which every other net is special with its present wires, and only their wiring is spliced into the patched DEF (eco/eco1/route.tcl, eco/eco1/splice_def.py); a goal holds nets_rerouted to the patch's five nets.
+     - ``frozen`` (clock_tree, layers) and the goal on nets_rerouted in the sign-off of ECO 1.
+     - pass: nets_rerouted 5, clock_tree 0 changes, hold +0.075 ns as in release 1.0 (b40d562, runs/eco1.rst)
+   * - ECO1-5
+     - Base rebuild: the ECO could start from a database that is not the released one (a stale build, or a flow input changed since), and a base target made in the patched copy would read the patched constraints, since flow/eco.tcl reads constraints/ by relative path and repairs against both modes.
+     - serious
+     - ``make eco1-base`` holds the rebuilt DEF to the digest in runs/release_1_0_def.sha256; the ECO stages take the release database and the patched constraints by explicit path, and no base target is made in build/eco1/src.
+     - ``make eco1-layout`` (CI step eco1-layout).
+     - pass: digest b7459f29... in three clean builds at 8 threads (runs/eco1.rst)
+   * - ECO1-6
+     - Spare choice: the nearest spare NOR2 had a neighbour's Metal2 jogs over its pins, and with that net held the router left one Metal2 spacing marker at its output after 27 rounds.
+     - moderate
+     - eco/eco1/functional.tcl takes the nearest free NOR2 that no other net crosses on Metal2 (its own tie nets aside).
+     - Scratch route of ``make eco1-layout`` and sign-off ``routing`` and ``drc`` of ECO 1.
+     - pass: 0 router markers with ``spare_130_nor2_2``, DRC 0 markers (b40d562, runs/eco1.rst)
+   * - ECO1-7
+     - ``scan_en`` timed in shift: its 2.1 mm port net has no buffer, so the shift models put it into the pin and give 84.8 ps (slow) and 53.9 ps (fast) more hold slack on ``scan_en`` than flat timing.
+     - moderate
+     - None in ECO 1: a port buffer is a new cell, and the port net runs on Metal4 and Metal5, which stay unchanged. The integration notes give the margin; signoff/pending lists the miss.
+     - ``make eco1-views-correlation``; timing of ``scan_en`` by ``make eco1-scan-enable``.
+     - open: correlation fails at ``scan_en`` alone; flat timing meets setup by +25.538 ns and hold by +0.546 ns (b40d562, runs/scan_enable.rst)
+   * - ECO1-8
+     - Two register READBACKs while the egress is busy: ``s_axis_tready`` returns before the first reply reaches the reply buffer, and the second READBACK replaces it. A fault of release 1.0 that ECO 1 makes likelier, since frames after a mic fault do not adapt.
+     - serious
+     - None in ECO 1, which the change request limits to the mic-fault rule. The integration notes give the host rule (one READBACK at a time); signoff/pending lists the miss.
+     - Bench test ``readback_pair`` (``make eco1-readback-pair``), on the release RTL and on ECO 1.
+     - open: fails on both (c59d17a, runs/eco1_bench.rst)
 
 Other points taken into the plan
 ================================

@@ -161,6 +161,11 @@ on ``m_axis_tready``. Every stream output is driven from a flip-flop.
 - Egress: the mixer should keep ``m_axis_tready`` high. An anti-noise packet that cannot start
   before the next frame's result is ready is replaced, and one that has started and is stalled
   makes the next result be discarded. Both are counted in EGRESS_DROPS.
+- READBACK (known fault of release 1.0 and ECO 1): a register READBACK (space 0 or 3) that is
+  accepted while the egress is sending another packet can have its reply replaced by a second
+  READBACK, because ``s_axis_tready`` returns two cycles after the header, before the first
+  reply has reached the reply buffer (runs/eco1_bench.rst, bench test ``readback_pair``). The
+  host must not send a READBACK header before the reply of the previous READBACK has arrived.
 
 Test
 ====

@@ -186,7 +186,8 @@ eco1-patch-timing: $(ECO1_LAYOUT)/eco1.odb $(ECO1_PARASITICS)/$(DESIGN_TOP)_slow
 # A failed check whose name starts a row of signoff/pending is open, not failed.
 ECO1_PROJECT_CHECKS := eco1-patch-timing eco1-scan-enable eco1-scan-enable-faults eco1-check-views \
 	eco1-views-correlation eco1-pin-table eco1-pin-table-faults eco1-equiv eco1-equiv-fault eco1-xcheck \
-	eco1-xcheck-netlist eco1-scan-flush
+	eco1-xcheck-netlist eco1-scan-flush eco1-model-test eco1-adapting-frames eco1-adapting-frames-fault \
+	eco1-new-logic-mutants eco1-readback-pair
 .PHONY: eco1-signoff
 eco1-signoff: $(ECO1_FINAL)/$(DESIGN_TOP).gds $(ECO1_LAYOUT)/eco1.odb $(ECO1_SYNTH) $(ECO1_DESIGN)
 	status=0; signoff run signoff/$(DESIGN_TOP)_eco1.toml $(SIGNOFF_FLAGS) --out build/signoff_eco1 || status=1; \
