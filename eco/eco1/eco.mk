@@ -4,7 +4,7 @@
 ECO1 := build/eco1
 ECO1_SRC := $(ECO1)/src
 ECO1_PATCHES := $(sort $(wildcard eco/eco1/*.patch))
-ECO1_SOURCES := design.json $(shell git ls-files rtl tb model constraints doc 2>/dev/null)
+ECO1_SOURCES := design.json doc/interface.rst $(shell git ls-files rtl tb model constraints 2>/dev/null)
 ECO1_DESIGN := $(ECO1)/design.json
 
 .PHONY: eco1-src eco1-synth
