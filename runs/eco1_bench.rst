@@ -124,8 +124,16 @@ The whole-register mutant passes the four cases with CTRL = 1, so a test with CT
 have let it through. A REG_WRITE and the clear never fall in one cycle (doc/interface.rst,
 *Shared resources inside the engine*), so no bench can tell which wins. The target therefore
 expects ``eco1_mutant_write_wins`` to survive, and the same script fails when it is given that
-patch as one to be caught (``FAIL eco1_mutant_write_wins not caught by +test=mic_fault``). The
-priority is held by reading ``eco/eco1/rtl.patch``, not by a proof.
+patch as one to be caught (``FAIL eco1_mutant_write_wins not caught by +test=mic_fault``).
+
+``make eco1-mutant-proofs`` proves the surviving mutant equal to the ECO 1 RTL at the ports of
+the ingress (proof top ``tests/formal/fp_ing.sv``, every register at 0 at the start, dprove on a
+miter of 911 latches, 1 s), since ``register_write`` is raised in state ST_HEADER alone and
+``count_mic_error`` only in ST_REF and ST_MIC. Its fault case, ``eco1_mutant_set``, is found not
+equal::
+
+    PASS eco1_write_wins: equal, expected equal (911 latches, 7316 ANDs; dprove; miter built in 1 s; 1 s)
+    PASS eco1_fault_set: not equal, expected not equal (911 latches, 7317 ANDs; dprove, counterexample at step 25; miter built in 1 s; 2 s)
 
 Open
 ====

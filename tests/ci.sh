@@ -35,6 +35,7 @@ step eco1-signoff-bench make eco1-signoff-bench
 step eco1-adapting-frames make eco1-adapting-frames
 step eco1-adapting-frames-fault make eco1-adapting-frames-fault
 step eco1-new-logic-mutants make eco1-new-logic-mutants
+step eco1-mutant-proofs make eco1-mutant-proofs
 
 # SYNTHESIS AND LAYOUT
 step synth   make synth

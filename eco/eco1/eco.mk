@@ -187,7 +187,7 @@ eco1-patch-timing: $(ECO1_LAYOUT)/eco1.odb $(ECO1_PARASITICS)/$(DESIGN_TOP)_slow
 ECO1_PROJECT_CHECKS := eco1-patch-timing eco1-scan-enable eco1-scan-enable-faults eco1-check-views \
 	eco1-views-correlation eco1-pin-table eco1-pin-table-faults eco1-equiv eco1-equiv-fault eco1-xcheck \
 	eco1-xcheck-netlist eco1-scan-flush eco1-model-test eco1-adapting-frames eco1-adapting-frames-fault \
-	eco1-new-logic-mutants eco1-readback-pair
+	eco1-new-logic-mutants eco1-mutant-proofs eco1-readback-pair
 .PHONY: eco1-signoff
 eco1-signoff: $(ECO1_FINAL)/$(DESIGN_TOP).gds $(ECO1_LAYOUT)/eco1.odb $(ECO1_SYNTH) $(ECO1_DESIGN)
 	status=0; signoff run signoff/$(DESIGN_TOP)_eco1.toml $(SIGNOFF_FLAGS) --out build/signoff_eco1 || status=1; \
@@ -361,7 +361,7 @@ eco1-scan-enable-faults: $(ECO1_DB) $(ECO1_SPEFS) $(ECO1_DESIGN) eco/eco1/scan_e
 	grep -q "^FAIL scan enable: no setup_slack_ns in" $(ECO1_SCAN_FAULTS)/held/check.log
 	@echo "eco1-scan-enable-faults: the tight budget, the slew limit and the held scan_en each failed"
 # ECO 1 BENCH
-.PHONY: eco1-model-test eco1-adapting-frames eco1-adapting-frames-fault eco1-new-logic-mutants \
+.PHONY: eco1-mutant-proofs eco1-model-test eco1-adapting-frames eco1-adapting-frames-fault eco1-new-logic-mutants \
 	eco1-signoff-bench eco1-readback-pair
 ECO1_BENCH := $(ECO1)/bench
 ECO1_NO_RESTORE := $(ECO1_BENCH)/no_restore
@@ -401,6 +401,11 @@ ECO1_NEW_LOGIC_MUTANTS := tests/cases/eco1_mutant_no_clear.patch tests/cases/eco
 eco1-new-logic-mutants: $(ECO1_DESIGN)
 	$(PYTHON) -B eco/eco1/new_logic_mutants.py --out $(ECO1_BENCH)/mutants $(ECO1_NEW_LOGIC_MUTANTS) \
 		--survivor tests/cases/eco1_mutant_write_wins.patch
+
+# The write-wins mutant proved equal to the ECO 1 RTL at the ingress's ports, and the set of
+# adapt_en in place of its clear found different (tests/formal/mutant_proofs.py, group eco1)
+eco1-mutant-proofs: $(ECO1_DESIGN)
+	python3 tests/formal/mutant_proofs.py --out $(ECO1)/formal -j 2 --group eco1
 
 eco1-signoff-bench: $(ECO1_DESIGN)
 	signoff run signoff/$(DESIGN_TOP)_eco1.toml --only lock,design,bench,coverage,mutants -j 4 \

@@ -53,6 +53,14 @@ PROOFS = {
     'mutant_14_memory': dict(property=True, top='fp_refh_mem', files=REFH_MEM, expect='equal',
                              group='14'),
 
+    # ECO 1: the write placed after the mic-fault clear survives the bench, since a REG_WRITE and
+    # the clear never fall in one cycle; the set of adapt_en in place of its clear must differ.
+    # Both take the RTL of the patched copy (make eco1-src).
+    'eco1_write_wins': dict(patch='tests/cases/eco1_mutant_write_wins.patch', module='ing_stream',
+                            top='fp_ing', files=ING, root='build/eco1/src', expect='equal', group='eco1'),
+    'eco1_fault_set': dict(patch='tests/cases/eco1_mutant_set.patch', module='ing_stream',
+                           top='fp_ing', files=ING, root='build/eco1/src', expect='differ', group='eco1'),
+
     # Observable changes that each proof top must find
     'fault_seq': dict(patch='tests/cases/mutant_fault_seq.patch', module='hist_sequencer',
                       top='fp_seq', files=SEQ_TOP, expect='differ'),
@@ -104,16 +112,27 @@ def rename(text, old, new):
     return re.sub(r'\b%s\b' % re.escape(old), new, text)
 
 
+def source(proof, name):
+    """A source file of the proof: from its root (a patched copy) where the copy has it."""
+    if 'root' in proof:
+        copy = ROOT / proof['root'] / name
+        if not (ROOT / proof['root']).is_dir():
+            sys.exit(f"{proof['root']}: no such folder (make eco1-src writes it)")
+        if copy.exists():
+            return copy
+    return ROOT / name
+
+
 def apply_patch(proof, work):
     patch = (ROOT / proof['patch']).read_text()
     target = re.search(r'^\+\+\+ b/(\S+)', patch, re.M).group(1)
     copy = work / 'patched' / target
     copy.parent.mkdir(parents=True, exist_ok=True)
-    shutil.copy(ROOT / target, copy)
+    shutil.copy(source(proof, target), copy)
     subprocess.run(['patch', '-s', '-p1', '-d', str(work / 'patched'), '-i', str(ROOT / proof['patch'])],
                    check=True)
     mutated = copy.read_text()
-    if mutated == (ROOT / target).read_text():
+    if mutated == source(proof, target).read_text():
         sys.exit(f"{proof['patch']}: the patch changes nothing")
     return target, mutated
 
@@ -130,7 +149,7 @@ def prepare(name, proof, out):
     files = []
     shutil.copy(ROOT / 'tests/formal/fp_clock.v', src / 'fp_clock.v')
     for f in CELLS + proof['files']:
-        shutil.copy(ROOT / f, src / pathlib.Path(f).name)
+        shutil.copy(source(proof, f), src / pathlib.Path(f).name)
         files.append(pathlib.Path(f).name)
 
     # The patched module as NAME_mut, in a copy of the top that is TOP_mut

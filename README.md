@@ -9,8 +9,21 @@ lanes, clocked by `clk_core` at 110.592 MHz.
 
 ![Routed layout](runs/route_final.png)
 
-Release 1.0: commit 5f92e66, signed off from a clean clone (runs/release.rst). RTL freeze: commit
-83c84ea. Frozen outline: 4,520.16 x 1,417.50 um (doc/plan.rst, Floorplan).
+Release 1.1: commit RELEASE_COMMIT, release 1.0 with ECO 1, a metal-only change in which a
+committed frame with missing mic beats also clears CTRL.adapt_en (runs/release_1_1.rst). Release
+1.0: commit 5f92e66 (runs/release.rst). RTL freeze: commit 83c84ea. Frozen outline: 4,520.16 x
+1,417.50 um (doc/plan.rst, Floorplan).
+
+## Releases
+
+| Release | What it is | Rebuilt by |
+|---|---|---|
+| 1.0 (5f92e66) | the block as taped out: `rtl/`, `constraints/`, `flow/` | `make final`; its DEF is held to `runs/release_1_0_def.sha256` |
+| 1.1 (RELEASE_COMMIT) | 1.0 with ECO 1: the mic-fault rule through one spare NOR2, five nets rerouted on Metal1 to Metal3 (Via1, Via2), every other mask unchanged; `scan_en` timed in mode `shift` | `make eco1-layout` (rebuilds 1.0, checks its digest, then the ECO stages); sources patched by `eco/eco1/*.patch` into `build/eco1/src` |
+
+Release 1.0's sources stay as they were, so that make still rebuilds its database. ECO 1 lives
+in `eco/eco1/` and has its own sign-off configuration, `signoff/anc_engine_eco1.toml`, with a
+`[frozen]` table against the rebuilt release 1.0 DEF (doc/plan.rst, ECO 1; runs/eco1.rst).
 
 ## Targets and results
 
@@ -36,6 +49,21 @@ commit 24cba27, the same layout inputs) unless another run is named.
 | Global route | no overflow before detailed route | 0 gcell edges over the adjusted capacity (`make final`, `5_grt.log`) |
 | DRC, LVS | clean | DRC markers: 0 (kit's main rules); LVS clean; 0 markers with the kit's extra rules too, run by hand (runs/drc_extra.rst) |
 | Hand-off views | GDS, LEF, Liberty at both corners, netlist, SPEF, SDC | a Liberty model per mode and corner; 45 of 45 items of `make check-views`; every port's model within 10 ps or 2% of flat timing (`make views-correlation`, runs/views.rst) |
+
+ECO 1 (release 1.1) against release 1.0, from the whole sign-off of `signoff/anc_engine_eco1.toml`
+with `--record` (runs/eco1.rst) and the ECO's own checks at commit b40d562:
+
+| Target | ECO 1 | Release 1.0 |
+|---|---|---|
+| Cells added, removed, resized, moved | 0, 0, 0, 0 (sign-off `frozen`) | - |
+| Nets rerouted | 5, the patch's own | - |
+| Masks changed | Metal1, Via1, Metal2, Via2, Metal3; the base layers and Via3 to TopMetal1 unchanged | - |
+| Setup, hold | +0.545 ns, +0.075 ns | +0.545 ns, +0.075 ns |
+| Patch paths | setup +2.064 ns at slow, hold +0.430 ns at fast (`make eco1-patch-timing`) | - |
+| `scan_en` in mode `shift` | timed: setup +25.538 ns at slow, hold +0.546 ns at fast, 18,114 endpoints, 17 levels (`make eco1-scan-enable`) | held by case analysis, untimed |
+| Spare cells | 1 NOR2 of group `spare_130` used, 184 groups untouched | 185 groups |
+| Pin table | equal to release 1.0 (`make eco1-pin-table`) | doc/pin_table.rst |
+| Frame time, latency | 4,149 and 1,043 cycles (bench `test=workload`) | 4,149 and 1,043 cycles |
 
 ## Status
 
@@ -110,6 +138,7 @@ check-views`, `make views-correlation`, `make pin-table` (doc/pin_table.rst), `m
 | `tb/` | self-checking testbench with its own reference (twelve runs) |
 | `model/` | bit-exact reference model (Python) and its tests |
 | `constraints/` | SDC per mode: `func.sdc`, `shift.sdc` |
+| `eco/eco1/` | ECO 1: patches of RTL, bench, model, interface and shift constraints; its layout stages and checks (`eco/eco1/eco.mk`) |
 | `flow/` | layout scripts, one per stage, and their settings (`flow/config.mk`) |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; their versions |
 | `signoff/` | sign-off configuration, the specification's limits and the feed points |
