@@ -250,3 +250,26 @@ wrappers with the tracking models, the reads and the read data compared in place
 commands), is undecided when the script's 900 s time-out ends it. It is kept as an open proof,
 with its fault case ``mutant_fault_refh.patch`` (reference words written to slot n, not equal at
 step 33), and runs only when named (``tests/formal/mutant_proofs.py mutant_14 fault_refh``).
+
+ECO 1
+=====
+
+ECO 1 clears ``CTRL.adapt_en`` on a mic fault (doc/plan.rst, ECO 1). Its bench is the release's
+with ``eco/eco1/bench.patch``: the test ``mic_fault`` (every fault position with CTRL = 3 and
+CTRL = 1), chained into the run ``malformed_frames+mic_fault``, and a CTRL write after every mic
+fault in the three tests that adapt after one. The sign-off's bench, coverage and mutants on ECO
+1's configuration give the release's figures and its seven survivors, whose answers above hold
+because the patch does not touch their lines (the proofs above were run on the release RTL).
+
+- ``make eco1-adapting-frames`` holds the adapting frames of every release test to release 1.0,
+  at 16 and 8 lanes.
+- ``make eco1-new-logic-mutants`` mutates the patch's new lines: the missing clear, the clear of
+  the whole register and the set in place of the clear are caught by ``mic_fault``.
+- The write placed after the clear survives the bench, since a REG_WRITE and a mic fault never
+  fall in one cycle. ``make eco1-mutant-proofs`` proves it equal to the ECO 1 RTL at the
+  ingress's ports (``fp_ing``), with the set in place of the clear as its fault case.
+- The bench test ``readback_pair`` fails on the release RTL and on ECO 1: a second READBACK
+  accepted while the egress is busy replaces the first reply. It is listed in signoff/pending and
+  runs as ``make eco1-readback-pair``.
+
+Run records: runs/eco1_bench.rst and runs/eco1.rst.
