@@ -112,6 +112,48 @@ Driver               func slow    func fast    func slow    func fast
 
 In mode shift the setup slacks are 43.0 ns and more, and the hold slacks are those of func.
 
+Whole sign-off
+==============
+
+``signoff run signoff/anc_engine_eco1.toml --record -j 7`` on commit 787d935 (the layout of
+b40d562, the bench and model patches merged), 1,758 s::
+
+    PASS  equiv        6 of 6 items passed, 329 s
+    PASS  frozen       13 of 13 items passed, 688 s
+    PASS  bench        15 of 15 items passed, 1121 s
+    PASS  rtl          7 of 7 items passed, 1292 s
+    PASS  drc          3 of 3 items passed, 1366 s
+    PASS  gatesim      24 of 24 items passed, 1469 s
+    PASS  mutants      2 of 2 items passed, 1685 s
+    PASS  ir           2 of 2 items passed, 1758 s
+    PASS  goals        13 of 13 items passed, 0 s
+    SIGNOFF PASS anc_engine_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+
+equiv proves the ECO netlist against ``make eco1-synth``'s netlist of the patched RTL, and rtl
+against the patched RTL itself (544 of 56,005 points inside the lane multipliers on random runs,
+as in release 1.0). The figures went into runs/signoff.csv under ``anc_engine_eco1``.
+
+=========================== ================ ================
+Figure                      Release 1.0      ECO 1
+=========================== ================ ================
+Setup slack                 +0.545 ns        +0.545 ns
+Hold slack                  +0.075 ns        +0.075 ns
+Timed endpoints             76,477           94,591
+Synthesis cells             91,225           91,593
+Placed cells                114,057          114,057
+Wire length                 7,698,930 um     7,699,220 um
+Power (workload)            23.26 mW         23.26 mW
+Static drop                 0.155%           0.155%
+Frame time, latency         4,149, 1,043     4,149, 1,043
+Cells added, removed,       -                0, 0, 0, 0
+resized, moved
+Nets rerouted               -                5
+=========================== ================ ================
+
+The 18,114 more timed endpoints are the scan enables of mode ``shift``, which ECO 1's
+constraints time (runs/scan_enable.rst). The synthesis count is that of the patched RTL's own
+netlist, which equiv compares with; the layout keeps the release's cells.
+
 Not done
 ========
 
