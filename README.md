@@ -9,17 +9,17 @@ lanes, clocked by `clk_core` at 110.592 MHz.
 
 ![Routed layout](runs/route_final.png)
 
-Release 1.1: commit RELEASE_COMMIT, release 1.0 with ECO 1, a metal-only change in which a
-committed frame with missing mic beats also clears CTRL.adapt_en (runs/release_1_1.rst). Release
-1.0: commit 5f92e66 (runs/release.rst). RTL freeze: commit 83c84ea. Frozen outline: 4,520.16 x
-1,417.50 um (doc/plan.rst, Floorplan).
+Release 1.1 is release 1.0 with ECO 1, a metal-only change in which a committed frame with
+missing mic beats also clears CTRL.adapt_en (doc/plan.rst, ECO 1). Release 1.0: commit 5f92e66
+(runs/release.rst). RTL freeze: commit 83c84ea. Frozen outline: 4,520.16 x 1,417.50 um
+(doc/plan.rst, Floorplan).
 
 ## Releases
 
 | Release | What it is | Rebuilt by |
 |---|---|---|
 | 1.0 (5f92e66) | the block as taped out: `rtl/`, `constraints/`, `flow/` | `make final`; its DEF is held to `runs/release_1_0_def.sha256` |
-| 1.1 (RELEASE_COMMIT) | 1.0 with ECO 1: the mic-fault rule through one spare NOR2, five nets rerouted on Metal1 to Metal3 (Via1, Via2), every other mask unchanged; `scan_en` timed in mode `shift` | `make eco1-layout` (rebuilds 1.0, checks its digest, then the ECO stages); sources patched by `eco/eco1/*.patch` into `build/eco1/src` |
+| 1.1 | 1.0 with ECO 1: the mic-fault rule through one spare NOR2, five nets rerouted on Metal1 to Metal3 (Via1, Via2), every other mask unchanged; `scan_en` timed in mode `shift` | `make eco1-layout` (rebuilds 1.0, checks its digest, then the ECO stages); sources patched by `eco/eco1/*.patch` into `build/eco1/src` |
 
 Release 1.0's sources stay as they were, so that make still rebuilds its database. ECO 1 lives
 in `eco/eco1/` and has its own sign-off configuration, `signoff/anc_engine_eco1.toml`, with a
@@ -67,45 +67,58 @@ with `--record` (runs/eco1.rst) and the ECO's own checks at commit b40d562:
 
 ## Status
 
-**SIGNOFF PASS**, release 1.0 at commit 5f92e66: `make signoff SIGNOFF_FLAGS=--release` on a
-clean clone ran `signoff run signoff/anc_engine.toml --release`, which passed all 30 checks
-that apply (the record check among them), and then every project check (figures at both RC
-corners, the views' check and correlation, floorplan and spare-cell check, scan flush,
-four-state runs, equivalence, mutant proofs). `signoff/pending` is empty. The record
-`runs/signoff.csv` comes from the whole run with `--record` at 24cba27 (`runs/signoff.rst`).
-CI runs the project checks and their faults at every landing.
-
-Since the previous record the layout carries 185 groups of spare cells for metal-only changes
-(doc/plan.rst, Spare cells; runs/spare_cells.rst), and the clock-tree stage buffers every input
-whose loads lie over 200 um from its pin (three scan inputs). The grid and placement were
-reworked for routing after the outline was frozen (`runs/grt_congestion.rst`), and the final
-global route has no overflow.
+**SIGNOFF PASS** for both configurations. Release 1.0 at commit 5f92e66: `make signoff
+SIGNOFF_FLAGS=--release` on a clean clone passed all 30 checks of `signoff/anc_engine.toml` that
+apply and every project check (runs/release.rst). ECO 1: `signoff run
+signoff/anc_engine_eco1.toml --record` passed all 30 checks that apply, among them `frozen`
+(no cell added, removed, resized or moved, 5 nets rerouted, Via3 to TopMetal1 unchanged),
+`equiv` and `rtl` against the patched RTL (runs/eco1.rst). The records are in
+`runs/signoff.csv`. Two project checks of ECO 1 fail and are listed in `signoff/pending`; `make
+signoff` reports them as open. CI runs the project checks and their faults at every landing.
 
 Open items and limits of what was checked:
 
+- READBACK, release 1.0 and ECO 1: a second register READBACK accepted while the egress is busy
+  replaces the first reply, because `s_axis_tready` returns before that reply reaches the reply
+  buffer (bench test `readback_pair`, `make eco1-readback-pair`; runs/eco1_bench.rst). The host
+  must send one READBACK at a time (doc/integration.rst, Streams). The fix is an RTL change
+  outside ECO 1's change request.
+- `scan_en` in ECO 1's shift models: its hold slack is 84.8 ps (slow) and 53.9 ps (fast) above
+  flat timing, beyond the tolerance of `make eco1-views-correlation`, since its 2.1 mm port net
+  has no buffer and the model puts it into the pin. A buffer would be a new cell and the port net
+  runs on Metal4 and Metal5, which ECO 1 keeps; flat timing meets hold by +0.546 ns
+  (runs/scan_enable.rst).
 - The kit's extra DRC rules and the density rules are not part of the sign-off configuration
   (`[decks] extra_rules = false`, as a release of over 10,000 cells runs). Run by hand with the
-  extra rules, `signoff run --only drc` found no marker on the release's layout (24cba27,
+  extra rules, `signoff run --only drc` found no marker on release 1.0's layout (24cba27,
   6,912 s) nor on that of b8800cc; one rule (Act.c over the band's merged diffusion, which the
-  SRAMs' memory layer brings about) takes most of that time (runs/drc_extra.rst). The density
-  rules were not run.
+  SRAMs' memory layer brings about) takes most of that time (runs/drc_extra.rst). They were not
+  run on ECO 1's layout, and the density rules were not run.
 - The SRAM timing comes from the kit's Liberty views at each corner; the macros are black boxes
   in DRC and LVS.
 - The `rtl` check rests on 20,000 random cycles for 544 of 56,005 compare points inside the lane
-  multipliers; `make equiv` proves the layout netlist equal to the RTL in full.
+  multipliers; `make equiv` and `make eco1-equiv` prove the layout netlists equal to their RTL in
+  full.
 - Seven mutants survive the bench (3 of 30 over all modules, 4 of 20 in control logic, within
-  the bars). Each is proved equal to the RTL at the ports of its proof top, from an all-zero
-  start and at 16 lanes: six by `make mutant-proofs` (a CI step) and survivor 14 by
-  `make mutant-proofs-14` (about 14 minutes, not in CI). The proofs of survivors 10 and 14 come
-  in two parts, joined by reading the RTL (`doc/verification.rst`, `runs/mutant_proofs.rst`).
+  the bars), the same in ECO 1. Each is proved equal to the RTL at the ports of its proof top,
+  from an all-zero start and at 16 lanes: six by `make mutant-proofs` (a CI step) and survivor 14
+  by `make mutant-proofs-14` (about 14 minutes, not in CI). The proofs of survivors 10 and 14
+  come in two parts, joined by reading the RTL (`doc/verification.rst`,
+  `runs/mutant_proofs.rst`). These proofs were run on the release RTL; ECO 1's patch does not
+  touch their lines. ECO 1's own surviving mutant (the write placed after the clear) is proved
+  equal by `make eco1-mutant-proofs`.
 - Static IR drop is measured from feed points at the chip's assumed TopMetal2 crossings
   (`signoff/anc_engine.power.toml`, written by `flow/power_sources.tcl`); the chip's own grid
   above them is not included.
 - The project's corner figures use its own extraction made as sign-off's (capacitance times 1.12
   and 0.88, runs/corner_parasitics.rst); the constraints set no clock-path slew limit, so the
   project's clock slew check is not made.
-- The timing models were held to flat timing at the SDC's driver and load only; `scan_en` and
-  `test_mode` have no arcs (runs/views.rst).
+- The timing models were held to flat timing at the SDC's driver and load only. Release 1.0's
+  models have no arcs for `scan_en` and `test_mode`; ECO 1's shift models have `scan_en` arcs
+  (runs/views.rst, runs/scan_enable.rst).
+- ECO 1's patch nets near the clock nets were routed at the LEF's spacing, not at the clock
+  nets' non-default spacing, since the scratch session holds every other net as plain special
+  wiring (runs/eco1.rst).
 
 ## Building and testing
 
@@ -118,9 +131,13 @@ mutants`); the bench at LANES = 8; the proofs of the mutant survivors; synthesis
 sign-off on its netlist; placement, the early sign-off on the placed design, the floorplan check
 and its faults; the layout through detailed routing, fill and GDS, with the routed slack held to
 `signoff/pending`, and the flow's gates on their faults; the hand-off views, their check, their
-correlation with flat timing and the faults of each; the pin table's faults; then the scan flush,
-the four-state runs and the equivalence of the layout netlist to the RTL. It ends with a line
-`ci: N passed, N failed`.
+correlation with flat timing and the faults of each; the pin table's faults; ECO 1 (its model
+tests, the bench through sign-off on the patched sources, the adapting frames against release
+1.0 and their fault, the mutants of the new logic and the write-wins proof; then the release 1.0
+DEF held to its digest, the ECO layout, sign-off's `frozen`, the equivalence of the ECO netlist
+to the patched RTL, the patch's timing, `scan_en` in mode `shift` and its faults, the ECO views'
+check and the pin table with its fault); then the scan flush, the four-state runs and the
+equivalence of the layout netlist to the RTL. It ends with a line `ci: N passed, N failed`.
 
 Other targets: `make synth`, `make place`, `make final` (GDS), `make parasitics` (SPEF at
 sign-off's two RC corners), `make reports` (register file, clock tree and memory leads at both
@@ -129,6 +146,14 @@ LEF, a Liberty model per mode and corner, netlist, SPEF per corner, SDC per mode
 check-views`, `make views-correlation`, `make pin-table` (doc/pin_table.rst), `make signoff`
 (the whole sign-off, then every project check; `SIGNOFF_FLAGS=--release` for a release,
 `SIGNOFF_FLAGS=--record` to write the record), `make model-test`, `make lanes8`, `make mutant-proofs`, `make mutant-proofs-14`.
+
+ECO 1 (`eco/eco1/eco.mk`): `make eco1-src` (patched sources in build/eco1/src), `make
+eco1-synth`, `make eco1-layout` (release 1.0 rebuilt and held to its digest, the spare cell
+connected, the patch nets routed and spliced; DEF and GDS in build/eco1/final), `make
+eco1-picture`, `make eco1-views` (build/eco1/views), `make eco1-check-views`, `make
+eco1-views-correlation`, `make eco1-pin-table`, `make eco1-scan-enable`, `make
+eco1-patch-timing`, `make eco1-equiv`, `make eco1-adapting-frames`, `make eco1-readback-pair` (a
+listed miss), and `make eco1-signoff`, which `make signoff` runs after the release's own.
 
 ## Repository
 
