@@ -4,8 +4,10 @@ ECO 1, metal-only
 
 ECO 1 makes a committed FRAME with missing mic beats clear CTRL.adapt_en (doc/plan.rst, ECO 1).
 Synthesis of the patched RTL (``make eco1-synth``, 91,593 cells against 91,225 for release 1.0)
-changes one next-state function: ``u_ing.ctrl[0]`` takes NOR2(complement of its old next state,
-count_mic_error). On the release database both inputs already exist as nets: the old next state
+gives ``u_ing.ctrl[0]`` the next state NOR2(complement of its old next state, count_mic_error),
+read from the cone of its D pin in both synthesized netlists. No other register was compared by
+hand: sign-off's ``equiv`` later proves the ECO netlist, which differs from the release's in that
+cone alone, equal to the patched synthesis at every register, so no other next state changed. On the release database both inputs already exist as nets: the old next state
 comes from an inverter whose input ``_031965_`` is its complement, and count_mic_error is
 ``_032011_``, the increment of the MIC_ERRORS counter that the XOR into ``mic_errors[0]`` takes.
 One spare NOR2 therefore makes the whole change. All figures below come from ``make eco1-layout``
