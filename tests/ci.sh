@@ -63,6 +63,7 @@ step eco1-scan-enable-faults make eco1-scan-enable-faults
 step eco1-views make eco1-check-views
 step eco1-pin-table make eco1-pin-table
 step eco1-pin-table-faults make eco1-pin-table-faults
+step eco1-scan-flush make eco1-scan-flush
 
 # PROJECT CHECKS ON THE LAYOUT NETLIST
 step scan-flush make scan-flush
