@@ -19,3 +19,5 @@ release_1_0,final GDS,0.545,0,0.075,0,0,2060825,make signoff SIGNOFF_FLAGS=--rel
 eco1_scan_en_release_layout,final GDS,0.545,0,0.075,,,,sign-off --only timing with ECO 1's constraints on the release layout (SIGNOFF PARTIAL; 8 pass; scan_en setup +25.483 ns slow and hold +0.550 ns fast),e5119e7,scan_enable.rst
 eco1_layout,ECO GDS,0.545,0,0.075,0,0,2060825,"sign-off --only logic,timing,layout,decks on ECO 1 (SIGNOFF PARTIAL; 23 pass; frozen 13 of 13, nets_rerouted 5, no cell added, removed, resized or moved)",b40d562,eco1.rst
 eco1_signoff,ECO GDS,0.545,0,0.075,0,0,2060825,"sign-off --record of anc_engine_eco1 (SIGNOFF PASS; 30 pass; frozen: nets_rerouted 5, no cell changed)",787d935,eco1.rst
+release_1_1,ECO GDS,0.545,0,0.075,0,0,2060825,"make signoff SIGNOFF_FLAGS=--release on a clean clone, both configurations (SIGNOFF PASS 30 and 31; project checks pass, 2 listed open)",352cb27,release_1_1.rst
+release_1_1_first,ECO GDS,0.545,0,0.075,0,0,2060825,"make signoff SIGNOFF_FLAGS=--release on a clean clone (both SIGNOFF PASS; eco1-scan-flush failed: no flip-flop in the DEF-read database)",aba24be,release_1_1.rst

@@ -9,9 +9,9 @@ lanes, clocked by `clk_core` at 110.592 MHz.
 
 ![Routed layout](runs/route_final.png)
 
-Release 1.1 is release 1.0 with ECO 1, a metal-only change in which a committed frame with
-missing mic beats also clears CTRL.adapt_en (doc/plan.rst, ECO 1). Release 1.0: commit 5f92e66
-(runs/release.rst). RTL freeze: commit 83c84ea. Frozen outline: 4,520.16 x 1,417.50 um
+Release 1.1: commit 352cb27, release 1.0 with ECO 1, a metal-only change in which a committed
+frame with missing mic beats also clears CTRL.adapt_en (doc/plan.rst, ECO 1), signed off from a
+clean clone (runs/release_1_1.rst). Release 1.0: commit 5f92e66 (runs/release.rst). RTL freeze: commit 83c84ea. Frozen outline: 4,520.16 x 1,417.50 um
 (doc/plan.rst, Floorplan).
 
 ## Releases
@@ -19,7 +19,7 @@ missing mic beats also clears CTRL.adapt_en (doc/plan.rst, ECO 1). Release 1.0: 
 | Release | What it is | Rebuilt by |
 |---|---|---|
 | 1.0 (5f92e66) | the block as taped out: `rtl/`, `constraints/`, `flow/` | `make final`; its DEF is held to `runs/release_1_0_def.sha256` |
-| 1.1 | 1.0 with ECO 1: the mic-fault rule through one spare NOR2, five nets rerouted on Metal1 to Metal3 (Via1, Via2), every other mask unchanged; `scan_en` timed in mode `shift` | `make eco1-layout` (rebuilds 1.0, checks its digest, then the ECO stages); sources patched by `eco/eco1/*.patch` into `build/eco1/src` |
+| 1.1 (352cb27) | 1.0 with ECO 1: the mic-fault rule through one spare NOR2, five nets rerouted on Metal1 to Metal3 (Via1, Via2), every other mask unchanged; `scan_en` timed in mode `shift` | `make eco1-layout` (rebuilds 1.0, checks its digest, then the ECO stages); sources patched by `eco/eco1/*.patch` into `build/eco1/src` |
 
 Release 1.0's sources stay as they were, so that make still rebuilds its database. ECO 1 lives
 in `eco/eco1/` and has its own sign-off configuration, `signoff/anc_engine_eco1.toml`, with a
@@ -50,8 +50,9 @@ commit 24cba27, the same layout inputs) unless another run is named.
 | DRC, LVS | clean | DRC markers: 0 (kit's main rules); LVS clean; 0 markers with the kit's extra rules too, run by hand (runs/drc_extra.rst) |
 | Hand-off views | GDS, LEF, Liberty at both corners, netlist, SPEF, SDC | a Liberty model per mode and corner; 45 of 45 items of `make check-views`; every port's model within 10 ps or 2% of flat timing (`make views-correlation`, runs/views.rst) |
 
-ECO 1 (release 1.1) against release 1.0, from the whole sign-off of `signoff/anc_engine_eco1.toml`
-with `--record` (runs/eco1.rst) and the ECO's own checks at commit b40d562:
+ECO 1 (release 1.1) against release 1.0, from the release run of 352cb27 (runs/release_1_1.rst),
+which gave the figures of the record run (runs/eco1.rst), and the ECO's own checks at commit
+b40d562:
 
 | Target | ECO 1 | Release 1.0 |
 |---|---|---|
@@ -67,14 +68,15 @@ with `--record` (runs/eco1.rst) and the ECO's own checks at commit b40d562:
 
 ## Status
 
-**SIGNOFF PASS** for both configurations. Release 1.0 at commit 5f92e66: `make signoff
-SIGNOFF_FLAGS=--release` on a clean clone passed all 30 checks of `signoff/anc_engine.toml` that
-apply and every project check (runs/release.rst). ECO 1: `signoff run
-signoff/anc_engine_eco1.toml --record` passed all 30 checks that apply, among them `frozen`
-(no cell added, removed, resized or moved, 5 nets rerouted, Via3 to TopMetal1 unchanged),
-`equiv` and `rtl` against the patched RTL (runs/eco1.rst). The records are in
-`runs/signoff.csv`. Two project checks of ECO 1 fail and are listed in `signoff/pending`; `make
-signoff` reports them as open. CI runs the project checks and their faults at every landing.
+**SIGNOFF PASS**, release 1.1 at commit 352cb27: `make signoff SIGNOFF_FLAGS=--release` on a
+clean clone signed off both configurations in 66 minutes (runs/release_1_1.rst). Release 1.0
+(`signoff/anc_engine.toml`) passed all 30 checks that apply, the record check among them, and
+every project check. ECO 1 (`signoff/anc_engine_eco1.toml`) passed all 31 checks that apply,
+among them `frozen` (no cell added, removed, resized or moved, 5 nets rerouted, Via3 to TopMetal1
+unchanged), `equiv` and `rtl` against the patched RTL, and the record check; 15 of its project
+checks passed and 2 are open, the two rows of `signoff/pending` below. Release 1.0 alone was
+signed off at commit 5f92e66 (runs/release.rst). The records are in `runs/signoff.csv`. CI runs
+the project checks and their faults at every landing.
 
 Open items and limits of what was checked:
 
