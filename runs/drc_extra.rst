@@ -86,6 +86,16 @@ release, passed as well, with no marker in any part, in 6,912 s::
     PASS  drc          3 of 3 items passed, 6907 s
             note: density was not checked
 
+ECO 1
+=====
+
+The same run on ECO 1's GDS (``make eco1-layout``, the layout of release 1.1), from a copy of
+``signoff/anc_engine_eco1.toml`` under build/ with ``extra_rules = true`` and patience 16, ``--only
+drc -j 4``, passed with no marker, in 6,865 s::
+
+    PASS  drc          3 of 3 items passed, 6861 s
+            note: density was not checked
+
 Not checked
 ===========
 

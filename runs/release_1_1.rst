@@ -154,5 +154,7 @@ change.
 Not run
 =======
 
-- The kit's extra DRC rules and the density rules, in either configuration.
+- The kit's extra DRC rules and the density rules, in either configuration. The extra rules were
+  run by hand on each layout and found no marker (runs/drc_extra.rst); the density rules were
+  not run.
 - The timing models were held to flat timing at the SDC's driver and load only.

@@ -93,9 +93,9 @@ Open items and limits of what was checked:
 - The kit's extra DRC rules and the density rules are not part of the sign-off configuration
   (`[decks] extra_rules = false`, as a release of over 10,000 cells runs). Run by hand with the
   extra rules, `signoff run --only drc` found no marker on release 1.0's layout (24cba27,
-  6,912 s) nor on that of b8800cc; one rule (Act.c over the band's merged diffusion, which the
-  SRAMs' memory layer brings about) takes most of that time (runs/drc_extra.rst). They were not
-  run on ECO 1's layout, and the density rules were not run.
+  6,912 s), on that of b8800cc, nor on ECO 1's (6,865 s); one rule (Act.c over the band's merged
+  diffusion, which the SRAMs' memory layer brings about) takes most of that time
+  (runs/drc_extra.rst). The density rules were not run.
 - The SRAM timing comes from the kit's Liberty views at each corner; the macros are black boxes
   in DRC and LVS.
 - The `rtl` check rests on 20,000 random cycles for 544 of 56,005 compare points inside the lane
