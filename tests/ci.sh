@@ -1,75 +1,131 @@
 #!/usr/bin/env bash
-# Runs every CI step in order, prints one line a step and the closing count.
+# Runs every CI step and prints one line a step and the closing count.
+#
+# After the tools, the model and the patched sources of ECO 1, three groups run side by side,
+# each in its own build folders: the release bench, the ECO 1 bench, and the layout with every
+# check on it. Each group runs its steps in order and writes its lines to build/ci/GROUP.txt;
+# the groups' lines are printed in this order once all three have ended. Threads: the layout's
+# tools take 8, each sign-off bench run 4, the proofs 4 and 2.
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
-passed=0
-failed=0
+rm -f build/ci/*.txt build/ci/*.count
 
+# Free space of the build folder's file system, in GB. A full disk fails every later step
+# with "No space left on device"; each failing step names the space that was left.
+free_gb() {
+    df -P -k build/ | awk 'NR == 2 { printf "%.1f", $4 / 1048576 }'
+}
+echo "ci: $(free_gb) GB free in build/ at the start"
+
+group=serial
+# step NAME COMMAND...: one step, its log in build/ci/NAME.log
 step() {
     local name=$1
     shift
     local start=$SECONDS
     if "$@" >"build/ci/$name.log" 2>&1; then
-        passed=$((passed + 1))
-        echo "PASS $name ($((SECONDS - start)) s)"
+        echo pass >>"build/ci/$group.count"
+        echo "PASS $name ($((SECONDS - start)) s)" >>"build/ci/$group.txt"
     else
-        failed=$((failed + 1))
-        echo "FAIL $name ($((SECONDS - start)) s); last lines of build/ci/$name.log:"
-        tail -n 30 "build/ci/$name.log"
+        echo fail >>"build/ci/$group.count"
+        {
+            echo "FAIL $name ($((SECONDS - start)) s, $(free_gb) GB free); last lines of build/ci/$name.log:"
+            tail -n 30 "build/ci/$name.log"
+        } >>"build/ci/$group.txt"
     fi
 }
 
-# TOOLS
+# TOOLS, SPECIFICATION, PATCHED SOURCES
+# The ECO 1 groups both read build/eco1/design.json, so it is made once, before they start.
 step tools   make check-tools
-
-# SPECIFICATION AND BENCH
 step model   make model-test
-step signoff-bench make signoff-bench
-step lanes8  make lanes8
-step mutant-proofs make mutant-proofs
+step eco1-src make eco1-src
+cat build/ci/serial.txt
+
+# RELEASE BENCH
+bench() {
+    group=bench
+    step signoff-bench make signoff-bench
+    step lanes8  make lanes8
+    step mutant-proofs make mutant-proofs
+}
 
 # ECO 1 BENCH
-step eco1-model make eco1-model-test
-step eco1-signoff-bench make eco1-signoff-bench
-step eco1-adapting-frames make eco1-adapting-frames
-step eco1-adapting-frames-fault make eco1-adapting-frames-fault
-step eco1-new-logic-mutants make eco1-new-logic-mutants
-step eco1-mutant-proofs make eco1-mutant-proofs
+eco1_bench() {
+    group=eco1-bench
+    step eco1-model make eco1-model-test
+    step eco1-signoff-bench make eco1-signoff-bench
+    step eco1-adapting-frames make eco1-adapting-frames
+    step eco1-adapting-frames-fault make eco1-adapting-frames-fault
+    step eco1-new-logic-mutants make eco1-new-logic-mutants
+    step eco1-mutant-proofs make eco1-mutant-proofs
+}
 
-# SYNTHESIS AND LAYOUT
-step synth   make synth
-step early-synth make early-synth
-step place   make place
-step early-place make early
-step floorplan-check make check-floorplan
-step floorplan-faults make check-floorplan-faults
-step route   make final
-step flow-slack make check-flow-slack
-step flow-faults make check-flow-faults
-step views make check-views
-step views-faults make check-views-faults
-step views-correlation make views-correlation
-step views-correlation-faults make views-correlation-faults
-step pin-table-faults make pin-table-faults
+# SYNTHESIS, LAYOUT, ECO 1 LAYOUT, PROJECT CHECKS ON THE LAYOUT NETLIST
+layout() {
+    group=layout
+    step synth   make synth
+    step early-synth make early-synth
+    step place   make place
+    step early-place make early
+    step floorplan-check make check-floorplan
+    step floorplan-faults make check-floorplan-faults
+    step route   make final
+    step flow-slack make check-flow-slack
+    step flow-faults make check-flow-faults
+    step views make check-views
+    step views-faults make check-views-faults
+    step views-correlation make views-correlation
+    step views-correlation-faults make views-correlation-faults
+    step pin-table-faults make pin-table-faults
 
-# ECO 1
-step eco1-layout make eco1-layout
-step eco1-frozen make eco1-frozen
-step eco1-equiv make eco1-equiv
-step eco1-patch-timing make eco1-patch-timing
-step eco1-scan-enable make eco1-scan-enable
-step eco1-scan-enable-faults make eco1-scan-enable-faults
-step eco1-views make eco1-check-views
-step eco1-pin-table make eco1-pin-table
-step eco1-pin-table-faults make eco1-pin-table-faults
-step eco1-scan-flush make eco1-scan-flush
+    step eco1-layout make eco1-layout
+    step eco1-frozen make eco1-frozen
+    step eco1-equiv make eco1-equiv
+    step eco1-patch-timing make eco1-patch-timing
+    step eco1-scan-enable make eco1-scan-enable
+    step eco1-scan-enable-faults make eco1-scan-enable-faults
+    step eco1-views make eco1-check-views
+    step eco1-pin-table make eco1-pin-table
+    step eco1-pin-table-faults make eco1-pin-table-faults
+    step eco1-scan-flush make eco1-scan-flush
 
-# PROJECT CHECKS ON THE LAYOUT NETLIST
-step scan-flush make scan-flush
-step xcheck  make xcheck
-step xcheck-netlist make xcheck-netlist
-step equiv   make equiv
+    step scan-flush make scan-flush
+    step xcheck  make xcheck
+    step xcheck-netlist make xcheck-netlist
+    step equiv   make equiv
+}
 
-echo "ci: $passed passed, $failed failed"
+start=$SECONDS
+bench &
+eco1_bench &
+layout &
+wait
+
+passed=0
+failed=0
+for name in serial bench eco1-bench layout; do
+    if [ "$name" != serial ]; then
+        echo "ci: group $name"
+        if [ -f "build/ci/$name.txt" ]; then
+            cat "build/ci/$name.txt"
+        else
+            echo "FAIL group $name wrote no line"
+            failed=$((failed + 1))
+        fi
+    fi
+    if [ -f "build/ci/$name.count" ]; then
+        passed=$((passed + $(grep -c '^pass$' "build/ci/$name.count")))
+        failed=$((failed + $(grep -c '^fail$' "build/ci/$name.count")))
+    fi
+done
+echo "ci: groups side by side for $((SECONDS - start)) s"
+echo "ci: $passed passed, $failed failed, $(free_gb) GB free in build/"
+# Every step above, counted by hand: a group that stops early must not pass
+steps=40
+if [ $((passed + failed)) -ne "$steps" ]; then
+    echo "FAIL ci: $((passed + failed)) steps ran, $steps expected"
+    exit 1
+fi
 [ "$failed" -eq 0 ]

@@ -15,7 +15,7 @@ check-tools:
 
 # Mutants since the bench first passed, coverage since RTL freeze
 signoff-bench:
-	signoff run signoff/$(DESIGN_TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff_bench
+	signoff run signoff/$(DESIGN_TOP).toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff_bench
 
 lanes8:
 	tests/run_lanes8.sh
