@@ -11,7 +11,8 @@ since are layout changes that leave the architecture as planned, so they had no 
 own; their runs are in runs/spare_cells.rst.
 
 Rows ECO1-1 to ECO1-8 come from the review of ECO 1, in which a mic fault clears
-``CTRL.adapt_en`` through a metal-only change (doc/plan.rst, ECO 1).
+``CTRL.adapt_en`` through a metal-only change (doc/plan.rst, ECO 1). Row DEN-1 comes from the
+first run of the kit's density rules on release 1.0's layout (runs/drc_density.rst).
 
 .. list-table::
    :header-rows: 1
@@ -143,6 +144,12 @@ Rows ECO1-1 to ECO1-8 come from the review of ECO 1, in which a mic fault clears
      - None in ECO 1, which the change request limits to the mic-fault rule. The integration notes give the host rule (one READBACK at a time); signoff/pending lists the miss.
      - Bench test ``readback_pair`` (``make eco1-readback-pair``), on the release RTL and on ECO 1.
      - open: fails on both (c59d17a, runs/eco1_bench.rst)
+   * - DEN-1
+     - The plan draws no metal or diffusion fill, and the sign-off runs no density rule. The release layout misses every minimum global density but GatPoly's (Metal5 15.01%, TopMetal1 9.20% against 35% and 25%) and the 25% coverage of most 800 um windows on Metal2 to Metal5.
+     - serious for tape-out, none for function or timing as signed off
+     - None in releases 1.0 and 1.1: fill changes every mask and the wires' coupling, so it is a change of the released layout. The integration notes ask the chip's fill to cover the block on every layer from Activ to TopMetal2.
+     - ``signoff run --only drc`` with ``[decks] density = true`` on a copy of the configuration, by hand.
+     - open: 12 density rules fail, 121 markers; main rules 0 markers (b527c18, runs/drc_density.rst)
 
 Other points taken into the plan
 ================================

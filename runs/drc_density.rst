@@ -1,0 +1,78 @@
+=======================
+The kit's density rules
+=======================
+
+The sign-off configuration does not run the kit's density rules (``[decks] density`` is not
+set), and the flow draws no metal or diffusion fill: its only fill is the kit's filler cells in
+the rows. This run measured the block's densities against those rules for the first time.
+
+Run
+===
+
+``signoff run build/drc_density/anc_engine.toml --only drc -j 4 --out build/drc_density/out``
+on an uncommitted copy of ``signoff/anc_engine.toml`` with ``density = true`` added under
+``[decks]`` (``extra_rules = false`` as in the sign-off) and ``patience = 16``. Its ``[files]``
+point at copies of the final DEF, GDS and synthesis netlist of ``make final`` at commit b527c18,
+whose DEF has the release 1.0 digest (runs/release_1_0_def.sha256). ECO 1's layout differs from
+it in five nets and was not run; its densities cannot differ by more than those wires.
+
+Wall time 2,262 s, peak 5,575,560 kB resident (``/usr/bin/time -v``). The density deck's log shows the Metal5 step alone took 1,438 s.
+The SRAMs' own layouts are in the GDS that the density deck read (``out/drc/density.gds``), so
+the figures include the macros. The main rules ran beside it and found no marker::
+
+    FAIL  drc          3 of 15 items passed, 2256 s
+            fail rule/AFil.g: 1 of '5.6. AFil.g: Min. global Activ density [%]: 35.00.' ...
+            fail rule/M1.j: 1 of '5.16. M1.j: Min. global Metal1 density [%]: 35.00.' ...
+            fail rule/M2.j, M3.j, M4.j, M5.j: 1 each (global density, minimum 35.00%)
+            fail rule/M2Fil.h: 33 of '5.18. M2Fil.h: Min. Metal2 and Metal2:filler coverage ratio
+                 for any 800.0 x 800.0 um2 chip area [%]: 25.00' ...
+            fail rule/M3Fil.h: 21, M4Fil.h: 27, M5Fil.h: 32 (same rule on Metal3 to Metal5)
+            fail rule/TM1.c: 1 (global TopMetal1 density, minimum 25.00%)
+            fail rule/TM2.c: 1 (global TopMetal2 density, minimum 25.00%)
+
+(lines shortened; the items passed are ``gds/wires``, ``gds/cells`` and ``deck``: 590 rules
+ran.)
+
+Figures
+=======
+
+Global densities over the die, from the density deck's table (``out/drc/density.log``):
+
+=========== ========== ======================
+Layer       Block      Kit's bounds
+=========== ========== ======================
+Activ       32.23%     35% to 55%
+GatPoly     18.62%     at least 15%
+Metal1      31.21%     35% to 60%
+Metal2      21.10%     35% to 60%
+Metal3      25.75%     35% to 60%
+Metal4      25.13%     35% to 60%
+Metal5      15.01%     35% to 60%
+TopMetal1   9.20%      25% to 70%
+TopMetal2   0.00%      25% to 70%
+=========== ========== ======================
+
+The windowed rule (at least 25% of metal and metal filler in each 800 x 800 um window, stepped
+400 um) fails in 33 of the 33 windows of the die on Metal2, 21 on Metal3, 27 on Metal4 and 32
+on Metal5. Metal1 and the other layers have no windowed marker.
+
+Only the minimum densities fail; no layer is over its maximum.
+
+What follows
+============
+
+The block meets none of the minimum global densities but GatPoly's, and its Metal2 to Metal5
+windows are below 25% across the die. Reaching the bounds needs fill on Activ, GatPoly and
+Metal1 to TopMetal1 (and TopMetal2 at the chip), which the block does not draw. Fill changes
+every mask and the wires' coupling, so it is a change of the released layout: it was not made
+here. The integration notes state that the chip's fill must cover the block and give these
+figures. Whether the chip fills blocks, or each block must bring its own fill, is not stated
+in the requirements.
+
+Not checked
+===========
+
+- Timing with fill: no extraction with fill shapes was run.
+- ECO 1's GDS (five nets differ) was not run through the density rules.
+- The density rules are not part of the sign-off configuration or of CI; they were run by hand,
+  once.
