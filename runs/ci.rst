@@ -1,0 +1,67 @@
+==========
+CI at 1.1
+==========
+
+The CI run on the landing of release 1.1's records (commit b527c18) failed; this record gives
+its lines, the cause, and the dry runs that followed.
+
+The failed run
+==============
+
+``.ci/run`` on a clean clone: 26 steps passed and 13 failed, after 2,011 s. The 26 steps up to
+``eco1-layout`` passed; ``eco1-frozen`` ended in sign-off's own error handling, and every later
+step failed within a second::
+
+    PASS eco1-layout (21 s)
+    FAIL eco1-frozen (92 s); last lines of build/ci/eco1-frozen.log:
+    OSError: [Errno 28] No space left on device
+    make[1]: *** [eco/eco1/eco.mk:97: eco1-frozen] Error 1
+    FAIL eco1-equiv (1 s); ...
+    ...
+    FAIL equiv (0 s); ...
+    ci: 26 passed, 13 failed
+
+Cause: the disk was full. When the run started, the machine's disk had 7.1 GB free (252 GB,
+95% used), most of it taken by uncommitted build folders of earlier work under /var/cache; a
+whole CI run writes 8.3 GB under build/ (both dry runs below). Nothing in the repository was at
+fault: the same commit passed every step once those folders were removed.
+
+Changes
+=======
+
+- tests/ci.sh prints the free space of build/'s file system at the start and the end, and each
+  failing step names the space left, so that a full disk shows in the first failing line.
+- The release bench, ECO 1's bench and the layout with its checks run as three groups side by
+  side after the tools, the model and ECO 1's patched sources, which both ECO 1 groups read and
+  which is therefore made first. Each group runs its steps in order and writes into build
+  folders of its own. The run fails unless all 40 steps ran.
+- The release bench's sign-off run is pinned to 4 cores, as ECO 1's is; the layout's tools take
+  8.
+
+Dry runs
+========
+
+Each on a clean clone under /var/cache, ``env -i`` with PATH, PDK_ROOT, FLOW_HOME, PYTHON_EXE
+and an empty HOME, calling ``.ci/run``:
+
+============ ================================ =========== ========== =========================
+Commit       Steps                            Wall time   Written    Result
+============ ================================ =========== ========== =========================
+b527c18      39 in a row                      about 45    8.3 GB     39 passed, 0 failed
+             (a density DRC run beside it)    minutes
+1dc00ca      40 in three groups               1,554 s     8.3 GB     40 passed, 0 failed
+============ ================================ =========== ========== =========================
+
+At 1dc00ca the groups took 1,548 s side by side; the release bench group ended last
+(``signoff-bench`` 1,093 s, ``lanes8`` 280 s, ``mutant-proofs`` 175 s). The same ``signoff-bench``
+took 333 s alone at b527c18: it shares the cores with the other groups. The layout group took
+about 1,350 s. A run of 352cb27 with the steps in a row, on an otherwise idle machine, had
+taken 35 minutes.
+
+Not checked
+===========
+
+- CI's own machine was not measured: its free space and cores are taken to be this machine's.
+- The groups' build folders were found separate by reading the make targets (eco/eco1/eco.mk,
+  tests/tests.mk, tests/formal.mk, tests/run_lanes8.sh), and two group runs passed; a race that
+  these runs did not meet is not excluded.
