@@ -50,6 +50,7 @@ Commit       Steps                            Wall time   Written    Result
 b527c18      39 in a row                      about 45    8.3 GB     39 passed, 0 failed
              (a density DRC run beside it)    minutes
 1dc00ca      40 in three groups               1,554 s     8.3 GB     40 passed, 0 failed
+d7c1dca      40 in three groups               1,382 s     8.3 GB     40 passed, 0 failed
 ============ ================================ =========== ========== =========================
 
 At 1dc00ca the groups took 1,548 s side by side; the release bench group ended last
