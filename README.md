@@ -151,7 +151,8 @@ tests, the bench through sign-off on the patched sources, the adapting frames ag
 DEF held to its digest, the ECO layout, sign-off's `frozen`, the equivalence of the ECO netlist
 to the patched RTL, the patch's timing, `scan_en` in mode `shift` and its faults, the ECO views'
 check and the pin table with its fault); then the scan flush, the four-state runs and the
-equivalence of the layout netlist to the RTL. It ends with a line `ci: N passed, N failed`.
+equivalence of the layout netlist to the RTL. It ends with a line `ci: N passed, N failed, G GB
+free in build/`, and fails unless all 40 steps ran and passed.
 
 Other targets: `make synth`, `make place`, `make final` (GDS), `make parasitics` (SPEF at
 sign-off's two RC corners), `make reports` (register file, clock tree and memory leads at both
