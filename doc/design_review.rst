@@ -149,7 +149,7 @@ first run of the kit's density rules on release 1.0's layout (runs/drc_density.r
      - serious for tape-out, none for function or timing as signed off
      - None in releases 1.0 and 1.1: fill changes every mask and the wires' coupling, so it is a change of the released layout. The integration notes ask the chip's fill to cover the block on every layer from Activ to TopMetal2.
      - ``signoff run --only drc`` with ``[decks] density = true`` on a copy of the configuration, by hand.
-     - open: 12 density rules fail, 121 markers; main rules 0 markers (b527c18, runs/drc_density.rst)
+     - open: 12 density rules fail, 121 markers, on release 1.0's layout and on ECO 1's; main rules 0 markers (b527c18, runs/drc_density.rst)
 
 Other points taken into the plan
 ================================

@@ -404,10 +404,10 @@ Not checked or not provided
   ideal feed points at the crossings of `What the chip must provide`_.
 - The static drop is the only supply check. No dynamic drop or electromigration analysis was run.
 - The kit's extra DRC rules and its density rules are not run by the sign-off. The block draws
-  no metal or diffusion fill; its rows hold the kit's filler cells only. Run once by hand on
-  release 1.0's layout, the density rules fail every minimum global density but GatPoly's
+  no metal or diffusion fill; its rows hold the kit's filler cells only. Run by hand on the layouts
+  of releases 1.0 and 1.1, the density rules fail every minimum global density but GatPoly's
   (Activ 32.23%, GatPoly 18.62%, Metal1 31.21%, Metal2 21.10%, Metal3 25.75%, Metal4 25.13%,
-  Metal5 15.01%, TopMetal1 9.20%, TopMetal2 0%; the kit asks at least 35%, 15% on GatPoly and
+  Metal5 15.01%, TopMetal1 9.20%, TopMetal2 0%, at release 1.0; Metal3 25.76% at 1.1; the kit asks at least 35%, 15% on GatPoly and
   25% on the top metals), and the 25% coverage of the 800 x 800 um windows on Metal2 (33 of 33
   windows below), Metal3 (21), Metal4 (27) and Metal5 (32); no layer is over a maximum
   (runs/drc_density.rst). The chip's fill must cover the block on every layer from Activ to

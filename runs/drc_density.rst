@@ -13,8 +13,8 @@ Run
 on an uncommitted copy of ``signoff/anc_engine.toml`` with ``density = true`` added under
 ``[decks]`` (``extra_rules = false`` as in the sign-off) and ``patience = 16``. Its ``[files]``
 point at copies of the final DEF, GDS and synthesis netlist of ``make final`` at commit b527c18,
-whose DEF has the release 1.0 digest (runs/release_1_0_def.sha256). ECO 1's layout differs from
-it in five nets and was not run; its densities cannot differ by more than those wires.
+whose DEF has the release 1.0 digest (runs/release_1_0_def.sha256). The same run on ECO 1's
+layout follows below.
 
 Wall time 2,262 s, peak 5,575,560 kB resident (``/usr/bin/time -v``). The density deck's log shows the Metal5 step alone took 1,438 s.
 The SRAMs' own layouts are in the GDS that the density deck read (``out/drc/density.gds``), so
@@ -58,6 +58,15 @@ on Metal5. Metal1 and the other layers have no windowed marker.
 
 Only the minimum densities fail; no layer is over its maximum.
 
+ECO 1
+=====
+
+The same run on ECO 1's GDS (``make eco1-layout`` at b527c18, the layout of release 1.1), from
+a copy of ``signoff/anc_engine_eco1.toml`` with ``density = true`` and patience 16, ``--only drc
+-j 4``: wall time 3,353 s, the same 12 rules failing with the same 121 markers, main rules no
+marker. Its global densities equal release 1.0's to the hundredth of a percent but Metal3's,
+25.76% against 25.75%: the patch's nets add a little Metal3.
+
 What follows
 ============
 
@@ -73,6 +82,5 @@ Not checked
 ===========
 
 - Timing with fill: no extraction with fill shapes was run.
-- ECO 1's GDS (five nets differ) was not run through the density rules.
 - The density rules are not part of the sign-off configuration or of CI; they were run by hand,
   once.

@@ -99,7 +99,8 @@ drc -j 4``, passed with no marker, in 6,865 s::
 Not checked
 ===========
 
-- The kit's density rules were not run, and the block draws no fill.
+- The kit's density rules were not run here, and the block draws no fill. They were run later
+  and fail for want of fill (runs/drc_density.rst).
 - The extra rules are not part of the sign-off configuration or of CI; they were run by hand.
 - Naming the rule by log order rests on the deck's outputs being reached in file order. The
   operation in progress during the long stretch, an enclosure check, agrees with Act.c, and

@@ -161,5 +161,6 @@ Not done
 
 - Only the patch's nets were routed; the clock nets' non-default spacing was not applied to the
   new wires near them, since the scratch session holds every other net at the LEF's spacing.
-- The density rules were not run. The kit's extra DRC rules were run by hand on the ECO's GDS and
+- The density rules were not run here; run later, they fail for want of fill, as on release
+  1.0's layout (runs/drc_density.rst). The kit's extra DRC rules were run by hand on the ECO's GDS and
   found no marker (runs/drc_extra.rst, ECO 1); they are not part of its sign-off configuration.

@@ -156,5 +156,6 @@ Not run
 
 - The kit's extra DRC rules and the density rules, in either configuration. The extra rules were
   run by hand on each layout and found no marker (runs/drc_extra.rst); the density rules were
-  not run.
+  not run for this record. Run later on both layouts, they fail for want of fill
+  (runs/drc_density.rst).
 - The timing models were held to flat timing at the SDC's driver and load only.
