@@ -96,11 +96,11 @@ Open items and limits of what was checked:
   6,912 s), on that of b8800cc, nor on ECO 1's (6,865 s); one rule (Act.c over the band's merged
   diffusion, which the SRAMs' memory layer brings about) takes most of that time
   (runs/drc_extra.rst). The density rules, run by hand on the layouts of release 1.0 and ECO 1
-  with `[decks] density = true` (`signoff run --only drc`, 2,262 s and 3,353 s), fail on both: the block draws no metal or
-  diffusion fill, and every minimum global density but GatPoly's is missed (Activ 32.2%, Metal1
-  31.2%, Metal2 21.1%, Metal5 15.0%, TopMetal1 9.2%, TopMetal2 0%, against 35% and 25%), as are
-  the 800 um windows of Metal2 to Metal5 (33, 21, 27 and 32 of 33 below 25%). The main rules
-  found no marker in that run. Fill is a change of the released layout and was not made; the
+  with `[decks] density = true` (`signoff run --only drc`, 2,262 s and 3,353 s), fail on both:
+  the block draws no metal or diffusion fill, and every minimum global density but GatPoly's is
+  missed (Activ 32.2%, Metal1 31.2%, Metal2 21.1%, Metal5 15.0%, TopMetal1 9.2%, TopMetal2 0%,
+  against 35% and 25%), as are the 800 um windows of Metal2 to Metal5 (33, 21, 27 and 32 of 33
+  below 25%). The main rules found no marker in those runs. Fill is a change of the released layout and was not made; the
   integration notes ask the chip's fill to cover the block (runs/drc_density.rst).
 - The SRAM timing comes from the kit's Liberty views at each corner; the macros are black boxes
   in DRC and LVS.
