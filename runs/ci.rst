@@ -51,7 +51,12 @@ b527c18      39 in a row                      about 45    8.3 GB     39 passed, 
              (a density DRC run beside it)    minutes
 1dc00ca      40 in three groups               1,554 s     8.3 GB     40 passed, 0 failed
 d7c1dca      40 in three groups               1,382 s     8.3 GB     40 passed, 0 failed
+27dc354      40 in three groups               1,370 s     8.3 GB     40 passed, 0 failed
 ============ ================================ =========== ========== =========================
+
+A first attempt at 27dc354 was spoiled, not failed: the removal of the previous clone was still
+running when the new clone was made in the same folder, and deleted its build folder under it.
+It was stopped, and the run in the table started from a fresh clone.
 
 At 1dc00ca the groups took 1,548 s side by side; the release bench group ended last
 (``signoff-bench`` 1,093 s, ``lanes8`` 280 s, ``mutant-proofs`` 175 s). The same ``signoff-bench``
