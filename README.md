@@ -138,8 +138,8 @@ It runs the tools' check, the model's tests and ECO 1's patched sources, then th
 by side, each in its own build folders and each in order: the release bench, ECO 1's bench, and
 the layout with every check on it (tests/ci.sh; the lines are printed group by group once all
 have ended). Dry runs on clean clones with an empty HOME passed 40 of 40 steps in 26 minutes
-(1dc00ca) and 23 minutes (d7c1dca, 27dc354), against about 35 minutes with the same steps in a row at
-352cb27; each wrote 8.3 GB under build/, and each failing step names the disk space left. The
+(1dc00ca) and 23 minutes (d7c1dca, 27dc354), against about 35 minutes with the same steps in a
+row at 352cb27; each wrote 8.3 GB under build/, and each failing step names the disk space left. The
 steps: the model's tests; the bench through sign-off (`lock,design,bench,coverage,
 mutants`); the bench at LANES = 8; the proofs of the mutant survivors; synthesis and the early
 sign-off on its netlist; placement, the early sign-off on the placed design, the floorplan check
