@@ -302,3 +302,4 @@ include tests/checks.mk
 include flow/docs.mk
 include tests/formal.mk
 include eco/eco1/eco.mk
+include eco/eco2/eco.mk

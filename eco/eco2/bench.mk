@@ -1,0 +1,1 @@
+# ECO 2 BENCH
