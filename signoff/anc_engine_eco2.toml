@@ -84,11 +84,13 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# The patch's own nets: the spare's output, the two nets that gain its inputs, the old next state
-# that loses the register's D pin, and the tie net that loses the spare's inputs
+# The patch's own nets: the spare's output (eco2_reply_busy), reply_request (_002198_) with a
+# branch to two of its inputs, the reply-state bit (u_egr.reply_state[1]) that moves from the
+# O21AI to the third with its stub removed and a branch added, and the tie net that loses the
+# spare's inputs (spare_182_low_1)
 [[goal]]
 figure = "nets_rerouted"
-max = 5
+max = 4
 
 # FROZEN OUTLINE
 [[goal]]
