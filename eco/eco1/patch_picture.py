@@ -1,6 +1,8 @@
-"""Picture of ECO 1's patch: the ECO DEF around the patch nets, their wires in colour over the
-unchanged wiring of Metal1 to Metal3 and the cells' outlines.
+"""Picture of an ECO's patch: the ECO DEF around the patch nets, their wires in colour over the
+unchanged wiring of Metal1 to Metal3 and the cells' outlines. PICTURE_AREA_NETS can name the
+nets whose wires set the area, and PICTURE_MARGIN its margin in um (15).
 Usage: patch_picture.py LYT DEF PATCH_NETS PICTURE LEF..."""
+import os
 import sys
 from pathlib import Path
 
@@ -8,7 +10,10 @@ import klayout.db as db
 import klayout.lay as lay
 
 lyt, def_file, patch_list, picture, *lef_files = sys.argv[1:]
-patch_names = set(open(patch_list).read().split())
+# DEF escapes brackets in names, and the reader drops the escapes.
+patch_names = {name.replace("\\", "") for name in open(patch_list).read().split()}
+area_names = {name.replace("\\", "") for name in os.environ.get("PICTURE_AREA_NETS", "").split()} or patch_names
+margin = float(os.environ.get("PICTURE_MARGIN", "15"))
 
 # DEF WITH NET NAMES
 tech = db.Technology()
@@ -25,7 +30,7 @@ layout.read(def_file, options)
 top = layout.top_cell()
 
 # AREA
-# The patch wires' extent, with a margin of 15 um
+# The extent of the area nets' wires, with the margin
 routing = {name: layout.find_layer(number, 0) for name, number in (("Metal1", 8), ("Metal2", 10), ("Metal3", 30))}
 area = db.Box()
 patch_shapes = []
@@ -34,12 +39,14 @@ for name, index in routing.items():
         sys.exit(f"patch picture: no {name} drawing layer in the DEF's layout")
     for shape in top.shapes(index).each():
         properties = dict(layout.properties(shape.prop_id)) if shape.prop_id else {}
-        if properties.get("net") in patch_names:
+        if properties.get("net") in area_names:
             area += shape.bbox()
+        if properties.get("net") in patch_names:
             patch_shapes.append((name, shape.bbox()))
 if area.empty():
-    sys.exit("patch picture: no wire of a patch net found")
-area = area.enlarged(int(15 / layout.dbu))
+    sys.exit("patch picture: no wire of an area net found")
+area = area.enlarged(int(margin / layout.dbu))
+patch_shapes = [(name, box) for name, box in patch_shapes if box.overlaps(area)]
 
 # PICTURE LAYOUT
 picture_layout = db.Layout()

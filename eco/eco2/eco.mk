@@ -108,8 +108,9 @@ $(ECO2_FINAL)/$(DESIGN_TOP).gds: $(ECO2_FINAL)/$(DESIGN_TOP).def flow/stream_gds
 	cat $(ECO2_FINAL)/stream.log
 
 # PICTURE
+# The area is set by the new net, with room for the branch to the reply-state register.
 eco2-picture: $(ECO2_FINAL)/$(DESIGN_TOP).def eco/eco1/patch_picture.py
-	$(PYTHON_EXE) eco/eco1/patch_picture.py $(FLOW_PLATFORM)/sg13g2.lyt $< $(ECO2_LAYOUT)/patch_net_names.txt \
+	PICTURE_AREA_NETS=eco2_reply_busy PICTURE_MARGIN=60 $(PYTHON_EXE) eco/eco1/patch_picture.py $(FLOW_PLATFORM)/sg13g2.lyt $< $(ECO2_LAYOUT)/patch_net_names.txt \
 		$(ECO2_FINAL)/eco2_patch.png $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
 
 # FROZEN BASE
@@ -133,7 +134,6 @@ eco2-frozen-1-0: $(ECO2_FINAL)/$(DESIGN_TOP).def $(ECO2_DESIGN) $(ECO2_SYNTH) si
 # PROJECT CHECKS OF ECO 2
 # As the release's checks, on the ECO database and the patched RTL
 ECO2_CHECKS := $(ECO2)/checks
-ECO2_DESIGN_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO2_DESIGN)"))["files"]))')
 eco2_netlist = mkdir -p $(1); echo "$(ECO2_LAYOUT)/eco2.odb" > $(1)/database.txt; \
 	CHECK_DB=$(ECO2_LAYOUT)/eco2.odb CHECK_NETLIST=$(1)/netlist.v REMOVE_SCAN_OUTPUTS=$(2) $(CHECK_LAYOUT_RUN) tests/write_netlist.tcl \
 		> $(1)/netlist.log 2>&1 || (tail -n 5 $(1)/netlist.log; exit 1)
@@ -221,7 +221,7 @@ eco2-patch-timing: $(ECO2_LAYOUT)/eco2.odb $(ECO2_PARASITICS)/$(DESIGN_TOP)_slow
 ECO2_PROJECT_CHECKS := eco2-patch-timing eco2-scan-enable eco2-scan-enable-faults eco2-check-views \
 	eco2-views-correlation eco2-pin-table eco2-pin-table-faults eco2-equiv eco2-equiv-fault eco2-xcheck \
 	eco2-xcheck-netlist eco2-scan-flush eco2-model-test eco2-adapting-frames eco2-adapting-frames-fault \
-	eco2-new-logic-mutants eco2-mutant-proofs eco2-readback-pair
+	eco2-new-logic-mutants eco2-mutant-proofs eco2-readback-pair eco2-frozen-1-0 eco2-route-markers-fault
 .PHONY: eco2-signoff
 eco2-signoff: $(ECO2_FINAL)/$(DESIGN_TOP).gds $(ECO2_LAYOUT)/eco2.odb $(ECO2_SYNTH) $(ECO2_DESIGN)
 	status=0; signoff run signoff/$(DESIGN_TOP)_eco2.toml $(SIGNOFF_FLAGS) --out build/signoff_eco2 || status=1; \
@@ -322,8 +322,6 @@ eco2-views-correlation: eco2-views $(ECO2_CORRELATION)/flat.done tests/views/cor
 # PIN TABLE
 # Written from the ECO's database and held to the release's table, all but the line that names
 # the database and the commit.
-pin_table_body = sed -e '3s/database .* of$$/database DATABASE of/' -e '4s/^.*\. The die/RUN. The die/' $(1) > $(2)
-
 eco2-pin-table: $(ECO2_DB) $(ECO2_INPUTS) flow/pin_table.tcl $(PIN_TABLE)
 	PIN_DB=$(ECO2_DB) PIN_TABLE=$(ECO2_PIN_TABLE) PIN_TABLE_RUN="commit $$(git describe --always --dirty)" \
 		$(PNR_RUN) flow/pin_table.tcl > $(ECO2)/pin_table.log 2>&1 || { grep -h "rror" $(ECO2)/pin_table.log; exit 1; }
@@ -351,11 +349,9 @@ eco2-pin-table-faults: $(ECO2_DB) $(ECO2_INPUTS) flow/pin_table.tcl tests/cases/
 # hold at fast, one corner a session on the corner's SPEF. A negative slack, an untimed endpoint,
 # a slew over its limit or a figure missing from a corner's report fails.
 ECO2_SCAN_ENABLE := $(ECO2)/scan_enable
-SCAN_ENABLE_FIGURES := network_buffers network_inverters network_depth network_furthest_pin endpoints_flip_flops \
-	endpoints_clock_gates endpoints_other slew_max_ns slew_pins_over_limit network_delay_max_ns
-
-# $(call scan_enable,SDC FILES,FOLDER) leaves FOLDER/slow.txt and FOLDER/fast.txt with their logs.
-scan_enable = (status=0; for corner in slow fast; do \
+# $(call eco2_scan_enable,SDC FILES,FOLDER) leaves FOLDER/slow.txt and FOLDER/fast.txt with their
+# logs, as ECO 1's scan_enable does on ECO 1's database.
+eco2_scan_enable = (status=0; for corner in slow fast; do \
 	check=$$(test $$corner = slow && echo setup || echo hold); \
 	rm -f $(2)/$$corner.txt; \
 	SCAN_ENABLE_DB=$(ECO2_DB) SCAN_ENABLE_CORNER=$$corner SCAN_ENABLE_SPEF=$(ECO2_PARASITICS)/$(DESIGN_TOP)_$$corner.spef \
@@ -371,7 +367,7 @@ done; exit $$status)
 eco2-scan-enable: $(ECO2_DB) $(ECO2_SPEFS) $(ECO2_DESIGN) eco/eco1/scan_enable.tcl
 	rm -rf $(ECO2_SCAN_ENABLE)
 	mkdir -p $(ECO2_SCAN_ENABLE)
-	$(call scan_enable,$(ECO2_CONSTRAINTS)/shift.sdc,$(ECO2_SCAN_ENABLE)) > $(ECO2_SCAN_ENABLE)/check.log 2>&1; \
+	$(call eco2_scan_enable,$(ECO2_CONSTRAINTS)/shift.sdc,$(ECO2_SCAN_ENABLE)) > $(ECO2_SCAN_ENABLE)/check.log 2>&1; \
 		status=$$?; grep -hv "^#" $(ECO2_SCAN_ENABLE)/slow.txt $(ECO2_SCAN_ENABLE)/fast.txt 2>/dev/null; \
 		cat $(ECO2_SCAN_ENABLE)/check.log; \
 		test $$status -eq 0 && echo "eco2-scan-enable: PASS" || echo "eco2-scan-enable: FAIL"; exit $$status
@@ -383,16 +379,15 @@ ECO2_SCAN_FAULTS := $(ECO2)/scan_enable_faults
 eco2-scan-enable-faults: $(ECO2_DB) $(ECO2_SPEFS) $(ECO2_DESIGN) eco/eco1/scan_enable.tcl tests/cases/scan_enable_tight.sdc
 	rm -rf $(ECO2_SCAN_FAULTS)
 	mkdir -p $(ECO2_SCAN_FAULTS)/tight $(ECO2_SCAN_FAULTS)/held
-	! $(call scan_enable,$(ECO2_CONSTRAINTS)/shift.sdc tests/cases/scan_enable_tight.sdc,$(ECO2_SCAN_FAULTS)/tight) \
+	! $(call eco2_scan_enable,$(ECO2_CONSTRAINTS)/shift.sdc tests/cases/scan_enable_tight.sdc,$(ECO2_SCAN_FAULTS)/tight) \
 		> $(ECO2_SCAN_FAULTS)/tight/check.log 2>&1
 	grep -h "^FAIL" $(ECO2_SCAN_FAULTS)/tight/check.log
 	grep -q "^FAIL scan enable: setup slack -.* from a" $(ECO2_SCAN_FAULTS)/tight/check.log
 	grep -q "^FAIL scan enable: hold slack -.* from a" $(ECO2_SCAN_FAULTS)/tight/check.log
 	grep -q "^FAIL scan enable: slew over its limit at " $(ECO2_SCAN_FAULTS)/tight/check.log
-	! $(call scan_enable,constraints/shift.sdc,$(ECO2_SCAN_FAULTS)/held) > $(ECO2_SCAN_FAULTS)/held/check.log 2>&1
+	! $(call eco2_scan_enable,constraints/shift.sdc,$(ECO2_SCAN_FAULTS)/held) > $(ECO2_SCAN_FAULTS)/held/check.log 2>&1
 	grep -h "^FAIL" $(ECO2_SCAN_FAULTS)/held/check.log
 	grep -q "^FAIL scan enable: \([0-9]*\) of \1 endpoints without a setup check" $(ECO2_SCAN_FAULTS)/held/check.log
 	grep -q "^FAIL scan enable: no setup_slack_ns in" $(ECO2_SCAN_FAULTS)/held/check.log
 	@echo "eco2-scan-enable-faults: the tight budget, the slew limit and the held scan_en each failed"
-# ECO 2 BENCH
 include eco/eco2/bench.mk
