@@ -161,11 +161,13 @@ on ``m_axis_tready``. Every stream output is driven from a flip-flop.
 - Egress: the mixer should keep ``m_axis_tready`` high. An anti-noise packet that cannot start
   before the next frame's result is ready is replaced, and one that has started and is stalled
   makes the next result be discarded. Both are counted in EGRESS_DROPS.
-- READBACK (known fault of release 1.0 and ECO 1): a register READBACK (space 0 or 3) that is
-  accepted while the egress is sending another packet can have its reply replaced by a second
-  READBACK, because ``s_axis_tready`` returns two cycles after the header, before the first
-  reply has reached the reply buffer (runs/eco1_bench.rst, bench test ``readback_pair``). The
-  host must not send a READBACK header before the reply of the previous READBACK has arrived.
+- READBACK (known fault of release 1.0 and ECO 1, closed in ECO 2): in releases 1.0 and 1.1 a
+  register READBACK (space 0 or 3) that is accepted while the egress is sending another packet
+  can have its reply replaced by a second READBACK, because ``s_axis_tready`` returns two cycles
+  after the header, before the first reply has reached the reply buffer (runs/eco1_bench.rst,
+  bench test ``readback_pair``). With those releases the host must not send a READBACK header
+  before the reply of the previous READBACK has arrived. Release 1.2 holds the second header
+  itself, and the rule is withdrawn for it (`ECO 2 (release 1.2)`_).
 
 Test
 ====
@@ -473,7 +475,8 @@ Worst setup slack from ``scan_en``        +25.538 ns               not the bound
 Worst hold slack from ``scan_en``         not the bound            +0.546 ns
 Latest arrival at a network pin           8.290 ns                 3.017 ns
 Worst slew in the network                 1.493 ns                 0.573 ns
-Network                                   2,280 buffers and 976 inverters in 17 levels
+Network (both corners)                    2,280 buffers, 976         17 levels
+                                          inverters
 ========================================= ======================== =======================
 
 The shift models of ECO 1 carry setup and hold arcs on ``scan_en``. The pin has no buffer beside
@@ -491,11 +494,63 @@ Views
 from ECO 1's constraints; ``make eco1-check-views`` holds them to the ECO layout, and
 ``make eco1-pin-table`` finds the pin table equal to doc/pin_table.rst.
 
+ECO 2 (release 1.2)
+===================
+
+ECO 2 is a metal-only change of release 1.1. Cells, their places, the fill and the pins are
+still those of release 1.0, so the LEF abstract, the pin table and the floorplan data above stay
+valid (``make eco2-pin-table`` finds the table unchanged).
+
+Behaviour
+---------
+
+A READBACK header is accepted only when the reply buffer is empty and no earlier READBACK is on
+its way to it, so every reply is sent once, complete and in request order (*anc_engine
+interface*, READBACK headers, as patched by ECO 2). One timing changes for other headers: after
+a register READBACK accepted in t0, a header first offered in t2 is accepted in t3, one cycle
+later than in release 1.1; one offered in t1 is still accepted in t2. FRAME, loads, CLEAR,
+REG_WRITE, the counters and the anti-noise packets are otherwise unchanged. A host for release
+1.2 may send READBACK headers back to back; the rule of one READBACK at a time stays for
+releases 1.0 and 1.1.
+
+Masks
+-----
+
+================================== ===================================================
+Changed against release 1.1        Metal1, Via1, Metal2, Via2, Metal3
+Changed against release 1.0        Metal1, Via1, Metal2, Via2, Metal3 (ECO 1 and ECO 2)
+Unchanged                          the base layers (wells, diffusion, poly, contacts),
+                                   Via3, Metal4, Via4, Metal5, TopVia1, TopMetal1
+================================== ===================================================
+
+Four nets are rerouted against release 1.1 and nine against release 1.0 (sign-off ``frozen``,
+nets_rerouted), all on the changed layers. Release 1.2 changes no mask that release 1.1 did not
+already change.
+
+Spare cells
+-----------
+
+ECO 2 uses the MUX2 of group ``spare_182`` (``spare_182_mux2_1``, beside the ingress's READY
+logic at (2,786, 926) um). ECO 1 used a NOR2 of ``spare_130``, so 183 of the 185 groups are
+untouched. ``spare_182`` keeps its two NAND2, two NOR2, two inverters, buffer and flip-flop, and
+``spare_130`` its second NOR2, two NAND2, two inverters, MUX2, buffer and flip-flop
+(runs/eco2.rst).
+
+Scan and views
+--------------
+
+ECO 2 times ``scan_en`` in mode ``shift`` as ECO 1 does, with the same figures
+(``make eco2-scan-enable``: setup +25.538 ns at slow, hold +0.546 ns at fast). Its shift models
+keep ECO 1's ``scan_en`` hold margin over flat timing, 84.8 ps at slow and 53.9 ps at fast
+(listed in signoff/pending). ``make eco2-views`` writes ECO 2's views into build/eco2/views, and
+``make eco2-check-views`` holds them to the ECO layout.
+
 Runs behind the figures
 =======================
 
-All runs were made in one working tree at 8 threads, on the layout of commit 24cba27, and those
-of ECO 1 on its layout from ``make eco1-layout`` at commit b40d562. Later commits of these notes
+All runs were made in one working tree at 8 threads, on the layout of commit 24cba27, those
+of ECO 1 on its layout from ``make eco1-layout`` at commit b40d562, and those of ECO 2 on its
+layout from ``make eco2-layout`` at commit 22d88aa, at 4 threads. Later commits of these notes
 change no layout input.
 
 =============== ======================================== ======= ======================================
@@ -521,4 +576,8 @@ ECO 1 scan      ``make eco1-scan-enable``                b40d562 `Scan enable in
 enable                                                           (runs/scan_enable.rst)
 ECO 1 views     ``make eco1-check-views                  b40d562 model miss at ``scan_en``, pin table
                 eco1-views-correlation eco1-pin-table``
+ECO 2 layout    ``make eco2-layout``, ``make eco2-frozen 22d88aa spare used, masks, nets rerouted
+                eco2-frozen-1-0``                                against 1.1 and 1.0 (runs/eco2.rst)
+ECO 2 checks    ``make eco2-scan-enable eco2-check-views 93d9412 `Scan and views`_, pin table
+                eco2-views-correlation eco2-pin-table``
 =============== ======================================== ======= ======================================

@@ -360,6 +360,52 @@ The patch's nets had their wires on Metal1 to Metal3 before the change, so these
 and Via2 change whatever route is chosen. The new wiring is held to the same layers, and Via3 to
 TopMetal1 stay as in release 1.0.
 
+ECO 2
+=====
+
+Release 1.1 (commit 352cb27) carries a fault found at release 1.0. A register READBACK (space 0
+or 3) is accepted in t0 and decoded in t1, where ``reply_request`` is high while ``reply_empty``
+is still 1, so ``readback_ok`` lets ``s_axis_tready`` rise in t2, the cycle in which the reply
+only enters the buffer. A second READBACK offered in t1 or t2 is then taken in t2, and its decode
+overwrites the held reply header and word (bench test ``readback_pair``). A memory READBACK has
+no such window, since ``starts_work`` and the history unit's busy keep the header closed until
+its word is captured.
+
+ECO 2 closes the window, again as after tape-out: the base layers stay those of release 1.0
+and the function changes through the spare cells and the metal and via layers only. The reply
+buffer counts as busy in the cycle of ``reply_request``, so ``readback_ok`` takes
+``reply_empty & ~reply_request`` (eco/eco2/rtl.patch, in ``ing_stream`` alone). This is
+combinational and adds no state. A spare flip-flop would not serve, because its RESET_B is on its
+group's tie-high net: it would start unknown after power-up, and a reset inside the window could
+leave it set and hold every later header.
+
+Since ``s_axis_tready`` comes from a flip-flop, the decode cycle t1 now behaves as a full reply
+buffer already did. A header of another type offered in t1 is taken in t2, as before, and one
+first offered in t2 is taken in t3, one cycle later than in release 1.1 (*anc_engine interface*,
+READBACK headers, as patched by ECO 2).
+
+In the netlists ``readback_ok`` is an O21AI whose OR inputs are the two reply-state bits, so the
+change is one more input to that OR: ``reply_state[1] | reply_request``. One spare MUX2 makes it,
+with the state bit on A0 and ``reply_request`` on A1 and S. ECO 2 lives in eco/eco2/ as ECO 1
+does, with its patches applied after ECO 1's to a copy of ECO 1's patched sources:
+
+- ``make eco2-layout`` rebuilds release 1.0 and holds its DEF to runs/release_1_0_def.sha256,
+  rebuilds ECO 1 and holds its DEF to runs/release_1_1_def.sha256, and then works on ECO 1's
+  database by explicit path. eco/eco2/functional.tcl connects the spare. eco/eco2/prune_def.py
+  removes the stubs of the pins that nets lose and finds, on each net that gains pins, the
+  nearest Metal2 or Metal3 segment. eco/eco2/route.tcl routes the new net whole and each gained
+  pin as a branch to that segment, with every other shape held, and eco/eco2/splice_def.py adds
+  the result to the DEF.
+- signoff/anc_engine_eco2.toml signs it off against the patched RTL, with a ``[frozen]`` table
+  on the release 1.1 DEF and goals of no cell added, removed, resized or moved and four nets
+  rerouted.
+
+Unlike ECO 1, two of the nets that the patch joins run from the egress to the ingress, and
+``reply_request`` uses Metal4 and Metal5 on the way. Routing them anew would change those
+layers, so a net that only gains or loses pins keeps its wiring. Only the stubs of lost pins
+(on Metal1 to Metal3) and the branches to gained pins (on Metal2 and Metal3, with Metal1 pin
+access) change, and release 1.2 changes no mask that release 1.1 did not already change.
+
 Size
 ====
 

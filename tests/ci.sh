@@ -1,11 +1,11 @@
 #!/usr/bin/env bash
 # Runs every CI step and prints one line a step and the closing count.
 #
-# After the tools, the model and the patched sources of ECO 1, three groups run side by side,
-# each in its own build folders: the release bench, the ECO 1 bench, and the layout with every
-# check on it. Each group runs its steps in order and writes its lines to build/ci/GROUP.txt;
-# the groups' lines are printed in this order once all three have ended. Threads: the layout's
-# tools take 8, each sign-off bench run 4, the proofs 4 and 2.
+# After the tools, the model and the patched sources of ECO 1 and ECO 2, four groups run side by
+# side, each in its own build folders: the release bench, the ECO 1 bench, the ECO 2 bench, and
+# the layout with every check on it. Each group runs its steps in order and writes its lines to
+# build/ci/GROUP.txt; the groups' lines are printed in this order once all four have ended.
+# Threads: the layout's tools take 8, each sign-off bench run 4, the proofs 4 and 2.
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
@@ -37,10 +37,12 @@ step() {
 }
 
 # TOOLS, SPECIFICATION, PATCHED SOURCES
-# The ECO 1 groups both read build/eco1/design.json, so it is made once, before they start.
+# The ECO groups read build/eco1/design.json and build/eco2/design.json, so these are made once,
+# before they start.
 step tools   make check-tools
 step model   make model-test
 step eco1-src make eco1-src
+step eco2-src make eco2-src
 cat build/ci/serial.txt
 
 # RELEASE BENCH
@@ -62,7 +64,19 @@ eco1_bench() {
     step eco1-mutant-proofs make eco1-mutant-proofs
 }
 
-# SYNTHESIS, LAYOUT, ECO 1 LAYOUT, PROJECT CHECKS ON THE LAYOUT NETLIST
+# ECO 2 BENCH
+eco2_bench() {
+    group=eco2-bench
+    step eco2-model make eco2-model-test
+    step eco2-readback-pair make eco2-readback-pair
+    step eco2-signoff-bench make eco2-signoff-bench
+    step eco2-adapting-frames make eco2-adapting-frames
+    step eco2-adapting-frames-fault make eco2-adapting-frames-fault
+    step eco2-new-logic-mutants make eco2-new-logic-mutants
+    step eco2-mutant-proofs make eco2-mutant-proofs
+}
+
+# SYNTHESIS, LAYOUT, ECO LAYOUTS, PROJECT CHECKS ON THE LAYOUT NETLIST
 layout() {
     group=layout
     step synth   make synth
@@ -91,6 +105,15 @@ layout() {
     step eco1-pin-table-faults make eco1-pin-table-faults
     step eco1-scan-flush make eco1-scan-flush
 
+    step eco2-layout make eco2-layout
+    step eco2-route-markers-fault make eco2-route-markers-fault
+    step eco2-frozen make eco2-frozen
+    step eco2-frozen-1-0 make eco2-frozen-1-0
+    step eco2-equiv make eco2-equiv
+    step eco2-patch-timing make eco2-patch-timing
+    step eco2-views make eco2-check-views
+    step eco2-pin-table make eco2-pin-table
+
     step scan-flush make scan-flush
     step xcheck  make xcheck
     step xcheck-netlist make xcheck-netlist
@@ -100,12 +123,13 @@ layout() {
 start=$SECONDS
 bench &
 eco1_bench &
+eco2_bench &
 layout &
 wait
 
 passed=0
 failed=0
-for name in serial bench eco1-bench layout; do
+for name in serial bench eco1-bench eco2-bench layout; do
     if [ "$name" != serial ]; then
         echo "ci: group $name"
         if [ -f "build/ci/$name.txt" ]; then
@@ -123,7 +147,7 @@ done
 echo "ci: groups side by side for $((SECONDS - start)) s"
 echo "ci: $passed passed, $failed failed, $(free_gb) GB free in build/"
 # Every step above, counted by hand: a group that stops early must not pass
-steps=40
+steps=56
 if [ $((passed + failed)) -ne "$steps" ]; then
     echo "FAIL ci: $((passed + failed)) steps ran, $steps expected"
     exit 1
