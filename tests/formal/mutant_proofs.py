@@ -61,6 +61,16 @@ PROOFS = {
     'eco1_fault_set': dict(patch='tests/cases/eco1_mutant_set.patch', module='ing_stream',
                            top='fp_ing', files=ING, root='build/eco1/src', expect='differ', group='eco1'),
 
+    # ECO 2: the decode cycle of a READBACK taken from reply_immediate in place of reply_request
+    # survives the bench, since a memory READBACK raises starts_work in that cycle and so holds
+    # the header anyway; without the term, as in release 1.1, the ingress must differ. Both take
+    # the RTL of the patched copy (make eco2-src).
+    'eco2_immediate': dict(patch='tests/cases/eco2_mutant_immediate.patch', module='ing_stream',
+                           top='fp_ing', files=ING, root='build/eco2/src', expect='equal', group='eco2'),
+    'eco2_fault_no_request': dict(patch='tests/cases/eco2_mutant_no_request.patch', module='ing_stream',
+                                  top='fp_ing', files=ING, root='build/eco2/src', expect='differ',
+                                  group='eco2'),
+
     # Observable changes that each proof top must find
     'fault_seq': dict(patch='tests/cases/mutant_fault_seq.patch', module='hist_sequencer',
                       top='fp_seq', files=SEQ_TOP, expect='differ'),
@@ -117,7 +127,7 @@ def source(proof, name):
     if 'root' in proof:
         copy = ROOT / proof['root'] / name
         if not (ROOT / proof['root']).is_dir():
-            sys.exit(f"{proof['root']}: no such folder (make eco1-src writes it)")
+            sys.exit(f"{proof['root']}: no such folder (make eco1-src or eco2-src writes it)")
         if copy.exists():
             return copy
     return ROOT / name
