@@ -225,7 +225,10 @@ eco2-new-logic-mutants          206 s      2 (five builds)
 eco2-mutant-proofs              3 s        2
 =============================== ========== ==================================================
 
-In a row they take 1,631 s, of which the sign-off run is more than half.
+In a row they take 1,631 s, of which the sign-off run is more than half. Each bench build held
+166 MB of the simulator's precompiled headers, and the targets left 2.6 GB under build/eco2. The
+targets now delete those headers once their runs have ended, which leaves 570 MB
+(``build/eco2/bench``, ``bench_fault`` and ``bench_release`` after every target had run again).
 
 Not checked
 ===========

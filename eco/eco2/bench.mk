@@ -5,9 +5,13 @@ ECO2_BENCH := $(ECO2)/bench
 ECO2_BENCH_FAULT := $(ECO2)/bench_fault
 ECO2_BENCH_RELEASE := $(ECO2)/bench_release
 
-# $(call eco2_wall,COMMANDS) runs COMMANDS in one shell and prints the target's wall time, pass or
-# fail. A comma inside COMMANDS would split the argument, so such text goes through a variable.
-eco2_wall = start=$$(date +%s); ( $(1) ); status=$$?; echo "$@: wall $$(( $$(date +%s) - start )) s"; exit $$status
+# $(call eco2_wall,COMMANDS,FOLDERS) runs COMMANDS in one shell and prints the target's wall time,
+# pass or fail. A comma inside COMMANDS would split the argument, so such text goes through a
+# variable. The simulator's precompiled headers, 166 MB of the 200 MB of a bench build, are then
+# deleted under FOLDERS to save disk space in CI; a build whose inputs are unchanged needs only its
+# binary and stamp.
+eco2_wall = start=$$(date +%s); ( $(1) ); status=$$?; $(if $(2),find $(2) -name '*.gch' -delete 2>/dev/null;) \
+	echo "$@: wall $$(( $$(date +%s) - start )) s"; exit $$status
 
 # The model's tests read their case files from tests/cases beside the model
 eco2-model-test: $(ECO2_DESIGN)
@@ -17,11 +21,12 @@ eco2-model-test: $(ECO2_DESIGN)
 # Adapting frames of each test with the ECO 2 bench on the release 1.1 RTL and on the ECO 2 RTL,
 # at 16 and at 8 lanes. Counts must be equal where the packet stream does not move; a run that
 # parts is reported with both counts (eco/eco2/adapting_frames.py).
+ECO2_COMPARE_BUILDS := $(foreach lanes,16 8,$(ECO2_BENCH)/eco1_lanes$(lanes) $(ECO2_BENCH)/eco2_lanes$(lanes))
 eco2-adapting-frames: $(ECO1_DESIGN) $(ECO2_DESIGN)
 	@$(call eco2_wall, status=0; \
 		$(PYTHON) -B eco/eco2/adapting_frames.py --lanes 16 --out $(ECO2_BENCH) --jobs 2 || status=1; \
 		$(PYTHON) -B eco/eco2/adapting_frames.py --lanes 8 --out $(ECO2_BENCH) --jobs 2 || status=1; \
-		exit $$status)
+		exit $$status, $(ECO2_COMPARE_BUILDS))
 
 # Two bad inputs, which the comparison must fail on: a bench copy whose restore_ctrl writes
 # nothing, run on the ECO 2 RTL, and the release 1.1 runs with the READBACK rule checked, which
@@ -44,7 +49,7 @@ eco2-adapting-frames-fault: $(ECO1_DESIGN) $(ECO2_DESIGN)
 		grep "^FAIL" $(ECO2_BENCH_FAULT)/rule.log && \
 		grep -q "^FAIL bench 1.1 +test=queued_config +trace_headers at 16 lanes: .*READBACK header .* accepted while 1 replies are not sent" \
 			$(ECO2_BENCH_FAULT)/rule.log && \
-		echo "eco2-adapting-frames-fault: both count differences and the failing run were found")
+		echo "eco2-adapting-frames-fault: both count differences and the failing run were found", $(ECO2_BENCH_FAULT))
 
 # Mutants of the new logic, each of which readback_pair must catch. Reading the decode cycle
 # from reply_immediate in place of reply_request is not visible at the ports, since a memory
@@ -54,7 +59,7 @@ ECO2_NEW_LOGIC_MUTANTS := tests/cases/eco2_mutant_no_request.patch tests/cases/e
 	tests/cases/eco2_mutant_every_header.patch tests/cases/eco2_mutant_all_types.patch
 eco2-new-logic-mutants: $(ECO2_DESIGN)
 	@$(call eco2_wall, $(PYTHON) -B eco/eco2/new_logic_mutants.py --out $(ECO2_BENCH)/mutants $(ECO2_NEW_LOGIC_MUTANTS) \
-		--survivor tests/cases/eco2_mutant_immediate.patch --jobs 2)
+		--survivor tests/cases/eco2_mutant_immediate.patch --jobs 2, $(ECO2_BENCH)/mutants)
 
 # The surviving mutant proved equal to the ECO 2 RTL at the ingress's ports, and the release 1.1
 # logic found different (tests/formal/mutant_proofs.py, group eco2)
@@ -76,4 +81,4 @@ eco2-readback-pair: $(ECO1_DESIGN) $(ECO2_DESIGN)
 		cat $(ECO2_BENCH_RELEASE)/readback_pair.txt && \
 		grep -q "^FAIL +test=readback_pair at 16 lanes: BENCH FAIL cycle [0-9]*: READBACK header .* accepted while 1 replies are not sent" \
 			$(ECO2_BENCH_RELEASE)/readback_pair.txt && \
-		echo "eco2-readback-pair: passes on ECO 2 and fails on release 1.1")
+		echo "eco2-readback-pair: passes on ECO 2 and fails on release 1.1", $(ECO2_BENCH)/readback_pair $(ECO2_BENCH_RELEASE))
