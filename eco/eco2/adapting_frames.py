@@ -47,14 +47,15 @@ def read_log(path):
     return tests
 
 
-def one_cycle_rule(headers, index):
-    """Whether header `index` of 1.1 is one that the decode cycle of a register READBACK holds."""
-    data, offered, accepted = headers[index]
-    if index == 0 or data >> 28 == READBACK:
+def one_cycle_rule(old, new, index):
+    """Whether header `index` is one that the decode cycle of a register READBACK holds: first
+    offered in t2, taken at once under 1.1 and a cycle later under 1.2."""
+    data, offered, accepted = old[index]
+    if index == 0 or data >> 28 == READBACK or new[index][:2] != (data, offered):
         return False
-    before, _, before_accepted = headers[index - 1]
-    return (before >> 28 == READBACK and (before >> 24) & 3 in (0, 3)
-            and offered == before_accepted + 2 and accepted == offered)
+    before, _, before_accepted = old[index - 1]
+    return (before >> 28 == READBACK and (before >> 24) & 3 in (0, 3) and new[index - 1][2] == before_accepted
+            and offered == before_accepted + 2 and accepted == offered and new[index][2] == offered + 1)
 
 
 def compare(test, old, new):
@@ -83,7 +84,7 @@ def compare(test, old, new):
              f"{'none' if old_part is None else f'{old_part[0]:08x} in cycle {old_part[2]}'} under 1.1, "
              f"{'none' if new_part is None else f'{new_part[0]:08x} in cycle {new_part[2]}'} under 1.2")
     lines = [f"{test}: the packet streams part at {where}"]
-    delayed = next((i for i in moved if one_cycle_rule(old_headers, i)), None)
+    delayed = next((i for i in moved if one_cycle_rule(old_headers, new_headers, i)), None)
     first = moved[0] if moved else None
     if first is not None:
         data, offered, accepted = old_headers[first]
