@@ -230,6 +230,11 @@ In a row they take 1,631 s, of which the sign-off run is more than half. Each be
 targets now delete those headers once their runs have ended, which leaves 570 MB
 (``build/eco2/bench``, ``bench_fault`` and ``bench_release`` after every target had run again).
 
+A clean clone of commit 2cd1dca ran the seven targets in this order with one make command and
+passed in 1,609 s (6, 87, 862, 354, 107, 191 and 2 s). Its sign-off run found no
+``../shared/lock`` beside the clone, so ``lock`` was N/A there; the other four checks gave the
+figures above.
+
 Not checked
 ===========
 
