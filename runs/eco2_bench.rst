@@ -124,7 +124,7 @@ written again, followed by   ECO 2: 3, 3, 3                ECO 2: 2, 2, 2
 an adapting frame
 ============================ ============================= =============================
 
-Seen to fail: ``make eco2-adapting-frames-fault`` runs the comparison twice on bad inputs. A bench
+Seen to fail: ``make eco2-adapting-frames-fault`` runs the comparison on bad inputs. A bench
 copy whose ``restore_ctrl`` writes nothing, on the ECO 2 RTL, moves the packet streams of
 ``back_to_back`` and ``malformed_frames``; the release 1.1 runs with the READBACK rule checked fail
 in ``queued_config``::
@@ -132,6 +132,15 @@ in ``queued_config``::
     FAIL back_to_back: no header delayed by the one-cycle rule before the streams part (17 adapting frames under 1.1, 11 under 1.2)
     FAIL malformed_frames: no header delayed by the one-cycle rule before the streams part (20 adapting frames under 1.1, 8 under 1.2)
     FAIL bench 1.1 +test=queued_config +trace_headers at 16 lanes: BENCH FAIL cycle 125332: READBACK header 60000001 accepted while 1 replies are not sent
+
+The same target then compares the two logs of ``backpressure`` at 16 lanes, cut to their header
+and count lines (``tests/cases/eco2_backpressure_1_1.log`` and ``_1_2.log``). They pass as they
+are, and fail when ``backpressure`` is not taken as a test whose packets follow the acceptance
+cycle (``--cycle-draws ""``), and when the ECO 2 log reports one mic fault fewer followed by an
+adapting frame than written back (``eco2_backpressure_1_2_no_adaptation.log``)::
+
+    FAIL backpressure: its packets do not follow the acceptance cycle, yet the streams part (29 adapting frames under 1.1, 40 under 1.2)
+    FAIL backpressure: under 1.2 1 mic faults not followed by adaptation although adapt_en was written again
 
 Sign-off: bench, coverage, mutants
 ==================================

@@ -58,7 +58,7 @@ def one_cycle_rule(old, new, index):
             and offered == before_accepted + 2 and accepted == offered and new[index][2] == offered + 1)
 
 
-def compare(test, old, new):
+def compare(test, old, new, cycle_draws=CYCLE_DRAWS):
     """Returns (passed, lines) for one test run under 1.1 and under 1.2."""
     before, after = old["count"], new["count"]
     old_headers, new_headers = old["headers"], new["headers"]
@@ -99,7 +99,7 @@ def compare(test, old, new):
     lines.append(f"{test}: header {delayed + 1}, {data:08x}, first offered in cycle {offered}, two cycles after "
                  f"READBACK {readback[0]:08x} was accepted, is taken in cycle {accepted} under 1.1 and "
                  f"{new_headers[delayed][2]} under 1.2")
-    if test not in CYCLE_DRAWS:
+    if test not in cycle_draws:
         lines.append(f"FAIL {test}: its packets do not follow the acceptance cycle, yet the streams part "
                      f"({before} adapting frames under 1.1, {after} under 1.2)")
         return False, lines
@@ -141,7 +141,24 @@ def main(argv=None):
     parser.add_argument("--new-name", default="eco2", help="name of the ECO 2 build")
     parser.add_argument("--tests", help="comma-separated runs of release 1.1; all by default")
     parser.add_argument("--jobs", type=int, default=2)
+    parser.add_argument("--logs", nargs=2, metavar=("OLD", "NEW"),
+                        help="compare the tests of two logs, without building or running")
+    parser.add_argument("--cycle-draws", default=",".join(sorted(CYCLE_DRAWS)),
+                        help="comma-separated tests whose packets follow the acceptance cycle")
     arguments = parser.parse_args(argv)
+    cycle_draws = set(filter(None, arguments.cycle_draws.split(",")))
+
+    if arguments.logs:
+        old, new = (read_log(os.path.join(ROOT, path)) for path in arguments.logs)
+        tests = [test for test in old if test in new]
+        failed = 0 if tests else 1
+        for test in tests:
+            passed, lines = compare(test, old[test], new[test], cycle_draws)
+            print("\n".join(lines))
+            failed += not passed
+        print(f"{'PASS' if failed == 0 else 'FAIL'} adapting frames of {len(tests)} tests in "
+              f"{arguments.logs[0]} and {arguments.logs[1]}")
+        return 1 if failed else 0
 
     with open(os.path.join(ROOT, arguments.old_design)) as design:
         old_design = json.load(design)
@@ -209,7 +226,7 @@ def main(argv=None):
         if old is None or new is None:
             table.append(f"{row}  not compared")
             continue
-        passed, lines = compare(test, old, new)
+        passed, lines = compare(test, old, new, cycle_draws)
         print("\n".join(lines))
         parted = any(line.startswith("PARTS") for line in lines)
         table.append(f"{row}  {'parts' if parted else 'unchanged' if passed else 'differs'}")

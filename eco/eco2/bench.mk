@@ -28,9 +28,14 @@ eco2-adapting-frames: $(ECO1_DESIGN) $(ECO2_DESIGN)
 		$(PYTHON) -B eco/eco2/adapting_frames.py --lanes 8 --out $(ECO2_BENCH) --jobs 2 || status=1; \
 		exit $$status, $(ECO2_COMPARE_BUILDS))
 
-# Two bad inputs, which the comparison must fail on: a bench copy whose restore_ctrl writes
-# nothing, run on the ECO 2 RTL, and the release 1.1 runs with the READBACK rule checked, which
-# that RTL breaks. The second call reuses both builds of the first; queued_config has no mic fault.
+# Bad inputs, which the comparison must fail on: a bench copy whose restore_ctrl writes nothing,
+# run on the ECO 2 RTL, and the release 1.1 runs with the READBACK rule checked, which that RTL
+# breaks (the second call reuses both builds of the first; queued_config has no mic fault). Then
+# the logs of backpressure at 16 lanes, cut to their header and count lines with grep, which
+# pass as they are, but fail once backpressure is not taken as a test whose packets follow the
+# acceptance cycle, and once a mic fault is not followed by adaptation.
+ECO2_PARTED_LOGS := tests/cases/eco2_backpressure_1_1.log tests/cases/eco2_backpressure_1_2.log
+ECO2_LOG_COMPARE = $(PYTHON) -B eco/eco2/adapting_frames.py --lanes 16 --out $(ECO2_BENCH_FAULT) --logs
 ECO2_NO_RESTORE := $(ECO2_BENCH_FAULT)/no_restore
 ECO2_NO_RESTORE_SED := /^  task automatic restore_ctrl();$$/,/^  endtask$$/{/send_reg_write/d}
 ECO2_FAULT_TESTS := back_to_back,malformed_frames
@@ -49,7 +54,15 @@ eco2-adapting-frames-fault: $(ECO1_DESIGN) $(ECO2_DESIGN)
 		grep "^FAIL" $(ECO2_BENCH_FAULT)/rule.log && \
 		grep -q "^FAIL bench 1.1 +test=queued_config +trace_headers at 16 lanes: .*READBACK header .* accepted while 1 replies are not sent" \
 			$(ECO2_BENCH_FAULT)/rule.log && \
-		echo "eco2-adapting-frames-fault: both count differences and the failing run were found", $(ECO2_BENCH_FAULT))
+		$(ECO2_LOG_COMPARE) $(ECO2_PARTED_LOGS) > $(ECO2_BENCH_FAULT)/parted.log 2>&1 && \
+		{ ! $(ECO2_LOG_COMPARE) $(ECO2_PARTED_LOGS) --cycle-draws "" > $(ECO2_BENCH_FAULT)/cycle_draws.log 2>&1; } && \
+		{ ! $(ECO2_LOG_COMPARE) tests/cases/eco2_backpressure_1_1.log tests/cases/eco2_backpressure_1_2_no_adaptation.log \
+			> $(ECO2_BENCH_FAULT)/no_adaptation.log 2>&1; } && \
+		grep -h "^FAIL backpressure" $(ECO2_BENCH_FAULT)/cycle_draws.log $(ECO2_BENCH_FAULT)/no_adaptation.log && \
+		grep -q "^FAIL backpressure: its packets do not follow the acceptance cycle" $(ECO2_BENCH_FAULT)/cycle_draws.log && \
+		grep -q "^FAIL backpressure: under 1.2 1 mic faults not followed by adaptation" $(ECO2_BENCH_FAULT)/no_adaptation.log && \
+		echo "eco2-adapting-frames-fault: the count differences and the failing run were found and so were both faults of a parted test", \
+		$(ECO2_BENCH_FAULT))
 
 # Mutants of the new logic, each of which readback_pair must catch. Reading the decode cycle
 # from reply_immediate in place of reply_request is not visible at the ports, since a memory
