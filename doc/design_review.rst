@@ -12,7 +12,9 @@ own; their runs are in runs/spare_cells.rst.
 
 Rows ECO1-1 to ECO1-8 come from the review of ECO 1, in which a mic fault clears
 ``CTRL.adapt_en`` through a metal-only change (doc/plan.rst, ECO 1). Row DEN-1 comes from the
-first run of the kit's density rules on release 1.0's layout (runs/drc_density.rst).
+first run of the kit's density rules on release 1.0's layout (runs/drc_density.rst). Rows
+ECO2-1 to ECO2-7 come from the review of ECO 2, in which a READBACK header waits while an
+earlier READBACK is on its way to the reply buffer (doc/plan.rst, ECO 2).
 
 .. list-table::
    :header-rows: 1
@@ -143,7 +145,49 @@ first run of the kit's density rules on release 1.0's layout (runs/drc_density.r
      - serious
      - None in ECO 1, which the change request limits to the mic-fault rule. The integration notes give the host rule (one READBACK at a time); signoff/pending lists the miss.
      - Bench test ``readback_pair`` (``make eco1-readback-pair``), on the release RTL and on ECO 1.
-     - open: fails on both (c59d17a, runs/eco1_bench.rst)
+     - open for releases 1.0 and 1.1: fails on both (c59d17a, runs/eco1_bench.rst); closed in release 1.2 (ECO2-1)
+   * - ECO2-1
+     - The READBACK window: a register READBACK decoded in t1 still sees ``reply_empty`` = 1, so ``s_axis_tready`` rises in t2 and a second READBACK offered in t1 or t2 is taken in t2 and overwrites the held reply. A fix with a state bit from a spare flip-flop would start unknown after power-up, since the spares' RESET_B is on their group's tie-high net, and a reset inside the window could leave it set and hold every later header.
+     - serious
+     - Combinational: ``readback_ok`` takes ``reply_empty & ~reply_request`` (eco/eco2/rtl.patch); no state bit, no spare flip-flop. In the layout one spare MUX2 adds ``reply_request`` to the OR of readback_ok's O21AI.
+     - Bench test ``readback_pair`` (``make eco2-readback-pair``) on ECO 2 and on release 1.1; mutants of the new logic (``make eco2-new-logic-mutants``); ``make eco2-equiv``.
+     - pass: ``readback_pair`` passes on ECO 2 at 16 and 8 lanes and fails on release 1.1 (READBACK header 60000011 accepted while 1 replies are not sent); 4 of 5 new-logic mutants caught, the fifth (``reply_immediate`` for ``reply_request``) proved equal at the ingress's ports; ``make eco2-equiv`` EQUIVALENT (f3b48d2, 22d88aa; runs/eco2_bench.rst, runs/eco2.rst)
+   * - ECO2-2
+     - One-cycle rule: with ``s_axis_tready`` from a flip-flop, the decode cycle now behaves as a full reply buffer, so a header of another type first offered in t2 is taken in t3, one cycle later than in 1.1. A fix that holds every header after every READBACK would pass a test that checks only the replies.
+     - moderate
+     - The rule is stated in the interface document (READBACK headers, as patched by ECO 2) and the integration notes. ``readback_pair`` checks the acceptance cycle of a FRAME header offered in t1 (taken in t2) and first offered in t2 (taken in t3).
+     - ``make eco2-readback-pair``; the mutants that hold every header in the decode cycle or until the reply buffer is empty (``make eco2-new-logic-mutants``).
+     - pass: a FRAME offered in t1 is taken in t2 and one first offered in t2 in t3; both mutants that hold every header are caught (f3b48d2, runs/eco2_bench.rst)
+   * - ECO2-3
+     - Adapting-frame counts of tests whose random draws follow the acceptance cycle: ``backpressure`` draws the egress ready from the shared random source every cycle, so once the one-cycle rule delays a header its packet stream and its counts part from 1.1.
+     - moderate
+     - The comparison reports a test that parts with both counts, the cycle where the runs part and the delayed header, and still requires the test to adapt after each mic fault as its CTRL writes intend; every other difference fails.
+     - ``make eco2-adapting-frames`` at 16 and 8 lanes, and its fault case ``make eco2-adapting-frames-fault``.
+     - pass: the 12 tests whose packet stream does not move are equal at 16 and 8 lanes; ``backpressure`` parts after FRAME header 20 at 16 lanes (cycle 44541, taken one cycle later), with 29 adapting frames under 1.1 and 40 under 1.2 (31 and 39 at 8 lanes), and adapts after each of its 3 mic faults; the fault case fails as intended (b4360f1, runs/eco2_bench.rst)
+   * - ECO2-4
+     - Present layers of the patch nets: ``reply_request`` runs from the ingress to both reply clock gates on Metal4 and Metal5, and the tie net has a Metal4 piece. ECO 1's route removes each patch net's whole wiring and routes it on Metal1 to Metal3, which would change Metal4 and Metal5 and fail ``frozen``.
+     - serious
+     - The functional stage lists each patch net's present layers. Only the new net is routed whole; a net that gains or loses pins keeps its wiring, loses only the stubs of lost pins (on Metal1 to Metal3, else the stage stops) and gains branches to its nearest Metal2 or Metal3 segment (eco/eco2/prune_def.py, route.tcl, splice_def.py).
+     - ``make eco2-frozen`` against 1.1 and ``make eco2-frozen-1-0`` against 1.0.
+     - pass: 13 of 13 items each, Via3 to TopMetal1 with 0 changes, nets_rerouted 4 against 1.1 and 9 against 1.0 (22d88aa, runs/eco2.rst)
+   * - ECO2-5
+     - ``reply_request`` also enables the clock gates of the reply header and reply word, and the block's worst setup path ends at a clock-gate enable; the two spare inputs add load to that net.
+     - moderate
+     - No repair in the ECO; the enables' slack is reported at slow with the added load, and a miss would be a base-layer change, to be reported rather than made.
+     - ``make eco2-patch-timing`` on ECO 2's and ECO 1's corner SPEFs.
+     - pass: word gate enable +3.999 ns (1.1: +4.036 ns), header gate enable +5.535 ns (+5.563 ns) at slow; paths with moved wiring hold by +0.228 ns and more at fast (22d88aa, runs/eco2.rst)
+   * - ECO2-6
+     - Spare choice: ECO 1's rule (no other net's Metal2 over the cell) took a MUX2 237 um away whose own tie net, kept after its stubs are removed, runs on Metal2 over A0, A1 and S; the scratch route ended with three faults.
+     - moderate
+     - eco/eco2/functional.tcl takes the nearest free MUX2 whose used pins no other net covers on Metal2, the spare's own tie nets aside: ``spare_182_mux2_1``, 14.6 um from the O21AI.
+     - Scratch route of ``make eco2-layout``; sign-off ``routing`` and ``drc`` of ECO 2.
+     - pass: 0 router faults with ``spare_182_mux2_1``; sign-off ``routing`` passes and ``drc`` finds 0 markers (22d88aa, runs/eco2.rst)
+   * - ECO2-7
+     - The router's final check in the scratch session counts markers on shapes that the session splits off one net (a held via pad's minimum area, a net against its own branch), so a gate on its marker count would refuse every branch route.
+     - minor
+     - eco/eco2/route_markers.py passes only markers on a kept net alone or between a kept net and its own branch, and fails on any other; sign-off's ``drc`` judges the spliced layout.
+     - ``make eco2-layout``; ``make eco2-route-markers-fault`` on the first trial's report.
+     - pass: 7 of 7 markers on split shapes, 0 faults; the trial's report gives 3 faults (22d88aa, runs/eco2.rst)
    * - DEN-1
      - The plan draws no metal or diffusion fill, and the sign-off runs no density rule. The release layout misses every minimum global density but GatPoly's (Metal5 15.01%, TopMetal1 9.20% against 35% and 25%) and the 25% coverage of most 800 um windows on Metal2 to Metal5.
      - serious for tape-out, none for function or timing as signed off

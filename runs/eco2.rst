@@ -186,3 +186,53 @@ DRC found no marker with the kit's main rules on the spliced layout, and LVS mat
 of the seven markers that the scratch session counted on split shapes is in the layout. Setup
 (+0.545 ns) and hold (+0.075 ns) are those of releases 1.0 and 1.1: the patch's paths are far
 from the worst.
+
+Whole sign-off
+==============
+
+``signoff run signoff/anc_engine_eco2.toml --record -j 7`` on the layout of 22d88aa with the
+bench, model and interface patches of 330ca1a (no patch changed after it), 2,146 s::
+
+    PASS  bench        15 of 15 items passed, 326 s
+    PASS  equiv        6 of 6 items passed, 328 s
+    PASS  coverage     3 of 3 items passed, 548 s
+    PASS  frozen       13 of 13 items passed, 810 s
+    PASS  rtl          7 of 7 items passed, 1478 s
+    PASS  gatesim      24 of 24 items passed, 1696 s
+    PASS  drc          3 of 3 items passed, 1840 s
+    PASS  ir           2 of 2 items passed, 2133 s
+    PASS  goals        13 of 13 items passed, 0 s
+    SIGNOFF PASS anc_engine_eco2: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The figures went into runs/signoff.csv under ``anc_engine_eco2``.
+
+=========================== ================ ================ ================
+Figure                      Release 1.0      Release 1.1      ECO 2
+=========================== ================ ================ ================
+Setup slack                 +0.545 ns        +0.545 ns        +0.545 ns
+Hold slack                  +0.075 ns        +0.075 ns        +0.075 ns
+Timed endpoints             76,477           94,591           94,591
+Synthesis cells             91,225           91,593           91,289
+Placed cells                114,057          114,057          114,057
+Wire length                 7,698,930 um     7,699,220 um     7,699,260 um
+Power (workload)            23.26 mW         23.26 mW         23.26 mW
+Frame time, latency         4,149, 1,043     4,149, 1,043     4,149, 1,043
+Cells added, removed,       -                0, 0, 0, 0       0, 0, 0, 0
+resized, moved
+Nets rerouted               -                5                4 (9 against 1.0)
+=========================== ================ ================ ================
+
+The synthesis count is that of each patched RTL's own netlist, which equiv compares with; the
+layouts keep the release's cells. ECO 2's synthesis happens to land 304 cells below ECO 1's.
+
+Not done
+========
+
+- As in ECO 1, the new wires near clock nets were routed at the LEF's spacing, not at the clock
+  nets' non-default spacing.
+- The branches join their nets at the nearest Metal2 or Metal3 segment of at least 1 um, not at
+  any point of the wiring; the branch of ``reply_state[1]`` starts at its register's Q pin, 81.5
+  um from the spare, since the removed stub was the part of the net near the spare.
+- The kit's extra DRC rules and density rules were not run on ECO 2's layout. ECO 2 changes
+  only Metal1 to Metal3 and their vias, by about 40 um of wire (runs/drc_density.rst gives the
+  densities of 1.0 and 1.1).

@@ -33,3 +33,20 @@ anc_engine_eco1,setup_slack_ns,0.544605
 anc_engine_eco1,synth_cells,91593
 anc_engine_eco1,timed_endpoints,94591
 anc_engine_eco1,wire_length_um,7.69922e+06
+anc_engine_eco2,bench_frame_cycles,4149
+anc_engine_eco2,bench_latency_cycles,1043
+anc_engine_eco2,bench_window_end_ns,3.24224e+06
+anc_engine_eco2,bench_window_start_ns,1.99227e+06
+anc_engine_eco2,cell_area_um2,2.06082e+06
+anc_engine_eco2,core_area_um2,5.72075e+06
+anc_engine_eco2,die_area_um2,6.40733e+06
+anc_engine_eco2,excepted_endpoints,6
+anc_engine_eco2,exceptions,5
+anc_engine_eco2,hold_slack_ns,0.075334
+anc_engine_eco2,max_delays_ns,4.5211
+anc_engine_eco2,period_ns,9.0422
+anc_engine_eco2,power_mw,23.2576
+anc_engine_eco2,setup_slack_ns,0.544605
+anc_engine_eco2,synth_cells,91289
+anc_engine_eco2,timed_endpoints,94591
+anc_engine_eco2,wire_length_um,7.69926e+06
