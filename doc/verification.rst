@@ -273,3 +273,31 @@ because the patch does not touch their lines (the proofs above were run on the r
   runs as ``make eco1-readback-pair``.
 
 Run records: runs/eco1_bench.rst and runs/eco1.rst.
+
+ECO 2
+=====
+
+ECO 2 holds a READBACK header while an earlier READBACK is on its way to the reply buffer
+(doc/plan.rst, ECO 2). Its bench is ECO 1's with ``eco/eco2/bench.patch``. Every READBACK header
+in every test is checked against the earlier replies (none unsent, and no sooner than two cycles
+after the latest reply's last beat), and ``readback_pair``, chained into the run
+``readback_frame+readback_pair``, covers every pair of spaces with the second header offered in
+t1, in t2 and in the cycle of the first reply's last beat, the egress free and held, the
+acceptance cycles of a FRAME offered in t1 (t2) and first offered in t2 (t3), and a FRAME's
+anti-noise packet between two replies. The sign-off's bench, coverage and mutants on ECO 2's
+configuration give the release's figures and its seven survivors; the patch does not touch
+their lines.
+
+- ``make eco2-readback-pair`` runs ``readback_pair`` on ECO 2, where it passes, and on release
+  1.1, where it fails at the first pair.
+- ``make eco2-adapting-frames`` holds the adapting frames of every test to release 1.1 at 16 and
+  8 lanes where the packet stream does not move. ``backpressure``, whose egress ready is drawn
+  every cycle, parts after the first header that the one-cycle rule delays; the target then
+  requires it to adapt after each mic fault.
+- ``make eco2-new-logic-mutants``: the dropped term, its AND made an OR, every header held in the
+  decode cycle and every header held until the buffer is empty are caught by ``readback_pair``.
+- ``reply_immediate`` in place of ``reply_request`` survives the bench, since a memory READBACK
+  also sets ``starts_work``, which closes the header anyway. ``make eco2-mutant-proofs`` proves
+  it equal to the ECO 2 RTL at the ingress's ports, with the dropped term as its fault case.
+
+Run records: runs/eco2_bench.rst and runs/eco2.rst.
