@@ -1,12 +1,48 @@
-==========
+==
+CI
+==
+
+CI at 1.2
+=========
+
+ECO 2 adds a fourth group, its bench (model tests, ``readback_pair``, the bench through sign-off
+on the patched sources, the adapting frames against release 1.1 and their faults, the mutants of
+the new logic and the survivor's proof), and eight steps to the layout group after ECO 1's (the
+ECO 2 layout with both digests, the route-marker sort's fault, ``frozen`` against 1.1 and 1.0,
+equivalence, the patch's timing, the views' check and the pin table). ``eco2-src`` joins the
+serial steps, since the ECO 2 bench and layout both read it. The run fails unless all 56 steps
+ran.
+
+A dry run on a clean clone of 06347c3 under /var/cache, ``env -i`` with PATH, PDK_ROOT,
+FLOW_HOME, PYTHON_EXE and an empty HOME, calling ``.ci/run``::
+
+    ci: 91.3 GB free in build/ at the start
+    ci: groups side by side for 1571 s
+    ci: 56 passed, 0 failed, 79.2 GB free in build/
+
+============ ========== ============ ===============================================
+Group        Steps      Step times   Longest steps
+                        summed
+============ ========== ============ ===============================================
+bench        3          about 1,190  ``signoff-bench`` 791 s, ``lanes8`` 233 s
+eco1-bench   6          about 1,130  ``eco1-signoff-bench`` 802 s
+eco2-bench   7          about 1,571  ``eco2-signoff-bench`` 829 s, ``eco2-adapting-frames``
+                                     337 s, ``eco2-new-logic-mutants`` 207 s
+layout       36         about 1,160  ``eco2-frozen`` 169 s, ``eco1-frozen`` 164 s
+============ ========== ============ ===============================================
+
+The whole run took 1,575 s (26 minutes) and left 13 GB in its build folder (12.1 GB less free
+space at the end). The ECO 2 bench is now the longest group; the three sign-off bench runs share
+the cores and take about 800 s each, where one alone took 333 s.
+
 CI at 1.1
-==========
+=========
 
 The CI run on the landing of release 1.1's records (commit b527c18) failed; this record gives
 its lines, the cause, and the dry runs that followed.
 
 The failed run
-==============
+--------------
 
 ``.ci/run`` on a clean clone: 26 steps passed and 13 failed, after 2,011 s. The 26 steps up to
 ``eco1-layout`` passed; ``eco1-frozen`` ended in sign-off's own error handling, and every later
@@ -27,7 +63,7 @@ whole CI run writes 8.3 GB under build/ (both dry runs below). Nothing in the re
 fault: the same commit passed every step once those folders were removed.
 
 Changes
-=======
+-------
 
 - tests/ci.sh prints the free space of build/'s file system at the start and the end, and each
   failing step names the space left, so that a full disk shows in the first failing line.
@@ -39,7 +75,7 @@ Changes
   8.
 
 Dry runs
-========
+--------
 
 Each on a clean clone under /var/cache, ``env -i`` with PATH, PDK_ROOT, FLOW_HOME, PYTHON_EXE
 and an empty HOME, calling ``.ci/run``:
@@ -65,7 +101,7 @@ about 1,350 s. A run of 352cb27 with the steps in a row, on an otherwise idle ma
 taken 35 minutes.
 
 Not checked
-===========
+-----------
 
 - CI's own machine was not measured: its free space and cores are taken to be this machine's.
 - The groups' build folders were found separate by reading the make targets (eco/eco1/eco.mk,

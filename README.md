@@ -9,21 +9,26 @@ lanes, clocked by `clk_core` at 110.592 MHz.
 
 ![Routed layout](runs/route_final.png)
 
-Release 1.1: commit 352cb27, release 1.0 with ECO 1, a metal-only change in which a committed
-frame with missing mic beats also clears CTRL.adapt_en (doc/plan.rst, ECO 1), signed off from a
-clean clone (runs/release_1_1.rst). Release 1.0: commit 5f92e66 (runs/release.rst). RTL freeze: commit 83c84ea. Frozen outline: 4,520.16 x 1,417.50 um
-(doc/plan.rst, Floorplan).
+Release 1.2: release 1.1 with ECO 2, a metal-only change in which a READBACK header waits while
+an earlier READBACK is on its way to the reply buffer, so that no reply replaces another
+(doc/plan.rst, ECO 2; runs/eco2.rst). Release 1.1: commit 352cb27, release 1.0 with ECO 1, in
+which a committed frame with missing mic beats also clears CTRL.adapt_en (doc/plan.rst, ECO 1;
+runs/release_1_1.rst). Release 1.0: commit 5f92e66 (runs/release.rst). RTL freeze: commit
+83c84ea. Frozen outline: 4,520.16 x 1,417.50 um (doc/plan.rst, Floorplan).
 
 ## Releases
 
 | Release | What it is | Rebuilt by |
 |---|---|---|
 | 1.0 (5f92e66) | the block as taped out: `rtl/`, `constraints/`, `flow/` | `make final`; its DEF is held to `runs/release_1_0_def.sha256` |
-| 1.1 (352cb27) | 1.0 with ECO 1: the mic-fault rule through one spare NOR2, five nets rerouted on Metal1 to Metal3 (Via1, Via2), every other mask unchanged; `scan_en` timed in mode `shift` | `make eco1-layout` (rebuilds 1.0, checks its digest, then the ECO stages); sources patched by `eco/eco1/*.patch` into `build/eco1/src` |
+| 1.1 (352cb27) | 1.0 with ECO 1: the mic-fault rule through one spare NOR2, five nets rerouted on Metal1 to Metal3 (Via1, Via2), every other mask unchanged; `scan_en` timed in mode `shift` | `make eco1-layout` (rebuilds 1.0, checks its digest, then the ECO stages); sources patched by `eco/eco1/*.patch` into `build/eco1/src`; its DEF is held to `runs/release_1_1_def.sha256` |
+| 1.2 | 1.1 with ECO 2: a READBACK header waits for the reply on its way, through one spare MUX2; four nets changed on Metal1 to Metal3 (Via1, Via2), the masks that 1.1 changed, every other mask as in 1.0 | `make eco2-layout` (rebuilds 1.0 and 1.1, checks both digests, then the ECO 2 stages); sources patched by `eco/eco1/*.patch` and then `eco/eco2/*.patch` into `build/eco2/src` |
 
-Release 1.0's sources stay as they were, so that make still rebuilds its database. ECO 1 lives
-in `eco/eco1/` and has its own sign-off configuration, `signoff/anc_engine_eco1.toml`, with a
-`[frozen]` table against the rebuilt release 1.0 DEF (doc/plan.rst, ECO 1; runs/eco1.rst).
+Release 1.0's sources stay as they were, so that make still rebuilds its database, and each ECO
+patches a copy. ECO 1 lives in `eco/eco1/` and ECO 2 in `eco/eco2/`, each with its own sign-off
+configuration (`signoff/anc_engine_eco1.toml`, `signoff/anc_engine_eco2.toml`) and a `[frozen]`
+table against the rebuilt DEF of the release before it (doc/plan.rst, ECO 1 and ECO 2;
+runs/eco1.rst, runs/eco2.rst).
 
 ## Targets and results
 
@@ -66,6 +71,23 @@ b40d562:
 | Pin table | equal to release 1.0 (`make eco1-pin-table`) | doc/pin_table.rst |
 | Frame time, latency | 4,149 and 1,043 cycles (bench `test=workload`) | 4,149 and 1,043 cycles |
 
+ECO 2 (release 1.2) against release 1.1, from the record run of ECO 2's sign-off (runs/eco2.rst)
+and the ECO's own checks at commits 22d88aa and f3b48d2:
+
+| Target | ECO 2 | Release 1.1 |
+|---|---|---|
+| Cells added, removed, resized, moved | 0, 0, 0, 0 (sign-off `frozen`, against 1.1 and against 1.0) | 0, 0, 0, 0 |
+| Nets rerouted | 4 against 1.1, 9 against 1.0 | 5 against 1.0 |
+| Masks changed | Metal1, Via1, Metal2, Via2, Metal3, the same as 1.1; Via3 to TopMetal1 and the base layers as in 1.0 | Metal1, Via1, Metal2, Via2, Metal3 |
+| Setup, hold | +0.545 ns, +0.075 ns | +0.545 ns, +0.075 ns |
+| Reply clock-gate enables (slow) | word +3.999 ns, header +5.535 ns (`make eco2-patch-timing`) | +4.036 ns, +5.563 ns |
+| `s_axis_tready` output budget (slow) | +3.795 ns | +3.795 ns |
+| Paths whose wiring moved, hold (fast) | +0.228 ns and more | - |
+| Spare cells | the MUX2 of group `spare_182` used; 183 groups untouched | 1 NOR2 of `spare_130` |
+| READBACK pairs | every reply sent once, in order (bench test `readback_pair`) | a second READBACK can replace a reply |
+| Frame time, latency | 4,149 and 1,043 cycles | 4,149 and 1,043 cycles |
+| Pin table | equal to release 1.0 (`make eco2-pin-table`) | equal to release 1.0 |
+
 ## Status
 
 **SIGNOFF PASS**, release 1.1 at commit 352cb27: `make signoff SIGNOFF_FLAGS=--release` on a
@@ -80,16 +102,21 @@ the project checks and their faults at every landing.
 
 Open items and limits of what was checked:
 
-- READBACK, release 1.0 and ECO 1: a second register READBACK accepted while the egress is busy
+- READBACK, releases 1.0 and 1.1: a second register READBACK accepted while the egress is busy
   replaces the first reply, because `s_axis_tready` returns before that reply reaches the reply
-  buffer (bench test `readback_pair`, `make eco1-readback-pair`; runs/eco1_bench.rst). The host
-  must send one READBACK at a time (doc/integration.rst, Streams). The fix is an RTL change
-  outside ECO 1's change request.
-- `scan_en` in ECO 1's shift models: its hold slack is 84.8 ps (slow) and 53.9 ps (fast) above
-  flat timing, beyond the tolerance of `make eco1-views-correlation`, since its 2.1 mm port net
-  has no buffer and the model puts it into the pin. A buffer would be a new cell and the port net
-  runs on Metal4 and Metal5, which ECO 1 keeps; flat timing meets hold by +0.546 ns
-  (runs/scan_enable.rst).
+  buffer (bench test `readback_pair`, `make eco1-readback-pair`; runs/eco1_bench.rst). With those
+  releases the host must send one READBACK at a time (doc/integration.rst, Streams). Release 1.2
+  closes it (ECO 2; `make eco2-readback-pair` passes), and the row stays in `signoff/pending` for
+  1.0 and 1.1.
+- `scan_en` in the shift models of ECO 1 and ECO 2: its hold slack is 84.8 ps (slow) and 53.9 ps
+  (fast) above flat timing, beyond the tolerance of `make eco1-views-correlation` and `make
+  eco2-views-correlation`, since its 2.1 mm port net has no buffer and the model puts it into the
+  pin. A buffer would be a new cell and the port net runs on Metal4 and Metal5, which both ECOs
+  keep; flat timing meets hold by +0.546 ns (runs/scan_enable.rst).
+- ECO 2 after a register READBACK: a header of another type first offered two cycles after the
+  READBACK is taken one cycle later than in release 1.1, as the interface document states; tests
+  whose egress ready is drawn every cycle part from 1.1 after such a header (`backpressure`: 29
+  adapting frames under 1.1, 40 under 1.2, runs/eco2_bench.rst).
 - The kit's extra DRC rules and the density rules are not part of the sign-off configuration
   (`[decks] extra_rules = false`, as a release of over 10,000 cells runs). Run by hand with the
   extra rules, `signoff run --only drc` found no marker on release 1.0's layout (24cba27,
@@ -124,9 +151,14 @@ Open items and limits of what was checked:
 - The timing models were held to flat timing at the SDC's driver and load only. Release 1.0's
   models have no arcs for `scan_en` and `test_mode`; ECO 1's shift models have `scan_en` arcs
   (runs/views.rst, runs/scan_enable.rst).
-- ECO 1's patch nets near the clock nets were routed at the LEF's spacing, not at the clock
-  nets' non-default spacing, since the scratch session holds every other net as plain special
-  wiring (runs/eco1.rst).
+- The patch nets of ECO 1 and ECO 2 near the clock nets were routed at the LEF's spacing, not at
+  the clock nets' non-default spacing, since the scratch session holds every other net as plain
+  special wiring (runs/eco1.rst, runs/eco2.rst). ECO 2's branches join their nets at the nearest
+  Metal2 or Metal3 segment of at least 1 um; the router's own check in that session counts
+  markers on the shapes that it splits off one net, which `eco/eco2/route_markers.py` sorts out,
+  and sign-off's DRC judges the spliced layout (0 markers).
+- The kit's extra and density rules were not run on ECO 2's layout, which changes about 40 um of
+  wire on Metal1 to Metal3 against release 1.1.
 
 ## Building and testing
 
@@ -134,13 +166,12 @@ The test command, which `.ci/run` calls, is:
 
     make ci
 
-It runs the tools' check, the model's tests and ECO 1's patched sources, then three groups side
-by side, each in its own build folders and each in order: the release bench, ECO 1's bench, and
-the layout with every check on it (tests/ci.sh; the lines are printed group by group once all
-have ended). Dry runs on clean clones with an empty HOME passed 40 of 40 steps in 26 minutes
-(1dc00ca) and 23 minutes (d7c1dca, 27dc354), against about 35 minutes with the same steps in a
-row at 352cb27; each wrote 8.3 GB under build/, and each failing step names the disk space left. The
-steps: the model's tests; the bench through sign-off (`lock,design,bench,coverage,
+It runs the tools' check, the model's tests and the patched sources of ECO 1 and ECO 2, then four
+groups side by side, each in its own build folders and each in order: the release bench, ECO 1's
+bench, ECO 2's bench, and the layout with every check on it (tests/ci.sh; the lines are printed
+group by group once all have ended). A dry run on a clean clone with an empty HOME passed 56 of
+56 steps in 1,575 s (26 minutes, 06347c3) and wrote 12 to 13 GB under build/ (runs/ci.rst); with
+ECO 1 alone the steps took 23 minutes. Each failing step names the disk space left. The steps: the model's tests; the bench through sign-off (`lock,design,bench,coverage,
 mutants`); the bench at LANES = 8; the proofs of the mutant survivors; synthesis and the early
 sign-off on its netlist; placement, the early sign-off on the placed design, the floorplan check
 and its faults; the layout through detailed routing, fill and GDS, with the routed slack held to
@@ -150,9 +181,13 @@ tests, the bench through sign-off on the patched sources, the adapting frames ag
 1.0 and their fault, the mutants of the new logic and the write-wins proof; then the release 1.0
 DEF held to its digest, the ECO layout, sign-off's `frozen`, the equivalence of the ECO netlist
 to the patched RTL, the patch's timing, `scan_en` in mode `shift` and its faults, the ECO views'
-check and the pin table with its fault); then the scan flush, the four-state runs and the
-equivalence of the layout netlist to the RTL. It ends with a line `ci: N passed, N failed, G GB
-free in build/`, and fails unless all 40 steps ran and passed.
+check and the pin table with its fault); ECO 2 (its model tests, `readback_pair`, the bench
+through sign-off on its patched sources, the adapting frames against release 1.1 and their
+faults, the mutants of the new logic and the survivor's proof; then the release 1.1 DEF held to
+its digest, the ECO 2 layout, the route-marker sort's fault, `frozen` against 1.1 and against
+1.0, equivalence, the patch's timing, the views' check and the pin table); then the scan flush,
+the four-state runs and the equivalence of the layout netlist to the RTL. It ends with a line
+`ci: N passed, N failed, G GB free in build/`, and fails unless all 56 steps ran and passed.
 
 Other targets: `make synth`, `make place`, `make final` (GDS), `make parasitics` (SPEF at
 sign-off's two RC corners), `make reports` (register file, clock tree and memory leads at both
@@ -161,6 +196,15 @@ LEF, a Liberty model per mode and corner, netlist, SPEF per corner, SDC per mode
 check-views`, `make views-correlation`, `make pin-table` (doc/pin_table.rst), `make signoff`
 (the whole sign-off, then every project check; `SIGNOFF_FLAGS=--release` for a release,
 `SIGNOFF_FLAGS=--record` to write the record), `make model-test`, `make lanes8`, `make mutant-proofs`, `make mutant-proofs-14`.
+
+ECO 2 (`eco/eco2/eco.mk`, `eco/eco2/bench.mk`): `make eco2-src` (patched sources in
+build/eco2/src), `make eco2-synth`, `make eco2-layout` (releases 1.0 and 1.1 rebuilt and held to
+their digests, the spare connected, stubs removed, the new net and the branches routed and
+spliced; DEF and GDS in build/eco2/final), `make eco2-picture`, `make eco2-frozen`, `make
+eco2-frozen-1-0`, `make eco2-views`, `make eco2-check-views`, `make eco2-views-correlation`,
+`make eco2-pin-table`, `make eco2-scan-enable`, `make eco2-patch-timing`, `make eco2-equiv`,
+`make eco2-readback-pair`, `make eco2-adapting-frames`, `make eco2-new-logic-mutants`, and `make
+eco2-signoff`, which `make signoff` runs after ECO 1's.
 
 ECO 1 (`eco/eco1/eco.mk`): `make eco1-src` (patched sources in build/eco1/src), `make
 eco1-synth`, `make eco1-layout` (release 1.0 rebuilt and held to its digest, the spare cell
@@ -179,6 +223,7 @@ listed miss), and `make eco1-signoff`, which `make signoff` runs after the relea
 | `model/` | bit-exact reference model (Python) and its tests |
 | `constraints/` | SDC per mode: `func.sdc`, `shift.sdc` |
 | `eco/eco1/` | ECO 1: patches of RTL, bench, model, interface and shift constraints; its layout stages and checks (`eco/eco1/eco.mk`) |
+| `eco/eco2/` | ECO 2: patches of RTL, bench, model and interface on top of ECO 1's; its layout stages (stub removal, branch route, splice) and checks (`eco/eco2/eco.mk`, `eco/eco2/bench.mk`) |
 | `flow/` | layout scripts, one per stage, and their settings (`flow/config.mk`) |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; their versions |
 | `signoff/` | sign-off configuration, the specification's limits and the feed points |
