@@ -163,7 +163,7 @@ earlier READBACK is on its way to the reply buffer (doc/plan.rst, ECO 2).
      - moderate
      - The comparison reports a test that parts with both counts, the cycle where the runs part and the delayed header, and still requires the test to adapt after each mic fault as its CTRL writes intend; every other difference fails.
      - ``make eco2-adapting-frames`` at 16 and 8 lanes, and its fault case ``make eco2-adapting-frames-fault``.
-     - pass: the 12 tests whose packet stream does not move are equal at 16 and 8 lanes; ``backpressure`` parts after FRAME header 20 at 16 lanes (cycle 44541, taken one cycle later), with 29 adapting frames under 1.1 and 40 under 1.2 (31 and 39 at 8 lanes), and adapts after each of its 3 mic faults; the fault case fails as intended (b4360f1, runs/eco2_bench.rst)
+     - pass: the 12 tests whose packet stream does not move are equal at 16 and 8 lanes; ``backpressure`` parts after FRAME header 20 at 16 lanes (cycle 44541, taken one cycle later), with 29 adapting frames under 1.1 and 40 under 1.2 (31 and 39 at 8 lanes), and adapts after each of its 3 mic faults; the fault case fails as intended (3918553, runs/eco2_bench.rst)
    * - ECO2-4
      - Present layers of the patch nets: ``reply_request`` runs from the ingress to both reply clock gates on Metal4 and Metal5, and the tie net has a Metal4 piece. ECO 1's route removes each patch net's whole wiring and routes it on Metal1 to Metal3, which would change Metal4 and Metal5 and fail ``frozen``.
      - serious

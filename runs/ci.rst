@@ -13,8 +13,10 @@ equivalence, the patch's timing, the views' check and the pin table). ``eco2-src
 serial steps, since the ECO 2 bench and layout both read it. The run fails unless all 56 steps
 ran.
 
-A dry run on a clean clone of 06347c3 under /var/cache, ``env -i`` with PATH, PDK_ROOT,
-FLOW_HOME, PYTHON_EXE and an empty HOME, calling ``.ci/run``::
+A dry run on a clean clone of 02b71c0 under /var/cache, ``env -i`` with PATH, PDK_ROOT,
+FLOW_HOME, PYTHON_EXE and an empty HOME, calling ``.ci/run``. The clone was made before the
+message of an earlier commit was reworded, which gave that commit its present hash; its files
+are those of 02b71c0::
 
     ci: 91.3 GB free in build/ at the start
     ci: groups side by side for 1571 s

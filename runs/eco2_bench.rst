@@ -241,8 +241,8 @@ targets now delete those headers once their runs have ended, which leaves 570 MB
 
 A clean clone of commit 2cd1dca ran the seven targets in this order with one make command and
 passed in 1,609 s (6, 87, 862, 354, 107, 191 and 2 s). Its sign-off run found no
-``../shared/lock`` beside the clone, so ``lock`` was N/A there; the other four checks gave the
-figures above.
+copy of the locked limits beside the clone, so ``lock`` was N/A there; the other four checks
+gave the figures above.
 
 Not checked
 ===========

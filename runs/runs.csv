@@ -23,4 +23,4 @@ release_1_1,ECO GDS,0.545,0,0.075,0,0,2060825,"make signoff SIGNOFF_FLAGS=--rele
 release_1_1_first,ECO GDS,0.545,0,0.075,0,0,2060825,"make signoff SIGNOFF_FLAGS=--release on a clean clone (both SIGNOFF PASS; eco1-scan-flush failed: no flip-flop in the DEF-read database)",aba24be,release_1_1.rst
 drc_density,final GDS,,,,,121,,"sign-off --only drc with [decks] density = true on release 1.0 layout (SIGNOFF FAIL; 12 density rules fail, 121 markers; main rules 0 markers)",b527c18,drc_density.rst
 drc_density_eco1,ECO GDS,,,,,121,,"sign-off --only drc with [decks] density = true on ECO 1 layout (SIGNOFF FAIL; 12 density rules fail, 121 markers; main rules 0 markers)",b527c18,drc_density.rst
-eco2_signoff,ECO GDS,0.545,0,0.075,0,0,2060820,"sign-off --record of anc_engine_eco2 (SIGNOFF PASS; 30 pass; frozen: nets_rerouted 4, no cell changed)",b4360f1,eco2.rst
+eco2_signoff,ECO GDS,0.545,0,0.075,0,0,2060820,"sign-off --record of anc_engine_eco2 (SIGNOFF PASS; 30 pass; frozen: nets_rerouted 4, no cell changed)",3918553,eco2.rst
