@@ -34,7 +34,7 @@ ECO 1 sources, synthesis and layout to GDS               under 1
                                                          min
 ``signoff run signoff/anc_engine_eco1.toml --release``   about 19   SIGNOFF PASS, 31 checks
                                                          min
-ECO 1 project checks                                     about 9    15 PASS, 2 OPEN (listed)
+ECO 1 project checks                                     about 9    16 PASS, 2 OPEN (listed)
                                                          min
 ======================================================== ========== ================================
 

@@ -24,3 +24,4 @@ release_1_1_first,ECO GDS,0.545,0,0.075,0,0,2060825,"make signoff SIGNOFF_FLAGS=
 drc_density,final GDS,,,,,121,,"sign-off --only drc with [decks] density = true on release 1.0 layout (SIGNOFF FAIL; 12 density rules fail, 121 markers; main rules 0 markers)",b527c18,drc_density.rst
 drc_density_eco1,ECO GDS,,,,,121,,"sign-off --only drc with [decks] density = true on ECO 1 layout (SIGNOFF FAIL; 12 density rules fail, 121 markers; main rules 0 markers)",b527c18,drc_density.rst
 eco2_signoff,ECO GDS,0.545,0,0.075,0,0,2060820,"sign-off --record of anc_engine_eco2 (SIGNOFF PASS; 30 pass; frozen: nets_rerouted 4, no cell changed)",3918553,eco2.rst
+release_1_2,ECO GDS,0.545,0,0.075,0,0,2060820,"make signoff SIGNOFF_FLAGS=--release on a clean clone, three configurations (SIGNOFF PASS 30, 31 and 31; project checks pass, 3 listed open)",1b5417f,release_1_2.rst

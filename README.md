@@ -9,7 +9,7 @@ lanes, clocked by `clk_core` at 110.592 MHz.
 
 ![Routed layout](runs/route_final.png)
 
-Release 1.2: release 1.1 with ECO 2, a metal-only change in which a READBACK header waits while
+Release 1.2: commit 1b5417f, release 1.1 with ECO 2, a metal-only change in which a READBACK header waits while
 an earlier READBACK is on its way to the reply buffer, so that no reply replaces another
 (doc/plan.rst, ECO 2; runs/eco2.rst). Release 1.1: commit 352cb27, release 1.0 with ECO 1, in
 which a committed frame with missing mic beats also clears CTRL.adapt_en (doc/plan.rst, ECO 1;
@@ -22,7 +22,7 @@ runs/release_1_1.rst). Release 1.0: commit 5f92e66 (runs/release.rst). RTL freez
 |---|---|---|
 | 1.0 (5f92e66) | the block as taped out: `rtl/`, `constraints/`, `flow/` | `make final`; its DEF is held to `runs/release_1_0_def.sha256` |
 | 1.1 (352cb27) | 1.0 with ECO 1: the mic-fault rule through one spare NOR2, five nets rerouted on Metal1 to Metal3 (Via1, Via2), every other mask unchanged; `scan_en` timed in mode `shift` | `make eco1-layout` (rebuilds 1.0, checks its digest, then the ECO stages); sources patched by `eco/eco1/*.patch` into `build/eco1/src`; its DEF is held to `runs/release_1_1_def.sha256` |
-| 1.2 | 1.1 with ECO 2: a READBACK header waits for the reply on its way, through one spare MUX2; four nets changed on Metal1 to Metal3 (Via1, Via2), the masks that 1.1 changed, every other mask as in 1.0 | `make eco2-layout` (rebuilds 1.0 and 1.1, checks both digests, then the ECO 2 stages); sources patched by `eco/eco1/*.patch` and then `eco/eco2/*.patch` into `build/eco2/src` |
+| 1.2 (1b5417f) | 1.1 with ECO 2: a READBACK header waits for the reply on its way, through one spare MUX2; four nets changed on Metal1 to Metal3 (Via1, Via2), the masks that 1.1 changed, every other mask as in 1.0 | `make eco2-layout` (rebuilds 1.0 and 1.1, checks both digests, then the ECO 2 stages); sources patched by `eco/eco1/*.patch` and then `eco/eco2/*.patch` into `build/eco2/src` |
 
 Release 1.0's sources stay as they were, so that make still rebuilds its database, and each ECO
 patches a copy. ECO 1 lives in `eco/eco1/` and ECO 2 in `eco/eco2/`, each with its own sign-off
@@ -71,8 +71,9 @@ b40d562:
 | Pin table | equal to release 1.0 (`make eco1-pin-table`) | doc/pin_table.rst |
 | Frame time, latency | 4,149 and 1,043 cycles (bench `test=workload`) | 4,149 and 1,043 cycles |
 
-ECO 2 (release 1.2) against release 1.1, from the record run of ECO 2's sign-off (runs/eco2.rst)
-and the ECO's own checks at commits 22d88aa and f3b48d2:
+ECO 2 (release 1.2) against release 1.1, from the record run of ECO 2's sign-off (runs/eco2.rst),
+which the release run of 1b5417f repeated (runs/release_1_2.rst), and the ECO's own checks at
+commits 22d88aa and f3b48d2:
 
 | Target | ECO 2 | Release 1.1 |
 |---|---|---|
@@ -90,15 +91,17 @@ and the ECO's own checks at commits 22d88aa and f3b48d2:
 
 ## Status
 
-**SIGNOFF PASS**, release 1.1 at commit 352cb27: `make signoff SIGNOFF_FLAGS=--release` on a
-clean clone signed off both configurations in 66 minutes (runs/release_1_1.rst). Release 1.0
-(`signoff/anc_engine.toml`) passed all 30 checks that apply, the record check among them, and
-every project check. ECO 1 (`signoff/anc_engine_eco1.toml`) passed all 31 checks that apply,
-among them `frozen` (no cell added, removed, resized or moved, 5 nets rerouted, Via3 to TopMetal1
-unchanged), `equiv` and `rtl` against the patched RTL, and the record check; 15 of its project
-checks passed and 2 are open, the two rows of `signoff/pending` below. Release 1.0 alone was
-signed off at commit 5f92e66 (runs/release.rst). The records are in `runs/signoff.csv`. CI runs
-the project checks and their faults at every landing.
+**SIGNOFF PASS**, release 1.2 at commit 1b5417f: `make signoff SIGNOFF_FLAGS=--release` on a
+clean clone signed off all three configurations in 125 minutes (runs/release_1_2.rst). Release
+1.0 (`signoff/anc_engine.toml`) passed all 30 checks that apply and every project check. ECO 1
+(`signoff/anc_engine_eco1.toml`) and ECO 2 (`signoff/anc_engine_eco2.toml`) each passed all 31
+checks that apply, among them `frozen` (no cell added, removed, resized or moved; 5 nets rerouted
+against 1.0 and 4 against 1.1; Via3 to TopMetal1 unchanged), `equiv` and `rtl` against their
+patched RTL, and the record check. Of the project checks, ECO 1 passed 16 and has 2 open, ECO 2
+passed 19 and has 1 open, the rows of `signoff/pending` below. Release 1.1 was signed off at
+commit 352cb27 (runs/release_1_1.rst) and release 1.0 alone at commit 5f92e66
+(runs/release.rst). The records are in `runs/signoff.csv`. CI runs the project checks and their
+faults at every landing.
 
 Open items and limits of what was checked:
 
