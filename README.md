@@ -9,12 +9,13 @@ lanes, clocked by `clk_core` at 110.592 MHz.
 
 ![Routed layout](runs/route_final.png)
 
-Release 1.2: commit 1b5417f, release 1.1 with ECO 2, a metal-only change in which a READBACK header waits while
-an earlier READBACK is on its way to the reply buffer, so that no reply replaces another
-(doc/plan.rst, ECO 2; runs/eco2.rst). Release 1.1: commit 352cb27, release 1.0 with ECO 1, in
-which a committed frame with missing mic beats also clears CTRL.adapt_en (doc/plan.rst, ECO 1;
-runs/release_1_1.rst). Release 1.0: commit 5f92e66 (runs/release.rst). RTL freeze: commit
-83c84ea. Frozen outline: 4,520.16 x 1,417.50 um (doc/plan.rst, Floorplan).
+Release 1.2: commit 1b5417f, release 1.1 with ECO 2, a metal-only change in which a READBACK
+header waits while an earlier READBACK is on its way to the reply buffer, so that no reply
+replaces another (doc/plan.rst, ECO 2; runs/eco2.rst, runs/release_1_2.rst). Release 1.1: commit
+352cb27, release 1.0 with ECO 1, in which a committed frame with missing mic beats also clears
+CTRL.adapt_en (doc/plan.rst, ECO 1; runs/release_1_1.rst). Release 1.0: commit 5f92e66
+(runs/release.rst). RTL freeze: commit 83c84ea. Frozen outline: 4,520.16 x 1,417.50 um
+(doc/plan.rst, Floorplan).
 
 ## Releases
 
