@@ -41,9 +41,9 @@ A second dry run, on a clean clone of eb23663 (release 1.2's records; no file th
 changed since 02b71c0), passed 56 of 56 steps in 1,864 s (31 minutes) and wrote the same 12.1
 GB. Every step was slower than in the first run: the three sign-off bench runs took 1,013 to
 1,044 s, the layout's route 247 s against 74 s, and the ECO 2 bench group, again the longest,
-1,857 s. The removal of the release run's 12 GB clone was still running on the same disk when
-it started; no other run was. With the two runs at 26 and 31 minutes, CI meets its aim of 30
-minutes on a quiet machine and can miss it by a minute or two on a busy one.
+1,857 s. No other run of the project was going at the time, and the cause of the slower steps
+was not found. With the two runs at 26 and 31 minutes, CI is near its aim of 30 minutes and can
+miss it by a minute or two.
 
 CI at 1.1
 =========

@@ -174,8 +174,8 @@ It runs the tools' check, the model's tests and the patched sources of ECO 1 and
 groups side by side, each in its own build folders and each in order: the release bench, ECO 1's
 bench, ECO 2's bench, and the layout with every check on it (tests/ci.sh; the lines are printed
 group by group once all have ended). Dry runs on clean clones with an empty HOME passed 56 of
-56 steps in 1,575 s (26 minutes, 02b71c0) and 1,864 s (31 minutes, eb23663, every step slower
-on a busier disk), each writing 12.1 GB under build/ (runs/ci.rst); with ECO 1 alone the steps
+56 steps in 1,575 s (26 minutes, 02b71c0) and 1,864 s (31 minutes, eb23663, every step slower,
+cause not found), each writing 12.1 GB under build/ (runs/ci.rst); with ECO 1 alone the steps
 took 23 minutes. Each failing step names the disk space left. The steps: the model's tests; the bench through sign-off (`lock,design,bench,coverage,
 mutants`); the bench at LANES = 8; the proofs of the mutant survivors; synthesis and the early
 sign-off on its netlist; placement, the early sign-off on the placed design, the floorplan check
