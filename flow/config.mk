@@ -1,6 +1,10 @@
 # DESIGN
 export DESIGN_TOP := anc_engine
 export MACRO_CELLS := RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+# Folder of the modes' constraints (func.sdc, shift.sdc) that the layout scripts read
+export CONSTRAINTS_DIR := constraints
+# A DEF whose signal pins the floorplan takes as they are; empty, the floorplan places them
+export PIN_DEF :=
 
 # VIEWS
 # The IHP SG13G2 views of the flow platform, which the sign-off reads too; its technology LEF

@@ -1,6 +1,6 @@
 read_db $::env(PREVIOUS_DB)
 source flow/corners.tcl
-read_sdc constraints/func.sdc
+read_sdc $::env(CONSTRAINTS_DIR)/func.sdc
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(SIGNAL_LAYERS)
 source flow/orf_group.tcl
@@ -96,7 +96,7 @@ clock_tree_synthesis -clk_nets sram_clock -buf_list $::env(SRAM_BRANCH_BUFFERS) 
 # aim stays fixed: chasing a pin that a buffer made late pushed the whole branch 0.45 ns later,
 # and aiming at the latest pin put buffers on nearly every pin.
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $::env(CONSTRAINTS_DIR)/func.sdc
 source flow/sram_clock.tcl
 set sram_clock_pins [lmap iterm $sram_pins {string cat [[$iterm getInst] getName] /A_CLK}]
 set hand_placed [list [get_cells sram_clock_root]]

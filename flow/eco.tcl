@@ -7,8 +7,8 @@ set ::clock_tree_built 1
 # functional constraints leave out: with test_mode at 1 the tester drives the clears, so the
 # removal of rst_n at the synchronizer counts there.
 set_mode func
-read_sdc constraints/func.sdc
-read_sdc -mode shift constraints/shift.sdc
+read_sdc $::env(CONSTRAINTS_DIR)/func.sdc
+read_sdc -mode shift $::env(CONSTRAINTS_DIR)/shift.sdc
 define_scene shift_slow -mode shift -liberty $::env(SLOW_LIBS)
 define_scene shift_fast -mode shift -liberty $::env(FAST_LIBS)
 set_mode func

@@ -9,7 +9,7 @@ source flow/libraries.tcl
 # DESIGN
 read_verilog $::env(SYNTH_NETLIST)
 link_design $::env(DESIGN_TOP)
-read_sdc constraints/func.sdc
+read_sdc $::env(CONSTRAINTS_DIR)/func.sdc
 
 # OUTLINE AND ROWS
 # The outline is snapped to whole rows and sites, so that the core is the die. The rows on the
@@ -206,30 +206,37 @@ foreach inst $orf_cells {
 puts "register file: [format %.0f $orf_area] um2 of cells in a region of [format %.0f $orf_width] x [format %.0f $orf_height] um"
 
 # PINS
-# Ingress, clock, reset and scan inputs in the north channel; egress and scan outputs in the
-# south gap beside MICH. No pin on the short edges.
-set north_ports {}
-set south_ports {}
-foreach port [get_ports *] {
-    set name [get_full_name $port]
-    if {[string match m_axis_* $name] || [string match scan_out* $name]} {
-        lappend south_ports $name
-    } else {
-        lappend north_ports $name
+# With PIN_DEF set, every signal pin takes its shape and place from that DEF, an earlier
+# release's, so that the layout drops into its slot (flow/pins_from_def.tcl).
+if {$::env(PIN_DEF) ne ""} {
+    source flow/pins_from_def.tcl
+    pins_from_def $::env(PIN_DEF)
+} else {
+    # Ingress, clock, reset and scan inputs in the north channel; egress and scan outputs in the
+    # south gap beside MICH. No pin on the short edges.
+    set north_ports {}
+    set south_ports {}
+    foreach port [get_ports *] {
+        set name [get_full_name $port]
+        if {[string match m_axis_* $name] || [string match scan_out* $name]} {
+            lappend south_ports $name
+        } else {
+            lappend north_ports $name
+        }
     }
+    set_io_pin_constraint -pin_names $north_ports -region "top:[expr {$channel_west + 4}]-[expr {$channel_east - 4}]"
+    set_io_pin_constraint -pin_names $south_ports -region "bottom:[expr {$gap_west + 40}]-[expr {$gap_east - 40}]"
+    # The grid's stacked vias from the edge rails to each TopMetal1 strap reach Metal2 to Metal4 at
+    # the north and south edges, so no pin may sit in a strap's column (the grid comes later, from
+    # the same strap offset, pitch and width).
+    set excluded {-exclude left:* -exclude right:*}
+    set strap_clearance 1.0
+    for {set center $::env(TM1_OFFSET)} {$center < $width} {set center [expr {$center + $::env(TM1_PITCH) / 2}]} {
+        set from [expr {$center - $::env(TM1_WIDTH) / 2 - $strap_clearance}]
+        set to [expr {$center + $::env(TM1_WIDTH) / 2 + $strap_clearance}]
+        lappend excluded -exclude top:$from-$to -exclude bottom:$from-$to
+    }
+    place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} {*}$excluded -min_distance 2 -min_distance_in_tracks
 }
-set_io_pin_constraint -pin_names $north_ports -region "top:[expr {$channel_west + 4}]-[expr {$channel_east - 4}]"
-set_io_pin_constraint -pin_names $south_ports -region "bottom:[expr {$gap_west + 40}]-[expr {$gap_east - 40}]"
-# The grid's stacked vias from the edge rails to each TopMetal1 strap reach Metal2 to Metal4 at
-# the north and south edges, so no pin may sit in a strap's column (the grid comes later, from
-# the same strap offset, pitch and width).
-set excluded {-exclude left:* -exclude right:*}
-set strap_clearance 1.0
-for {set center $::env(TM1_OFFSET)} {$center < $width} {set center [expr {$center + $::env(TM1_PITCH) / 2}]} {
-    set from [expr {$center - $::env(TM1_WIDTH) / 2 - $strap_clearance}]
-    set to [expr {$center + $::env(TM1_WIDTH) / 2 + $strap_clearance}]
-    lappend excluded -exclude top:$from-$to -exclude bottom:$from-$to
-}
-place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} {*}$excluded -min_distance 2 -min_distance_in_tracks
 
 write_db $::env(STAGE_DB)

@@ -1,7 +1,7 @@
 read_db $::env(PREVIOUS_DB)
 source flow/corners.tcl
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $::env(CONSTRAINTS_DIR)/func.sdc
 set_dont_use $::env(DONT_USE_CELLS)
 source flow/orf_group.tcl
 source flow/stage_reports.tcl

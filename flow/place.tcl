@@ -1,6 +1,6 @@
 read_db $::env(PREVIOUS_DB)
 source flow/libraries.tcl
-read_sdc constraints/func.sdc
+read_sdc $::env(CONSTRAINTS_DIR)/func.sdc
 set_routing_layers -signal $::env(SIGNAL_LAYERS)
 estimate_parasitics -placement
 

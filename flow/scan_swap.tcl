@@ -1,6 +1,6 @@
 read_db $::env(PREVIOUS_DB)
 source flow/libraries.tcl
-read_sdc constraints/func.sdc
+read_sdc $::env(CONSTRAINTS_DIR)/func.sdc
 
 # SCAN FLIP-FLOPS
 # Every flip-flop becomes a scan flip-flop under its own name, with SCE on scan_en. The

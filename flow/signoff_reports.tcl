@@ -11,7 +11,7 @@ foreach lib $::env([string toupper $corner]_LIBS) {
 }
 source $::env(FLOW_PLATFORM)/setRC.tcl
 set ::clock_tree_built 1
-set sdc constraints/$mode.sdc
+set sdc $::env(CONSTRAINTS_DIR)/$mode.sdc
 if {[info exists ::env(REPORT_SDC)]} {
     set sdc $::env(REPORT_SDC)
 }
