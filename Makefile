@@ -304,3 +304,4 @@ include flow/docs.mk
 include tests/formal.mk
 include eco/eco1/eco.mk
 include eco/eco2/eco.mk
+include grade122/grade.mk

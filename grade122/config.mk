@@ -1,0 +1,13 @@
+# FLOW SETTINGS OF THE SPEED GRADE
+# Each VARIABLE=value here overrides flow/config.mk in the grade's make (grade122/grade.mk); the
+# reason for each is in doc/plan.rst, Speed grade.
+GRADE_SETTINGS :=
+# Every switching port has a buffer beside its pin, scan_en included, so that the shift models
+# see the pin and not the port net (release 1.1's and 1.2's views missed flat timing at scan_en).
+# test_mode is held in every mode.
+GRADE_SETTINGS += PORT_BUFFER_EXCLUDE=test_mode
+
+# CLOCK TREE
+# Each A_DOUT bit is captured at its pin, so the memories' clock lead alone pays for the read
+# path; the memory input paths keep over 3 ns at 8.138 ns with release 1.2's lead.
+GRADE_SETTINGS += SRAM_LEAD_MIN=0.85 SRAM_LEAD_MAX=1.15
