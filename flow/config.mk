@@ -111,6 +111,9 @@ export SRAM_DELAY_BUFFER := sg13g2_buf_2
 # Lead of the memories' clock over their capture registers, in ns
 export SRAM_LEAD_MIN := 0.5
 export SRAM_LEAD_MAX := 0.8
+# Stage ahead of the clock gate of a memory's capture registers where the branch leads too little
+# (empty: none)
+export SRAM_CAPTURE_DELAY_BUFFER :=
 # Spread of the memory clock pins' arrivals left after the branch's balance, in ns
 export SRAM_SKEW := 0.05
 export CTS_SETUP_MARGIN := 0.3

@@ -122,6 +122,7 @@ puts [format "clock tree: memory clock pins within %.3f ns after %d rounds of ba
 # SRAM LEAD
 # Every memory's clock must arrive SRAM_LEAD_MIN to SRAM_LEAD_MAX before the registers that
 # capture its read data; stages ahead of the branch root set the mean lead.
+lappend hand_placed {*}[add_capture_delays {estimate_parasitics -placement}]
 lappend hand_placed {*}[add_lead_stages {estimate_parasitics -placement}]
 set outside [report_leads $::env(STAGE_DIR)/cts_sram_lead.rpt]
 puts [format "clock tree: memories lead their capture registers by %.3f ns on average" [mean_lead]]

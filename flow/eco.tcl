@@ -39,11 +39,12 @@ extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 # lead 0.690 ns at the tree, 0.706 to 0.841 ns routed at 9f700da), so the branch gets its lead
 # stages again on the extracted wires, before hold is mended.
 source flow/sram_clock.tcl
-set new_stages [add_lead_stages {extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)}]
+set new_stages [add_capture_delays {extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)}]
+lappend new_stages {*}[add_lead_stages {extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)}]
 if {[llength $new_stages] > 0} {
     set_dont_touch $new_stages
 }
-puts "eco: [llength $new_stages] lead stages added ahead of the memories' clock branch"
+puts "eco: [llength $new_stages] lead and capture delay stages added on the memories' clocks"
 
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 if {[worst_slack max] < 0} {

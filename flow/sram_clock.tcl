@@ -89,6 +89,61 @@ proc add_lead_stages {update_parasitics} {
     return $added
 }
 
+# CAPTURE DELAYS
+# A branch that cannot lead by the window's middle has its memories' capture registers clocked
+# later instead: one SRAM_CAPTURE_DELAY_BUFFER stage a round ahead of the clock pin of each gate
+# that clocks a memory's capture registers, while that memory's lead is under the middle by more
+# than 0.05 ns. The read data feed paths with ample slack, so the later launch costs nothing.
+# Off while SRAM_CAPTURE_DELAY_BUFFER is empty. Returns the new stages.
+proc capture_gates {sram} {
+    set gates {}
+    foreach pin [capture_clock_pins $sram] {
+        set iterm [[ord::get_db_block] findITerm $pin]
+        while 1 {
+            set driver [[$iterm getNet] getFirstOutput]
+            if {$driver eq "NULL"} {
+                error "memory clock: $pin has no clock gate ahead of it"
+            }
+            set master [[$driver getInst] getMaster]
+            if {[$master findMTerm GCLK] ne "NULL"} {
+                dict set gates [[$driver getInst] getName] 1
+                break
+            }
+            if {![regexp {^sg13g2_(buf|inv)} [$master getName]]} {
+                error "memory clock: $pin has [$master getName] ahead of it, not a clock gate"
+            }
+            set iterm [[$driver getInst] findITerm A]
+        }
+    }
+    return [dict keys $gates]
+}
+
+proc add_capture_delays {update_parasitics} {
+    if {$::env(SRAM_CAPTURE_DELAY_BUFFER) eq ""} {
+        return {}
+    }
+    set block [ord::get_db_block]
+    set aim [expr {($::env(SRAM_LEAD_MIN) + $::env(SRAM_LEAD_MAX)) / 2.0}]
+    set added {}
+    for {set round 0} {$round < 10} {incr round} {
+        set late {}
+        dict for {memory lead} [memory_leads] {
+            if {$lead < $aim - 0.05} {
+                lappend late $memory
+            }
+        }
+        if {[llength $late] == 0} break
+        foreach memory $late {
+            foreach gate [capture_gates [$block findInst $memory]] {
+                lappend added [insert_buffer -buffer_cell $::env(SRAM_CAPTURE_DELAY_BUFFER) \
+                    -load_pins [get_pins $gate/CLK] -buffer_name sram_capture_delay -net_name sram_capture_delayed]
+            }
+        }
+        eval $update_parasitics
+    }
+    return $added
+}
+
 # LEAD REPORT
 # Each memory's clock arrival and lead into the file; returns the memories outside the window.
 proc report_leads {file_name} {
