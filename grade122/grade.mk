@@ -64,3 +64,6 @@ grade122-grt: $(GRADE_DESIGN) $(GRADE)/base.ok
 
 grade122-layout: $(GRADE_DESIGN) $(GRADE)/base.ok
 	$(GRADE_MAKE) final
+
+include grade122/checks.mk
+include grade122/project_checks.mk
