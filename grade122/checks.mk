@@ -5,20 +5,23 @@
 # PATH CLASSES
 # Release 1.2's layout timed at 8.1380 ns (signoff run grade122/retime_1_2.toml --only timing
 # --out build/anc_engine_122m/retime_1_2): every setup and output-setup endpoint in one class,
-# per class the endpoints below 0 ns and below the 0.3 ns repair margin and the worst path
-# (runs/grade122_retime.rst). The fault case has one setup row cut short, which must stop the
-# script with exit 1 and that line.
+# per class the endpoints below 0 ns and below the 0.3 ns repair margin and the worst path, and
+# that endpoint's slack at 9.0422 ns from ECO 2's record run where its folder is there (else this
+# run's slack + 0.9042 ns, which the line under the table says) (runs/grade122_retime.rst). The
+# fault case has one setup row cut short, which must stop the script with exit 1 and that line.
 PATH_CLASSES_DIR := build/anc_engine_122m
 PATH_CLASSES_TSV := $(PATH_CLASSES_DIR)/retime_1_2/timing/func/slow_1p08V_125C/sta.tsv
+PATH_CLASSES_RELEASE := build/signoff_eco2_record/timing/func/slow_1p08V_125C/sta.tsv
 PATH_CLASSES_BAD := tests/cases/path_classes_bad.tsv
 
 .PHONY: grade122-path-classes grade122-path-classes-fault
 grade122-path-classes: $(PATH_CLASSES_DIR)/path_classes.rst
 
 # A missing retime is reported by the script itself (cannot read ... No such file)
-$(PATH_CLASSES_DIR)/path_classes.rst: $(wildcard $(PATH_CLASSES_TSV)) grade122/path_classes.py
+$(PATH_CLASSES_DIR)/path_classes.rst: $(wildcard $(PATH_CLASSES_TSV) $(PATH_CLASSES_RELEASE)) grade122/path_classes.py
 	mkdir -p $(@D)
-	python3 grade122/path_classes.py $(PATH_CLASSES_TSV) > $@.tmp || { rm -f $@.tmp; exit 1; }
+	python3 grade122/path_classes.py $(PATH_CLASSES_TSV) \
+		$(if $(wildcard $(PATH_CLASSES_RELEASE)),--release $(PATH_CLASSES_RELEASE)) > $@.tmp || { rm -f $@.tmp; exit 1; }
 	mv $@.tmp $@
 	cat $@
 

@@ -1,10 +1,12 @@
 """Failing-path classes of the 122.88 MHz speed grade. Reads the per-endpoint data of a sign-off
 timing run (timing/MODE/CORNER/sta.tsv), puts every setup and output-setup endpoint into one class
 and prints a reStructuredText table: per class the endpoints, the count below 0 ns and below the
-flow's repair margin, and the worst slack with its path, at the run's period and at release 1.2's
-period (the same latencies, so every slack larger by the difference of the periods).
-A row that it cannot read stops it with exit 1 and the line.
-Usage: path_classes.py STA_TSV [--delta NS] [--margin NS]"""
+flow's repair margin, and the worst slack with its path, at the run's period and at release 1.2's.
+With --release, the slack at 1.2 is that endpoint's in release 1.2's sta.tsv of the same mode and
+corner, and the line under the table counts the endpoints that differ by other than the periods'
+difference (budgets that scale with the period); without it, it is this run's slack + --delta.
+A row that it cannot read, in either file, stops it with exit 1 and the line.
+Usage: path_classes.py STA_TSV [--release STA_TSV] [--delta NS] [--margin NS]"""
 import argparse
 import re
 import sys
@@ -27,7 +29,7 @@ class Unreadable(Exception):
 
 def read(path):
     """Setup and output-setup rows, the instances of each cell, the ports and the worst max slack."""
-    rows, cells, ports, worst_max, ended = [], {}, {}, None, False
+    rows, cells, ports, clocks, worst_max, ended = [], {}, {}, {}, None, False
     try:
         lines = open(path).read().split("\n")
     except OSError as error:
@@ -59,6 +61,10 @@ def read(path):
             if len(fields) < 3 or not fields[1] or fields[2] not in ("input", "output", "inout"):
                 raise Unreadable(where)
             ports[fields[1]] = fields[2]
+        elif fields[0] == "clock":
+            if len(fields) < 3 or not fields[1] or not NUMBER.match(fields[2]):
+                raise Unreadable(where)
+            clocks[fields[1]] = float(fields[2])
         elif fields[0] == "worst":
             if len(fields) != 3 or fields[1] not in CHECKS or not NUMBER.match(fields[2]):
                 raise Unreadable(where)
@@ -78,7 +84,9 @@ def read(path):
     if abs(min(row[0] for row in rows) - worst_max) > 5e-6:
         raise Unreadable(f"{path}: worst max row {worst_max} is not the least max slack "
                          f"{min(row[0] for row in rows)}")
-    return timed, cells, ports
+    if not clocks:
+        raise Unreadable(f"{path}: no clock row")
+    return timed, cells, ports, clocks
 
 
 def instance(pin):
@@ -190,17 +198,35 @@ def table(headers, rows):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
     parser.add_argument("sta_tsv")
+    parser.add_argument("--release", help="release 1.2's sta.tsv of the same mode and corner")
     parser.add_argument("--delta", type=float, default=0.9042,
-                        help="release 1.2's period less this run's, ns (9.0422 - 8.1380)")
+                        help="release 1.2's period less this run's, ns, without --release (9.0422 - 8.1380)")
     parser.add_argument("--margin", type=float, default=0.3, help="the flow's setup repair margin, ns")
     args = parser.parse_args()
     try:
-        rows, cells, ports = read(args.sta_tsv)
+        rows, cells, ports, clocks = read(args.sta_tsv)
+        earlier = None
+        if args.release:
+            release_rows, _, _, release_clocks = read(args.release)
+            if set(release_clocks) != set(clocks):
+                raise Unreadable(f"{args.release}: clocks {sorted(release_clocks)}, not {sorted(clocks)}")
+            deltas = {round(release_clocks[name] - clocks[name], 6) for name in clocks}
+            if len(deltas) != 1:
+                raise Unreadable(f"{args.release}: the clocks' periods differ by {sorted(deltas)}")
+            args.delta = deltas.pop()
+            earlier = {(check, end): slack for slack, check, end, start in release_rows}
+            missing = [end for slack, check, end, start in rows if (check, end) not in earlier]
+            if missing:
+                raise Unreadable(f"{args.release}: {len(missing)} endpoints of {args.sta_tsv} missing, "
+                                 f"first {missing[0]}")
     except Unreadable as error:
         print(f"path_classes: {error}", file=sys.stderr)
         return 1
 
-    classes = {}
+    def at_release(slack, check, end):
+        return slack + args.delta if earlier is None else earlier[(check, end)]
+
+    classes, scaled = {}, {}
     for slack, check, end, start in rows:
         name = classify(end, start, cells, ports)
         stats = classes.setdefault(name, {"count": 0, "below0": 0, "below_margin": 0, "worst": None})
@@ -208,19 +234,29 @@ def main():
         stats["below0"] += slack < 0
         stats["below_margin"] += slack < args.margin
         if stats["worst"] is None or slack < stats["worst"][0]:
-            stats["worst"] = (slack, start, end)
+            stats["worst"] = (slack, start, end, at_release(slack, check, end))
+        if abs(at_release(slack, check, end) - slack - args.delta) > 1e-4:
+            scaled[name] = scaled.get(name, 0) + 1
 
     lines = []
     for name, stats in sorted(classes.items(), key=order):
-        slack, start, end = stats["worst"]
+        slack, start, end, before = stats["worst"]
         lines.append([name, f"{stats['count']:,}", str(stats["below0"]), str(stats["below_margin"]),
-                      f"{slack:+.3f}", f"{slack + args.delta:+.3f}", f"``{start}``\nto ``{end}``"])
+                      f"{slack:+.3f}", f"{before:+.3f}", f"``{start}``\nto ``{end}``"])
     worst = min(rows)
     lines.append(["all", f"{len(rows):,}", str(sum(row[0] < 0 for row in rows)),
                   str(sum(row[0] < args.margin for row in rows)), f"{worst[0]:+.3f}",
-                  f"{worst[0] + args.delta:+.3f}", "(the worst class's path)"])
+                  f"{at_release(worst[0], worst[1], worst[2]):+.3f}", "(the worst class's path)"])
     print(table(["Class", "Endpoints", "< 0", f"< {args.margin:g}", "Slack (ns)",
                  "At 1.2 (ns)", "Worst path"], lines))
+    print()
+    if earlier is None:
+        print(f"At 1.2: this run's slack + {args.delta:g} ns, for every endpoint.")
+    else:
+        parts = ", ".join(f"{name} {count}" for name, count in sorted(scaled.items()))
+        print(f"At 1.2: the endpoint's slack in {args.release}; {sum(scaled.values())} of {len(rows):,} "
+              f"endpoints differ from this run by other than {args.delta:g} ns"
+              + (f" ({parts})." if parts else "."))
     return 0
 
 
