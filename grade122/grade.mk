@@ -67,3 +67,4 @@ grade122-layout: $(GRADE_DESIGN) $(GRADE)/base.ok
 
 include grade122/checks.mk
 include grade122/project_checks.mk
+include grade122/bench.mk
