@@ -437,3 +437,242 @@ The reduction is larger than planned because it is 52 bits wide and pipelined in
 the tap write data of the update have their own registers; the ingress and sequencer are
 smaller, since the decode is simple. The register file includes its registered one-hot read and
 write selects (516 flip-flops). Clock gates: 371 at 16 lanes.
+
+Speed grade (122.88 MHz)
+========================
+
+Release 2.0 runs release 1.2's function at ``clk_core`` = 122.88 MHz (2,560 x 48 kHz, period
+8.1380 ns), laid out anew in release 1.2's outline and pins (grade122/,
+signoff/anc_engine_122m.toml). The budgets below were derived before the first layout, from the
+Liberty views and release 1.2's records. "Retime" is release 1.2's routed layout timed at 8.138
+ns with the grade's constraints, slow corner, mode func (runs/grade122_retime.rst, with its
+classes of failing paths); "1.2" is ECO 2's record run (runs/eco2.rst, runs/signoff.csv rows
+``anc_engine_eco2``). Both have the same clock latencies, so a path's slack at 8.138 ns is its
+slack at 9.0422 ns less 0.9042 ns, save the scan ports and ``rst_n``, whose budgets scale with
+the period.
+
+Memory reads and the clock lead
+-------------------------------
+
+The lead is the mean late clock arrival of a memory's capture flip-flops less that of its clock
+pin, as the flow measures it. A read has no logic to size: each ``A_DOUT`` bit goes to its
+capture flip-flop, through the one ``sg13g2_buf_1`` that repair puts there for the macros' zero
+``max_capacitance`` (720 of the 736 bits in release 1.2). The lead alone pays for it::
+
+    least lead = 1.05 x access + after the pin + setup + uncertainty + clock derate - T
+               = 1.05 x access + 0.11 + 0.32 + 0.27 + 0.21 - 8.138 ns
+
+Access: ``A_DOUT`` from ``A_CLK`` at the slow corner in each macro's Liberty
+(``$FLOW_HOME/platforms/ihp-sg13g2/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib``,
+the same for 512x64, and
+``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib``). The
+late derate of 1.05 applies to the macro arc as to every cell: in the retime ``u_tap5``'s arc
+takes 7.700 ns where the table gives 7.334 ns at its 0.085 ns clock slew and 9.2 fF. After the
+pin: the buffer with the flip-flop beside it, 0.11 ns. Setup: ``sg13g2_sdfrbpq_1`` at D slews
+under 0.1 ns, 0.30 to 0.34 ns in
+``$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib``.
+Uncertainty 0.27 ns. Clock derate: the capture flip-flops' early arrival lies 0.20 to 0.23 ns
+below their mean late arrival in the retime (5% of each of two clock paths of about 1.3 and 1.9
+ns, and their spread).
+
+========================= =============== =========== ============ ========= ================ ================
+Macro                     Access, Liberty 1.05 x      Least lead   Least     Retime: lead     Retime: least
+                          rise; fall (ns) access,     at 8.138 ns  lead at   (ns)             lead, lead less
+                                          retime (ns) (ns)         1.2 (ns)                   read slack (ns)
+========================= =============== =========== ============ ========= ================ ================
+1024x64 (TAP0..7, MODEL)  7.27-7.58;      7.68-7.72   0.49 (0.73   -0.41     0.626-0.717      0.467-0.728
+                          7.16-7.44                   at 7.58)
+512x64 (REFH0, 1)         6.42-6.73;      6.77-6.82   -0.41        -1.31     0.630-0.667      -0.400, -0.114
+                          6.31-6.59
+256x32 (MICH)             5.13-5.44;      5.44-5.50   -1.73        -2.63     0.631            -1.377
+                          5.02-5.30
+========================= =============== =========== ============ ========= ================ ================
+
+The TAP and MODEL reads bound the lower end; the others need no lead. In the retime they read
+-0.062 ns (TAP5) and -0.011 ns (MODEL), where the buffer at the pin drives 41 fF of wire to a
+flip-flop away from it (0.28 ns, setup 0.39 ns at 0.27 ns slew): each capture flip-flop must
+stand beside its pin's buffer.
+
+The memory inputs lose the memory clock's advance over the flip-flops that launch them
+(``u_hist``, ``u_tapwrite``, at the tree's mean arrival), which is the lead while the capture
+flip-flops sit at the mean, as in release 1.2. Their budget, from the launching clock pin to the
+macro pin, is T less that advance, the input's setup, the uncertainty and about 0.13 ns of clock
+derate. Setups at
+the slow corner in the same Liberty files: ``A_ADDR`` -1.27 to -0.07 ns, ``A_DIN`` and ``A_BM``
+-1.10 to -0.31 ns (256x32: -0.96 to -0.22), ``A_MEN`` and ``A_WEN`` up to 0.97 ns, ``A_REN`` up
+to 0.65 ns. The longest inputs of the retime are REFH0's address from ``u_hist.refh_addr``, 4.54
+ns across 2 mm (+3.247 ns at a lead of 0.630 ns), and the TAP controls, up to 2.26 ns (+4.545 ns
+at TAP7). REFH0 therefore bounds the upper end: 0.630 + 3.247 = 3.88 ns, or 3.27 ns with the
+Liberty's largest address setup. A lead raised by clocking the capture flip-flops later leaves
+the inputs as they are; one raised by an earlier memory branch takes it from them.
+
+================================= ==================== ==================================
+Lead (ns)                         Lower end            Upper end
+================================= ==================== ==================================
+Window at 8.138 ns                0.49 (TAP, MODEL)    3.27 (REFH0's address)
+Held by the clock-tree stage      0.80: 0.49 and the   1.10: the window 0.3 ns wide, as
+                                  0.3 ns repair        release 1.0's 0.5 to 0.8; REFH0's
+                                  margin, which a read inputs keep 2.2 ns
+                                  cannot use
+Held in releases 1.0 to 1.2       0.5                  0.8
+Release 1.2, routed (retime)      0.626 (TAP4)         0.717 (MODEL)
+================================= ==================== ==================================
+
+The grade's flow holds 0.85 to 1.15 ns (``SRAM_LEAD_MIN``, ``SRAM_LEAD_MAX`` in
+grade122/config.mk), inside these bounds. Release 1.2's branch led by 0.63 to 0.72 ns with no
+stage ahead of it, and stages there only lower the lead, so the capture flip-flops are clocked
+later instead (``SRAM_CAPTURE_DELAY_BUFFER``), which the memory inputs do not pay for. The
+capture flip-flops' own paths have +0.91 ns and more in the retime (TAP3's word into the
+egress's reply register; a timing session on the retime's database).
+
+Clock-gate enables
+------------------
+
+There are 371 gates (``sg13g2_slgcp_1``, the cell rows of the retime's sta.tsv; ``dont_use`` and
+``dont_touch`` in its Liberty, one size). A gate's clock pin lies above the buffers to its
+flip-flops, so it sees the clock earlier than the flip-flops that launch its enable, and the
+enable has that much less of the period::
+
+    enable budget = T - uncertainty - GATE setup
+                    - (launching clock pin, late, less the gate's clock pin, early)
+
+For the worst enable, ``u_tapwrite.gen_bank[0].u_low_gate``: 8.138 - 0.27 - 0.33 - (2.018 -
+1.314) + 0.02 (common clock path) = 6.85 ns, where a flip-flop path of the retime has about
+7.5 ns (multiplier: 7.49 ns). Figures from a timing session on the retime's database (clock pins
+and flip-flops below each gate through its buffers, runs/grade122_retime.rst) and from its
+sta.tsv.
+
+================================= ===== ======== ============ ================= =========================
+Gates                             Count Leaves   Clock pin    Worst enable,     Decision
+                                                 ahead of its retime (1.2) (ns)
+                                                 leaves (ns)
+================================= ===== ======== ============ ================= =========================
+Tap-bank write (``u_tapwrite``)   16    32       0.52-0.56    -0.360 (+0.545)   Placement: gate beside
+                                                              bank 0 low;       its leaves, shallow tree;
+                                                              next +1.137       repair sizes the chain
+Accumulator slots                 128   48       0.52-0.62    +5.242 (+6.147)   Placement
+Register-file entries             32    32       0.62-0.95    +4.261 (+5.165)   Placement
+Register-file ports               24    32       0.56-0.89    +2.404 (+3.309)   Placement
+Memory capture registers          12    32, 64   0.56-0.72    +5.733 (+6.637)   Placement; delay stages
+                                                                                for the lead (above)
+Lane operand pipeline             64    16-43    0.37-0.67    +1.664 (+2.569)   Placement; RTL if it
+                                                              from ``u_hist``   fails: the enable one
+                                                              over 2 mm         cycle earlier, from a
+                                                                                register a slice
+Lane product, slot read, update   80    32-97    0.52-0.68    +6.089 (+6.993)   Placement
+``u_rsw``, ``u_hist``, ``u_egr``  15    15-416   0.46-1.24    +1.302 (+1.793)   Placement
+                                                              from a port
+================================= ===== ======== ============ ================= =========================
+
+Only the low gate of tap bank 0 fails in the retime, on a chain of x1 gates with 0.8 to 1.6 ns
+stages driving 70 to 205 fF (``u_hist.req_load``, then NAND2, NOR2, NAND2 and three inverters,
+OR3). Repair at 8.138 ns is expected to size that chain. If the first placed run still misses
+there, the RTL gives the bank's enable a register of its own, decoded one cycle earlier from the
+ingress's load write (as ``tapwrite_lane_low`` and ``tapwrite_zero`` already have one a bank),
+which adds no cycle.
+
+Ports
+-----
+
+Budgets inside the block count from the mean clock arrival at the registers (constraints/func.sdc):
+the period less the external delay and the 0.27 ns uncertainty.
+
+=============================== ============ ============= ================================ ===========
+Ports                           Outside (ns) Inside at     Worst, retime (ns)               1.2 (ns)
+                                             8.138 (ns)
+=============================== ============ ============= ================================ ===========
+Ingress inputs                  3.6          4.27          +1.341, ``s_axis_tvalid`` to     +2.245
+                                                           ``u_ing.s_axis_tready``
+``s_axis_tready`` output        3.6          4.27          +3.080                           +3.985
+Egress outputs                  4.1          3.77          +2.847, ``m_axis_tdata[24]``     +3.751
+``m_axis_tready`` input         4.1          3.77          +0.758, to                       +1.662
+                                                           ``u_egr.m_axis_tdata[18]``
+``scan_in`` (func)              2.44 (30%)   5.43          +1.416                           +2.049
+``scan_out`` (func)             2.44 (30%)   5.43          +1.918                           +2.551
+``rst_n``                       max delay    4.07          +1.341                           +1.793
+                                T/2
+=============================== ============ ============= ================================ ===========
+
+Frame time
+----------
+
+The locked bench fails a header held more than 4,200 cycles after a FRAME with adaptation at 16
+lanes (``header_hold_bound`` in the grade's tb/anc_engine_tb.sv), so a frame may take 4,199
+cycles, not the 4,999 of the limits: 50 cycles over release 1.2's 4,149 (runs/signoff.csv,
+``bench_frame_cycles``). In the sequencer (build/anc_engine_122m/src/rtl/hist_sequencer.sv) the
+FIR lasts ``FIR_LEN`` = 1,024 + 11 counts (its anti-noise in the egress buffer at the last), the
+adjoint filter ``ADJ_LEN`` = 1,040 (its filtered errors written before the update's first
+register-file write on port 0) and the update ``UPD_LEN`` = 2,064 (the last tap write); every
+step in them is a fixed count after the memory read. The update reads a tap bank in even counts
+and writes it back in odd ones, so its write-back moves by whole pairs of cycles.
+
+==================================== ======= ======= ========== ====== =======
+Added stage                          FIR_LEN ADJ_LEN UPD_LEN    Frame  Latency
+==================================== ======= ======= ========== ====== =======
+Tap or MODEL read (1024x64 wrapper)  +1      +1      +1, +2 at  3 (4)  +1
+                                                     an odd
+                                                     count
+Register-file read                   +1      +1      +1 (+2)    3 (4)  +1
+Multiplier (second product stage)    +1      +1      +1 (+2)    3 (4)  +1
+Accumulate (two-cycle add)           +1      +1      0          2      +1
+Reduction and rounding               +1      +1      0          2      +1
+Update datapath, tap write data      0       0       +1 (+2)    1 (2)  0
+Egress, before the anti-noise buffer +1      0       0          1      +1
+Egress, after the buffer             0       0       0          0      +1
+REFH or MICH read                    0       0       0          0      0
+Ingress, before the commit           +1      0       0          1      +1
+==================================== ======= ======= ========== ====== =======
+
+REFH and MICH words reach the register file one or more cycles before their first read, so a
+stage there costs nothing. A stage on the lane path costs about 3 cycles a frame: at most 16 such
+stages (48 cycles; 17 would cost 52).
+
+Latency
+-------
+
+The bench measures 1,043 cycles from the 8th reference beat to the last anti-noise beat
+(runs/signoff.csv, ``bench_latency_cycles``); the limit is 1,064, and 3 are kept for a reply
+already started (`Latency budget`_), so at most 18 cycles of new stages on the FIR's way to the
+egress (the latency column above). In time:
+
+====================== ============= ==============
+                       8.138 ns      9.0422 ns (1.2)
+====================== ============= ==============
+1,043 cycles, measured 8.488 us      9.431 us
+1,064 cycles, limit    8.659 us      9.621 us
+18 cycles of stages    0.146 us      0.163 us
+====================== ============= ==============
+
+Power, IR drop and area
+-----------------------
+
+Release 1.2's figures are from ECO 2's record run (runs/signoff.csv; power split from its
+report); at 8.138 ns the dynamic power is scaled by 9.0422 / 8.138 = 1.111 at the same activity a
+cycle, and the static drop with it.
+
+======================== =============================== ====================================
+Figure                   1.2 at 9.0422 ns                Estimate at 8.138 ns
+======================== =============================== ====================================
+Power at the workload    23.26 mW (internal 16.37,       25.84 mW
+                         switching 6.85, leakage 0.03)
+Static drop, VDD / VSS   1.86 mV (0.155%) / 1.43 mV      2.07 mV (0.17%) / 1.59 mV (0.13%),
+                         (0.12%)                         limit 3%
+Standard cells           2,060,820 um2, 69.5% of the     grows with upsizing; 114,057 placed
+                         2,964,575 um2 of rows           cells in 1.2
+Placed utilization       66.1% (make check-floorplan,    at most 70% (``PLACED_UTILIZATION_MAX``
+                         24cba27, the same cells)        in flow/config.mk): 3.9 points, about
+                                                         116,000 um2, for upsizing by synthesis
+                                                         and placement repair
+======================== =============================== ====================================
+
+The bench's workload still sends a frame every 27,648 cycles, which is 4.44 kHz at 8.138 ns
+(225.0 us), not the 4 kHz of the product (30,720 cycles at 122.88 MHz), so 25.84 mW overstates
+the power at 4 kHz: there each frame's work costs what it costs in release 1.2, and only the
+clock-gated idle cycles, the cheaper ones, grow with the clock; the figure lies between 23.3 and
+25.8 mW. In release 1.2 the tree, repair and hold buffers added 3.4 points after placement (66.1%
+to 69.5%); repair at 8.138 ns is likely to add more.
+
+First placed run
+----------------
+
+The figures above are held against the first placed run once it is made.
