@@ -221,7 +221,7 @@ touch any of them at 9.0422 ns, where all had over +0.54 ns.
   720 of the 736 ``A_DOUT`` bits pass such a buffer, which repair puts on them for the macros'
   zero ``max_capacitance`` (route_signoff.rst), with 0.11 to 0.39 ns after the pin. No logic can
   be sized here: the memory clock's lead and the place of the capture flip-flop are the only
-  margin (doc/plan.rst, Speed grade, Memory reads).
+  margin (doc/plan.rst, Speed grade, Memory reads and the clock lead).
 - Reduction and rounding: 1 endpoint, ``u_rsw.pair_sum[151]`` from ``gen_lane[5].slot_out[0]``;
   53 under 0.3 ns (34 pair sums, the others tree sums and the total). The pair sum is a 52-bit
   ripple carry of about 40 A21O and A21OI stages of 0.13 to 0.27 ns, ending in a NOR2 x1 driving
@@ -250,6 +250,8 @@ minute a session), and reported:
 - ``report_checks`` to every clock gate's ``GATE`` pin, to each memory's input pins, and to
   ``u_rsw.pair_sum[151]``, ``gen_lane[6].u_lane.gen_slot[3].slot_q[31]`` and
   ``u_egr.m_axis_tdata[18]``.
+- the worst path from each memory's capture flip-flops (``find_timing_paths -from``): +0.909 ns
+  (TAP3's word into ``u_egr.reply_word[41]``) and more, so clocking them later costs little.
 
 The leads, as the flow measures them (mean late arrival of a memory's capture flip-flops less
 the late arrival of its clock pin): 0.626 ns (TAP4) to 0.717 ns (MODEL), against 0.625 to 0.714
