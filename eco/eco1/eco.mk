@@ -407,9 +407,10 @@ eco1-new-logic-mutants: $(ECO1_DESIGN)
 eco1-mutant-proofs: $(ECO1_DESIGN)
 	python3 tests/formal/mutant_proofs.py --out $(ECO1)/formal -j 2 --group eco1
 
+# Coverage and mutants are left to make signoff, whose whole run of this configuration makes
+# them. ECO 1's RTL is frozen and its bench locked, and CI needs the time for the speed grade.
 eco1-signoff-bench: $(ECO1_DESIGN)
-	signoff run signoff/$(DESIGN_TOP)_eco1.toml --only lock,design,bench,coverage,mutants -j 4 \
-		--out build/signoff_eco1_bench
+	signoff run signoff/$(DESIGN_TOP)_eco1.toml --only lock,design,bench -j 4 --out build/signoff_eco1_bench
 
 # Listed miss, not a CI step: two READBACKs while the egress is busy lose the first reply
 eco1-readback-pair: $(ECO1_DESIGN)

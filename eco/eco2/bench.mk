@@ -79,7 +79,9 @@ eco2-new-logic-mutants: $(ECO2_DESIGN)
 eco2-mutant-proofs: $(ECO2_DESIGN)
 	@$(call eco2_wall, python3 tests/formal/mutant_proofs.py --out $(ECO2)/formal -j 2 --group eco2)
 
-ECO2_SIGNOFF_CHECKS := lock,design,bench,coverage,mutants
+# Coverage and mutants are left to make signoff, whose whole run of this configuration makes
+# them. ECO 2's RTL is frozen and its bench locked, and CI needs the time for the speed grade.
+ECO2_SIGNOFF_CHECKS := lock,design,bench
 eco2-signoff-bench: $(ECO2_DESIGN)
 	@$(call eco2_wall, signoff run signoff/$(DESIGN_TOP)_eco2.toml --only $(ECO2_SIGNOFF_CHECKS) -j 4 \
 		--out build/signoff_eco2_bench)
