@@ -1,10 +1,11 @@
 #!/usr/bin/env bash
 # Runs every CI step and prints one line a step and the closing count.
 #
-# After the tools, the model and the patched sources of ECO 1 and ECO 2, four groups run side by
-# side, each in its own build folders: the release bench, the ECO 1 bench, the ECO 2 bench, and
-# the layout with every check on it. Each group runs its steps in order and writes its lines to
-# build/ci/GROUP.txt; the groups' lines are printed in this order once all four have ended.
+# After the tools, the model and the patched sources of ECO 1, ECO 2 and the speed grade, five
+# groups run side by side, each in its own build folders: the release bench, the ECO 1 bench, the
+# ECO 2 bench, the speed grade's bench, and the layout with every check on it. Each group runs its
+# steps in order and writes its lines to build/ci/GROUP.txt; the groups' lines are printed in this
+# order once all five have ended.
 # Threads: the layout's tools take 8, each sign-off bench run 4, the proofs 4 and 2.
 set -u
 cd "$(dirname "$0")/.."
@@ -37,12 +38,14 @@ step() {
 }
 
 # TOOLS, SPECIFICATION, PATCHED SOURCES
-# The ECO groups read build/eco1/design.json and build/eco2/design.json, so these are made once,
-# before they start.
+# The ECO and speed grade groups read build/eco1/design.json, build/eco2/design.json and
+# build/anc_engine_122m/design.json, so these are made once, before they start. A source made
+# again in a group would be removed under the group that reads it.
 step tools   make check-tools
 step model   make model-test
 step eco1-src make eco1-src
 step eco2-src make eco2-src
+step grade122-src make grade122-src
 cat build/ci/serial.txt
 
 # RELEASE BENCH
@@ -76,7 +79,13 @@ eco2_bench() {
     step eco2-mutant-proofs make eco2-mutant-proofs
 }
 
-# SYNTHESIS, LAYOUT, ECO LAYOUTS, PROJECT CHECKS ON THE LAYOUT NETLIST
+# SPEED GRADE BENCH
+grade122_bench() {
+    group=grade122-bench
+    step grade122-signoff-bench make grade122-signoff-bench
+}
+
+# SYNTHESIS, LAYOUT, ECO AND SPEED GRADE LAYOUTS, PROJECT CHECKS ON THE LAYOUT NETLIST
 layout() {
     group=layout
     step synth   make synth
@@ -114,6 +123,14 @@ layout() {
     step eco2-views make eco2-check-views
     step eco2-pin-table make eco2-pin-table
 
+    step grade122-layout make grade122-layout
+    step grade122-flow-slack make grade122-flow-slack
+    step grade122-early make grade122-early
+    step grade122-floorplan-check make grade122-check-floorplan
+    step grade122-floorplan-faults make grade122-check-floorplan-faults
+    step grade122-equiv make grade122-equiv
+    step grade122-path-classes-fault make grade122-path-classes-fault
+
     step scan-flush make scan-flush
     step xcheck  make xcheck
     step xcheck-netlist make xcheck-netlist
@@ -124,12 +141,13 @@ start=$SECONDS
 bench &
 eco1_bench &
 eco2_bench &
+grade122_bench &
 layout &
 wait
 
 passed=0
 failed=0
-for name in serial bench eco1-bench eco2-bench layout; do
+for name in serial bench eco1-bench eco2-bench grade122-bench layout; do
     if [ "$name" != serial ]; then
         echo "ci: group $name"
         if [ -f "build/ci/$name.txt" ]; then
@@ -147,7 +165,7 @@ done
 echo "ci: groups side by side for $((SECONDS - start)) s"
 echo "ci: $passed passed, $failed failed, $(free_gb) GB free in build/"
 # Every step above, counted by hand: a group that stops early must not pass
-steps=56
+steps=65
 if [ $((passed + failed)) -ne "$steps" ]; then
     echo "FAIL ci: $((passed + failed)) steps ran, $steps expected"
     exit 1
