@@ -2,6 +2,76 @@
 CI
 ==
 
+CI at 2.0
+=========
+
+Release 2.0 adds the speed grade at 122.88 MHz (``signoff/anc_engine_122m.toml``), which has a
+layout of its own on the grade's sources. CI runs five steps in a row and then five groups side by
+side, each group in its own build folders and in order:
+
+================ ======= ==============================================================================
+Group            Steps   Steps in order
+================ ======= ==============================================================================
+serial           5       ``check-tools``, ``model-test``, ``eco1-src``, ``eco2-src``, ``grade122-src``
+bench            3       ``signoff-bench`` (``lock,design,bench,coverage,mutants``), ``lanes8``,
+                         ``mutant-proofs``
+eco1-bench       6       model tests, ``eco1-signoff-bench`` (``lock,design,bench``), adapting frames
+                         and their fault, new-logic mutants, mutant proofs
+eco2-bench       7       model tests, ``readback_pair``, ``eco2-signoff-bench``
+                         (``lock,design,bench``), adapting frames and their faults, new-logic
+                         mutants, mutant proofs
+grade122-bench   1       ``grade122-signoff-bench`` (``lock,design,bench,coverage,mutants``)
+layout           43      release 1.0's layout with its checks (14 steps), ECO 1's 10, ECO 2's 8,
+                         the speed grade's 7, then the scan flush, the four-state runs and ``equiv``
+================ ======= ==============================================================================
+
+The run fails unless all 65 steps ran.
+
+The speed grade's sources are made among the serial steps, because both the grade's bench and its
+layout read ``build/anc_engine_122m/design.json`` and the rule that makes it removes the folder
+first. The grade's bench runs the command that passed on its own, on a loaded machine, in 664 s
+(``--out build/signoff_122m_bench``: bench 15 of 15 items, coverage 3 of 3, mutants 2 of 2). Its
+RTL is new, so its coverage and mutants stay in CI. The grade's steps in the layout group come
+after ECO 2's, because ``make grade122-layout`` takes its pins from release 1.2's DEF and holds
+that DEF to its digest. They are ``grade122-layout`` and then the grade's checks
+``grade122-flow-slack``, ``grade122-early``, ``grade122-check-floorplan``,
+``grade122-check-floorplan-faults``, ``grade122-equiv`` and ``grade122-path-classes-fault``.
+
+Coverage and mutants of ECO 1 and ECO 2 have moved out of CI to ``make signoff``. Their RTL is
+frozen and their benches are locked, so a landing that changes neither cannot change the two
+results, and CI needs the time for the grade's bench and layout. Both ECO bench steps still run
+``lock,design,bench``. ``make signoff`` makes coverage and mutants of both ECOs:
+
+- ``make signoff`` (Makefile) calls ``eco1-signoff`` and ``eco2-signoff``.
+- These run ``signoff run signoff/anc_engine_eco1.toml`` (eco/eco1/eco.mk) and
+  ``signoff run signoff/anc_engine_eco2.toml`` (eco/eco2/eco.mk) with no ``--only``, which runs
+  every check, and ``signoff help function`` puts coverage and mutants among the checks of a
+  whole run.
+- The report.json of each ECO's record run (``build/signoff_eco1_record``,
+  ``build/signoff_eco2_record``) lists both checks as passed.
+
+Release 1.0's coverage and mutants stay in CI, in ``signoff-bench``.
+
+The two ECO bench steps were run alone at commit fbc69a6, one after the other, each with ``-j 4``
+on 4 pinned cores of a shared machine (load average 4.5 to 6.6 at their start). The 1.2 figures
+come from the dry run of 02b71c0, with the other groups beside them, so the two columns are not a
+like-for-like pair.
+
+====================== ============================== ==============================
+Step                   CI at 1.2, dry run of 02b71c0  Alone at 2.0, fbc69a6
+====================== ============================== ==============================
+eco1-signoff-bench     802 s, lock to mutants         167 s, lock, design and bench
+eco2-signoff-bench     829 s, lock to mutants         156 s, lock, design and bench
+====================== ============================== ==============================
+
+Both bench checks passed 15 of 15 items in the runs at 2.0.
+
+At the start the five groups can hold 24 threads on 15 cores, where the four groups at 1.2 held 20,
+because the layout's tools take 8 and each of the four sign-off bench runs 4. The two ECO runs no
+longer make coverage and mutants, which shortens that overlap.
+
+The timing of a whole dry run is recorded below, once it has been made on an idle machine.
+
 CI at 1.2
 =========
 

@@ -170,29 +170,34 @@ The test command, which `.ci/run` calls, is:
 
     make ci
 
-It runs the tools' check, the model's tests and the patched sources of ECO 1 and ECO 2, then four
-groups side by side, each in its own build folders and each in order: the release bench, ECO 1's
-bench, ECO 2's bench, and the layout with every check on it (tests/ci.sh; the lines are printed
-group by group once all have ended). Dry runs on clean clones with an empty HOME passed 56 of
-56 steps in 1,575 s (26 minutes, 02b71c0) and 1,864 s (31 minutes, eb23663, every step slower,
-cause not found), each writing 12.1 GB under build/ (runs/ci.rst); with ECO 1 alone the steps
-took 23 minutes. Each failing step names the disk space left. The steps: the model's tests; the bench through sign-off (`lock,design,bench,coverage,
-mutants`); the bench at LANES = 8; the proofs of the mutant survivors; synthesis and the early
-sign-off on its netlist; placement, the early sign-off on the placed design, the floorplan check
-and its faults; the layout through detailed routing, fill and GDS, with the routed slack held to
-`signoff/pending`, and the flow's gates on their faults; the hand-off views, their check, their
-correlation with flat timing and the faults of each; the pin table's faults; ECO 1 (its model
-tests, the bench through sign-off on the patched sources, the adapting frames against release
-1.0 and their fault, the mutants of the new logic and the write-wins proof; then the release 1.0
-DEF held to its digest, the ECO layout, sign-off's `frozen`, the equivalence of the ECO netlist
-to the patched RTL, the patch's timing, `scan_en` in mode `shift` and its faults, the ECO views'
-check and the pin table with its fault); ECO 2 (its model tests, `readback_pair`, the bench
-through sign-off on its patched sources, the adapting frames against release 1.1 and their
-faults, the mutants of the new logic and the survivor's proof; then the release 1.1 DEF held to
-its digest, the ECO 2 layout, the route-marker sort's fault, `frozen` against 1.1 and against
-1.0, equivalence, the patch's timing, the views' check and the pin table); then the scan flush,
-the four-state runs and the equivalence of the layout netlist to the RTL. It ends with a line
-`ci: N passed, N failed, G GB free in build/`, and fails unless all 56 steps ran and passed.
+It runs the tools' check, the model's tests and the patched sources of ECO 1, ECO 2 and the speed
+grade, then five groups side by side, each in its own build folders and each in order: the release
+bench, ECO 1's bench, ECO 2's bench, the speed grade's bench, and the layout with every check on it
+(tests/ci.sh; the lines are printed group by group once all have ended). Coverage and mutants of
+ECO 1 and ECO 2, whose RTL is frozen, are made by `make signoff` and not in CI (runs/ci.rst, CI at
+2.0). Before the speed grade, dry runs on clean clones with an empty HOME passed 56 of 56 steps in
+1,575 s (26 minutes, 02b71c0) and 1,864 s (31 minutes, eb23663, every step slower, cause not
+found), each writing 12.1 GB under build/ (runs/ci.rst); with ECO 1 alone the steps took 23
+minutes. Each failing step names the disk space left. The steps: the model's tests; the bench
+through sign-off (`lock,design,bench,coverage,mutants`); the bench at LANES = 8; the proofs of the
+mutant survivors; synthesis and the early sign-off on its netlist; placement, the early sign-off on
+the placed design, the floorplan check and its faults; the layout through detailed routing, fill
+and GDS, with the routed slack held to `signoff/pending`, and the flow's gates on their faults; the
+hand-off views, their check, their correlation with flat timing and the faults of each; the pin
+table's faults; ECO 1 (its model tests, the bench through sign-off on the patched sources
+(`lock,design,bench`), the adapting frames against release 1.0 and their fault, the mutants of the
+new logic and the write-wins proof; then the release 1.0 DEF held to its digest, the ECO layout,
+sign-off's `frozen`, the equivalence of the ECO netlist to the patched RTL, the patch's timing,
+`scan_en` in mode `shift` and its faults, the ECO views' check and the pin table with its fault);
+ECO 2 (its model tests, `readback_pair`, the bench through sign-off on its patched sources
+(`lock,design,bench`), the adapting frames against release 1.1 and their faults, the mutants of the
+new logic and the survivor's proof; then the release 1.1 DEF held to its digest, the ECO 2 layout,
+the route-marker sort's fault, `frozen` against 1.1 and against 1.0, equivalence, the patch's
+timing, the views' check and the pin table); the speed grade (its bench through sign-off with
+coverage and mutants; then its layout on release 1.2's DEF, the routed slack, the early sign-off,
+the floorplan check and its faults, equivalence and the path-class script's fault); then the scan
+flush, the four-state runs and the equivalence of the layout netlist to the RTL. It ends with a
+line `ci: N passed, N failed, G GB free in build/`, and fails unless all 65 steps ran and passed.
 
 Other targets: `make synth`, `make place`, `make final` (GDS), `make parasitics` (SPEF at
 sign-off's two RC corners), `make reports` (register file, clock tree and memory leads at both
