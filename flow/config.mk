@@ -131,9 +131,6 @@ export CLOCK_LAYERS := Metal2-Metal5
 # Capacity taken off each layer for pin access and vias
 export GRT_ADJUSTMENTS := Metal2 0.5 Metal3 0.35 Metal4 0.15 Metal5 0.15
 export GRT_SETUP_MARGIN := 0.3
-# Rounds of the final global route against overflow, with no early end (empty: the router's own
-# rounds, which end once two gain next to nothing)
-export GRT_CONGESTION_ITERATIONS :=
 export ANTENNA_DIODE := sg13g2_antennanp
 export ANTENNA_MARGIN := 10
 

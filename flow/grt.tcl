@@ -44,11 +44,7 @@ if {$earlier ne "NULL"} {
     odb::dbMarkerCategory_destroy $earlier
 }
 file delete $reports/grt_congestion.rpt
-set iterations {}
-if {$::env(GRT_CONGESTION_ITERATIONS) ne ""} {
-    set iterations [list -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS)]
-}
-global_route -congestion_report_file $reports/grt_congestion.rpt -verbose {*}$iterations
+global_route -congestion_report_file $reports/grt_congestion.rpt -verbose
 set category [$block findMarkerCategory "Global route"]
 set overflow_edges [expr {$category eq "NULL" ? 0 : [$category getMarkerCount]}]
 if {$overflow_edges == 0} {
