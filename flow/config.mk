@@ -68,9 +68,6 @@ export M5_PITCH := 52.92
 # PLACEMENT
 export SIGNAL_LAYERS := Metal2-Metal5
 export PLACE_DENSITY := 0.70
-# Ratio of routing demand to capacity that routability-driven placement aims at (empty: the
-# placer's own)
-export GPL_ROUTABILITY_TARGET :=
 export PLACED_UTILIZATION_MAX := 70
 
 # SPARE CELLS

@@ -28,11 +28,7 @@ set_dont_touch [get_nets scan_en]
 # as the global-route stage, find more demand than tracks. Without it the strip between the
 # register file's region and the north memories' pin edge packed to 100% of its area in 30 um
 # bins and left global-route overflow there.
-set routability {}
-if {$::env(GPL_ROUTABILITY_TARGET) ne ""} {
-    set routability [list -routability_target_rc_metric $::env(GPL_ROUTABILITY_TARGET)]
-}
-global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) {*}$routability
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 
 unset_dont_touch [get_nets scan_en]
 source flow/spare_cells.tcl
