@@ -14,3 +14,9 @@ GRADE_SETTINGS += SRAM_LEAD_MIN=0.85 SRAM_LEAD_MAX=1.15
 # The branch leads by 0.50 ns at the tree, under the window, so the capture registers' clock
 # gates take delay stages.
 GRADE_SETTINGS += SRAM_CAPTURE_DELAY_BUFFER=sg13g2_buf_2
+
+# FLOORPLAN
+# The register file's region spans 75% of the band's height, not 80%: at 80% the final global
+# route overflowed on 5 to 6 gcell edges at the top corners of TAP5 and TAP6, where the pocket
+# above MICH meets the band under the region; at 75% those corners routed.
+GRADE_SETTINGS += ORF_HEIGHT_SHARE=0.75
