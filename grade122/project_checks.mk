@@ -55,8 +55,11 @@ grade122-check-views: $(GRADE_INPUTS)
 	+$(GRADE_MAKE) $(GRADE_GDS)
 	+$(GRADE_VIEWS_MAKERS) $(GRADE_CHECK_MAKE) check-views
 
+# The release's rule remakes flat timing when the release's constraints change, not the grade's,
+# so the grade's flat timing is remade on every run.
 grade122-views-correlation: $(GRADE_INPUTS)
 	+$(GRADE_MAKE) $(GRADE_GDS)
+	rm -f $(GRADE)/views_correlation/flat.done
 	+$(GRADE_VIEWS_MAKERS) $(GRADE_CHECK_MAKE) views-correlation
 
 # PIN TABLE
