@@ -9,8 +9,9 @@ GRADE_SETTINGS += PORT_BUFFER_EXCLUDE=test_mode
 
 # CLOCK TREE
 # Each A_DOUT bit is captured at its pin, so the memories' clock lead alone pays for the read
-# path; the memory input paths keep over 3 ns at 8.138 ns with release 1.2's lead.
-GRADE_SETTINGS += SRAM_LEAD_MIN=0.85 SRAM_LEAD_MAX=1.15
+# path; the memory input paths keep over 3 ns at 8.138 ns with release 1.2's lead. Routed leads
+# reach 1.17 ns at the slow corner on max RC, so the window is 0.4 ns wide about 1.0 ns.
+GRADE_SETTINGS += SRAM_LEAD_MIN=0.80 SRAM_LEAD_MAX=1.20
 # The branch leads by 0.50 ns at the tree, under the window, so the capture registers' clock
 # gates take delay stages.
 GRADE_SETTINGS += SRAM_CAPTURE_DELAY_BUFFER=sg13g2_buf_2

@@ -50,7 +50,7 @@ reason = "test_mode bypasses the reset synchronizer so the tester controls reset
 
 # POWER
 [power]
-workload = "test=workload"
+workload = "test=workload,period_ns=8.1380"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
 
