@@ -258,7 +258,8 @@ check-flow-faults: $(LAYOUT)/7_eco.odb $(FINAL)/$(DESIGN_TOP).def $(PARASITICS)/
 	@echo "check-flow-faults: each flow check failed on its fault"
 
 # The sign-off command, then every project check that it does not make, for release 1.0 and then
-# for ECO 1 and ECO 2 (eco/eco1/eco.mk, eco/eco2/eco.mk). SIGNOFF_FLAGS passes
+# for ECO 1, ECO 2 and the 122.88 MHz speed grade (eco/eco1/eco.mk, eco/eco2/eco.mk,
+# grade122/project_checks.mk). SIGNOFF_FLAGS passes
 # --release for a release, which holds the figures to runs/signoff.csv, or --record in a run of
 # its own, which writes them.
 SIGNOFF_FLAGS :=
@@ -270,7 +271,8 @@ signoff: $(FINAL)/$(DESIGN_TOP).gds
 		$(MAKE) $$check > build/signoff_$$check.log 2>&1 && echo "PASS $$check" || { echo "FAIL $$check (build/signoff_$$check.log)"; status=1; }; \
 	done; \
 	$(MAKE) eco1-signoff || status=1; \
-	$(MAKE) eco2-signoff || status=1; exit $$status
+	$(MAKE) eco2-signoff || status=1; \
+	$(MAKE) grade122-signoff || status=1; exit $$status
 
 # CHECKS
 early: $(LAYOUT)/3_place.def
