@@ -518,7 +518,7 @@ Held in releases 1.0 to 1.2       0.5                  0.8
 Release 1.2, routed (retime)      0.626 (TAP4)         0.717 (MODEL)
 ================================= ==================== ==================================
 
-The grade's flow holds 0.85 to 1.15 ns (``SRAM_LEAD_MIN``, ``SRAM_LEAD_MAX`` in
+The grade's flow holds 0.80 to 1.20 ns (``SRAM_LEAD_MIN``, ``SRAM_LEAD_MAX`` in
 grade122/config.mk), inside these bounds. Release 1.2's branch led by 0.63 to 0.72 ns with no
 stage ahead of it, and stages there only lower the lead, so the capture flip-flops are clocked
 later instead (``SRAM_CAPTURE_DELAY_BUFFER``), which the memory inputs do not pay for. The
@@ -675,4 +675,36 @@ to 69.5%); repair at 8.138 ns is likely to add more.
 First placed run
 ----------------
 
-The figures above are held against the first placed run once it is made.
+The first placed run of the grade (``make grade122-place`` at ca463bb, slow corner, ideal clocks,
+``place_units.rpt``) and the placed run of the final settings (fcd5fdb) bear the budgets out:
+
+===================== ============== ============== ==============================================
+Class                 First placed   Final settings Reading
+===================== ============== ============== ==============================================
+TAP and MODEL reads   -0.250 to      -0.249 to      Ideal clocks give no lead: the reads need
+                      -0.362 ns      -0.336 ns      0.25 to 0.36 ns of it before extraction,
+                                                    inside the 0.49 ns derived above
+REFH and MICH reads   +0.600,        +0.601,        No lead needed
+                      +2.031 ns      +1.612 ns
+Lanes (multiplier)    +0.167 ns      +0.283 ns      Placement meets the multiplier; repair keeps
+                                                    its 0.3 ns margin after the tree
+Reduction (u_rsw)     +0.230 ns      +0.160 ns      As the lanes
+``m_axis_tready``     -0.251 ns      -0.098 ns      The port net reaches the output registers'
+to egress                                           enables through repair buffers; repair after
+                                                    the tree meets it
+Clock-gate enables    no miss        no miss        Tap bank 0's enable chain is sized at
+                                                    placement; no RTL change is needed
+===================== ============== ============== ==============================================
+
+Two budgets did not hold as planned, and the flow took both in its settings (grade122/config.mk):
+
+- The memories' branch led its capture registers by 0.500 ns at the tree, below the window, and
+  delay stages ahead of the branch can only lower the lead. The capture registers' clock gates
+  take ``sg13g2_buf_2`` stages instead (``SRAM_CAPTURE_DELAY_BUFFER``), which brought the mean
+  lead to 0.995 ns at the tree. Routed and extracted at sign-off's slow corner on max RC, the
+  leads are 0.997 to 1.168 ns, so the window is 0.80 to 1.20 ns about the same middle
+  (``make grade122-reports`` at f75faac).
+- At the release's register-file region (80% of the band's height) the final global route
+  overflowed on 6 gcell edges at the top corners of TAP5 and TAP6, where the pocket above MICH
+  meets the band below the region. At 75% those corners route; one gcell edge inside the region
+  stays one track over (runs/grade122.rst, signoff/pending).
