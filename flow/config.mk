@@ -140,3 +140,8 @@ export RCX_RULES := $(FLOW_PLATFORM)/IHP_rcx_patterns.rules
 
 # ECO
 export ECO_HOLD_MARGIN := 0.05
+# Time the ECO's functional corners on sign-off's corner wires (any value; empty: the flow's
+# nominal extraction at both)
+export ECO_CORNER_RC :=
+# Setup margin that the ECO repairs to (empty: setup is repaired only where it misses)
+export ECO_SETUP_MARGIN :=

@@ -19,6 +19,44 @@ source flow/stage_reports.tcl
 
 # TIMING ON EXTRACTED WIRES
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+
+# SIGN-OFF CORNERS
+# With ECO_CORNER_RC set, the functional corners are timed on wires as sign-off extracts them:
+# the LEF's cut resistance, which the database holds at a tenth for estimates, and the nominal
+# extraction's capacitance scaled by SLOW_CAP_SCALE at the slow corner and FAST_CAP_SCALE at the
+# fast one. Weak gates on long wires then show the delay that the heavier corner gives them.
+proc corner_parasitics {} {
+    if {$::env(ECO_CORNER_RC) eq ""} return
+    set tech [ord::get_db_tech]
+    set kept {}
+    foreach {layer ohms} {Cont 22 Via1 20 Via2 20 Via3 20 Via4 20 TopVia1 4 TopVia2 2.2} {
+        set cut [$tech findLayer $layer]
+        lappend kept $cut [$cut getResistance]
+        $cut setResistance $ohms
+    }
+    # Nets that the round changes are open until it routes them again.
+    extract_parasitics -ext_model_file $::env(RCX_RULES) -allow_connection_faults
+    foreach {cut ohms} $kept {
+        $cut setResistance $ohms
+    }
+    set typical $::env(STAGE_DIR)/eco_typical.spef
+    write_spef $typical
+    set handle [open $typical]
+    set text [read $handle]
+    close $handle
+    foreach {corner scale} [list slow $::env(SLOW_CAP_SCALE) fast $::env(FAST_CAP_SCALE)] {
+        set count [regsub -all -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" scaled]
+        if {$count != 1} {
+            error "eco: $typical has $count lines '*C_UNIT 1 PF', expected one"
+        }
+        set file $::env(STAGE_DIR)/eco_$corner.spef
+        set handle [open $file w]
+        puts -nonewline $handle $scaled
+        close $handle
+        read_spef -corner $corner $file
+    }
+    puts [format "eco: setup WNS %.3f ns, hold WNS %.3f ns on the sign-off corners' wires" [worst_slack max] [worst_slack min]]
+}
 puts [format "eco: setup WNS %.3f ns, hold WNS %.3f ns before the round" [worst_slack max] [worst_slack min]]
 
 # REPAIRS
@@ -46,9 +84,14 @@ if {[llength $new_stages] > 0} {
 }
 puts "eco: [llength $new_stages] lead and capture delay stages added on the memories' clocks"
 
+corner_parasitics
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-if {[worst_slack max] < 0} {
-    repair_timing -setup
+if {$::env(ECO_SETUP_MARGIN) eq ""} {
+    if {[worst_slack max] < 0} {
+        repair_timing -setup
+    }
+} elseif {[worst_slack max] < $::env(ECO_SETUP_MARGIN)} {
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 }
 # Hold is mended over the scenes of both modes.
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
@@ -95,6 +138,7 @@ check_placement -verbose
 drt::check_drc -output_file $::env(STAGE_DIR)/eco_check_drc.rpt
 check_antennas -report_file $::env(STAGE_DIR)/eco_antennas.rpt
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+corner_parasitics
 
 stage_reports eco
 set outside [report_leads $::env(STAGE_DIR)/eco_sram_lead.rpt]

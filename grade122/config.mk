@@ -21,3 +21,10 @@ GRADE_SETTINGS += SRAM_CAPTURE_DELAY_BUFFER=sg13g2_buf_2
 # route overflowed on 5 to 6 gcell edges at the top corners of TAP5 and TAP6, where the pocket
 # above MICH meets the band under the region; at 75% those corners routed.
 GRADE_SETTINGS += ORF_HEIGHT_SHARE=0.75
+
+# ECO
+# Sign-off read -0.594 ns at tap bank 0's clock-gate enable and -0.497 ns into the egress data
+# registers where the flow's nominal extraction read +0.089 ns: weak gates on 70 to 175 fF of
+# wire, whose delay grows fast with the slow corner's heavier capacitance. The ECO times those
+# corners as sign-off does and repairs setup to a small margin.
+GRADE_SETTINGS += ECO_CORNER_RC=1 ECO_SETUP_MARGIN=0.05
