@@ -96,6 +96,21 @@ drc -j 4``, passed with no marker, in 6,865 s::
     PASS  drc          3 of 3 items passed, 6861 s
             note: density was not checked
 
+ECO 2
+=====
+
+The same run on ECO 2's GDS (``make eco2-layout``, the layout of release 1.2, DEF 42fe0ba9...),
+from a copy of ``signoff/anc_engine_eco2.toml`` under build/ with ``extra_rules = true`` and
+patience 16, ``--only drc -j 4``, started at commit 1235697 on copies of the DEF and GDS, passed
+with no marker, in 6,356 s (peak 6.4 GB)::
+
+    PASS  drc          3 of 3 items passed, 6352 s
+            note: density was not checked
+
+The front-end part of the extra deck (extra0, Act.c among its rules) again took most of the
+time, 5,989 s; the five back-end parts took 421 to 1,798 s and the main rules' three parts 326
+to 500 s, all beside other runs on the machine.
+
 Not checked
 ===========
 
