@@ -16,6 +16,23 @@ anc_engine,setup_slack_ns,0.545101
 anc_engine,synth_cells,91225
 anc_engine,timed_endpoints,76477
 anc_engine,wire_length_um,7.69893e+06
+anc_engine_122m,bench_frame_cycles,4149
+anc_engine_122m,bench_latency_cycles,1043
+anc_engine_122m,bench_window_end_ns,2.91809e+06
+anc_engine_122m,bench_window_start_ns,1.79309e+06
+anc_engine_122m,cell_area_um2,2.0824e+06
+anc_engine_122m,core_area_um2,5.72075e+06
+anc_engine_122m,die_area_um2,6.40733e+06
+anc_engine_122m,excepted_endpoints,6
+anc_engine_122m,exceptions,5
+anc_engine_122m,hold_slack_ns,0.0754
+anc_engine_122m,max_delays_ns,4.069
+anc_engine_122m,period_ns,8.138
+anc_engine_122m,power_mw,26.2678
+anc_engine_122m,setup_slack_ns,0.081602
+anc_engine_122m,synth_cells,92144
+anc_engine_122m,timed_endpoints,94597
+anc_engine_122m,wire_length_um,7.76904e+06
 anc_engine_eco1,bench_frame_cycles,4149
 anc_engine_eco1,bench_latency_cycles,1043
 anc_engine_eco1,bench_window_end_ns,3.24224e+06
