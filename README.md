@@ -5,11 +5,13 @@ automotive audio SoC. Each 4 kHz control frame it takes 16 accelerometer referen
 error-mic samples from a 32-bit AXI4-Stream, computes anti-noise for 8 speakers with 16 x 8
 controller FIRs of 128 taps, filters the mic errors through 64-tap secondary-path models, and
 adapts all 16,384 taps. It is one flat block on IHP SG13G2 with twelve SRAM macros and 16 MAC
-lanes, clocked by `clk_core` at 110.592 MHz.
+lanes, clocked by `clk_core` at 110.592 MHz; release 2.0 is a speed grade of the same function at
+122.88 MHz in the same slot.
 
 ![Routed layout](runs/route_final.png)
 
-Release 1.2: commit 1b5417f, release 1.1 with ECO 2, a metal-only change in which a READBACK
+Release 2.0: the 122.88 MHz speed grade, release 1.2's function laid out anew at 8.1380 ns in
+release 1.2's outline and pins (doc/plan.rst, Speed grade; runs/grade122.rst). Release 1.2: commit 1b5417f, release 1.1 with ECO 2, a metal-only change in which a READBACK
 header waits while an earlier READBACK is on its way to the reply buffer, so that no reply
 replaces another (doc/plan.rst, ECO 2; runs/eco2.rst, runs/release_1_2.rst). Release 1.1: commit
 352cb27, release 1.0 with ECO 1, in which a committed frame with missing mic beats also clears
@@ -23,13 +25,17 @@ CTRL.adapt_en (doc/plan.rst, ECO 1; runs/release_1_1.rst). Release 1.0: commit 5
 |---|---|---|
 | 1.0 (5f92e66) | the block as taped out: `rtl/`, `constraints/`, `flow/` | `make final`; its DEF is held to `runs/release_1_0_def.sha256` |
 | 1.1 (352cb27) | 1.0 with ECO 1: the mic-fault rule through one spare NOR2, five nets rerouted on Metal1 to Metal3 (Via1, Via2), every other mask unchanged; `scan_en` timed in mode `shift` | `make eco1-layout` (rebuilds 1.0, checks its digest, then the ECO stages); sources patched by `eco/eco1/*.patch` into `build/eco1/src`; its DEF is held to `runs/release_1_1_def.sha256` |
+| 2.0 | the 122.88 MHz speed grade: release 1.2's RTL with its constraints at 8.1380 ns, a new layout with release 1.2's pins, outline and supply pins; `scan_en` buffered beside its pin | `make grade122-layout` (rebuilds 1.0, 1.1 and 1.2, checks the three digests, then lays the grade out in build/anc_engine_122m); sources patched by `grade122/*.patch` after ECO 1's and ECO 2's into `build/anc_engine_122m/src`; settings over `flow/config.mk` in `grade122/config.mk` |
 | 1.2 (1b5417f) | 1.1 with ECO 2: a READBACK header waits for the reply on its way, through one spare MUX2; four nets changed on Metal1 to Metal3 (Via1, Via2), the masks that 1.1 changed, every other mask as in 1.0 | `make eco2-layout` (rebuilds 1.0 and 1.1, checks both digests, then the ECO 2 stages); sources patched by `eco/eco1/*.patch` and then `eco/eco2/*.patch` into `build/eco2/src` |
 
 Release 1.0's sources stay as they were, so that make still rebuilds its database, and each ECO
 patches a copy. ECO 1 lives in `eco/eco1/` and ECO 2 in `eco/eco2/`, each with its own sign-off
 configuration (`signoff/anc_engine_eco1.toml`, `signoff/anc_engine_eco2.toml`) and a `[frozen]`
 table against the rebuilt DEF of the release before it (doc/plan.rst, ECO 1 and ECO 2;
-runs/eco1.rst, runs/eco2.rst).
+runs/eco1.rst, runs/eco2.rst). The speed grade lives in `grade122/`, with its configuration
+`signoff/anc_engine_122m.toml`, whose `[frozen]` table holds its ports, pins, pin order and
+outline to release 1.2's DEF (digest `runs/release_1_2_def.sha256`). Every shared flow script
+takes the grade's changes as settings whose defaults keep releases 1.0 to 1.2 as they were.
 
 ## Targets and results
 
@@ -89,6 +95,23 @@ commits 22d88aa and f3b48d2:
 | READBACK pairs | every reply sent once, in order (bench test `readback_pair`) | a second READBACK can replace a reply |
 | Frame time, latency | 4,149 and 1,043 cycles | 4,149 and 1,043 cycles |
 | Pin table | equal to release 1.0 (`make eco2-pin-table`) | equal to release 1.0 |
+
+The speed grade (release 2.0) against release 1.2, from the record run of its sign-off at
+commit 18b94fd (runs/grade122.rst) and ECO 2's record run:
+
+| Target | Specification | Speed grade | Release 1.2 |
+|---|---|---|---|
+| Clock, setup | 122.88 MHz (8.1380 ns) for the grade, 110.592 MHz (9.0422 ns) for 1.2, at slow with 5% OCV and 0.27 ns uncertainty | +0.082 ns | +0.545 ns |
+| Hold | slow and fast corners, 50 ps uncertainty | +0.075 ns | +0.075 ns |
+| Frame time (16 lanes) | under 5,000 cycles (4,199 by the bench's header hold) | 4,149 cycles | 4,149 cycles |
+| Anti-noise latency | at most 1,064 cycles | 1,043 cycles (8.488 us) | 1,043 cycles (9.431 us) |
+| Static IR drop | at most 3% per rail | VDD 0.160%, VSS 0.142% | VDD 0.155%, VSS 0.12% |
+| Power | none; at the bench's workload | 26.27 mW (a frame every 27,648 cycles, 4.44 kHz, so above the 4 kHz figure) | 23.26 mW |
+| Cells, cell area | about 105,000 placed | 116,153 placed (fill excluded), 2,082,400 um2 | 114,057, 2,060,820 um2 |
+| Outline, pins | release 1.2's slot | equal (sign-off `frozen`; `make grade122-pin-table`) | - |
+| Memory clock lead | read paths need 0.49 ns or more at 8.138 ns | 0.998 to 1.168 ns at slow on maximum RC (window 0.80 to 1.20 ns, `make grade122-reports`) | 0.625 to 0.714 ns |
+| Global route | no overflow before detailed route | 1 gcell edge one track over, listed; detailed route 0 violations | 0 |
+| `scan_en` in the shift models | within 10 ps or 2% of flat timing | within, `scan_en` buffered beside its pin (`make grade122-views-correlation`) | 84.8 ps over, listed |
 
 ## Status
 
