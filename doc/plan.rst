@@ -708,3 +708,16 @@ Two budgets did not hold as planned, and the flow took both in its settings (gra
   overflowed on 6 gcell edges at the top corners of TAP5 and TAP6, where the pocket above MICH
   meets the band below the region. At 75% those corners route; one gcell edge inside the region
   stays one track over (runs/grade122.rst, signoff/pending).
+
+Closure
+-------
+
+The first whole sign-off of the grade missed setup by 0.594 ns at tap bank 0's clock-gate enable
+and by 0.497 ns into the egress data registers, where the flow's own nominal extraction read
++0.089 ns. Both paths run through x1 gates that drive 70 to 175 fF at slews of 0.9 to 1.6 ns,
+within the Liberty's 2.5 ns, and such gates lose most to the slow corner's heavier wires. The
+gate itself cannot be sized or cloned, but its enable logic can: the ECO stage times the
+functional corners on wires made as sign-off's (the LEF's cut resistance, capacitance times
+1.12 and 0.88) and repairs setup to 0.05 ns (``ECO_CORNER_RC``, ``ECO_SETUP_MARGIN``). Sign-off
+then passed with +0.082 ns of setup and +0.075 ns of hold (runs/grade122.rst). No RTL change was
+needed, so the frame time (4,149 cycles) and the latency (1,043 cycles) are release 1.2's.
