@@ -8,6 +8,8 @@ mixer (south), with its long edges north and south. It uses Metal1 to TopMetal1 
 area and draws nothing on TopMetal2, which is left to the chip for the supply grid. The
 port-level behaviour is in *anc_engine interface* (doc/interface.rst). ``make views`` builds the
 views handed to the chip and ``make check-views`` holds them to the layout (runs/views.rst).
+Release 2.0 is the same function laid out anew at 122.88 MHz (`Speed grade 122.88 MHz (release
+2.0)`_).
 
 These notes give what the chip must provide and what it can rely on. Figures that depend on
 the layout come from the runs listed in `Runs behind the figures`_ and name their run.
@@ -545,13 +547,289 @@ keep ECO 1's ``scan_en`` hold margin over flat timing, 84.8 ps at slow and 53.9 
 (listed in signoff/pending). ``make eco2-views`` writes ECO 2's views into build/eco2/views, and
 ``make eco2-check-views`` holds them to the ECO layout.
 
+Speed grade 122.88 MHz (release 2.0)
+====================================
+
+Release 2.0 is release 1.2's function laid out anew with ``clk_core`` at 122.88 MHz (8.1380 ns),
+in release 1.2's outline and with its pins. The RTL, the bench and its reference are release
+1.2's. Only the period in the functional constraints and the bench's clock change
+(``grade122/*.patch``), and no RTL change was needed to close timing. Cells, their places, the
+clock tree and the wires are new. The figures below that depend on the layout are from the
+grade's layout of commit 18b94fd (``make grade122-layout``, DEF c207a226...), which passed the
+whole sign-off (``signoff run signoff/anc_engine_122m.toml --record -j 8``, SIGNOFF PASS with 30
+checks, runs/grade122.rst), and each names its run.
+
+What stays as in release 1.2
+----------------------------
+
+- Function and interface. The behaviour is release 1.2's, with ECO 1's mic-fault rule and ECO
+  2's READBACK rule (*anc_engine interface* as patched by both). A host for release 1.2 works
+  unchanged.
+- Ports and pins. The floorplan takes every signal pin from release 1.2's DEF, which the flow
+  first holds to its recorded digest (42fe0ba9..., runs/release_1_2_def.sha256). ``make
+  grade122-pin-table`` finds the grade's pin table equal to release 1.2's, supply straps included,
+  so doc/pin_table.rst holds for release 2.0 (layout of 18b94fd). Sign-off's ``frozen`` check finds ports, pins, pin
+  order and outline unchanged against release 1.2's DEF (4 of 4 items in the record run).
+- Outline and supply. The block is 4,520.16 x 1,417.50 um with the same 52 VDD and 52 VSS
+  TopMetal1 straps. What the chip must provide (`Supply`_) and the TopMetal2 spacing rule are
+  unchanged, and the IR figure below uses the same 728 feed points per net.
+- Scan. 16 chains, the modes ``func`` and ``shift``, the 20 MHz shift clock and the tester's 15 ns
+  budget are unchanged. The chains' order and polarity come from the new placement (`Test at
+  122.88 MHz`_).
+- Spare-cell plan. The groups, their cells, the tie-offs, the naming and the rule that places them
+  are release 1.0's. The new placement gives 187 groups instead of 185 (`Spare cells at 122.88
+  MHz`_).
+- Interface timing in cycles. Reset takes at least 2 cycles, the engine leaves it on the second
+  rising edge after ``rst_n`` rises, the clear takes 1,024 cycles and the first header is
+  accepted on the 1,026th edge. At 8.138 ns the bench measures a frame of 4,149 cycles and a
+  latency of 1,043 cycles, as release 1.2 does at 9.0422 ns (record run).
+
+Times
+-----
+
+The same cycles take less time. The ingress and egress budgets outside the block stay in ns, and
+the budgets that the constraints derive from the period (test ports, ``rst_n``) shrink with it.
+
+========================================= ==================== ====================
+Figure                                    Release 1.2          Release 2.0
+                                          (9.0422 ns)          (8.1380 ns)
+========================================= ==================== ====================
+``clk_core``                              110.592 MHz          122.88 MHz
+Minimum reset pulse, 2 cycles             18.1 ns              16.3 ns
+Memory clear after reset, 1,024 cycles    9.26 us              8.33 us
+Frame, 4,149 cycles                       37.5 us              33.8 us
+Latency, 1,043 cycles                     9.431 us             8.488 us
+Latency limit, 1,064 cycles               9.621 us             8.659 us
+Ingress budget outside the block          3.6 ns               3.6 ns
+Egress budget outside the block           4.1 ns               4.1 ns
+Test ports in mode func, 30% of period    2.713 ns             2.441 ns
+``rst_n`` assertion bound, half period    4.521 ns             4.069 ns
+========================================= ==================== ====================
+
+The longest time that the ingress holds a header is one adapting FRAME, 4,149 cycles in the bench
+(33.8 us), plus a clear of 1,024 cycles if a CLEAR came first.
+
+Timing at 122.88 MHz
+--------------------
+
+Worst slack of the whole block at each corner, from the record run (release 1.2's from ECO 2's
+record run, runs/signoff.csv and build/signoff_eco2_record/report.json):
+
+=================================== ============ ============ ============ ===================
+Check                               Slow         Typical      Fast         Release 1.2 (slow,
+                                                                           typical, fast)
+=================================== ============ ============ ============ ===================
+Setup and recovery, ``func``        +0.082 ns    +1.558 ns    +2.377 ns    +0.545, +2.631,
+                                                                           +3.233 ns
+Hold, modes ``func`` and ``shift``  +0.261 ns    +0.144 ns    +0.075 ns    +0.212, +0.133,
+                                                                           +0.075 ns
+Setup and recovery, ``shift``       +27.566 ns   +30.325 ns   +31.855 ns   +25.483, +29.192,
+                                                                           +31.291 ns
+=================================== ============ ============ ============ ===================
+
+The worst slack of each group of ports in mode ``func``, from the same run
+(build/signoff_122m_record/timing/func/\*/sta.tsv):
+
+=================== ============ ============================== =================
+Ports               Budget       Setup, slow (ns)               Hold, fast (ns)
+                    outside (ns)
+=================== ============ ============================== =================
+Ingress inputs      3.6          +0.434 (``s_axis_tdata`` to    +0.119
+                                 ``s_axis_tready``'s register)
+``s_axis_tready``   3.6          +2.886                         +0.374
+Egress outputs      4.1          +1.210                         +0.345
+``m_axis_tready``   4.1          +0.082 (to                     +0.265
+                                 ``u_egr.m_axis_tdata[17]``)
+``scan_in``         2.441        +2.150                         +0.148
+``scan_out``        2.441        +1.950                         +0.280
+``rst_n``           4.069 (max   +0.124 (recovery of            not checked
+                    delay)       ``u_sync.stage2``)
+=================== ============ ============================== =================
+
+The path from ``m_axis_tready`` into the egress data registers is the block's worst setup path
+at 8.138 ns, and the ingress inputs keep 0.434 ns. Both hold only while the chip keeps within its
+budgets of 4.1 ns and 3.6 ns. In release 1.2 the same groups had +1.662 ns and +2.245 ns
+(doc/plan.rst, Ports).
+
+Reset at 122.88 MHz
+-------------------
+
+Inside the block the path from ``rst_n`` to the synchronizer's clear pins takes 1.628 ns at slow
+and 0.641 ns at fast, against 0.664 ns and 0.258 ns in release 1.2, and the bound is half the
+shorter period. The chip must therefore bring an assertion of ``rst_n`` to the block's pin within
+2.222 ns (slow) and 3.346 ns (fast) of the ``clk_core`` edge that it counts from, without clock
+latency, where release 1.2 allowed 3.638 ns and 4.181 ns (``make grade122-views-correlation`` on
+the layout of 18b94fd). The record run gives the recovery check at the synchronizer +0.124 ns at
+slow. The rest of `Reset`_ holds.
+
+Clock at 122.88 MHz
+-------------------
+
+The tree is built anew. The memories' own branch led their capture registers by only 0.50 ns (commit
+1cf8e00), so the clock gates of the capture registers take ``sg13g2_buf_2`` delay stages that clock
+them later (``SRAM_CAPTURE_DELAY_BUFFER`` in grade122/config.mk, 41 stages in the final DEF). The
+flow holds the lead between 0.80 and 1.20 ns. The chip still sees only the register insertion delay.
+The capture registers now lie about 1 ns after the memory clock pins, which widens the registers'
+range and skew against release 1.2.
+
+Figures of ``make grade122-reports`` on the layout of 18b94fd, on the grade's sign-off extracts
+(maximum RC at slow, minimum RC at fast; build/anc_engine_122m/reports/func_slow_corner_rc.txt
+and func_fast_corner_rc.txt; mode ``shift`` gives the same arrivals), with release 1.2's from
+`Clock`_ (release 1.2 keeps release 1.0's tree):
+
+================================= ================== ================== ================ ================
+Figure                            Slow, 2.0          Fast, 2.0          Slow, 1.2        Fast, 1.2
+================================= ================== ================== ================ ================
+Register insertion delay, mean    2.087 ns           0.963 ns           2.041 ns         0.938 ns
+Register insertion delay, range   1.946 to 2.577 ns  0.890 to 1.201 ns  1.904 to 2.132   0.861 to 0.979
+                                                                        ns               ns
+Register skew                     0.631 ns           0.311 ns           0.227 ns         0.118 ns
+Memory clock pins, range          1.355 to 1.374 ns  0.596 to 0.608 ns  1.367 to 1.408   0.586 to 0.617
+                                                                        ns               ns
+Memory lead over capture          0.998 to 1.168 ns  0.482 to 0.575 ns  0.625 to 0.714   0.321 to 0.360
+                                                                        ns               ns
+Clock pins                        17,745 registers,  same               17,743           same
+                                  12 memories                           registers
+================================= ================== ================== ================ ================
+
+At nominal RC the slow corner's leads are 0.953 to 1.118 ns, also inside the window. The chip
+must balance the clock of its registers that face the block to the block's ``clk_core`` pin plus
+the mean register insertion delay, 2.087 ns at slow and 0.963 ns at fast. The 1.124 ns between
+the corners appears as skew at the ports where the chip's own tree does not scale the same way.
+
+The record run's own clock figures: mean arrival 1.982 ns at slow, 1.309 ns at typical and
+0.915 ns at fast, and port skew in mode ``func`` 0.433 ns at slow against its limit of 0.5 ns
+(``u_tap2.dout[51]`` at 2.415 ns). The reference registers of the port budgets arrive as follows
+(``make grade122-views-correlation``, layout of 18b94fd):
+
+====== ============================================================ ========= ========
+Corner Reference register (clock pin)                               Early, ns Late, ns
+====== ============================================================ ========= ========
+slow   ``gen_lane[5].u_lane.w_stage[9]$_DFF_P_``                    1.888     2.087
+fast   ``gen_lane[5].u_lane.coef_pipe[30]$_DFF_P_``                 0.871     0.963
+====== ============================================================ ========= ========
+
+Power and IR drop at 122.88 MHz
+-------------------------------
+
+Power at the workload from the record run, the bench's ``test=workload,period_ns=8.1380`` run
+over its window of five frame periods (1.125 ms, after the same prefill as in release 1.2):
+
+========================================= ==================== ====================
+Figure                                    Release 1.2          Release 2.0
+========================================= ==================== ====================
+Power, typical corner (1.20 V, 25 C)      23.26 mW             26.27 mW (29,551 nJ
+                                                               over 1,124,997 ns)
+Internal, switching, leakage              16.37, 6.85,         18.58, 7.66,
+                                          0.034 mW             0.035 mW
+Clock, sequential, combinational, macros  8.75, 10.42, 2.78,   10.12, 11.66, 3.04,
+                                          1.31 mW              1.46 mW
+Static drop, VDD                          1.86 mV (0.155%)     1.92 mV (0.160%)
+Static drop, VSS                          1.43 mV (0.12%)      1.71 mV (0.142%)
+Budget per rail                           3%, 36 mV            3%, 36 mV
+========================================= ==================== ====================
+
+The bench's workload sends a frame every 27,648 cycles. At 9.0422 ns that is the product's 4 kHz,
+but at 8.138 ns it is 4.44 kHz (225.0 us), so 26.27 mW overstates the power at 4 kHz. At 4 kHz a
+frame comes every 30,720 cycles. Each frame's work costs about what it does at release 1.2, and
+only the clock-gated idle cycles grow with the clock, so the power at 4 kHz lies between release
+1.2's 23.26 mW and 26.27 mW. This is reasoning, not a run. No workload at 30,720 cycles a frame
+was run.
+
+The worst VDD drop lies near (2,201, 964) um and the worst VSS drop in the north pin channel near
+(2,640, 1,413) um, beside the clock tree's root (record run). The chip
+keeps 34.1 mV on VDD and 34.3 mV on VSS of the 36 mV budget.
+
+Test at 122.88 MHz
+------------------
+
+The chains of the grade's layout, traced by ``make grade122-scan-flush`` on the layout of 18b94fd
+(build/anc_engine_122m/checks/scan/trace.log) and each flushed with 72 bits in the same run:
+
+========= =============== ================ ============ =============
+Chain     Input           Output           Flip-flops   Polarity
+========= =============== ================ ============ =============
+0 to 5    ``scan_in[i]``  ``scan_out[i]``  1,109 each   not inverting
+6, 7      ``scan_in[i]``  ``scan_out[i]``  1,109 each   inverting
+8 to 14   ``scan_in[i]``  ``scan_out[i]``  1,109 each   not inverting
+15        ``scan_in[15]`` ``scan_out[15]`` 1,110        not inverting
+========= =============== ================ ============ =============
+
+The chains hold all 17,745 flip-flops, the 187 spare flip-flops among them. A load or an unload
+takes 1,110 shift cycles, 55.5 us at 20 MHz. As in release 1.2, the polarity comes from the
+register file's storage flip-flops, which hand the chain on from Q_N, and it will change with
+every layout.
+
+``scan_en`` now has a buffer beside its pin, as every other switching input has
+(``PORT_BUFFER_EXCLUDE=test_mode`` in grade122/config.mk). It is timed in mode ``shift`` as in
+ECO 1 and ECO 2 (`Scan enable in mode shift`_), and the shift models now stand for it within the
+correlation tolerance, where ECO 1's and ECO 2's gave 84.8 ps (slow) and 53.9 ps (fast) more hold
+slack than flat timing. The record run gives ``scan_en`` a setup slack of +27.790 ns at slow and a
+hold slack of +0.549 ns at fast (release 1.2: +25.538 ns and +0.546 ns, ``make
+eco2-scan-enable``).
+
+Spare cells at 122.88 MHz
+-------------------------
+
+Global placement of the grade placed 187 of the 185 wanted groups, 123 um apart over the die and
+at half that pitch in the window (1,459, 460) to (3,045, 1,019) um, with 28,501 um2 of cells,
+1.52% of the cells' area (build/anc_engine_122m/layout/3_gpl.log of ``make grade122-layout`` at
+18b94fd). ECO 1's and ECO 2's logic is synthesized from the RTL, so no spare cell is used and
+every group is free. ``make grade122-check-floorplan`` found every spare input tied (30a0aeb, on
+the placement of fcd5fdb; 18b94fd changes only the ECO stage).
+
+Hand-off views at 122.88 MHz
+----------------------------
+
+``make grade122-views`` writes the files of `Hand-off views`_ into build/anc_engine_122m/views/,
+with their manifest, from the grade's layout, its sign-off extracts and its constraints, and
+``make grade122-check-views`` holds them to the layout (every item passed on the layout of
+18b94fd).
+
+- At the slow corner the models' insertion delay lies between 1.27 and 2.43 ns for a clock slew
+  of 0.1 ns, against 1.27 to 2.00 ns in release 1.0. The functional model's minimum period is
+  8.043 ns at slow and 3.412 ns at fast.
+- The shift models have setup and hold arcs on ``scan_en``. The functional models have none,
+  since mode ``func`` holds it by case analysis.
+
+Worst differences of the models from flat timing, in ps (``make grade122-views-correlation``,
+layout of 18b94fd):
+
+====== ====== ========== ========== ======= =======
+Mode   Corner Latest     Earliest   Setup   Hold
+              clock to   clock to   slack   slack
+              output     output
+====== ====== ========== ========== ======= =======
+func   slow   +9.3       +3.5       -9.3    -3.8
+func   fast   +3.9       +2.2       -3.9    -2.5
+shift  slow   +9.3       +3.5       -9.3    -3.8
+shift  fast   +3.9       +2.2       -3.9    -2.5
+====== ====== ========== ========== ======= =======
+
+Every port meets the tolerance, 306 figures of 103 ports in mode ``func`` and 310 figures of 104
+ports in ``shift``, ``scan_en`` among them.
+
+Not checked for the grade
+-------------------------
+
+- The final global route ends with one gcell edge one horizontal track over its adjusted
+  capacity, inside the register file's region on a TopMetal1 strap column at (2,016.0 to 2,023.2,
+  892.8 to 900.0) um. Detailed routing ends with 0 violations and sign-off's ``routing`` and
+  ``drc`` pass. The edge is listed in signoff/pending.
+- The kit's extra DRC rules and its density rules are not part of the sign-off and have no
+  recorded result on the grade's layout. As for release 1.0, the block draws no fill, and the
+  chip's fill must cover it.
+- As in release 1.2, the static drop is the only supply check. No dynamic drop or
+  electromigration analysis was run.
+
 Runs behind the figures
 =======================
 
 All runs were made in one working tree at 8 threads, on the layout of commit 24cba27, those
 of ECO 1 on its layout from ``make eco1-layout`` at commit b40d562, and those of ECO 2 on its
 layout from ``make eco2-layout`` at commit 22d88aa, at 4 threads. Later commits of these notes
-change no layout input.
+change no layout input. The speed grade's runs were made on its layout from ``make
+grade122-layout`` at commit 18b94fd, at 8 threads.
 
 =============== ======================================== ======= ======================================
 Run             Command                                  Commit  Figures taken
@@ -580,4 +858,13 @@ ECO 2 layout    ``make eco2-layout``, ``make eco2-frozen 22d88aa spare used, mas
                 eco2-frozen-1-0``                                against 1.1 and 1.0 (runs/eco2.rst)
 ECO 2 checks    ``make eco2-scan-enable eco2-check-views 93d9412 `Scan and views`_, pin table
                 eco2-views-correlation eco2-pin-table``
+Grade layout    ``make grade122-layout``                 18b94fd layout of every grade run; capture
+                                                                 delay stages, spare cells (3_gpl.log)
+Grade sign-off  ``signoff run                            18b94fd verdict, port and corner slacks,
+                signoff/anc_engine_122m.toml --record            power, static drop, clock arrival,
+                -j 8``                                           ``frozen`` (runs/grade122.rst)
+Grade checks    ``make grade122-reports                  18b94fd insertion delay, skew and leads of
+                grade122-pin-table grade122-scan-flush           `Clock at 122.88 MHz`_, pin table,
+                grade122-views grade122-check-views              chains, ``rst_n`` bounds, reference
+                grade122-views-correlation``                     registers, models, correlation
 =============== ======================================== ======= ======================================
