@@ -14,7 +14,12 @@ Rows ECO1-1 to ECO1-8 come from the review of ECO 1, in which a mic fault clears
 ``CTRL.adapt_en`` through a metal-only change (doc/plan.rst, ECO 1). Row DEN-1 comes from the
 first run of the kit's density rules on release 1.0's layout (runs/drc_density.rst). Rows
 ECO2-1 to ECO2-7 come from the review of ECO 2, in which a READBACK header waits while an
-earlier READBACK is on its way to the reply buffer (doc/plan.rst, ECO 2).
+earlier READBACK is on its way to the reply buffer (doc/plan.rst, ECO 2). Rows SG-1 to SG-6 come
+from the review of the speed grade's plan, in which release 1.2's function is laid out anew at
+122.88 MHz in release 1.2's outline and pins (doc/plan.rst, Speed grade (122.88 MHz)). Their
+results come from the grade's layout of 18b94fd (DEF c207a226...) and its record run
+(``signoff run signoff/anc_engine_122m.toml --record``, SIGNOFF PASS, runs/grade122.rst) unless
+another commit is named.
 
 .. list-table::
    :header-rows: 1
@@ -194,6 +199,42 @@ earlier READBACK is on its way to the reply buffer (doc/plan.rst, ECO 2).
      - None in releases 1.0 and 1.1: fill changes every mask and the wires' coupling, so it is a change of the released layout. The integration notes ask the chip's fill to cover the block on every layer from Activ to TopMetal2.
      - ``signoff run --only drc`` with ``[decks] density = true`` on a copy of the configuration, by hand.
      - open: 12 density rules fail, 121 markers, on release 1.0's layout and on ECO 1's; main rules 0 markers (b527c18, runs/drc_density.rst)
+   * - SG-1
+     - Frame bound: the limits allow 4,999 cycles a frame, but the locked bench fails a header held more than 4,200 cycles after an adapting FRAME at 16 lanes (``header_hold_bound`` in tb/anc_engine_tb.sv). A stage added for 8.138 ns that met the limit could still fail the bench, and release 1.2's 4,149 cycles leave 50.
+     - serious
+     - The plan takes 4,199 cycles as the bound and costs every kind of added stage per pass (``FIR_LEN``, ``ADJ_LEN``, ``UPD_LEN``): a lane-path stage costs about 3 cycles a frame, so at most 16 of them, a REFH or MICH read stage costs none, and the latency leaves 18 cycles of stages. Timing closed without a stage, so the grade's RTL is release 1.2's.
+     - The header-hold check and ``bench_frame_cycles`` in every run of the grade's bench at ``+period_ns=8.1380`` (``make grade122-signoff-bench``; sign-off record run).
+     - pass: no stage added; frame 4,149 cycles and latency 1,043 cycles, bench 15 of 15 items, both in the command of ``make grade122-signoff-bench`` (664 s, 64fb881) and in the record run, whose goals hold the two figures to 4,999 and 1,064 cycles
+   * - SG-2
+     - CI time: the grade has sources of its own (its design.json and the bench at ``+period_ns=8.1380``), so its bench, coverage and mutants must run in CI. CI at 1.2 took 26 and 31 minutes in two dry runs against an aim of 30, and the grade's bench took 664 s alone, besides its layout.
+     - moderate
+     - A fifth CI group runs ``grade122-signoff-bench`` with coverage and mutants. The ECO 1 and ECO 2 bench steps keep lock, design and bench; their RTL is frozen and their benches locked, so their coverage and mutants move to ``make signoff``, whose whole runs of signoff/anc_engine_eco1.toml and _eco2.toml make them. Release 1.0's stay in CI (runs/ci.rst, CI at 2.0).
+     - tests/ci.sh with make replaced by a stub; the ECO bench steps alone; a whole CI dry run at 2.0 on an idle machine.
+     - partial: the stub run counted 65 of 65 steps, and failed on one failing step and on one step taken out (eb1388f); ECO bench steps 167 s and 156 s alone (fbc69a6), against 802 s and 829 s with coverage and mutants in the dry run of 02b71c0. Whole dry run at 2.0: not run, so CI's time at 2.0 is not known.
+   * - SG-3
+     - Clock-gate enables: the retime's worst endpoint is the enable of tap bank 0's low gate, -0.360 ns through a chain of x1 gates on 70 to 205 fF. The gate, ``sg13g2_slgcp_1``, is ``dont_use`` and ``dont_touch`` in its Liberty and has one size, so repair can neither size nor clone it.
+     - serious
+     - Every gate is placed beside its leaves, and repair sizes the enable logic ahead of the gate. The ECO stage repairs setup on wires made as sign-off's at each corner, to a margin of 0.05 ns (``ECO_CORNER_RC``, ``ECO_SETUP_MARGIN``, 18b94fd). Planned fallback in RTL: the bank's enable from a register of its own, decoded one cycle earlier from the ingress's load write as ``tapwrite_lane_low`` and ``tapwrite_zero`` are, which adds no cycle.
+     - Flow timing after placement and after the ECO stage (``place_units.rpt``, ``eco_setup.rpt``); sign-off ``slack``.
+     - pass: no gate enable misses at placement (``make grade122-place`` at ca463bb and fcd5fdb, doc/plan.rst, First placed run). The layout of fcd5fdb met setup in the flow's own timing (+0.144 ns at bank 0's enable) but failed sign-off there by 0.594 ns, and at bank 1's enable by 0.045 ns. On those paths x1 gates drive 70 to 175 fF at slews of 0.9 to 1.6 ns, where sign-off's corner wires cost far more than the flow's estimate (runs/grade122.rst). With the ECO on corner wires the record run gives bank 0's enable +0.401 ns and bank 1's +0.955 ns. The RTL fallback was not needed.
+   * - SG-4
+     - Pins of the slot: the grade must drop into release 1.2's slot. Pins placed anew would move, and pins taken from a DEF that is not release 1.2's (a stale build, or a flow input changed since) would go unseen.
+     - serious
+     - The floorplan takes every signal pin from release 1.2's DEF (flow/pins_from_def.tcl, ``PIN_DEF``). ``make grade122-base`` holds that DEF to the digest 42fe0ba9... recorded from two clean builds of 1235697 (runs/release_1_2_def.sha256) before any layout stage. Sign-off's ``frozen`` check holds ports, pins, pin order and outline against it, and two goals hold the die's width and height.
+     - Digest check in every ``make grade122-layout``; ``make grade122-pin-table`` and its fault case; sign-off ``frozen`` and ``goals`` in the record run.
+     - pass: digest equal in every layout; pin table equal to release 1.2's with the supply straps, empty difference (layout of 18b94fd), and the fault case found (aea66cd); sign-off ``frozen`` 4 of 4 items with 0 changes, and the die's width, height and area within their goals (record run)
+   * - SG-5
+     - Memory clock lead: at 8.138 ns the TAP and MODEL reads need a lead of at least 0.49 ns, and the 0.3 ns repair margin on top, since a read path has no logic to size. The memories' own branch led its capture registers by only 0.50 ns at the tree, and stages ahead of the branch can only lower the lead.
+     - serious
+     - Capture delays: the clock gates of a memory's capture registers take ``sg13g2_buf_2`` stages (``SRAM_CAPTURE_DELAY_BUFFER``), which clock them later and leave the memory input paths as they were. The window is 0.80 to 1.20 ns (``SRAM_LEAD_MIN``, ``SRAM_LEAD_MAX``), widened from 0.85 to 1.15 ns when the routed leads reached 1.168 ns.
+     - ``make grade122-reports`` (lead of each memory at both corners, nominal and corner RC); ``make grade122-reports-fault`` (release 1.0's window must fail); sign-off ``slack``.
+     - pass: the branch led by 0.500 ns at the tree and by 0.995 ns with the stages (1cf8e00); 41 stages in the final DEF; leads 0.953 to 1.168 ns at slow, 0.998 to 1.168 ns on max RC (``make grade122-reports``); the fault case fails as intended (aea66cd); the worst memory read in the record run has +0.449 ns (``u_tap0.u_macro/A_DOUT[17]``)
+   * - SG-6
+     - Register file's region: at 80% of the band's height the final global route overflowed on 6 gcell edges at the top corners of TAP5 and TAP6, where the pocket above MICH meets the band below the region. Overflow left at the end of global routing can turn into detours or unrouted shorts in detailed routing.
+     - moderate
+     - The region spans 75% of the band's height (``ORF_HEIGHT_SHARE=0.75``), which routes both corners. One gcell edge inside the region, on a TopMetal1 strap column at (2,016.0 to 2,023.2, 892.8 to 900.0) um, stays one horizontal track over the adjusted capacity and is listed in signoff/pending with the other attempts (routability target 0.9: 5 edges, corner keep-outs: 9, density 0.66: 12, 100 rounds: 6, region density 0.52 to 0.54: 2 to 22).
+     - Final global route and detailed route of ``make grade122-layout``; sign-off ``routing`` and ``drc``.
+     - open: 1 gcell edge one track over, listed in signoff/pending; detailed routing ends with 0 violations, and sign-off's ``routing`` (0 opens, 0 shorts, 0 violations) and ``drc`` pass in the record run
 
 Other points taken into the plan
 ================================
