@@ -301,3 +301,63 @@ their lines.
   it equal to the ECO 2 RTL at the ingress's ports, with the dropped term as its fault case.
 
 Run records: runs/eco2_bench.rst and runs/eco2.rst.
+
+Speed grade (release 2.0)
+=========================
+
+The speed grade runs release 1.2's RTL at ``clk_core`` = 8.1380 ns (doc/plan.rst, Speed grade
+(122.88 MHz)). Its sources are ECO 2's patched sources with ``grade122/*.patch`` on top, which
+changes only the period in constraints/func.sdc and in design.json and adds
+``+period_ns=8.1380`` to each of the twelve bench runs. The RTL, the bench and the reference are
+those of release 1.2, so the locked bench checks the same cycles with an 8.138 ns clock. Its
+bounds are counted in cycles and do not move with the period (a header held at most 4,200 cycles
+after an adapting FRAME at 16 lanes, ``header_hold_bound``).
+
+The grade has its own design, so it gets its own sign-off bench, coverage and mutants, and its
+layout gets its own equivalence, scan and four-state checks:
+
+================================== ========================================================= ================================
+Target                             What it checks                                            Result
+================================== ========================================================= ================================
+``make grade122-signoff-bench``    ``signoff --only lock,design,bench,coverage,mutants``     bench 15 of 15 items, coverage
+                                   on signoff/anc_engine_122m.toml, a CI group of its own    3 of 3, mutants 2 of 2, 664 s
+                                                                                             (64fb881)
+``make grade122-equiv``,           the routed netlist (7_eco.odb) against the grade's RTL,   equivalent, 4,444 compare
+``grade122-equiv-fault``           with ``scan_en`` and ``test_mode`` held at 0; the fault   points; the swap is found
+                                   case swaps the data of two output register bits and must  (18b94fd)
+                                   fail
+``make grade122-scan-flush``       traces every chain of the routed netlist and shifts 72    16 chains, 17,745 flip-flops,
+                                   bits through each in the simulator                        all flushed (18b94fd)
+``make grade122-xcheck``           four-state run of the RTL from reset, with the lost-reset 6,277 cycles with known
+                                   fault case                                                control outputs; the fault is
+                                                                                             found from cycle 4 (ff01c89)
+``make grade122-xcheck-netlist``   the same run on the routed netlist, with a clear pin tied pass; the fault is found
+                                   off as its fault case                                     (18b94fd)
+================================== ========================================================= ================================
+
+In the bench run of 64fb881 every run passed at 8.138 ns (``clock/clk_core``: "the runs applied
+8.138 ns"), with a frame of 4,149 cycles and a latency of 1,043 cycles, as in release 1.2.
+Coverage gave lines 100% and branches 99.670%. Mutants gave 90% of all and 80% of the control
+mutants, and the survivors are release 1.0's seven (10, 14, 15, 91, 99, 106 and 111), the same
+changes on the same statements. Survivor 14 now stands at line 236 of ing_stream.sv, moved from
+233 by the ECO patches (build/anc_engine_122m/bench_run.log, build/signoff_122m_bench/report.json).
+
+The grade's record run (``signoff run signoff/anc_engine_122m.toml --record -j 8`` on the layout of
+18b94fd, SIGNOFF PASS, runs/grade122.rst) made the bench, coverage and mutants again with the
+same results and survivors. Its ``gatesim`` ran all twelve bench runs on the synthesized and on
+the final netlist, each from four start states (24 of 24 items), and its ``equiv`` held the
+final netlist to the synthesized one (6 of 6 items).
+
+Not run for the grade:
+
+- The survivors' proofs (``make mutant-proofs``, ``mutant-proofs-14``) were run on release 1.0's
+  RTL, and ECO 1's and ECO 2's proofs of their new lines on their own RTL. No proof was run on
+  the grade's sources. Their RTL files are ECO 2's, so the answers above stand, but no run shows
+  it.
+- The 8-lane bench and build (tests/run_lanes8.sh), the adapting-frame comparisons, the
+  ``readback_pair`` runs against release 1.1 and the new-logic mutants of both ECOs were not
+  run at 8.138 ns. They check cycles of the same RTL.
+- No simulation with cell and wire delays was run. The netlist runs of ``gatesim`` use
+  functional cell models without delays, and the layout's timing is left to sign-off's static
+  timing at three corners.
+- CI at 2.0 has not yet had a whole dry run (runs/ci.rst, CI at 2.0).
