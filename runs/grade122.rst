@@ -121,9 +121,9 @@ Layout
 ============================== ================== ==================
 Figure (flow, after the ECO)   Release 1.2        Speed grade
 ============================== ================== ==================
-Cells (no fill)                114,057            116,153
-Buffers and inverters          28,961             30,053
-Cell area                      2,060,825 um2      2,080,023 um2
+Cells (no fill)                114,057            116,458
+Buffers and inverters          28,961             30,358
+Cell area                      2,060,825 um2      2,082,403 um2
 Placement utilization          75.2%              75.5%
 ============================== ================== ==================
 

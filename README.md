@@ -107,7 +107,7 @@ commit 18b94fd (runs/grade122.rst) and ECO 2's record run:
 | Anti-noise latency | at most 1,064 cycles | 1,043 cycles (8.488 us) | 1,043 cycles (9.431 us) |
 | Static IR drop | at most 3% per rail | VDD 0.160%, VSS 0.142% | VDD 0.155%, VSS 0.12% |
 | Power | none; at the bench's workload | 26.27 mW (a frame every 27,648 cycles, 4.44 kHz, so above the 4 kHz figure) | 23.26 mW |
-| Cells, cell area | about 105,000 placed | 116,153 placed (fill excluded), 2,082,400 um2 | 114,057, 2,060,820 um2 |
+| Cells, cell area | about 105,000 placed | 116,458 placed (fill excluded), 2,082,400 um2 | 114,057, 2,060,820 um2 |
 | Outline, pins | release 1.2's slot | equal (sign-off `frozen`; `make grade122-pin-table`) | - |
 | Memory clock lead | read paths need 0.49 ns or more at 8.138 ns | 0.998 to 1.168 ns at slow on maximum RC (window 0.80 to 1.20 ns, `make grade122-reports`) | 0.625 to 0.714 ns |
 | Global route | no overflow before detailed route | 1 gcell edge one track over, listed; detailed route 0 violations | 0 |
