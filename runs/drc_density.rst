@@ -67,6 +67,29 @@ a copy of ``signoff/anc_engine_eco1.toml`` with ``density = true`` and patience 
 marker. Its global densities equal release 1.0's to the hundredth of a percent but Metal3's,
 25.76% against 25.75%: the patch's nets add a little Metal3.
 
+Speed grade
+===========
+
+The same run on the 122.88 MHz speed grade's GDS (the layout of 18b94fd, DEF c207a226...), from
+a copy of ``signoff/anc_engine_122m.toml`` with ``density = true``, ``--only drc -j 4``: wall time
+2,324 s, peak 5.6 GB. The same 12 rules fail, with 120 markers (Metal3's windows 20 of 33, one
+fewer than release 1.0's); the main rules found no marker. The grade's own layout moves the
+global densities by a few hundredths of a percent:
+
+=========== ============ ==============
+Layer       Speed grade  Release 1.0
+=========== ============ ==============
+Activ       32.27%       32.23%
+GatPoly     18.55%       18.62%
+Metal1      31.31%       31.21%
+Metal2      21.04%       21.10%
+Metal3      25.98%       25.75%
+Metal4      25.33%       25.13%
+Metal5      14.87%       15.01%
+TopMetal1   9.20%        9.20%
+TopMetal2   0.00%        0.00%
+=========== ============ ==============
+
 What follows
 ============
 
@@ -83,4 +106,4 @@ Not checked
 
 - Timing with fill: no extraction with fill shapes was run.
 - The density rules are not part of the sign-off configuration or of CI; they were run by hand,
-  once.
+  once on each of release 1.0, ECO 1 and the speed grade.
