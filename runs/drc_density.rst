@@ -72,8 +72,8 @@ Speed grade
 
 The same run on the 122.88 MHz speed grade's GDS (the layout of 18b94fd, DEF c207a226...), from
 a copy of ``signoff/anc_engine_122m.toml`` with ``density = true``, ``--only drc -j 4``: wall time
-2,324 s, peak 5.6 GB. The same 12 rules fail, with 120 markers (Metal3's windows 20 of 33, one
-fewer than release 1.0's); the main rules found no marker. The grade's own layout moves the
+2,324 s, peak 5.6 GB. The same 12 rules fail, with 119 markers (windows on Metal3 20 of 33 and on
+Metal4 26, one fewer each than release 1.0's); the main rules found no marker. The grade's layout moves the
 global densities by a few hundredths of a percent:
 
 =========== ============ ==============
