@@ -74,7 +74,7 @@ The same run on the 122.88 MHz speed grade's GDS (the layout of 18b94fd, DEF c20
 a copy of ``signoff/anc_engine_122m.toml`` with ``density = true``, ``--only drc -j 4``: wall time
 2,324 s, peak 5.6 GB. The same 12 rules fail, with 119 markers (windows on Metal3 20 of 33 and on
 Metal4 26, one fewer each than release 1.0's); the main rules found no marker. The grade's layout moves the
-global densities by a few hundredths of a percent:
+global densities by at most 0.23 points:
 
 =========== ============ ==============
 Layer       Speed grade  Release 1.0
