@@ -184,8 +184,18 @@ Open items and limits of what was checked:
   Metal2 or Metal3 segment of at least 1 um; the router's own check in that session counts
   markers on the shapes that it splits off one net, which `eco/eco2/route_markers.py` sorts out,
   and sign-off's DRC judges the spliced layout (0 markers).
-- The kit's extra and density rules were not run on ECO 2's layout, which changes about 40 um of
-  wire on Metal1 to Metal3 against release 1.1.
+- The kit's extra rules, run by hand on ECO 2's layout (release 1.2), found no marker (6,356 s,
+  runs/drc_extra.rst); its density rules were not run on it, since it changes about 40 um of
+  wire on Metal1 to Metal3 against release 1.1. On the speed grade's layout the density rules
+  fail as on release 1.0 (119 markers, no fill; runs/drc_density.rst).
+- Speed grade: its final global route keeps one gcell edge one horizontal track over the adjusted
+  capacity, inside the register file's region on a TopMetal1 strap column (`signoff/pending`,
+  row `global-route-overflow`); detailed routing of it ends with no violation and sign-off's DRC
+  finds no marker. Fourteen attempts at global route are recorded (runs/grade122.rst); the
+  region's horizontal tracks at the straps' stacked vias bind.
+- Speed grade: `m_axis_tready` into the egress data registers is its worst setup path
+  (+0.082 ns), and `rst_n` meets its bound of half the period by +0.124 ns at slow, so the chip
+  must assert `rst_n` within 2.222 ns at slow (doc/integration.rst).
 
 ## Building and testing
 
