@@ -111,6 +111,17 @@ The front-end part of the extra deck (extra0, Act.c among its rules) again took 
 time, 5,989 s; the five back-end parts took 421 to 1,798 s and the main rules' three parts 326
 to 500 s, all beside other runs on the machine.
 
+Speed grade
+===========
+
+The same run on the 122.88 MHz speed grade's GDS (the layout of 18b94fd, DEF c207a226...), from
+a copy of ``signoff/anc_engine_122m.toml`` with ``extra_rules = true`` and patience 16,
+``--only drc -j 4``, passed with no marker in any part, in 7,317 s (peak 6.4 GB), beside the
+release run of 2.0::
+
+    PASS  drc          3 of 3 items passed, 7313 s
+            note: density was not checked
+
 Not checked
 ===========
 

@@ -186,8 +186,9 @@ Open items and limits of what was checked:
   and sign-off's DRC judges the spliced layout (0 markers).
 - The kit's extra rules, run by hand on ECO 2's layout (release 1.2), found no marker (6,356 s,
   runs/drc_extra.rst); its density rules were not run on it, since it changes about 40 um of
-  wire on Metal1 to Metal3 against release 1.1. On the speed grade's layout the density rules
-  fail as on release 1.0 (119 markers, no fill; runs/drc_density.rst).
+  wire on Metal1 to Metal3 against release 1.1. On the speed grade's layout the extra rules
+  found no marker (7,317 s, runs/drc_extra.rst) and the density rules fail as on release 1.0
+  (119 markers, no fill; runs/drc_density.rst).
 - Speed grade: its final global route keeps one gcell edge one horizontal track over the adjusted
   capacity, inside the register file's region on a TopMetal1 strap column (`signoff/pending`,
   row `global-route-overflow`); detailed routing of it ends with no violation and sign-off's DRC
