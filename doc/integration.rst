@@ -816,9 +816,10 @@ Not checked for the grade
   capacity, inside the register file's region on a TopMetal1 strap column at (2,016.0 to 2,023.2,
   892.8 to 900.0) um. Detailed routing ends with 0 violations and sign-off's ``routing`` and
   ``drc`` pass. The edge is listed in signoff/pending.
-- The kit's extra DRC rules and its density rules are not part of the sign-off and have no
-  recorded result on the grade's layout. As for release 1.0, the block draws no fill, and the
-  chip's fill must cover it.
+- The kit's extra DRC rules and its density rules are not part of the sign-off. Run by hand on
+  the grade's layout, the extra rules found no marker and the density rules fail for want of
+  fill, as on release 1.0 (runs/drc_extra.rst, runs/drc_density.rst). The block draws no fill,
+  and the chip's fill must cover it.
 - As in release 1.2, the static drop is the only supply check. No dynamic drop or
   electromigration analysis was run.
 
