@@ -28,3 +28,4 @@ release_1_2,ECO GDS,0.545,0,0.075,0,0,2060820,"make signoff SIGNOFF_FLAGS=--rele
 grade122_retime,release 1.2 layout at 8.138 ns,-0.360,,,,,,"sign-off --only timing of release 1.2's layout with the grade's constraints (15 of 36,554 endpoints miss)",ca463bb,grade122_retime.rst
 grade122_first,global route,0.325,0,0.064,6,,,"flow (speed grade, capture delays; final DEF refused for overflow)",1cf8e00,grade122.rst
 grade122_signoff,final GDS,0.082,0,0.075,1,0,2082400,"sign-off --record of anc_engine_122m (SIGNOFF PASS; 30 pass; 1 gcell edge listed in signoff/pending)",18b94fd,grade122.rst
+release_2_0,final GDS,0.082,0,0.075,1,0,2082403,"make signoff SIGNOFF_FLAGS=--release on a clean clone, four configurations (SIGNOFF PASS 30, 31, 31 and 31; project checks pass, 3 listed open)",d02b900,release_2_0.rst

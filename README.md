@@ -10,8 +10,9 @@ lanes, clocked by `clk_core` at 110.592 MHz; release 2.0 is a speed grade of the
 
 ![Routed layout](runs/route_final.png)
 
-Release 2.0: the 122.88 MHz speed grade, release 1.2's function laid out anew at 8.1380 ns in
-release 1.2's outline and pins (doc/plan.rst, Speed grade; runs/grade122.rst). Release 1.2: commit 1b5417f, release 1.1 with ECO 2, a metal-only change in which a READBACK
+Release 2.0: commit d02b900, the 122.88 MHz speed grade, release 1.2's function laid out anew at 8.1380 ns in
+release 1.2's outline and pins (doc/plan.rst, Speed grade; runs/grade122.rst,
+runs/release_2_0.rst). Release 1.2: commit 1b5417f, release 1.1 with ECO 2, a metal-only change in which a READBACK
 header waits while an earlier READBACK is on its way to the reply buffer, so that no reply
 replaces another (doc/plan.rst, ECO 2; runs/eco2.rst, runs/release_1_2.rst). Release 1.1: commit
 352cb27, release 1.0 with ECO 1, in which a committed frame with missing mic beats also clears
@@ -25,7 +26,7 @@ CTRL.adapt_en (doc/plan.rst, ECO 1; runs/release_1_1.rst). Release 1.0: commit 5
 |---|---|---|
 | 1.0 (5f92e66) | the block as taped out: `rtl/`, `constraints/`, `flow/` | `make final`; its DEF is held to `runs/release_1_0_def.sha256` |
 | 1.1 (352cb27) | 1.0 with ECO 1: the mic-fault rule through one spare NOR2, five nets rerouted on Metal1 to Metal3 (Via1, Via2), every other mask unchanged; `scan_en` timed in mode `shift` | `make eco1-layout` (rebuilds 1.0, checks its digest, then the ECO stages); sources patched by `eco/eco1/*.patch` into `build/eco1/src`; its DEF is held to `runs/release_1_1_def.sha256` |
-| 2.0 | the 122.88 MHz speed grade: release 1.2's RTL with its constraints at 8.1380 ns, a new layout with release 1.2's pins, outline and supply pins; `scan_en` buffered beside its pin | `make grade122-layout` (rebuilds 1.0, 1.1 and 1.2, checks the three digests, then lays the grade out in build/anc_engine_122m); sources patched by `grade122/*.patch` after ECO 1's and ECO 2's into `build/anc_engine_122m/src`; settings over `flow/config.mk` in `grade122/config.mk` |
+| 2.0 (d02b900) | the 122.88 MHz speed grade: release 1.2's RTL with its constraints at 8.1380 ns, a new layout with release 1.2's pins, outline and supply pins; `scan_en` buffered beside its pin | `make grade122-layout` (rebuilds 1.0, 1.1 and 1.2, checks the three digests, then lays the grade out in build/anc_engine_122m); sources patched by `grade122/*.patch` after ECO 1's and ECO 2's into `build/anc_engine_122m/src`; settings over `flow/config.mk` in `grade122/config.mk` |
 | 1.2 (1b5417f) | 1.1 with ECO 2: a READBACK header waits for the reply on its way, through one spare MUX2; four nets changed on Metal1 to Metal3 (Via1, Via2), the masks that 1.1 changed, every other mask as in 1.0 | `make eco2-layout` (rebuilds 1.0 and 1.1, checks both digests, then the ECO 2 stages); sources patched by `eco/eco1/*.patch` and then `eco/eco2/*.patch` into `build/eco2/src` |
 
 Release 1.0's sources stay as they were, so that make still rebuilds its database, and each ECO
@@ -115,7 +116,14 @@ commit 18b94fd (runs/grade122.rst) and ECO 2's record run:
 
 ## Status
 
-**SIGNOFF PASS**, release 1.2 at commit 1b5417f: `make signoff SIGNOFF_FLAGS=--release` on a
+**SIGNOFF PASS**, release 2.0 at commit d02b900: `make signoff SIGNOFF_FLAGS=--release` on a
+clean clone signed off all four configurations in 150 minutes (runs/release_2_0.rst): release
+1.0 (30 checks), ECO 1 and ECO 2 (31 each, with the open project checks below, as at 1.2) and
+the speed grade (`signoff/anc_engine_122m.toml`, 31 checks, among them `frozen` against release
+1.2's DEF with 0 changes to ports, pins, pin order and outline; all 15 of its project checks
+passed). The speed grade is signed off at 122.88 MHz.
+
+Release 1.2 at commit 1b5417f: `make signoff SIGNOFF_FLAGS=--release` on a
 clean clone signed off all three configurations in 125 minutes (runs/release_1_2.rst). Release
 1.0 (`signoff/anc_engine.toml`) passed all 30 checks that apply and every project check. ECO 1
 (`signoff/anc_engine_eco1.toml`) and ECO 2 (`signoff/anc_engine_eco2.toml`) each passed all 31
