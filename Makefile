@@ -86,9 +86,11 @@ FINAL := $(BUILD)/final
 final: $(FINAL)/$(DESIGN_TOP).gds
 
 # The final database is written out only with no router DRC marker, no antenna violation, and a
-# final global route without overflow unless signoff/pending lists it.
+# final global route without overflow unless signoff/pending lists it under OVERFLOW_ROW, a key
+# of the configuration's own.
+OVERFLOW_ROW := global-route-overflow
 $(FINAL)/$(DESIGN_TOP).def: $(LAYOUT)/7_eco.odb flow/write_def.tcl
-	@grep -q "^final global route: 0 gcell edges" $(LAYOUT)/5_grt.log || grep -q "^global-route-overflow " signoff/pending \
+	@grep -q "^final global route: 0 gcell edges" $(LAYOUT)/5_grt.log || grep -q "^$(OVERFLOW_ROW) " signoff/pending \
 		|| { echo "final: global-route overflow, or no count, in $(LAYOUT)/5_grt.log"; exit 1; }
 	@test -f $(LAYOUT)/eco_check_drc.rpt && ! grep -q "violation type" $(LAYOUT)/eco_check_drc.rpt \
 		|| { echo "final: router DRC markers, or no report, in $(LAYOUT)/eco_check_drc.rpt"; exit 1; }

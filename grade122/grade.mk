@@ -42,6 +42,7 @@ $(GRADE)/base.ok: $(ECO2_FINAL_DEF) $(GRADE_BASE_DIGEST)
 include grade122/config.mk
 GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE) DESIGN_FILES="$(GRADE_DESIGN_FILES)" \
 	FUNC_SDC=$(GRADE_CONSTRAINTS)/func.sdc CONSTRAINTS_DIR=$(GRADE_CONSTRAINTS) PIN_DEF=$(ECO2_FINAL_DEF) \
+	OVERFLOW_ROW=grade122-global-route-overflow \
 	$(GRADE_SETTINGS)
 
 # A changed setting lays the grade out again from its floorplan.

@@ -199,7 +199,7 @@ Open items and limits of what was checked:
   (119 markers, no fill; runs/drc_density.rst).
 - Speed grade: its final global route keeps one gcell edge one horizontal track over the adjusted
   capacity, inside the register file's region on a TopMetal1 strap column (`signoff/pending`,
-  row `global-route-overflow`); detailed routing of it ends with no violation and sign-off's DRC
+  row `grade122-global-route-overflow`); detailed routing of it ends with no violation and sign-off's DRC
   finds no marker. Fourteen attempts at global route are recorded (runs/grade122.rst); the
   region's horizontal tracks at the straps' stacked vias bind.
 - Speed grade: `m_axis_tready` into the egress data registers is its worst setup path
