@@ -209,8 +209,8 @@ another commit is named.
      - CI time: the grade has sources of its own (its design.json and the bench at ``+period_ns=8.1380``), so its bench, coverage and mutants must run in CI. CI at 1.2 took 26 and 31 minutes in two dry runs against an aim of 30, and the grade's bench took 664 s alone, besides its layout.
      - moderate
      - A fifth CI group runs ``grade122-signoff-bench`` with coverage and mutants. The ECO 1 and ECO 2 bench steps keep lock, design and bench; their RTL is frozen and their benches locked, so their coverage and mutants move to ``make signoff``, whose whole runs of signoff/anc_engine_eco1.toml and _eco2.toml make them. Release 1.0's stay in CI (runs/ci.rst, CI at 2.0).
-     - tests/ci.sh with make replaced by a stub; the ECO bench steps alone; a whole CI dry run at 2.0 on an idle machine.
-     - partial: the stub run counted 65 of 65 steps, and failed on one failing step and on one step taken out (eb1388f); ECO bench steps 167 s and 156 s alone (fbc69a6), against 802 s and 829 s with coverage and mutants in the dry run of 02b71c0. Whole dry run at 2.0: not run, so CI's time at 2.0 is not known.
+     - tests/ci.sh with make replaced by a stub; the ECO bench steps alone; whole CI dry runs at 2.0 on an idle machine.
+     - pass: the stub run counted 65 of 65 steps, and failed on one failing step and on one step taken out (eb1388f); whole dry run on a clean clone of 016125e, 65 of 65 steps in 1,223 s, 16.6 GB written; the first dry run (72509b4) failed ``flow-faults``, mended by the gate's own key per configuration (runs/ci.rst, CI at 2.0).
    * - SG-3
      - Clock-gate enables: the retime's worst endpoint is the enable of tap bank 0's low gate, -0.360 ns through a chain of x1 gates on 70 to 205 fF. The gate, ``sg13g2_slgcp_1``, is ``dont_use`` and ``dont_touch`` in its Liberty and has one size, so repair can neither size nor clone it.
      - serious

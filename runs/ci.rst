@@ -70,7 +70,51 @@ At the start the five groups can hold 24 threads on 15 cores, where the four gro
 because the layout's tools take 8 and each of the four sign-off bench runs 4. The two ECO runs no
 longer make coverage and mutants, which shortens that overlap.
 
-The timing of a whole dry run is recorded below, once it has been made on an idle machine.
+Dry runs at 2.0
+---------------
+
+Each on a clean clone under /var/cache, ``env -i`` with PATH, PDK_ROOT, FLOW_HOME, PYTHON_EXE
+and an empty HOME, calling ``.ci/run``, with no other run of the project on the machine.
+
+The first, on 72509b4, ran every step and failed one::
+
+    ci: 58.1 GB free in build/ at the start
+    ci: groups side by side for 1250 s
+    ci: 64 passed, 1 failed, 45.1 GB free in build/
+
+``flow-faults`` failed at its last case: a final global route with overflow must stop release
+1.0's final DEF, but the speed grade's row for its one overflowing gcell edge stood under the
+key that the gate reads, ``global-route-overflow``, so the gate let the case pass. The gate now
+reads a key of the configuration's own (``OVERFLOW_ROW``, default ``global-route-overflow``;
+the grade's row is ``grade122-global-route-overflow``), and ``make check-flow-faults`` passed
+again at 016125e (35 s).
+
+============== ===== ============ =============================================
+Group          Steps Step times   Longest steps
+                     summed
+============== ===== ============ =============================================
+bench          3     1,035 s      ``signoff-bench`` 703 s
+eco1-bench     6     450 s        ``eco1-signoff-bench`` 185 s
+eco2-bench     7     792 s        ``eco2-signoff-bench`` 189 s
+grade122-bench 1     709 s        ``grade122-signoff-bench`` 709 s
+layout         43    1,250 s      ``eco1-frozen`` 131 s, ``eco2-frozen`` 129 s,
+                                  ``grade122-layout`` 125 s, ``route`` 107 s
+============== ===== ============ =============================================
+
+The run took 1,255 s (21 minutes) and wrote 13.6 GB. The layout group is now the longest; it
+sets CI's time.
+
+The second, on 016125e, passed every step::
+
+    ci: 59.0 GB free in build/ at the start
+    ci: groups side by side for 1219 s
+    ci: 65 passed, 0 failed, 43.2 GB free in build/
+
+The run took 1,223 s (20 minutes) and wrote 16.6 GB by the file system's free space. Summed step
+times: bench 1,012 s, eco1-bench 420 s, eco2-bench 769 s, grade122-bench 696 s, layout 1,219 s
+(``eco1-frozen`` 134 s, ``eco2-frozen`` 129 s, ``grade122-layout`` 122 s, ``route`` 85 s). With
+ECO 1's and ECO 2's coverage and mutants in ``make signoff``, CI at 2.0 is shorter than at 1.2
+(26 and 31 minutes) while it builds and checks a fourth layout.
 
 CI at 1.2
 =========

@@ -121,7 +121,10 @@ clean clone signed off all four configurations in 150 minutes (runs/release_2_0.
 1.0 (30 checks), ECO 1 and ECO 2 (31 each, with the open project checks below, as at 1.2) and
 the speed grade (`signoff/anc_engine_122m.toml`, 31 checks, among them `frozen` against release
 1.2's DEF with 0 changes to ports, pins, pin order and outline; all 15 of its project checks
-passed). The speed grade is signed off at 122.88 MHz.
+passed). The speed grade is signed off at 122.88 MHz. CI's dry run of a later commit found that
+the grade's listed overflow row also loosened release 1.0's final-DEF gate (`check-flow-faults`);
+commit 016125e gives each configuration its own key for that row, and changes no layout or
+sign-off input (runs/ci.rst).
 
 Release 1.2 at commit 1b5417f: `make signoff SIGNOFF_FLAGS=--release` on a
 clean clone signed off all three configurations in 125 minutes (runs/release_1_2.rst). Release
@@ -217,7 +220,8 @@ grade, then five groups side by side, each in its own build folders and each in 
 bench, ECO 1's bench, ECO 2's bench, the speed grade's bench, and the layout with every check on it
 (tests/ci.sh; the lines are printed group by group once all have ended). Coverage and mutants of
 ECO 1 and ECO 2, whose RTL is frozen, are made by `make signoff` and not in CI (runs/ci.rst, CI at
-2.0). Before the speed grade, dry runs on clean clones with an empty HOME passed 56 of 56 steps in
+2.0). A dry run on a clean clone of 016125e with an empty HOME passed 65 of 65 steps in 1,223 s (20
+minutes), writing 16.6 GB under build/. Before the speed grade, dry runs passed 56 of 56 steps in
 1,575 s (26 minutes, 02b71c0) and 1,864 s (31 minutes, eb23663, every step slower, cause not
 found), each writing 12.1 GB under build/ (runs/ci.rst); with ECO 1 alone the steps took 23
 minutes. Each failing step names the disk space left. The steps: the model's tests; the bench
