@@ -80,7 +80,7 @@ project check of the speed grade passed::
 The grade's ``frozen`` held its ports, pins, pin order and outline to release 1.2's rebuilt DEF
 with 0 changes in each (4 of 4 items), and ``record`` held its figures to runs/signoff.csv.
 The grade's final global route keeps the one gcell edge listed in signoff/pending
-(``grade122-global-route-overflow``), which lets its final DEF be written.
+(``grade122-global-route-overflow``, under the shared key ``global-route-overflow`` at d02b900), which lets its final DEF be written.
 
 Worst paths of the speed grade
 ==============================
