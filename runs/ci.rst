@@ -74,7 +74,10 @@ Dry runs at 2.0
 ---------------
 
 Each on a clean clone under /var/cache, ``env -i`` with PATH, PDK_ROOT, FLOW_HOME, PYTHON_EXE
-and an empty HOME, calling ``.ci/run``, with no other run of the project on the machine.
+and an empty HOME, calling ``.ci/run``. A whole sign-off of the speed grade in the working tree
+(``make grade122-signoff`` at ``-j 4``, started about 05:55 and ended 06:43) ran beside the
+last minute of the first dry run and the whole of the second, so neither is a measurement on an
+idle machine; their times are upper bounds.
 
 The first, on 72509b4, ran every step and failed one::
 
