@@ -210,7 +210,7 @@ another commit is named.
      - moderate
      - A fifth CI group runs ``grade122-signoff-bench`` with coverage and mutants. The ECO 1 and ECO 2 bench steps keep lock, design and bench; their RTL is frozen and their benches locked, so their coverage and mutants move to ``make signoff``, whose whole runs of signoff/anc_engine_eco1.toml and _eco2.toml make them. Release 1.0's stay in CI (runs/ci.rst, CI at 2.0).
      - tests/ci.sh with make replaced by a stub; the ECO bench steps alone; whole CI dry runs at 2.0 on an idle machine.
-     - pass: the stub run counted 65 of 65 steps, and failed on one failing step and on one step taken out (eb1388f); whole dry run on a clean clone of 016125e, 65 of 65 steps in 1,223 s beside a whole sign-off of the grade (not an idle machine), 16.6 GB written; the first dry run (72509b4) failed ``flow-faults``, mended by the gate's own key per configuration (runs/ci.rst, CI at 2.0).
+     - pass: the stub run counted 65 of 65 steps, and failed on one failing step and on one step taken out (eb1388f); whole dry run on a clean clone of 851664f on an idle machine, 65 of 65 steps in 1,191 s, 14.1 GB written; the first dry run (72509b4) failed ``flow-faults``, mended by the gate's own key per configuration (runs/ci.rst, CI at 2.0).
    * - SG-3
      - Clock-gate enables: the retime's worst endpoint is the enable of tap bank 0's low gate, -0.360 ns through a chain of x1 gates on 70 to 205 fF. The gate, ``sg13g2_slgcp_1``, is ``dont_use`` and ``dont_touch`` in its Liberty and has one size, so repair can neither size nor clone it.
      - serious

@@ -115,9 +115,20 @@ The second, on 016125e, passed every step::
 
 The run took 1,223 s (20 minutes) and wrote 16.6 GB by the file system's free space. Summed step
 times: bench 1,012 s, eco1-bench 420 s, eco2-bench 769 s, grade122-bench 696 s, layout 1,219 s
-(``eco1-frozen`` 134 s, ``eco2-frozen`` 129 s, ``grade122-layout`` 122 s, ``route`` 85 s). With
-ECO 1's and ECO 2's coverage and mutants in ``make signoff``, CI at 2.0 is shorter than at 1.2
-(26 and 31 minutes) while it builds and checks a fourth layout.
+(``eco1-frozen`` 134 s, ``eco2-frozen`` 129 s, ``grade122-layout`` 122 s, ``route`` 85 s). 
+
+The third, on 851664f, ran with nothing else on the machine (load average 0.11 at its start)
+and passed every step::
+
+    ci: 80.1 GB free in build/ at the start
+    ci: groups side by side for 1186 s
+    ci: 65 passed, 0 failed, 66.0 GB free in build/
+
+It took 1,191 s (20 minutes) and wrote 14.1 GB by the file system's free space. Summed step
+times: bench 986 s, eco1-bench 397 s, eco2-bench 753 s, grade122-bench 663 s, layout 1,186 s.
+With ECO 1's and ECO 2's coverage and mutants in ``make signoff``, CI at 2.0 is shorter than at
+1.2 (26 and 31 minutes) while it builds and checks a fourth layout; the layout group sets its
+time.
 
 CI at 1.2
 =========

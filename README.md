@@ -220,8 +220,8 @@ grade, then five groups side by side, each in its own build folders and each in 
 bench, ECO 1's bench, ECO 2's bench, the speed grade's bench, and the layout with every check on it
 (tests/ci.sh; the lines are printed group by group once all have ended). Coverage and mutants of
 ECO 1 and ECO 2, whose RTL is frozen, are made by `make signoff` and not in CI (runs/ci.rst, CI at
-2.0). A dry run on a clean clone of 016125e with an empty HOME passed 65 of 65 steps in 1,223 s (20
-minutes) beside a whole sign-off of the speed grade, writing 16.6 GB under build/. Before the speed grade, dry runs passed 56 of 56 steps in
+2.0). A dry run on a clean clone of 851664f with an empty HOME, on an idle machine, passed 65 of 65
+steps in 1,191 s (20 minutes), writing 14.1 GB under build/. Before the speed grade, dry runs passed 56 of 56 steps in
 1,575 s (26 minutes, 02b71c0) and 1,864 s (31 minutes, eb23663, every step slower, cause not
 found), each writing 12.1 GB under build/ (runs/ci.rst); with ECO 1 alone the steps took 23
 minutes. Each failing step names the disk space left. The steps: the model's tests; the bench
