@@ -385,14 +385,15 @@ if {$overloaded > 0} {
 }
 
 # SPARE CELLS
-# Every spare gate's inputs on a tie cell and its outputs open; every spare flip-flop clocked by
-# clk_core with D tied. Their area is held to the stated share of the other cells' area.
+# Every spare gate's inputs on a tie cell and its outputs open; every spare flip-flop clocked from
+# SPARE_CLOCK_NET with D tied. Their area is held to the stated share of the other cells' area.
 set spare_area 0.0
 set other_area 0.0
 set groups {}
 set untied {}
 set driving {}
 set unclocked {}
+set spare_clock [$block findNet $::env(SPARE_CLOCK_NET)]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getType] ne "CORE"} continue
@@ -424,7 +425,7 @@ foreach inst [$block getInsts] {
             lappend driving [$inst getName]/$pin
         }
     }
-    if {$flop && [[$inst findITerm CLK] getNet] ne [[$block findBTerm clk_core] getNet]} {
+    if {$flop && [[$inst findITerm CLK] getNet] ne $spare_clock} {
         lappend unclocked [$inst getName]
     }
 }
@@ -438,7 +439,7 @@ if {[dict size $groups] == 0} {
 } elseif {[llength $driving] > 0} {
     fail "spare cells: [llength $driving] gate outputs connected, for example [lrange $driving 0 4]"
 } elseif {[llength $unclocked] > 0} {
-    fail "spare cells: [llength $unclocked] flip-flops not on clk_core, for example [lrange $unclocked 0 4]"
+    fail "spare cells: [llength $unclocked] flip-flops not on $::env(SPARE_CLOCK_NET), for example [lrange $unclocked 0 4]"
 } else {
     pass [format "spare cells: %d groups, %.0f um2, %.2f%% of the other cells' area, inputs tied and gate outputs open" \
         [dict size $groups] $spare_area $share]

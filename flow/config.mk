@@ -78,6 +78,8 @@ export SPARE_SHARE := 1.5
 export SPARE_GATES := sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_inv_1 \
 	sg13g2_mux2_1 sg13g2_buf_2
 export SPARE_DENSE_UNITS := u_ing u_hist u_egr
+# Net that the spare flip-flops' clock pins join
+export SPARE_CLOCK_NET := clk_core
 
 # LAYOUT CELLS
 # Clock gates, latches, tristate drivers and the keeper are left to synthesis.
@@ -104,6 +106,10 @@ export CTS_BUFFERS := sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CTS_ROOT_BUFFER := sg13g2_buf_16
 export CTS_CLUSTER_SIZE := 8
 export CTS_MAX_SKEW := 0.15
+# Least mean flip-flop clock arrival at the tree, slow corner on placement estimates, held by
+# stages ahead of the register tree; empty leaves the tree as built
+export CTS_INSERTION_MIN :=
+export CTS_INSERTION_BUFFER := sg13g2_buf_16
 export SRAM_ROOT_BUFFER := sg13g2_buf_8
 # The memories' branch is built fast from strong buffers; delay stages then set its lead.
 export SRAM_BRANCH_BUFFERS := sg13g2_buf_8 sg13g2_buf_16

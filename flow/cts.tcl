@@ -64,12 +64,40 @@ foreach iterm $sram_pins {
 }
 puts "clock tree: [llength $sram_pins] memory clock pins taken off clk_core"
 
+# SPARE FLIP-FLOPS
+# Spare flip-flops on a gated clock of their own (SPARE_CLOCK_NET) leave it while the register
+# tree is built. Spread over the whole band, their branch would otherwise set the latency that the
+# tree builder balances every other branch to. They get a branch of their own after the tree.
+set spare_pins {}
+if {$::env(SPARE_CLOCK_NET) ne [$clock_net getName]} {
+    set spare_net [$block findNet $::env(SPARE_CLOCK_NET)]
+    foreach iterm [$spare_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend spare_pins $iterm
+        }
+    }
+    foreach iterm $spare_pins {
+        $iterm disconnect
+    }
+    puts "clock tree: [llength $spare_pins] spare flip-flops taken off $::env(SPARE_CLOCK_NET)"
+}
+
 # REGISTER TREE
 # Registers and clock gates, gated branches balanced against the rest; at most 8 loads on any
 # driver, the library's fanout limit.
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) {*}$::cts_tool_options
+
+# SPARE BRANCH
+if {[llength $spare_pins] > 0} {
+    foreach iterm $spare_pins {
+        $iterm connect $spare_net
+    }
+    estimate_parasitics -placement
+    clock_tree_synthesis -clk_nets $::env(SPARE_CLOCK_NET) -buf_list $::env(CTS_BUFFERS) \
+        -sink_clustering_size $::env(CTS_CLUSTER_SIZE)
+}
 
 # SRAM BRANCH
 # A buffer beside the clock port starts the memories' branch, which shares no cell with the
@@ -118,6 +146,44 @@ for {set round 0} {$round < 4} {incr round} {
 set arrivals [lmap pin $sram_clock_pins {get_property [get_pins $pin] arrival_max_rise}]
 puts [format "clock tree: memory clock pins within %.3f ns after %d rounds of balance" \
     [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}] $round]
+
+# REGISTER TREE INSERTION
+# With CTS_INSERTION_MIN set, stages of CTS_INSERTION_BUFFER go ahead of the register tree's root
+# while the mean clock arrival at the flip-flops lies under it, so that the insertion delay that
+# the chip balances to stays where an earlier layout put it. The memories' branch starts at the
+# port and keeps its own timing; the lead below is set after. Off while it is empty.
+if {$::env(CTS_INSERTION_MIN) ne ""} {
+    # Flip-flops on a stopped clock, such as the spares in mode func, have no arrival.
+    set flop_pins {}
+    foreach inst [$block getInsts] {
+        if {[regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} {
+            set pin [$inst getName]/CLK
+            if {[get_property [get_pins $pin] arrival_max_rise] > -1e9} {
+                lappend flop_pins $pin
+            }
+        }
+    }
+    set roots [lmap iterm [$clock_net getITerms] {
+        expr {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "sram_clock_root" ? [$iterm getInst] : [continue]}
+    }]
+    if {[llength $roots] != 1} {
+        error "clock tree: [llength $roots] register tree roots on clk_core, one expected"
+    }
+    set root_pin [get_pins [[lindex $roots 0] getName]/A]
+    set stages 0
+    while {[mean_arrival $flop_pins] < $::env(CTS_INSERTION_MIN) && $stages < 6} {
+        set stage [insert_buffer -buffer_cell $::env(CTS_INSERTION_BUFFER) -load_pins $root_pin \
+            -buffer_name register_tree_delay -net_name register_tree_delayed]
+        $stage setLocation [expr {$port_x + [ord::microns_to_dbu 10]}] \
+            [expr {$port_y - [ord::microns_to_dbu [expr {40 + 6 * $stages}]]}]
+        $stage setPlacementStatus PLACED
+        lappend hand_placed $stage
+        incr stages
+        estimate_parasitics -placement
+    }
+    puts [format "clock tree: mean flip-flop clock arrival %.3f ns after %d stages ahead of the register tree" \
+        [mean_arrival $flop_pins] $stages]
+}
 
 # SRAM LEAD
 # Every memory's clock must arrive SRAM_LEAD_MIN to SRAM_LEAD_MAX before the registers that

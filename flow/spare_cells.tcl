@@ -1,8 +1,8 @@
 # SPARE CELLS
 # Groups of spare gates and one spare flip-flop for metal-only changes, placed after global
 # placement so that they land between the placed logic. The gates' inputs are tied low and their
-# outputs left open. The flip-flop is clocked by clk_core, held out of reset and stitched into the
-# scan chains, so that a flip-flop taken by a later change is already on a chain.
+# outputs left open. The flip-flop is clocked from SPARE_CLOCK_NET, held out of reset and stitched
+# into the scan chains, so that a flip-flop taken by a later change is already on a chain.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -118,8 +118,24 @@ for {set pitch_um 400} {$pitch_um > 20} {incr pitch_um -1} {
     if {[llength $sites] >= $wanted} break
 }
 
+# SPARE CLOCK
+# The net must be there and driven, by the clock port or by a cell such as a clock gate. A
+# gate's output that synthesis dropped would otherwise leave the spare flip-flops unclocked.
+set clock_net [$block findNet $::env(SPARE_CLOCK_NET)]
+if {$clock_net eq "NULL"} {
+    error "spare cells: no net $::env(SPARE_CLOCK_NET) for the spare flip-flops' clock"
+}
+set driven [expr {[$clock_net getFirstOutput] ne "NULL"}]
+foreach bterm [$clock_net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+        set driven 1
+    }
+}
+if {!$driven} {
+    error "spare cells: net $::env(SPARE_CLOCK_NET) for the spare flip-flops' clock has no driver"
+}
+
 # GROUPS
-set clock_net [[$block findBTerm clk_core] getNet]
 set scan_enable [[$block findBTerm scan_en] getNet]
 set spare_area 0.0
 set index 0
