@@ -260,8 +260,8 @@ check-flow-faults: $(LAYOUT)/7_eco.odb $(FINAL)/$(DESIGN_TOP).def $(PARASITICS)/
 	@echo "check-flow-faults: each flow check failed on its fault"
 
 # The sign-off command, then every project check that it does not make, for release 1.0 and then
-# for ECO 1, ECO 2 and the 122.88 MHz speed grade (eco/eco1/eco.mk, eco/eco2/eco.mk,
-# grade122/project_checks.mk). SIGNOFF_FLAGS passes
+# for ECO 1, ECO 2, the 122.88 MHz speed grade and the low-power layout (eco/eco1/eco.mk,
+# eco/eco2/eco.mk, grade122/project_checks.mk, lowpower/project_checks.mk). SIGNOFF_FLAGS passes
 # --release for a release, which holds the figures to runs/signoff.csv, or --record in a run of
 # its own, which writes them.
 SIGNOFF_FLAGS :=
@@ -274,7 +274,8 @@ signoff: $(FINAL)/$(DESIGN_TOP).gds
 	done; \
 	$(MAKE) eco1-signoff || status=1; \
 	$(MAKE) eco2-signoff || status=1; \
-	$(MAKE) grade122-signoff || status=1; exit $$status
+	$(MAKE) grade122-signoff || status=1; \
+	$(MAKE) lp-signoff || status=1; exit $$status
 
 # CHECKS
 early: $(LAYOUT)/3_place.def
@@ -309,3 +310,4 @@ include tests/formal.mk
 include eco/eco1/eco.mk
 include eco/eco2/eco.mk
 include grade122/grade.mk
+include lowpower/lp.mk

@@ -1,11 +1,11 @@
 #!/usr/bin/env bash
 # Runs every CI step and prints one line a step and the closing count.
 #
-# After the tools, the model and the patched sources of ECO 1, ECO 2 and the speed grade, five
-# groups run side by side, each in its own build folders: the release bench, the ECO 1 bench, the
-# ECO 2 bench, the speed grade's bench, and the layout with every check on it. Each group runs its
-# steps in order and writes its lines to build/ci/GROUP.txt; the groups' lines are printed in this
-# order once all five have ended.
+# After the tools, the model and the patched sources of ECO 1, ECO 2, the speed grade and the
+# low-power layout, six groups run side by side, each in its own build folders: the release bench,
+# the ECO 1 bench, the ECO 2 bench, the speed grade's bench, the low-power bench, and the layout
+# with every check on it. Each group runs its steps in order and writes its lines to
+# build/ci/GROUP.txt; the groups' lines are printed in this order once all six have ended.
 # Threads: the layout's tools take 8, each sign-off bench run 4, the proofs 4 and 2.
 set -u
 cd "$(dirname "$0")/.."
@@ -38,14 +38,15 @@ step() {
 }
 
 # TOOLS, SPECIFICATION, PATCHED SOURCES
-# The ECO and speed grade groups read build/eco1/design.json, build/eco2/design.json and
-# build/anc_engine_122m/design.json, so these are made once, before they start. A source made
-# again in a group would be removed under the group that reads it.
+# The ECO, speed grade and low-power groups read build/eco1/design.json, build/eco2/design.json,
+# build/anc_engine_122m/design.json and build/anc_engine_lp/design.json, so these are made once,
+# before they start. A source made again in a group would be removed under the group that reads it.
 step tools   make check-tools
 step model   make model-test
 step eco1-src make eco1-src
 step eco2-src make eco2-src
 step grade122-src make grade122-src
+step lp-src make lp-src
 cat build/ci/serial.txt
 
 # RELEASE BENCH
@@ -85,7 +86,13 @@ grade122_bench() {
     step grade122-signoff-bench make grade122-signoff-bench
 }
 
-# SYNTHESIS, LAYOUT, ECO AND SPEED GRADE LAYOUTS, PROJECT CHECKS ON THE LAYOUT NETLIST
+# LOW-POWER BENCH
+lp_bench() {
+    group=lp-bench
+    step lp-signoff-bench make lp-signoff-bench
+}
+
+# SYNTHESIS, LAYOUT, ECO, SPEED GRADE AND LOW-POWER LAYOUTS, PROJECT CHECKS ON THE LAYOUT NETLIST
 layout() {
     group=layout
     step synth   make synth
@@ -125,11 +132,21 @@ layout() {
 
     step grade122-layout make grade122-layout
     step grade122-flow-slack make grade122-flow-slack
+    step release-2-0-digest make release-2-0-digest
     step grade122-early make grade122-early
     step grade122-floorplan-check make grade122-check-floorplan
     step grade122-floorplan-faults make grade122-check-floorplan-faults
     step grade122-equiv make grade122-equiv
     step grade122-path-classes-fault make grade122-path-classes-fault
+
+    step lp-layout make lp-layout
+    step lp-flow-slack make lp-flow-slack
+    step lp-early make lp-early
+    step lp-floorplan-check make lp-check-floorplan
+    step lp-floorplan-faults make lp-check-floorplan-faults
+    step lp-equiv make lp-equiv
+    step lp-insertion-fault make lp-insertion-fault
+    step lp-port-trace-fault make lp-port-trace-fault
 
     step scan-flush make scan-flush
     step xcheck  make xcheck
@@ -142,12 +159,13 @@ bench &
 eco1_bench &
 eco2_bench &
 grade122_bench &
+lp_bench &
 layout &
 wait
 
 passed=0
 failed=0
-for name in serial bench eco1-bench eco2-bench grade122-bench layout; do
+for name in serial bench eco1-bench eco2-bench grade122-bench lp-bench layout; do
     if [ "$name" != serial ]; then
         echo "ci: group $name"
         if [ -f "build/ci/$name.txt" ]; then
@@ -165,7 +183,7 @@ done
 echo "ci: groups side by side for $((SECONDS - start)) s"
 echo "ci: $passed passed, $failed failed, $(free_gb) GB free in build/"
 # Every step above, counted by hand: a group that stops early must not pass
-steps=65
+steps=76
 if [ $((passed + failed)) -ne "$steps" ]; then
     echo "FAIL ci: $((passed + failed)) steps ran, $steps expected"
     exit 1
