@@ -106,9 +106,14 @@ export CTS_BUFFERS := sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CTS_ROOT_BUFFER := sg13g2_buf_16
 export CTS_CLUSTER_SIZE := 8
 export CTS_MAX_SKEW := 0.15
-# Least mean flip-flop clock arrival at the tree, slow corner on placement estimates, held by
-# stages ahead of the register tree; empty leaves the tree as built
+# Window of the mean flip-flop clock arrival at the tree, slow corner on placement estimates,
+# held by the register tree's root stages; empty leaves the tree as built
 export CTS_INSERTION_MIN :=
+export CTS_INSERTION_MAX :=
+# Clock gates moved to the middle of their registers before the tree; empty leaves them as placed
+export CTS_GATES_AT_LEAVES :=
+# Reach from the spare flip-flops' gate to the register tree buffer that clocks it (um)
+export SPARE_TAP_REACH := 400
 export CTS_INSERTION_BUFFER := sg13g2_buf_16
 export SRAM_ROOT_BUFFER := sg13g2_buf_8
 # The memories' branch is built fast from strong buffers; delay stages then set its lead.

@@ -64,22 +64,49 @@ foreach iterm $sram_pins {
 }
 puts "clock tree: [llength $sram_pins] memory clock pins taken off clk_core"
 
+# CLOCK GATES AT THEIR LEAVES
+# With CTS_GATES_AT_LEAVES set, each clock gate moves to the middle of the registers that it
+# clocks, so that the x1 gate drives a short wire into its own branch. The deepest gated branch
+# sets the latency that the tree builder balances every other branch to, and a gate placed by its
+# enable logic, away from its registers, made that branch 1.16 ns deep for 32 flip-flops.
+if {$::env(CTS_GATES_AT_LEAVES) ne ""} {
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] findMTerm GCLK] eq "NULL"} continue
+        set output [[$inst findITerm GCLK] getNet]
+        if {$output eq "NULL"} continue
+        set xs {}
+        set ys {}
+        foreach iterm [$output getITerms] {
+            if {![$iterm isInputSignal]} continue
+            lassign [[$iterm getInst] getLocation] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        if {[llength $xs] == 0} continue
+        $inst setLocation [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}$xs]] / [llength $xs])}] \
+            [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}$ys]] / [llength $ys])}]
+        incr moved
+    }
+    detailed_placement
+    puts "clock tree: $moved clock gates moved to the middle of their registers"
+}
+
 # SPARE FLIP-FLOPS
-# Spare flip-flops on a gated clock of their own (SPARE_CLOCK_NET) leave it while the register
-# tree is built. Spread over the whole band, their branch would otherwise set the latency that the
-# tree builder balances every other branch to. They get a branch of their own after the tree.
-set spare_pins {}
+# Spare flip-flops on a gated clock of their own (SPARE_CLOCK_NET) get a branch of their own,
+# built after the register tree and balanced to it below, so that the tree builder does not
+# balance every other branch to one that spans the whole band. Their gate leaves clk_core while
+# the register tree is built.
+set spare_gate_clock NULL
 if {$::env(SPARE_CLOCK_NET) ne [$clock_net getName]} {
     set spare_net [$block findNet $::env(SPARE_CLOCK_NET)]
-    foreach iterm [$spare_net getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend spare_pins $iterm
-        }
-    }
-    foreach iterm $spare_pins {
-        $iterm disconnect
-    }
-    puts "clock tree: [llength $spare_pins] spare flip-flops taken off $::env(SPARE_CLOCK_NET)"
+    set spare_flop_pins [lmap iterm [$spare_net getITerms] {
+        expr {[$iterm isInputSignal] ? "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" : [continue]}
+    }]
+    set spare_gate [[$spare_net getFirstOutput] getInst]
+    set spare_gate_clock [$spare_gate findITerm CLK]
+    $spare_gate_clock disconnect
+    puts "clock tree: the gate of [llength $spare_flop_pins] spare flip-flops taken off clk_core"
 }
 
 # REGISTER TREE
@@ -88,16 +115,6 @@ if {$::env(SPARE_CLOCK_NET) ne [$clock_net getName]} {
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) {*}$::cts_tool_options
-
-# SPARE BRANCH
-if {[llength $spare_pins] > 0} {
-    foreach iterm $spare_pins {
-        $iterm connect $spare_net
-    }
-    estimate_parasitics -placement
-    clock_tree_synthesis -clk_nets $::env(SPARE_CLOCK_NET) -buf_list $::env(CTS_BUFFERS) \
-        -sink_clustering_size $::env(CTS_CLUSTER_SIZE)
-}
 
 # SRAM BRANCH
 # A buffer beside the clock port starts the memories' branch, which shares no cell with the
@@ -148,10 +165,12 @@ puts [format "clock tree: memory clock pins within %.3f ns after %d rounds of ba
     [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}] $round]
 
 # REGISTER TREE INSERTION
-# With CTS_INSERTION_MIN set, stages of CTS_INSERTION_BUFFER go ahead of the register tree's root
-# while the mean clock arrival at the flip-flops lies under it, so that the insertion delay that
-# the chip balances to stays where an earlier layout put it. The memories' branch starts at the
-# port and keeps its own timing; the lead below is set after. Off while it is empty.
+# With CTS_INSERTION_MIN and CTS_INSERTION_MAX set, the mean clock arrival at the flip-flops is
+# brought between them, so that the insertion delay that the chip balances to stays where an
+# earlier layout put it. Over the bound, a root buffer that drives a single buffer is taken out,
+# which moves every register alike; under it, stages of CTS_INSERTION_BUFFER go ahead of the
+# root. The memories' branch starts at the port and keeps its own timing; the lead below is set
+# after. Off while they are empty.
 if {$::env(CTS_INSERTION_MIN) ne ""} {
     # Flip-flops on a stopped clock, such as the spares in mode func, have no arrival.
     set flop_pins {}
@@ -169,6 +188,22 @@ if {$::env(CTS_INSERTION_MIN) ne ""} {
     if {[llength $roots] != 1} {
         error "clock tree: [llength $roots] register tree roots on clk_core, one expected"
     }
+    set removed 0
+    while {[mean_arrival $flop_pins] > $::env(CTS_INSERTION_MAX)} {
+        set root [lindex $roots 0]
+        set output [[$root getFirstOutput] getNet]
+        set loads [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        if {[llength $loads] != 1 || ![regexp {^sg13g2_buf} [[[[lindex $loads 0] getInst] getMaster] getName]]} break
+        set next [[lindex $loads 0] getInst]
+        [lindex $loads 0] disconnect
+        [$root findITerm A] disconnect
+        odb::dbInst_destroy $root
+        odb::dbNet_destroy $output
+        [$next findITerm A] connect $clock_net
+        set roots [list $next]
+        incr removed
+        estimate_parasitics -placement
+    }
     set root_pin [get_pins [[lindex $roots 0] getName]/A]
     set stages 0
     while {[mean_arrival $flop_pins] < $::env(CTS_INSERTION_MIN) && $stages < 6} {
@@ -181,8 +216,73 @@ if {$::env(CTS_INSERTION_MIN) ne ""} {
         incr stages
         estimate_parasitics -placement
     }
-    puts [format "clock tree: mean flip-flop clock arrival %.3f ns after %d stages ahead of the register tree" \
-        [mean_arrival $flop_pins] $stages]
+    puts [format "clock tree: mean flip-flop clock arrival %.3f ns, %d root buffers taken out, %d stages added ahead of the register tree" \
+        [mean_arrival $flop_pins] $removed $stages]
+}
+
+# SPARE BRANCH
+# The branch is built from the gate's output, with the gate amid the spare flip-flops. Its clock
+# pin then joins the earliest output of the register tree within SPARE_TAP_REACH of it, and
+# stages of SRAM_DELAY_BUFFER ahead of the gate bring the spare flip-flops' mean arrival to
+# within SRAM_SKEW of the other flip-flops', so that the chains through them hold in shift.
+# Their clock runs only with scan_en, whose case analysis is lifted while they are timed.
+if {$spare_gate_clock ne "NULL"} {
+    set xs {}
+    set ys {}
+    foreach pin $spare_flop_pins {
+        lassign [[$block findInst [lindex [split $pin /] 0]] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set gate_x [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}$xs]] / [llength $xs])}]
+    set gate_y [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}$ys]] / [llength $ys])}]
+    $spare_gate setLocation $gate_x $gate_y
+    $spare_gate setPlacementStatus PLACED
+    estimate_parasitics -placement
+    clock_tree_synthesis -clk_nets $::env(SPARE_CLOCK_NET) -buf_list $::env(CTS_BUFFERS) \
+        -sink_clustering_size $::env(CTS_CLUSTER_SIZE)
+    set reach [ord::microns_to_dbu $::env(SPARE_TAP_REACH)]
+    set tap NULL
+    set tap_arrival 1e9
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_*_clk_core [$inst getName]]} continue
+        lassign [$inst getLocation] x y
+        if {abs($x - $gate_x) + abs($y - $gate_y) > $reach} continue
+        set arrival [get_property [get_pins [$inst getName]/X] arrival_max_rise]
+        if {$arrival < $tap_arrival} {
+            set tap $inst
+            set tap_arrival $arrival
+        }
+    }
+    if {$tap eq "NULL"} {
+        error "clock tree: no register tree buffer within $::env(SPARE_TAP_REACH) um of the spare gate"
+    }
+    $spare_gate_clock connect [[$tap getFirstOutput] getNet]
+    set other_flop_pins {}
+    foreach inst [$block getInsts] {
+        set pin [$inst getName]/CLK
+        if {[regexp {^sg13g2_s?df} [[$inst getMaster] getName]] && $pin ni $spare_flop_pins} {
+            lappend other_flop_pins $pin
+        }
+    }
+    unset_case_analysis [get_ports scan_en]
+    estimate_parasitics -placement
+    set aim [expr {[mean_arrival $other_flop_pins] - $::env(SRAM_SKEW)}]
+    set gate_pin [get_pins [$spare_gate getName]/CLK]
+    set stages 0
+    while {[mean_arrival $spare_flop_pins] < $aim && $stages < 10} {
+        set stage [insert_buffer -buffer_cell $::env(SRAM_DELAY_BUFFER) -load_pins $gate_pin \
+            -buffer_name spare_clock_delay -net_name spare_clock_delayed]
+        $stage setLocation [expr {$gate_x + [ord::microns_to_dbu [expr {10 + 6 * $stages}]]}] $gate_y
+        $stage setPlacementStatus PLACED
+        lappend hand_placed $stage
+        incr stages
+        estimate_parasitics -placement
+    }
+    puts [format "clock tree: spare gate on %s (%.3f ns); spare flip-flops at %.3f ns on average, the others at %.3f ns, %d stages ahead of the gate" \
+        [$tap getName] $tap_arrival [mean_arrival $spare_flop_pins] [mean_arrival $other_flop_pins] $stages]
+    set_case_analysis 0 [get_ports scan_en]
+    estimate_parasitics -placement
 }
 
 # SRAM LEAD

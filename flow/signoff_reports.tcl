@@ -174,6 +174,13 @@ if {[llength $register_pins] == 0 || [llength $macro_pins] != 12} {
 
 # INSERTION DELAY AND SKEW
 # Late rising arrivals; skew is the spread of those arrivals, without the paths between them.
+# Registers on a clock that the mode stops, such as spare flip-flops clocked in shift alone, have
+# no arrival; they are counted as a figure of their own and left out of the rest.
+set stopped [lmap pin $register_pins {
+    expr {[get_property [get_pins $pin] arrival_max_rise] < -1e9 ? $pin : [continue]}
+}]
+set register_pins [lmap pin $register_pins {expr {$pin in $stopped ? [continue] : $pin}}]
+figure register_clock_pins_stopped [llength $stopped]
 proc arrival_range {pins} {
     set values [lmap pin $pins {get_property [get_pins $pin] arrival_max_rise}]
     set sum 0.0
