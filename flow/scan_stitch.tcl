@@ -99,6 +99,23 @@ for {set c 0} {$c < $chains} {incr c} {
     }
     set order [lmap k [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $k 2}]
 
+    # No chain may start or end on a spare flip-flop whose clock runs in shift alone: the port
+    # would then have no path in mode func, and the block's timing model no arc for it.
+    if {$::env(SPARE_CLOCK_NET) ne "clk_core"} {
+        set spare [lmap inst $order {string equal [[[$inst findITerm CLK] getNet] getName] $::env(SPARE_CLOCK_NET)}]
+        foreach end {0 end} step {1 -1} {
+            set index [expr {$end eq "end" ? [llength $order] - 1 : 0}]
+            set other $index
+            while {[lindex $spare $other]} {
+                incr other $step
+            }
+            if {$other != $index} {
+                set order [lreplace [lreplace $order $index $index [lindex $order $other]] $other $other [lindex $order $index]]
+                set spare [lreplace [lreplace $spare $index $index 0] $other $other 1]
+            }
+        }
+    }
+
     # No chain may end on a synchronizer's first stage.
     set end [lindex $order end]
     if {[string match $::env(SYNC_CELLS) [string map {\\ {}} [$end getName]]]} {
