@@ -1,6 +1,8 @@
 # PORT BUFFERS
-# scan_en gets a buffer beside its pin, so that the shift models see the pin and not its port net
-LP_SETTINGS := PORT_BUFFER_EXCLUDE=test_mode
+# scan_en gets a buffer beside its pin, so that the shift models see the pin and not its port net.
+# At a reach of 200 um the models of scan_in[5], [7] and [9] read hold 13 to 14 ps off flat timing
+# (10 ps allowed); at 100 um rst_n gains a buffer too
+LP_SETTINGS := PORT_BUFFER_EXCLUDE=test_mode PORT_BUFFER_REACH=100
 
 # CLOCK TREE
 # Release 1.2's tree reached its flip-flops at 2.015 ns on average by the same estimate, and the
