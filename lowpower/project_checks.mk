@@ -28,7 +28,8 @@ lp-reports: $(LP_INPUTS)
 
 # Two figures must fail on the slow corner's SPEF: the memory lead held to the speed grade's
 # window, which release 1.2's lead lies under, and the clock slew against a limit of 20 ps, which
-# no pin of the tree meets (the spare flip-flops' gated branch included).
+# no pin of the tree meets, the flip-flops below the lanes' gates included. The spare flip-flops'
+# clock stops in mode func, so they are not among them.
 LP_REPORTS_FAULT := $(LP)/reports_fault
 lp_fault_reports = REPORT_DB=$(LP_DB) REPORT_DIR=$(LP_REPORTS_FAULT) REPORT_MODE=func REPORT_CORNER=slow \
 	REPORT_SPEF=$(LP_SPEF_SLOW) CONSTRAINTS_DIR=$(LP_CONSTRAINTS)
@@ -44,7 +45,7 @@ lp-reports-fault: $(LP_INPUTS) tests/cases/clock_slew_tight.sdc
 	! $(lp_fault_reports) REPORT_SDC=tests/cases/clock_slew_tight.sdc \
 		$(CHECK_LAYOUT_RUN) flow/signoff_reports.tcl > $(LP_REPORTS_FAULT)/clock_slew.log 2>&1
 	grep -m 3 "FAIL clock slew" $(LP_REPORTS_FAULT)/clock_slew.log
-	grep -q "FAIL clock slew .* at spare_[0-9]*_flop/CLK" $(LP_REPORTS_FAULT)/clock_slew.log
+	grep -q "FAIL clock slew .* at gen_lane.*u_lane.*_DFF.*/CLK" $(LP_REPORTS_FAULT)/clock_slew.log
 	@echo "lp-reports-fault: the lead outside the grade's window and the clock slew over 20 ps were found"
 
 # HAND-OFF VIEWS
