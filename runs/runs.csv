@@ -29,3 +29,7 @@ grade122_retime,release 1.2 layout at 8.138 ns,-0.360,,,,,,"sign-off --only timi
 grade122_first,global route,0.325,0,0.064,6,,,"flow (speed grade, capture delays; final DEF refused for overflow)",1cf8e00,grade122.rst
 grade122_signoff,final GDS,0.082,0,0.075,1,0,2082400,"sign-off --record of anc_engine_122m (SIGNOFF PASS; 30 pass; 1 gcell edge listed in signoff/pending)",18b94fd,grade122.rst
 release_2_0,final GDS,0.082,0,0.075,1,0,2082403,"make signoff SIGNOFF_FLAGS=--release on a clean clone, four configurations (SIGNOFF PASS 30, 31, 31 and 31; project checks pass, 3 listed open)",d02b900,release_2_0.rst
+lp_breakdown,release 1.2 layout,,,,,,,"sign-off's power over three windows (23.258 mW whole, 117.245 busy, 12.812 idle) and a walk of the clock network",9359fdf,lp_breakdown.rst
+lp_first,final GDS,0.373,0,0.081,0,,,"sign-off --only slack,electrical,clocks and --only power (17.756 mW); spare gate tied low, constrained fails in the whole run",3f3534a,lowpower.rst
+lp_6d2beef,final GDS,0.392,0,0.072,2,0,,"sign-off --record of anc_engine_lp (SIGNOFF PASS; 30 pass; 18.172 mW); lp-insertion (+0.171 ns slow), lp-check-views and lp-views-correlation fail",6d2beef,lowpower.rst
+lp_signoff,final GDS,0.436,0,0.045,2,0,2071511,"sign-off --record of anc_engine_lp (SIGNOFF PASS; 30 pass; 17.661 mW; 2 gcell edges listed in signoff/pending)",2832da4,lowpower.rst

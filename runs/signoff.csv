@@ -67,3 +67,20 @@ anc_engine_eco2,setup_slack_ns,0.544605
 anc_engine_eco2,synth_cells,91289
 anc_engine_eco2,timed_endpoints,94591
 anc_engine_eco2,wire_length_um,7.69926e+06
+anc_engine_lp,bench_frame_cycles,4149
+anc_engine_lp,bench_latency_cycles,1043
+anc_engine_lp,bench_window_end_ns,3.24224e+06
+anc_engine_lp,bench_window_start_ns,1.99227e+06
+anc_engine_lp,cell_area_um2,2.07151e+06
+anc_engine_lp,core_area_um2,5.72075e+06
+anc_engine_lp,die_area_um2,6.40733e+06
+anc_engine_lp,excepted_endpoints,6
+anc_engine_lp,exceptions,5
+anc_engine_lp,hold_slack_ns,0.044619
+anc_engine_lp,max_delays_ns,4.5211
+anc_engine_lp,period_ns,9.0422
+anc_engine_lp,power_mw,17.6613
+anc_engine_lp,setup_slack_ns,0.435546
+anc_engine_lp,synth_cells,91227
+anc_engine_lp,timed_endpoints,94399
+anc_engine_lp,wire_length_um,7.86937e+06
