@@ -19,7 +19,10 @@ from the review of the speed grade's plan, in which release 1.2's function is la
 122.88 MHz in release 1.2's outline and pins (doc/plan.rst, Speed grade (122.88 MHz)). Their
 results come from the grade's layout of 18b94fd (DEF c207a226...) and its record run
 (``signoff run signoff/anc_engine_122m.toml --record``, SIGNOFF PASS, runs/grade122.rst) unless
-another commit is named.
+another commit is named. Rows LP-1 to LP-5 come from the review of the low-power plan, in which
+release 1.2's function is laid out anew at 110.592 MHz with less power (doc/plan.rst, Low-power
+layout (release 3.0)), and row LP-6 from its first whole sign-off. Their results come from the
+runs named in runs/lp_breakdown.rst and runs/lowpower.rst.
 
 .. list-table::
    :header-rows: 1
@@ -235,6 +238,44 @@ another commit is named.
      - The region spans 75% of the band's height (``ORF_HEIGHT_SHARE=0.75``), which routes both corners. One gcell edge inside the region, on a TopMetal1 strap column at (2,016.0 to 2,023.2, 892.8 to 900.0) um, stays one horizontal track over the adjusted capacity and is listed in signoff/pending with the other attempts (routability target 0.9: 5 edges, corner keep-outs: 9, density 0.66: 12, 100 rounds: 6, region density 0.52 to 0.54: 2 to 22).
      - Final global route and detailed route of ``make grade122-layout``; sign-off ``routing`` and ``drc``.
      - open: 1 gcell edge one track over, listed in signoff/pending; detailed routing ends with 0 violations, and sign-off's ``routing`` (0 opens, 0 shorts, 0 violations) and ``drc`` pass in the record run
+
+   * - LP-1
+     - Gates that stop clocks which beats and packets use between passes: a gate on the ingress, sequencer or egress registers, or a branch gate above leaf gates, that is closed in a cycle in which a register below it would have changed drops a beat, a packet field or a reply word, and a header queued behind a configuration or a READBACK can meet a stale register.
+     - serious
+     - No branch gate. Each new leaf gate's enable is its registers' own load condition; the request copies and the write entries, which had none, load whenever their next value differs from the held one. The ingress and egress control (state, valid flags, ``s_axis_tready``, ``m_axis_tvalid``) stays on the free clock.
+     - Every bench test at 16 and 8 lanes (workload, queued_config, readback_frame, back_to_back, reset among them) on release 1.2's sources and on the patched ones, compared at every port in every cycle (``make lp-port-trace``) and at every gated register by name (``make lp-register-trace``); ``make lp-port-trace-fault``; the bench with coverage and mutants (``make lp-signoff-bench``).
+     - pass: 24 of 24 runs equal at the ports and 12 of 12 at the registers; the fault (the egress data gate without a new header's term) differs at cycle 21,581 of workload; bench 15 of 15, coverage 3 of 3 (``make lp-signoff-bench``). The first register trace found the request copies with a reset that release 1.2 did not have, one edge early; the reset was taken out.
+   * - LP-2
+     - An event-opened ingress gate that deadlocks: a gate on ingress control opened only by an accepted beat stays shut while ``s_axis_tready`` is low, and ``s_axis_tready`` never rises again.
+     - serious
+     - The ingress's control flip-flops (state, ``s_axis_tready``, beat valid and last, index, mic flags) stay on the free clock; only its data registers are gated, by the accept, a register write or a count.
+     - Bench ``workload`` and ``egress_hold`` in the port trace and in the bench of the record run.
+     - pass: both equal at every port in every cycle to release 1.2 at 16 and 8 lanes; bench 15 of 15.
+   * - LP-3
+     - A power estimate that puts the power in the wrong place: counted from the RTL at about 21 fJ a clock edge, the free flip-flops came to 2.9 mW and the gated ones to 1.3 mW, which did not add up to the sequential group's 10.42 mW, so measures chosen on that count would aim at the wrong cells.
+     - serious
+     - The breakdown takes sign-off's own power per instance over the whole window, a busy and an idle stretch, joined to a walk of the clock network (``make lp-breakdown``). A quiet free scan flip-flop costs 42.7 fJ a cycle there, and the tree above the leaf gates 6.94 mW in every cycle.
+     - runs/lp_breakdown.rst; sign-off's power on the routed layout before the whole run, and in the record run with the goal ``power_mw`` at most 19.2.
+     - pass: estimate 19.17 mW for the chosen measures; 17.66 mW in the record run of 2832da4 (goal 19.2 mW), the tree above the gates 2.13 mW lower than release 1.2's.
+   * - LP-4
+     - A branch level that moves the insertion delay that the chip balances to (2.041 ns slow, 0.938 ns fast): gates added in front of flip-flops, or a deeper gated branch, change the tree's latency, and a host balanced to release 1.2 then meets a skew at the ports.
+     - serious
+     - The deepest gated branch (the pair sums of all eight slices under one gate, 1.23 ns deep) is split into a gate a slice (lowpower/2_rsw_gates.patch); the tree is balanced back by stages ahead of its root (``CTS_INSERTION_MIN``); ``make lp-insertion`` holds the mean register insertion delay within 0.1 ns of release 1.2's at both corners on sign-off's corner RC and the memory leads to 0.5 to 0.8 ns.
+     - ``make lp-insertion`` in ``make lp-signoff``; ``make lp-insertion-fault`` (a mean moved by 0.2 ns and a missing figure must fail).
+     - pass: 2.086 ns at slow (+0.045 ns) and 0.925 ns at fast (-0.013 ns), leads 0.507 to 0.652 ns (record run of 2832da4). The tree's latency moved by up to 0.3 ns between placements, and a layout between (6d2beef) read +0.171 ns at slow and failed; gates at their leaves brought that placement's tree 0.09 ns earlier (runs/lowpower.rst).
+   * - LP-5
+     - Tree and buffer measures that cost power or margin: a slew limit that lets the tree use fewer, weaker buffers slows every sink's edge (a scan flip-flop's clock pin costs more at a slow edge), and taking out buffers costs hold or slew margin.
+     - moderate
+     - No slew limit and no buffer removal: every sink's clock edge is under 70 ps at the typical corner in release 1.2, and hold and slew repair buffers take under 0.1 mW (runs/lp_breakdown.rst). A slew limit of 0.25 ns was tried at the tree only: 0.09 ns earlier and 36 ps more skew, not kept.
+     - The clock slew figures of ``make lp-reports`` (reported as not made, since the constraints set no clock-path limit) and of sign-off's ``clocks``; the breakdown's figures.
+     - pass: sign-off ``clocks`` 10 of 10, clock slew 56.4 ps at the typical corner (record run of 2832da4)
+
+   * - LP-6
+     - Found at the first whole sign-off: the spare flip-flops' gate had its enable tied low and only ``scan_en`` at its test enable. Sign-off's timer then stopped that clock in mode ``shift`` too, so the spare flip-flops launched nothing in either mode and the 208 scan-data inputs that they feed were timed in no mode (``constrained`` failed), while the flow's own timer propagated the clock in shift.
+     - moderate
+     - The gate's enable is ``scan_en`` as well (lowpower/1_rtl.patch); the spare flip-flops still run in shift alone.
+     - Sign-off ``constrained`` on a copy of the layout with the pin reconnected, then in the record run of the changed RTL.
+     - pass on the copy (19 of 19 items, 94,398 timed endpoints) and in the record run of 2832da4 (19 of 19). The spare branch then needed balancing, and no chain may start or end on a spare flip-flop (``make lp-check-views`` failed on scan_in[11] at 6d2beef); runs/lowpower.rst
 
 Other points taken into the plan
 ================================

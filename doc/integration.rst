@@ -823,6 +823,87 @@ Not checked for the grade
 - As in release 1.2, the static drop is the only supply check. No dynamic drop or
   electromigration analysis was run.
 
+Low-power layout (release 3.0)
+==============================
+
+Release 3.0 is release 1.2's function at 110.592 MHz with less power, laid out anew in release
+1.2's outline and with its pins. Its RTL is release 1.2's with clock gates added
+(``lowpower/*.patch``), and its constraints and bench are release 1.2's. The figures below come
+from the layout of commit 2832da4 (``make lp-layout``) and its whole sign-off (``make lp-signoff
+SIGNOFF_FLAGS=--record``: ``signoff run signoff/anc_engine_lp.toml --record``, SIGNOFF PASS with
+30 checks, then the project checks; runs/lowpower.rst).
+
+What stays as in release 1.2
+----------------------------
+
+- Function and interface, cycle for cycle. Every bench test at 16 and 8 lanes gives the same
+  value at every port in every cycle as release 1.2 (``make lp-port-trace``, 24 of 24 runs). A
+  host for release 1.2 works unchanged. Frame time (4,149 cycles) and latency (1,043 cycles) are
+  1.2's.
+- Ports, pins, outline and supply. The pins come from release 1.2's DEF, held to its digest;
+  sign-off's ``frozen`` finds ports, pins, pin order and outline unchanged (4 of 4 items), and
+  ``make lp-pin-table`` finds the pin table equal to release 1.2's.
+- Timing at the ports. The port budgets are release 1.2's constraints. The chip balances to the
+  same insertion delay, within 0.1 ns at both corners (below).
+- Scan. 16 chains, modes ``func`` and ``shift``, 20 MHz shift (``make lp-scan-flush``).
+
+What differs
+------------
+
+- Power at the workload, 17.66 mW against 23.26 mW (typical corner, the bench's five frame
+  periods):
+
+  ================================= =============== ===============
+  Part (mW)                         Release 1.2     Release 3.0
+  ================================= =============== ===============
+  Clock network (sign-off's group)  8.75            6.88
+  Sequential                        10.42           6.67
+  Combinational                     2.78            2.80
+  Memories                          1.31            1.31
+  Total                             23.26           17.66
+  Tree above the leaf gates         6.94            4.81
+  Flip-flops on the free clock      5.18 (1,098)    1.01 (206)
+  Spare flip-flops                  in the above    0.01 (209, shift
+                                                    alone)
+  ================================= =============== ===============
+
+- The engine's idle power falls with it, since the tree above the leaf gates and the free
+  flip-flops were most of release 1.2's 12.8 mW between passes (runs/lp_breakdown.rst).
+- Clock. Figures of ``make lp-reports`` on sign-off's corner RC, with release 1.2's from
+  `Clock`_:
+
+  ================================= ================== ================== ================ ================
+  Figure                            Slow, 3.0          Fast, 3.0          Slow, 1.2        Fast, 1.2
+  ================================= ================== ================== ================ ================
+  Register insertion delay, mean    2.086 ns           0.925 ns           2.041 ns         0.938 ns
+  Register insertion delay, range   1.984 to 2.254 ns  0.858 to 0.986 ns  1.904 to 2.132   0.861 to 0.979
+                                                                          ns               ns
+  Register skew                     0.270 ns           0.128 ns           0.227 ns         0.118 ns
+  Memory lead over capture          0.507 to 0.652 ns  0.193 to 0.323 ns  0.625 to 0.714   0.321 to 0.360
+                                                                          ns               ns
+  ================================= ================== ================== ================ ================
+
+  The chip balances to the mean register insertion delay, 2.086 ns at slow and 0.925 ns at fast,
+  within 0.045 ns and 0.013 ns of release 1.2's (``make lp-insertion``). Sign-off's own mean
+  arrival is 1.984 ns at slow, 1.284 ns at typical and 0.881 ns at fast.
+- Spare flip-flops. They run only in mode ``shift`` (``u_spare_gate``, enabled by ``scan_en``),
+  and no chain starts or ends on one. A later metal-only change that uses a spare flip-flop in
+  function must move its clock pin onto a functional clock net, such as a nearby branch of
+  ``clk_core``.
+- Timing. Sign-off's worst setup is +0.436 ns at slow and its worst hold +0.045 ns at fast (release
+  1.2: +0.545 and +0.075 ns); ``rst_n`` now has a buffer beside its pin.
+- Static drop 2.17 mV (0.180%) at 17.66 mW.
+
+Not checked for the low-power layout
+------------------------------------
+
+- The final global route keeps 2 gcell edges one track over at the top of the band under the
+  clock port's channel; detailed routing ends with no violation and sign-off's ``routing`` and
+  ``drc`` pass. The row is in signoff/pending.
+- The kit's extra DRC rules and its density rules were not run on this layout.
+- Power at a 4 kHz frame rate with the engine idle longer was not measured apart from the
+  bench's workload, and glitch power is in no figure.
+
 Runs behind the figures
 =======================
 

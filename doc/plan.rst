@@ -721,3 +721,141 @@ functional corners on wires made as sign-off's (the LEF's cut resistance, capaci
 1.12 and 0.88) and repairs setup to 0.05 ns (``ECO_CORNER_RC``, ``ECO_SETUP_MARGIN``). Sign-off
 then passed with +0.082 ns of setup and +0.075 ns of hold (runs/grade122.rst). No RTL change was
 needed, so the frame time (4,149 cycles) and the latency (1,043 cycles) are release 1.2's.
+
+Low-power layout (release 3.0)
+==============================
+
+Release 3.0 runs release 1.2's function at ``clk_core`` = 110.592 MHz with less power at the
+bench's sustained workload, laid out anew in release 1.2's outline and pins (lowpower/,
+signoff/anc_engine_lp.toml). Its RTL is release 1.2's with the patches lowpower/*.patch, and
+its constraints are release 1.2's.
+
+Where the power goes
+--------------------
+
+Release 1.2 takes 23.26 mW over the workload's five frame periods. Sign-off's power over three
+windows of its layout, joined to a walk of the clock network (runs/lp_breakdown.rst,
+``make lp-breakdown``):
+
+============================== ======== ======== ========
+Part (mW)                      Whole    Busy     Idle
+============================== ======== ======== ========
+Tree above the leaf gates      6.94     6.94     6.94
+Leaf gates                     0.72     1.31     0.61
+Tree below the leaf gates      1.09     7.27     0.00
+Free flip-flops (913)          4.30     5.04     4.35
+Spare flip-flops (185)         0.89     0.92     0.88
+Gated flip-flops (16,645)      5.24     33.82    0.01
+Combinational                  2.78     18.83    0.01
+Memories                       1.31     43.11    0.01
+Total                          23.26    117.25   12.81
+============================== ======== ======== ========
+
+The engine is busy for 15% of a frame. The other 85% cost 12.8 mW, all of it the tree above the
+leaf gates and the flip-flops on the free clock, and that floor is 10.9 mW of the average. A
+free scan flip-flop takes 42.7 fJ a cycle, nearly all at its clock pin: a spare flip-flop with D
+tied and Q open takes as much. The clock edges are sharp (under 70 ps at every sink at the
+typical corner), so a slew limit would save nothing.
+
+The 2.2 mW between two layouts of release 1.0's RTL (21.05 mW at 7e2067b, 23.26 mW at 24cba27)
+came in two steps. At b8800cc the floorplan change led the tree builder to 142 more buffers
+above the leaf gates (+0.91 mW), and at 24cba27 the 185 spare flip-flops joined the free clock
+(+0.885 mW). Clean rebuilds of f645a19 and b8800cc gave their recorded power again.
+
+Measures and the goal
+---------------------
+
+====================================== ========== =============================================
+Measure                                Estimate   Basis
+                                       (mW)
+====================================== ========== =============================================
+Leaf gates on the free data registers  -3.00      707 flip-flops at 4.72 uW less each enable's
+and the lanes' control pipelines                  duty over the window, 41 gates at 1.9 uW
+Spare flip-flops clocked in shift      -1.09      their clock pins (0.885) and the 19 buffers
+alone                                             that clock only them (0.200)
+Total                                  19.17      from 23.26 mW
+====================================== ========== =============================================
+
+The configuration's goal is ``power_mw`` at most 19.2 mW, the estimate for these measures, and
+under the 20.9 mW (10% below release 1.2) that the release aims at.
+
+Three candidates were left out. Tree buffers that clock only flip-flops that are now gated
+(155 buffers, 1.45 mW in release 1.2) are not counted, since the tree is built again and its size
+moved by 0.9 mW with placement alone. Branch gates above the leaf gates could stop about 5.4 mW
+of the upper tree for 85% of a frame, but each adds a gate's delay ahead of every leaf gate
+below it, while the deepest gated branch already sets the tree's latency and the chip balances
+to the mean insertion delay within 0.1 ns. A clock slew limit would only allow slower edges,
+and the repair and hold buffers take under 0.1 mW.
+
+RTL
+---
+
+Every new gate is a ``cg_gate`` with ``scan_en`` at its test enable. Its enable is the load
+condition of the registers below it, so each register takes the value it took in release 1.2 in
+every cycle; the request copies and the register-file write entries had no load condition and
+load whenever their next value differs from the one held. No cycle is added.
+
+=================================== ======= ========== ==========================================
+Gates                               Gates   Flip-flops Enable
+=================================== ======= ========== ==========================================
+``u_ing`` beat, hold, frame tag,    6       212        the register's own load (accepted beat,
+load address and count, registers,                     register write, status count)
+status counters
+``u_hist`` tap, REFH, MICH and      17      223        the memory's enable (with the clear for
+MODEL addresses, read and write                        REFH and MICH), entry loads, header
+entries, request copies, frame                         commit, readback start
+index, readback word
+``u_egr`` output data               1       32         the output register's advance
+Lane control pipeline               16      240        any control input or pipeline bit
+``u_spare_gate``                    1       209 spare  ``scan_en``, as its test enable: the
+                                            (layout)   spare flip-flops run in shift alone
+=================================== ======= ========== ==========================================
+
+``make lp-port-trace`` runs every bench test at 16 and 8 lanes on release 1.2's sources and on
+the patched ones and compares every port in every cycle; ``make lp-register-trace`` compares the
+gated registers by name at 16 lanes. Both find the runs equal, and ``make lp-port-trace-fault``
+fails on a patch whose egress data gate lacks the term of a new header.
+
+The register file's read pairs in ``u_rsw`` had one gate for the 416 flip-flops of all eight
+slices (``u_pair_gate``) and one for the first adder stage's 208 (``u_tree1_gate``). Their
+branches spanned the band, 1.23 and 1.06 ns deep below the gate at the slow corner, and the tree
+builder balanced every other branch to the first. With the low-power gates in place the tree
+reached that gate 0.23 ns later than release 1.2's did, and the mean register arrival at the tree
+rose by 0.24 ns. The second patch (lowpower/2_rsw_gates.patch) gives each slice's pair register
+and each first-stage adder its own gate beside it.
+
+Clock tree
+----------
+
+- Before the tree every clock gate moves to the middle of the registers that it clocks
+  (``CTS_GATES_AT_LEAVES``), so that each x1 gate drives a short wire into its own branch. The
+  tree builder balances every branch to the deepest gated one, and with the gates where placement
+  left them the register file's read ports made that 1.16 ns deep for 32 flip-flops.
+- The spare flip-flops hang on ``spare_clock`` (``SPARE_CLOCK_NET``), whose gate leaves the clock
+  while the register tree is built. Their branch is built afterwards from the gate, placed amid
+  them, and the gate's clock pin joins the earliest register-tree output within 1,000 um
+  (``SPARE_TAP_REACH``). Stages ahead of the gate bring their mean arrival to within 0.05 ns of
+  the other flip-flops', as the scan chains run through them in shift.
+- The stages that set the memories' lead aim at the middle of the flow's window plus 0.05 ns on
+  nominal wires, where sign-off's corner RC reads the leads higher. With a window of 0.36 to
+  0.80 ns (``SRAM_LEAD_MIN``, ``SRAM_LEAD_MAX`` in lowpower/config.mk) they aim at 0.58 ns.
+- ``CTS_INSERTION_MIN`` and ``CTS_INSERTION_MAX`` (1.97 and 2.06 ns, mean flip-flop arrival at the
+  slow corner on placement estimates, where release 1.2 reads 2.015 ns) add stages ahead of the
+  register tree's root, or take out a root buffer that drives a single buffer.
+- ``make lp-insertion`` holds the mean register insertion delay within 0.1 ns of release 1.2's
+  (2.041 ns slow, 0.938 ns fast) on sign-off's corner RC, and the memory leads to release 1.2's
+  window of 0.5 to 0.8 ns.
+
+runs/lowpower.rst records how the tree's latency moved between placements (2.256 ns at the first,
+1.89 to 2.22 ns later) and the attempts to hold it.
+
+Result
+------
+
+The layout of 2832da4 signs off (``make lp-signoff SIGNOFF_FLAGS=--record``, SIGNOFF PASS with 30
+checks) at 17.66 mW, under the goal of 19.2 mW and 24% below release 1.2. The estimate left out
+the tree above the gates, which fell from 6.94 to 4.81 mW once 892 flip-flops had left the free
+clock. Setup is +0.436 ns and hold +0.045 ns, the mean insertion delay 2.086 ns at slow and 0.925
+ns at fast (``make lp-insertion``), and frame time and latency are 1.2's. The final global route
+keeps 2 gcell edges one track over under the clock port's channel, listed in signoff/pending
+(runs/lowpower.rst).

@@ -6,11 +6,15 @@ error-mic samples from a 32-bit AXI4-Stream, computes anti-noise for 8 speakers 
 controller FIRs of 128 taps, filters the mic errors through 64-tap secondary-path models, and
 adapts all 16,384 taps. It is one flat block on IHP SG13G2 with twelve SRAM macros and 16 MAC
 lanes, clocked by `clk_core` at 110.592 MHz; release 2.0 is a speed grade of the same function at
-122.88 MHz in the same slot.
+122.88 MHz in the same slot, and release 3.0 (in progress) a low-power layout of it at 110.592 MHz.
 
 ![Routed layout](runs/route_final.png)
 
-Release 2.0: commit d02b900, the 122.88 MHz speed grade, release 1.2's function laid out anew at 8.1380 ns in
+Release 3.0, in progress: the low-power layout, release 1.2's function with clock gates on its free
+data registers and the spare flip-flops clocked in shift alone, laid out anew at 110.592 MHz in
+release 1.2's outline and pins (doc/plan.rst, Low-power layout; runs/lp_breakdown.rst,
+runs/lowpower.rst). Its whole sign-off passes (17.66 mW against release 1.2's 23.26 mW); the
+release run of all five configurations has not been made. Release 2.0: commit d02b900, the 122.88 MHz speed grade, release 1.2's function laid out anew at 8.1380 ns in
 release 1.2's outline and pins (doc/plan.rst, Speed grade; runs/grade122.rst,
 runs/release_2_0.rst). Release 1.2: commit 1b5417f, release 1.1 with ECO 2, a metal-only change in which a READBACK
 header waits while an earlier READBACK is on its way to the reply buffer, so that no reply
@@ -27,6 +31,7 @@ CTRL.adapt_en (doc/plan.rst, ECO 1; runs/release_1_1.rst). Release 1.0: commit 5
 | 1.0 (5f92e66) | the block as taped out: `rtl/`, `constraints/`, `flow/` | `make final`; its DEF is held to `runs/release_1_0_def.sha256` |
 | 1.1 (352cb27) | 1.0 with ECO 1: the mic-fault rule through one spare NOR2, five nets rerouted on Metal1 to Metal3 (Via1, Via2), every other mask unchanged; `scan_en` timed in mode `shift` | `make eco1-layout` (rebuilds 1.0, checks its digest, then the ECO stages); sources patched by `eco/eco1/*.patch` into `build/eco1/src`; its DEF is held to `runs/release_1_1_def.sha256` |
 | 2.0 (d02b900) | the 122.88 MHz speed grade: release 1.2's RTL with its constraints at 8.1380 ns, a new layout with release 1.2's pins, outline and supply pins; `scan_en` buffered beside its pin | `make grade122-layout` (rebuilds 1.0, 1.1 and 1.2, checks the three digests, then lays the grade out in build/anc_engine_122m); sources patched by `grade122/*.patch` after ECO 1's and ECO 2's into `build/anc_engine_122m/src`; settings over `flow/config.mk` in `grade122/config.mk` |
+| 3.0 (in progress) | the low-power layout: release 1.2's RTL with 51 clock gates added (`lowpower/*.patch`), its constraints, a new layout with release 1.2's pins, outline and supply pins | `make lp-layout` (rebuilds 1.0, 1.1 and 1.2, checks their digests, then lays the layout out in build/anc_engine_lp); sources patched by `lowpower/*.patch` after ECO 1's and ECO 2's into `build/anc_engine_lp/src`; settings over `flow/config.mk` in `lowpower/config.mk` |
 | 1.2 (1b5417f) | 1.1 with ECO 2: a READBACK header waits for the reply on its way, through one spare MUX2; four nets changed on Metal1 to Metal3 (Via1, Via2), the masks that 1.1 changed, every other mask as in 1.0 | `make eco2-layout` (rebuilds 1.0 and 1.1, checks both digests, then the ECO 2 stages); sources patched by `eco/eco1/*.patch` and then `eco/eco2/*.patch` into `build/eco2/src` |
 
 Release 1.0's sources stay as they were, so that make still rebuilds its database, and each ECO
@@ -36,7 +41,10 @@ table against the rebuilt DEF of the release before it (doc/plan.rst, ECO 1 and 
 runs/eco1.rst, runs/eco2.rst). The speed grade lives in `grade122/`, with its configuration
 `signoff/anc_engine_122m.toml`, whose `[frozen]` table holds its ports, pins, pin order and
 outline to release 1.2's DEF (digest `runs/release_1_2_def.sha256`). Every shared flow script
-takes the grade's changes as settings whose defaults keep releases 1.0 to 1.2 as they were.
+takes the grade's changes as settings whose defaults keep releases 1.0 to 1.2 as they were. The
+low-power layout lives in `lowpower/` in the same way, with `signoff/anc_engine_lp.toml`; its
+flow settings keep releases 1.0 to 2.0 as they were, and release 2.0's DEF is held to the digest
+of two clean builds (`runs/release_2_0_def.sha256`, `make release-2-0-digest`).
 
 ## Targets and results
 
@@ -113,6 +121,24 @@ commit 18b94fd (runs/grade122.rst) and ECO 2's record run:
 | Memory clock lead | read paths need 0.49 ns or more at 8.138 ns | 0.998 to 1.168 ns at slow on maximum RC (window 0.80 to 1.20 ns, `make grade122-reports`) | 0.625 to 0.714 ns |
 | Global route | no overflow before detailed route | 1 gcell edge one track over, listed; detailed route 0 violations | 0 |
 | `scan_en` in the shift models | within 10 ps or 2% of flat timing | within, `scan_en` buffered beside its pin (`make grade122-views-correlation`) | 84.8 ps over, listed |
+
+The low-power layout (release 3.0) against release 1.2, from the record run of its sign-off at
+commit 2832da4 (`make lp-signoff SIGNOFF_FLAGS=--record`, runs/lowpower.rst) and ECO 2's record
+run:
+
+| Target | Specification | Low-power layout | Release 1.2 |
+|---|---|---|---|
+| Power | 20.9 mW or less (10% below 1.2); goal 19.2 mW, the breakdown's estimate for the measures chosen | 17.66 mW (clock network 6.88, sequential 6.67, combinational 2.80, memories 1.31) | 23.26 mW (8.75, 10.42, 2.78, 1.31) |
+| Clock, setup | 110.592 MHz at slow with 5% OCV and 0.27 ns uncertainty | +0.436 ns | +0.545 ns |
+| Hold | slow and fast corners, 50 ps uncertainty | +0.045 ns | +0.075 ns |
+| Frame time, latency | under 5,000 (4,199 by the bench) and at most 1,064 cycles | 4,149 and 1,043 cycles | 4,149 and 1,043 cycles |
+| Interface | release 1.2's acceptance and reply timing, cycle for cycle | every port equal in every cycle of 24 bench runs (`make lp-port-trace`) | - |
+| Insertion delay the chip balances to | within 0.1 ns of 1.2's at both corners | 2.086 ns slow, 0.925 ns fast (`make lp-insertion`) | 2.041 ns, 0.938 ns |
+| Memory clock lead | 0.5 to 0.8 ns at slow | 0.507 to 0.652 ns | 0.625 to 0.714 ns |
+| Static IR drop | at most 3% per rail | 0.180% | VDD 0.155%, VSS 0.12% |
+| Cells | about 105,000 placed | 114,277 placed, 2,071,511 um2 | 114,057, 2,060,820 um2 |
+| Outline, pins | release 1.2's slot | equal (sign-off `frozen`; `make lp-pin-table`) | - |
+| Global route | no overflow before detailed route | 2 gcell edges one track over, listed; detailed route 0 violations | 0 |
 
 ## Status
 
