@@ -361,3 +361,46 @@ Not run for the grade:
   functional cell models without delays, and the layout's timing is left to sign-off's static
   timing at three corners.
 - CI at 2.0 has not yet had a whole dry run (runs/ci.rst, CI at 2.0).
+
+Low-power layout (release 3.0)
+==============================
+
+The low-power layout runs release 1.2's function with clock gates added (doc/plan.rst, Low-power
+layout (release 3.0)). Its sources are ECO 2's patched sources with ``lowpower/*.patch`` on top;
+the constraints, the bench and its runs are release 1.2's. A gate changes no register's value in
+any cycle only if its enable covers every load of the registers below it, and the bench's checks
+see the values, not the cycle in which an internal register took them, so the layout's RTL is
+also compared with release 1.2's, cycle by cycle:
+
+================================== ========================================================= ================================
+Target                             What it checks                                            Result
+================================== ========================================================= ================================
+``make lp-port-trace``             every bench run at 16 and 8 lanes on release 1.2's        24 of 24 runs equal, every bench
+                                   sources and on the low-power ones; every port written at  passed (2832da4)
+                                   each falling clock edge where one has changed
+                                   (tests/port_monitor.sv) and the two traces compared
+``make lp-register-trace``         the same at 16 lanes for the 707 gated registers, by      12 of 12 runs equal (2832da4)
+                                   name (tests/register_monitor.sv)
+``make lp-port-trace-fault``       a patch whose egress data gate lacks the term of a new    fails at cycle 21,581 of
+                                   header (tests/cases/lp_rtl_no_header_load.patch) must     workload on m_axis_tdata
+                                   fail the port trace
+``make lp-signoff-bench``          ``signoff --only lock,design,bench,coverage,mutants`` on  bench 15 of 15, coverage 3 of
+                                   signoff/anc_engine_lp.toml, a CI group of its own         3, mutants 2 of 2, 793 s
+                                                                                             (c46734c); the same in the
+                                                                                             record run of 2832da4
+``make lp-equiv``,                 the routed netlist against the low-power RTL, with its    pass (record run of 2832da4)
+``lp-equiv-fault``                 fault case
+``make lp-scan-flush``,            chains, four-state runs of the RTL and netlist            pass (record run of 2832da4)
+``lp-xcheck``,
+``lp-xcheck-netlist``
+================================== ========================================================= ================================
+
+In the record run coverage gave lines 100% and branches 99.679%, and mutants 86.7% of all and
+80% of the control ones. The first register trace found the request copies and write entries
+with an asynchronous reset that release 1.2's registers do not have; they went to zero one edge
+early in the cycle that reset is asserted, which the port trace had not shown, and the reset was
+taken out.
+
+Not run for the low-power layout: the 8-lane bench of ``make lanes8`` and the survivor proofs on
+its sources (the port trace runs every test at 8 lanes against release 1.2), and a formal proof
+that each gate's enable covers its registers' loads.
