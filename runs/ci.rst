@@ -2,6 +2,32 @@
 CI
 ==
 
+CI with the low-power layout
+============================
+
+The low-power layout (``signoff/anc_engine_lp.toml``) has sources and a layout of its own. It
+adds ``lp-src`` to the steps in a row, a sixth group ``lp-bench`` (``lp-signoff-bench``: ``lock,
+design,bench,coverage,mutants`` on its configuration), and to the layout group ``lp-layout`` (full
+size through detailed routing, fill and GDS, after release 1.2's DEF is held to its digest),
+``lp-flow-slack``, ``lp-early``, the floorplan check and its faults, ``lp-equiv``, the faults of
+``lp-insertion`` and of the port trace, and ``release-2-0-digest`` after the speed grade's layout:
+76 steps in all. Nothing moved to ``make signoff``; the port and register traces and the whole
+set of the layout's project checks run there (``make lp-signoff``).
+
+A dry run on a clean clone of cba80af under /var/cache, ``env -i`` with PATH, PDK_ROOT,
+FLOW_HOME, PYTHON_EXE and an empty HOME, calling ``.ci/run``, on an otherwise idle machine:
+
+=============== ==================================================
+Figure          Value
+=============== ==================================================
+Steps           76 passed, 0 failed
+Wall time       1,484 s (25 minutes); the groups side by side 1,479 s
+Written         16.7 GB under build/ (54.2 GB free at the start, 37.5 at the end)
+Longest group   layout (its steps add up to 1,479 s); ``lp-layout`` 130 s,
+                ``lp-early`` 77 s, ``lp-port-trace-fault`` 43 s
+Bench groups    release 709 + 163 s, speed grade 712 s, low-power 790 s
+=============== ==================================================
+
 CI at 2.0
 =========
 

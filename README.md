@@ -241,13 +241,15 @@ The test command, which `.ci/run` calls, is:
 
     make ci
 
-It runs the tools' check, the model's tests and the patched sources of ECO 1, ECO 2 and the speed
-grade, then five groups side by side, each in its own build folders and each in order: the release
-bench, ECO 1's bench, ECO 2's bench, the speed grade's bench, and the layout with every check on it
-(tests/ci.sh; the lines are printed group by group once all have ended). Coverage and mutants of
-ECO 1 and ECO 2, whose RTL is frozen, are made by `make signoff` and not in CI (runs/ci.rst, CI at
-2.0). A dry run on a clean clone of 851664f with an empty HOME, on an idle machine, passed 65 of 65
-steps in 1,191 s (20 minutes), writing 14.1 GB under build/. Before the speed grade, dry runs passed 56 of 56 steps in
+It runs the tools' check, the model's tests and the patched sources of ECO 1, ECO 2, the speed
+grade and the low-power layout, then six groups side by side, each in its own build folders and
+each in order: the release bench, ECO 1's bench, ECO 2's bench, the speed grade's bench, the
+low-power bench, and the layout with every check on it (tests/ci.sh; the lines are printed group
+by group once all have ended). Coverage and mutants of ECO 1 and ECO 2, whose RTL is frozen, are
+made by `make signoff` and not in CI (runs/ci.rst, CI at 2.0). A dry run on a clean clone of
+cba80af with an empty HOME, on an idle machine, passed 76 of 76 steps in 1,484 s (25 minutes),
+writing 16.7 GB under build/ (runs/ci.rst). At 2.0 a dry run on a clean clone of 851664f passed 65
+of 65 steps in 1,191 s (20 minutes), writing 14.1 GB. Before the speed grade, dry runs passed 56 of 56 steps in
 1,575 s (26 minutes, 02b71c0) and 1,864 s (31 minutes, eb23663, every step slower, cause not
 found), each writing 12.1 GB under build/ (runs/ci.rst); with ECO 1 alone the steps took 23
 minutes. Each failing step names the disk space left. The steps: the model's tests; the bench
@@ -267,9 +269,12 @@ new logic and the survivor's proof; then the release 1.1 DEF held to its digest,
 the route-marker sort's fault, `frozen` against 1.1 and against 1.0, equivalence, the patch's
 timing, the views' check and the pin table); the speed grade (its bench through sign-off with
 coverage and mutants; then its layout on release 1.2's DEF, the routed slack, the early sign-off,
-the floorplan check and its faults, equivalence and the path-class script's fault); then the scan
+the floorplan check and its faults, equivalence and the path-class script's fault, and release
+2.0's DEF held to its digest); the low-power layout (its bench through sign-off with coverage and
+mutants; then its layout, the routed slack, the early sign-off, the floorplan check and its
+faults, equivalence, and the faults of the insertion check and of the port trace); then the scan
 flush, the four-state runs and the equivalence of the layout netlist to the RTL. It ends with a
-line `ci: N passed, N failed, G GB free in build/`, and fails unless all 65 steps ran and passed.
+line `ci: N passed, N failed, G GB free in build/`, and fails unless all 76 steps ran and passed.
 
 Other targets: `make synth`, `make place`, `make final` (GDS), `make parasitics` (SPEF at
 sign-off's two RC corners), `make reports` (register file, clock tree and memory leads at both
