@@ -138,7 +138,24 @@ commit, 8 threads)::
     figures: ... cell_area_um2=2.0715e+06 wire_length_um=7.8694e+06 power_mw=17.661 period_ns=9.0422 setup_slack_ns=0.43555 hold_slack_ns=0.044619 timed_endpoints=94399 ...
     SIGNOFF PASS anc_engine_lp: 30 passed; not applicable: rebuilt, levels, faults, record
 
-The project checks that followed are in the table of the closing record below.
+The project checks that followed in the same run (``build/signoff_lp-*.log``):
+
+=============================================== =================================================
+Checks                                          Result
+=============================================== =================================================
+lp-reports, lp-insertion, lp-insertion-fault    pass; insertion 2.086 ns slow (+0.045), 0.925 ns
+                                                fast (-0.013), leads 0.507 to 0.652 ns
+lp-reports-fault                                failed: it looked for a spare flip-flop among the
+                                                clock-slew failures, whose clock now stops in mode
+                                                func; mended (be69364) and passed alone
+lp-check-views, lp-views-correlation            pass
+lp-pin-table, lp-pin-table-faults               pass; pin table equal to release 1.2's
+lp-check-floorplan and faults, lp-scan-flush,   pass
+lp-xcheck, lp-xcheck-netlist, lp-equiv and
+fault, lp-early, lp-flow-slack
+lp-port-trace, lp-register-trace and fault      pass
+release-2-0-digest                              pass (c207a226 after make grade122-layout)
+=============================================== =================================================
 
 Power
 =====
