@@ -727,7 +727,7 @@ Low-power layout (release 3.0)
 
 Release 3.0 runs release 1.2's function at ``clk_core`` = 110.592 MHz with less power at the
 bench's sustained workload, laid out anew in release 1.2's outline and pins (lowpower/,
-signoff/anc_engine_lp.toml). Its RTL is release 1.2's with the patches lowpower/*.patch, and
+signoff/anc_engine_lp.toml). Its RTL is release 1.2's with the patches ``lowpower/*.patch``, and
 its constraints are release 1.2's.
 
 Where the power goes
