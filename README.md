@@ -142,6 +142,11 @@ run:
 
 ## Status
 
+Release 3.0 (the low-power layout) is not yet released: its whole sign-off passes
+(`make lp-signoff SIGNOFF_FLAGS=--record` at 2832da4, SIGNOFF PASS with 30 checks and every project
+check, runs/lowpower.rst), but the release run of all five configurations, `make signoff
+SIGNOFF_FLAGS=--release` on a clean clone, has not been made.
+
 **SIGNOFF PASS**, release 2.0 at commit d02b900: `make signoff SIGNOFF_FLAGS=--release` on a
 clean clone signed off all four configurations in 150 minutes (runs/release_2_0.rst): release
 1.0 (30 checks), ECO 1 and ECO 2 (31 each, with the open project checks below, as at 1.2) and
@@ -231,6 +236,12 @@ Open items and limits of what was checked:
   row `grade122-global-route-overflow`); detailed routing of it ends with no violation and sign-off's DRC
   finds no marker. Fourteen attempts at global route are recorded (runs/grade122.rst); the
   region's horizontal tracks at the straps' stacked vias bind.
+- Low-power layout: its final global route keeps 2 gcell edges one horizontal track over the
+  adjusted capacity at the top of the band under the clock port's channel (`signoff/pending`, row
+  `lp-global-route-overflow`); detailed routing ends with no violation and sign-off's DRC finds no
+  marker. Its hold slack is +0.045 ns at fast, and its tree's latency moved by up to 0.3 ns between
+  placements that differed in one pin, so a later change to its RTL or settings must be held to
+  `make lp-insertion` again (runs/lowpower.rst). The kit's extra DRC rules were not run on it.
 - Speed grade: `m_axis_tready` into the egress data registers is its worst setup path
   (+0.082 ns), and `rst_n` meets its bound of half the period by +0.124 ns at slow, so the chip
   must assert `rst_n` within 2.222 ns at slow (doc/integration.rst).
