@@ -900,7 +900,9 @@ Not checked for the low-power layout
 - The final global route keeps 2 gcell edges one track over at the top of the band under the
   clock port's channel; detailed routing ends with no violation and sign-off's ``routing`` and
   ``drc`` pass. The row is in signoff/pending.
-- The kit's extra DRC rules and its density rules were not run on this layout.
+- The kit's extra DRC rules were not run on this layout. Its density rules, run by hand, fail for
+  want of fill as on release 1.0 (119 markers, runs/drc_density.rst); the chip's fill must cover
+  the block.
 - Power at a 4 kHz frame rate with the engine idle longer was not measured apart from the
   bench's workload, and glitch power is in no figure.
 

@@ -90,6 +90,28 @@ TopMetal1   9.20%        9.20%
 TopMetal2   0.00%        0.00%
 =========== ============ ==============
 
+Low-power layout
+================
+
+The same run on the low-power layout's GDS (the layout of 2832da4), from a copy of
+``signoff/anc_engine_lp.toml`` with ``density = true`` and ``patience = 16``, ``--only drc -j 4``:
+wall time 1,815 s, peak 5.6 GB. The same 12 rules fail, with 119 markers (windows on Metal2 33 of
+33, Metal3 19, Metal4 28, Metal5 31); the main rules found no marker. The global densities:
+
+=========== ============ ==============
+Layer       Low-power    Release 1.0
+=========== ============ ==============
+Activ       32.26%       32.23%
+GatPoly     18.61%       18.62%
+Metal1      31.27%       31.21%
+Metal2      21.11%       21.10%
+Metal3      26.00%       25.75%
+Metal4      25.27%       25.13%
+Metal5      15.15%       15.01%
+TopMetal1   9.20%        9.20%
+TopMetal2   0.00%        0.00%
+=========== ============ ==============
+
 What follows
 ============
 
@@ -106,4 +128,4 @@ Not checked
 
 - Timing with fill: no extraction with fill shapes was run.
 - The density rules are not part of the sign-off configuration or of CI; they were run by hand,
-  once on each of release 1.0, ECO 1 and the speed grade.
+  once on each of release 1.0, ECO 1, the speed grade and the low-power layout.
