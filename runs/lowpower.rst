@@ -138,6 +138,9 @@ commit, 8 threads)::
     figures: ... cell_area_um2=2.0715e+06 wire_length_um=7.8694e+06 power_mw=17.661 period_ns=9.0422 setup_slack_ns=0.43555 hold_slack_ns=0.044619 timed_endpoints=94399 ...
     SIGNOFF PASS anc_engine_lp: 30 passed; not applicable: rebuilt, levels, faults, record
 
+The DEF that it signed off (sha256 696c0652...) is the one that the CI dry run's clean clone of
+cba80af built with ``make lp-layout`` (runs/ci.rst).
+
 The project checks that followed in the same run (``build/signoff_lp-*.log``):
 
 =============================================== =================================================
