@@ -21,7 +21,8 @@ idle        2,032,274 to 2,242,000   from 4,425 cycles after that header to just
                                      the next one (23,194 cycles)
 =========== ======================== ===================================================
 
-The whole window reads 23.258 mW, equal to ECO 2's record run (23.26 mW).
+The whole window reads 23.258 mW, equal to ECO 2's record run (23.26 mW). Run again from empty
+folders at c177019 (``make -j3 lp-breakdown``, 579 s), it wrote the same breakdown.txt.
 
 Groups
 ======
