@@ -15,3 +15,7 @@ CHECK_SIM = $(TIMED) poppy sim --threads $(CHECK_THREADS) --build-threads $(CHEC
 EQUIV_WALL_S := 1800
 EQUIV_RUN = env CHECK_THREADS=$(CHECK_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) DESIGN_TOP=$(DESIGN_TOP) \
 	DESIGN_FILES="$(DESIGN_FILES)" tools/equiv.sh
+
+# The low-power RTL against release 1.2's, module by module (tools/lp_gate_equiv.sh)
+LP_GATE_EQUIV_WALL_S := 600
+LP_GATE_EQUIV_RUN = env CHECK_THREADS=$(CHECK_THREADS) LP_GATE_EQUIV_WALL_S=$(LP_GATE_EQUIV_WALL_S) tools/lp_gate_equiv.sh
