@@ -243,8 +243,8 @@ runs named in runs/lp_breakdown.rst and runs/lowpower.rst.
      - Gates that stop clocks which beats and packets use between passes: a gate on the ingress, sequencer or egress registers, or a branch gate above leaf gates, that is closed in a cycle in which a register below it would have changed drops a beat, a packet field or a reply word, and a header queued behind a configuration or a READBACK can meet a stale register.
      - serious
      - No branch gate. Each new leaf gate's enable is its registers' own load condition; the request copies and the write entries, which had none, load whenever their next value differs from the held one. The ingress and egress control (state, valid flags, ``s_axis_tready``, ``m_axis_tvalid``) stays on the free clock.
-     - Every bench test at 16 and 8 lanes (workload, queued_config, readback_frame, back_to_back, reset among them) on release 1.2's sources and on the patched ones, compared at every port in every cycle (``make lp-port-trace``) and at every gated register by name (``make lp-register-trace``); ``make lp-port-trace-fault``; the bench with coverage and mutants (``make lp-signoff-bench``).
-     - pass: 24 of 24 runs equal at the ports and 12 of 12 at the registers; the fault (the egress data gate without a new header's term) differs at cycle 21,581 of workload; bench 15 of 15, coverage 3 of 3 (``make lp-signoff-bench``). The first register trace found the request copies with a reset that release 1.2 did not have, one edge early; the reset was taken out.
+     - Every bench test at 16 and 8 lanes (workload, queued_config, readback_frame, back_to_back, reset among them) on release 1.2's sources and on the patched ones, compared at every port in every cycle (``make lp-port-trace``) and at every gated register by name (``make lp-register-trace``); ``make lp-port-trace-fault``; the bench with coverage and mutants (``make lp-signoff-bench``); after the record run, the proof that the patched RTL equals release 1.2's in mode func, module by module and at the top (``make lp-gate-equiv``, with ``make lp-gate-equiv-fault``).
+     - pass: 24 of 24 runs equal at the ports and 12 of 12 at the registers; the fault (the egress data gate without a new header's term) differs at cycle 21,581 of workload; bench 15 of 15, coverage 3 of 3 (``make lp-signoff-bench``). The first register trace found the request copies with a reset that release 1.2 did not have, one edge early; the reset was taken out. ``make lp-gate-equiv`` at 08f663b: 7 of 7 module runs equivalent and the top's wiring proved at 16 and 8 lanes; both faults found.
    * - LP-2
      - An event-opened ingress gate that deadlocks: a gate on ingress control opened only by an accepted beat stays shut while ``s_axis_tready`` is low, and ``s_axis_tready`` never rises again.
      - serious

@@ -384,6 +384,16 @@ Target                             What it checks                               
 ``make lp-port-trace-fault``       a patch whose egress data gate lacks the term of a new    fails at cycle 21,581 of
                                    header (tests/cases/lp_rtl_no_header_load.patch) must     workload on m_axis_tdata
                                    fail the port trace
+``make lp-gate-equiv``             each module that the patches change, proved equal to      7 of 7 module runs equivalent;
+                                   release 1.2's RTL of it in mode func (scan_en held at 0),  the top's wiring proved at 16
+                                   from reset, with a gate standing for the enable of its    and 8 lanes; 8 s (08f663b)
+                                   registers: egr_stream, ing_stream, lane_mac, and
+                                   hist_sequencer and rsw_reduce at 16 and 8 lanes; then
+                                   the top's wiring, both tops with every submodule cut at
+                                   its pins (lowpower/top_wiring_proof.py)
+``make lp-gate-equiv-fault``       the module proof on the egress of                          egress not equivalent; the top
+                                   tests/cases/lp_rtl_no_header_load.patch and the top's on   leaves cut_in.u_ing.scan_en
+                                   tests/cases/lp_top_ing_scan_en_test_mode.patch must fail   unproven (08f663b)
 ``make lp-signoff-bench``          ``signoff --only lock,design,bench,coverage,mutants`` on  bench 15 of 15, coverage 3 of
                                    signoff/anc_engine_lp.toml, a CI group of its own         3, mutants 2 of 2, 793 s
                                                                                              (c46734c); the same in the
@@ -401,6 +411,14 @@ with an asynchronous reset that release 1.2's registers do not have; they went t
 early in the cycle that reset is asserted, which the port trace had not shown, and the reset was
 taken out.
 
+The proof of ``make lp-gate-equiv`` is one of equivalence in mode func only: with scan_en at 0,
+from corresponding states (registers that no reset sets start equal in both designs), with the
+twelve memories and the kit's cells at their pins, and with the clock gate read as the enable of
+its flip-flops, which is what the gate does in a cycle-based model. The gate cell's own timing
+and glitch freedom are sign-off's (``clocks``, ``constrained``). Shift is the scan flush's.
+``u_spare_gate`` drives no register in the RTL, so the proof says nothing of the spare
+flip-flops; the layout hangs them on its output.
+
 Not run for the low-power layout: the 8-lane bench of ``make lanes8`` and the survivor proofs on
-its sources (the port trace runs every test at 8 lanes against release 1.2), and a formal proof
-that each gate's enable covers its registers' loads.
+its sources (the port trace runs every test at 8 lanes against release 1.2, and the proof covers
+8 lanes).

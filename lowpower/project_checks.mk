@@ -156,7 +156,7 @@ LP_CHECK_RUN = $(MAKE)
 LP_PROJECT_CHECKS := lp-reports lp-reports-fault lp-insertion lp-insertion-fault lp-check-views lp-views-correlation \
 	lp-pin-table lp-pin-table-faults lp-check-floorplan lp-check-floorplan-faults lp-scan-flush lp-xcheck \
 	lp-xcheck-netlist lp-equiv lp-equiv-fault lp-early lp-flow-slack lp-port-trace lp-register-trace \
-	lp-port-trace-fault release-2-0-digest
+	lp-port-trace-fault lp-gate-equiv lp-gate-equiv-fault release-2-0-digest
 
 lp-signoff: $(LP_INPUTS)
 	+$(LP_MAKE) $(LP_GDS)

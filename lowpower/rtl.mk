@@ -68,3 +68,46 @@ lp-gate-duty: $(LP_DESIGN) $(ECO2_SYNTH) lowpower/gate_duty.py lowpower/free_flo
 	python3 lowpower/free_flops.py $(LP_DUTY)/synth/$(DESIGN_TOP).v
 	$(PYTHON) -B lowpower/gate_duty.py --design $(LP_DESIGN) --netlist $(LP_DUTY)/synth/$(DESIGN_TOP).v \
 		--base-netlist $(ECO2_SYNTH) --out $(LP_DUTY) --jobs 4
+
+# GATE ENABLES, PROVED
+# Every changed module of the patched RTL against release 1.2's in mode func, with a gate
+# standing for the enable that release 1.2's register had (at 16 and 8 lanes where a module has
+# LANES), then the top's wiring with every submodule cut at its pins (lowpower/top_wiring_proof.py,
+# by the open synthesis suite's Python). Together: the patched design equals release 1.2's in mode
+# func, from corresponding states, with the memories at their pins.
+LP_GATE_EQUIV := build/lp_rtl/gate_equiv
+LP_TOP_PROOF = yosys -Q -y lowpower/top_wiring_proof.py
+.PHONY: lp-gate-equiv lp-gate-equiv-fault
+lp-gate-equiv: $(ECO2_DESIGN) $(LP_DESIGN) tools/lp_gate_equiv.sh lowpower/top_wiring_proof.py
+	$(LP_GATE_EQUIV_RUN) $(LP_GATE_EQUIV)/modules $(ECO2_SRC) $(LP_SRC)
+	for lanes in 16 8; do \
+		PROOF_OLD_DESIGN=$(ECO2_DESIGN) PROOF_NEW_DESIGN=$(LP_DESIGN) PROOF_WORK=$(LP_GATE_EQUIV)/top_$$lanes \
+		PROOF_LANES=$$lanes $(LP_TOP_PROOF) > $(LP_GATE_EQUIV)/top_$$lanes.log 2>&1 \
+		|| { tail -n 20 $(LP_GATE_EQUIV)/top_$$lanes.log; exit 1; }; \
+		grep "^top-wiring:" $(LP_GATE_EQUIV)/top_$$lanes.log; \
+	done
+
+# Both parts must fail on a bad input: the module proof on the patch whose egress data gate has
+# lost the term of a new header (as lp-port-trace-fault), the top's on a copy of the patched
+# sources whose ingress gates take test_mode for scan_en.
+LP_GATE_EQUIV_FAULT := build/lp_rtl/gate_equiv_fault
+LP_TOP_FAULT_PATCH := tests/cases/lp_top_ing_scan_en_test_mode.patch
+lp-gate-equiv-fault: $(ECO2_DESIGN) $(LP_DESIGN) $(LP_FAULT_PATCH) $(LP_TOP_FAULT_PATCH) tools/lp_gate_equiv.sh \
+		lowpower/top_wiring_proof.py
+	rm -rf $(LP_GATE_EQUIV_FAULT)
+	mkdir -p $(LP_GATE_EQUIV_FAULT)/header/src $(LP_GATE_EQUIV_FAULT)/top/src
+	cp -r $(ECO2_SRC)/. $(LP_GATE_EQUIV_FAULT)/header/src/
+	patch -d $(LP_GATE_EQUIV_FAULT)/header/src -p1 --no-backup-if-mismatch < $(LP_FAULT_PATCH)
+	! $(LP_GATE_EQUIV_RUN) $(LP_GATE_EQUIV_FAULT)/header/work $(ECO2_SRC) $(LP_GATE_EQUIV_FAULT)/header/src \
+		> $(LP_GATE_EQUIV_FAULT)/header.log 2>&1
+	cat $(LP_GATE_EQUIV_FAULT)/header.log
+	grep -q "^egr_stream: eqcheck exit 1, Verdict: NOT-EQUIVALENT (exit 1)" $(LP_GATE_EQUIV_FAULT)/header.log
+	cp -r $(LP_SRC)/. $(LP_GATE_EQUIV_FAULT)/top/src/
+	patch -d $(LP_GATE_EQUIV_FAULT)/top/src -p1 --no-backup-if-mismatch < $(LP_TOP_FAULT_PATCH)
+	python3 eco/eco1/design_json.py $(LP_GATE_EQUIV_FAULT)/top/src/design.json $(LP_GATE_EQUIV_FAULT)/top/src \
+		> $(LP_GATE_EQUIV_FAULT)/top/design.json
+	! PROOF_OLD_DESIGN=$(ECO2_DESIGN) PROOF_NEW_DESIGN=$(LP_GATE_EQUIV_FAULT)/top/design.json \
+		PROOF_WORK=$(LP_GATE_EQUIV_FAULT)/top/work PROOF_LANES=16 $(LP_TOP_PROOF) > $(LP_GATE_EQUIV_FAULT)/top.log 2>&1
+	grep "unproven \$$equiv cells in 'equiv_status -assert'" $(LP_GATE_EQUIV_FAULT)/top.log
+	grep -q "^top-wiring: gate: 1 clock gates" $(LP_GATE_EQUIV_FAULT)/top.log
+	@echo "lp-gate-equiv-fault: the dropped header term and the ingress gates on test_mode were both found"

@@ -14,6 +14,10 @@ size through detailed routing, fill and GDS, after release 1.2's DEF is held to 
 76 steps in all. Nothing moved to ``make signoff``; the port and register traces and the whole
 set of the layout's project checks run there (``make lp-signoff``).
 
+After the dry run below, commit 08f663b and the next added ``lp-gate-equiv`` and
+``lp-gate-equiv-fault`` to the ``lp-bench`` group (78 steps); by hand they took 8 s and 6 s. No
+dry run of the 78 steps was made; CI at the next landing runs them.
+
 A dry run on a clean clone of cba80af under /var/cache, ``env -i`` with PATH, PDK_ROOT,
 FLOW_HOME, PYTHON_EXE and an empty HOME, calling ``.ci/run``, on an otherwise idle machine:
 

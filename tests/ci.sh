@@ -90,6 +90,8 @@ grade122_bench() {
 lp_bench() {
     group=lp-bench
     step lp-signoff-bench make lp-signoff-bench
+    step lp-gate-equiv make lp-gate-equiv
+    step lp-gate-equiv-fault make lp-gate-equiv-fault
 }
 
 # SYNTHESIS, LAYOUT, ECO, SPEED GRADE AND LOW-POWER LAYOUTS, PROJECT CHECKS ON THE LAYOUT NETLIST
@@ -183,7 +185,7 @@ done
 echo "ci: groups side by side for $((SECONDS - start)) s"
 echo "ci: $passed passed, $failed failed, $(free_gb) GB free in build/"
 # Every step above, counted by hand: a group that stops early must not pass
-steps=76
+steps=78
 if [ $((passed + failed)) -ne "$steps" ]; then
     echo "FAIL ci: $((passed + failed)) steps ran, $steps expected"
     exit 1

@@ -132,7 +132,7 @@ run:
 | Clock, setup | 110.592 MHz at slow with 5% OCV and 0.27 ns uncertainty | +0.436 ns | +0.545 ns |
 | Hold | slow and fast corners, 50 ps uncertainty | +0.045 ns | +0.075 ns |
 | Frame time, latency | under 5,000 (4,199 by the bench) and at most 1,064 cycles | 4,149 and 1,043 cycles | 4,149 and 1,043 cycles |
-| Interface | release 1.2's acceptance and reply timing, cycle for cycle | every port equal in every cycle of 24 bench runs (`make lp-port-trace`) | - |
+| Interface | release 1.2's acceptance and reply timing, cycle for cycle | every port equal in every cycle of 24 bench runs (`make lp-port-trace`); the RTL proved equal to 1.2's in mode func at 16 and 8 lanes (`make lp-gate-equiv`) | - |
 | Insertion delay the chip balances to | within 0.1 ns of 1.2's at both corners | 2.086 ns slow, 0.925 ns fast (`make lp-insertion`) | 2.041 ns, 0.938 ns |
 | Memory clock lead | 0.5 to 0.8 ns at slow | 0.507 to 0.652 ns | 0.625 to 0.714 ns |
 | Static IR drop | at most 3% per rail | 0.180% | VDD 0.155%, VSS 0.12% |
@@ -284,9 +284,11 @@ coverage and mutants; then its layout on release 1.2's DEF, the routed slack, th
 the floorplan check and its faults, equivalence and the path-class script's fault, and release
 2.0's DEF held to its digest); the low-power layout (its bench through sign-off with coverage and
 mutants; then its layout, the routed slack, the early sign-off, the floorplan check and its
-faults, equivalence, and the faults of the insertion check and of the port trace); then the scan
-flush, the four-state runs and the equivalence of the layout netlist to the RTL. It ends with a
-line `ci: N passed, N failed, G GB free in build/`, and fails unless all 76 steps ran and passed.
+faults, equivalence, and the faults of the insertion check and of the port trace; its RTL proved
+equal to release 1.2's in mode func, module by module and at the top, with the proof's faults);
+then the scan flush, the four-state runs and the equivalence of the layout netlist to the RTL. It
+ends with a line `ci: N passed, N failed, G GB free in build/`, and fails unless all 78 steps ran
+and passed (the two proof steps joined after the last dry run of 76).
 
 Other targets: `make synth`, `make place`, `make final` (GDS), `make parasitics` (SPEF at
 sign-off's two RC corners), `make reports` (register file, clock tree and memory leads at both
@@ -334,6 +336,6 @@ listed miss), and `make eco1-signoff`, which `make signoff` runs after the relea
 
 - `signoff`, the project's sign-off command (`signoff run signoff/anc_engine.toml`).
 - The synthesis, layout, simulation and equivalence tools named in `tools/README.rst`.
-- OpenROAD (pictures), KLayout (GDS), Verilator, Python 3, Yosys with read_slang and its ABC
-  (mutant proofs), patch, and the IHP SG13G2 kit in
+- OpenROAD (pictures), KLayout (GDS), Verilator, Python 3, Yosys with read_slang, its ABC and
+  its Python (mutant proofs, the low-power top's wiring proof), patch, and the IHP SG13G2 kit in
   `$PDK_ROOT/ihp-sg13g2` with the flow platform's views in `$FLOW_HOME/platforms/ihp-sg13g2`.
