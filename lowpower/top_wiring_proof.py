@@ -13,10 +13,15 @@
 # -assert stops the run unless every compared signal is proved. With the module proofs of
 # tools/lp_gate_equiv.sh, which take scan_en at 0 too, this makes the patched design equal to
 # release 1.2's in mode func, from corresponding states, with the memories at their pins.
+import functools
 import json
 import os
 
 from pyosys import libyosys as ys
+
+
+# Lines go out at once, since a failed proof ends the run before a buffer would be written
+print = functools.partial(print, flush=True)
 
 
 def ID(name):
