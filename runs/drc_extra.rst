@@ -122,6 +122,20 @@ release run of 2.0::
     PASS  drc          3 of 3 items passed, 7313 s
             note: density was not checked
 
+Low-power layout
+================
+
+The same run on the low-power layout's GDS (``make lp-layout`` at 45c36e4, DEF 696c0652..., the
+layout signed off at 2832da4), from a copy of ``signoff/anc_engine_lp.toml`` under build/ with
+``extra_rules = true`` and patience 16, ``--only drc -j 4`` on copies of the DEF and GDS, passed
+with no marker in any part, in 6,720 s (peak 6.5 GB), beside the release run of 3.0::
+
+    PASS  drc          3 of 3 items passed, 6720 s
+            note: density was not checked
+
+The front-end part (extra0) took 6,309 s; the five back-end parts 364 to 1,816 s and the main
+rules' three parts 364 to 582 s.
+
 Not checked
 ===========
 

@@ -34,3 +34,4 @@ lp_first,final GDS,0.373,0,0.081,0,,,"sign-off --only slack,electrical,clocks an
 lp_6d2beef,final GDS,0.392,0,0.072,2,0,,"sign-off --record of anc_engine_lp (SIGNOFF PASS; 30 pass; 18.172 mW); lp-insertion (+0.171 ns slow), lp-check-views and lp-views-correlation fail",6d2beef,lowpower.rst
 lp_signoff,final GDS,0.436,0,0.045,2,0,2071511,"sign-off --record of anc_engine_lp (SIGNOFF PASS; 30 pass; 17.661 mW; 2 gcell edges listed in signoff/pending)",2832da4,lowpower.rst
 drc_density_lp,final GDS,,,,,119,,"sign-off --only drc with [decks] density = true on the low-power layout (SIGNOFF FAIL; 12 density rules fail, 119 markers; main rules 0 markers)",2832da4,drc_density.rst
+drc_extra_lp,final GDS,,,,,0,,"sign-off --only drc with [decks] extra_rules = true on the low-power layout (DEF 696c0652; PASS, 3 of 3, 0 markers in every part, 6,720 s)",45c36e4,drc_extra.rst

@@ -241,8 +241,9 @@ Open items and limits of what was checked:
   `lp-global-route-overflow`); detailed routing ends with no violation and sign-off's DRC finds no
   marker. Its hold slack is +0.045 ns at fast, and its tree's latency moved by up to 0.3 ns between
   placements that differed in one pin, so a later change to its RTL or settings must be held to
-  `make lp-insertion` again (runs/lowpower.rst). The kit's extra DRC rules were not run on it; its
-  density rules fail for want of fill as on release 1.0 (119 markers, runs/drc_density.rst).
+  `make lp-insertion` again (runs/lowpower.rst). The kit's extra DRC rules, run by hand, found no
+  marker on it (6,720 s, runs/drc_extra.rst); its density rules fail for want of fill as on
+  release 1.0 (119 markers, runs/drc_density.rst).
 - Speed grade: `m_axis_tready` into the egress data registers is its worst setup path
   (+0.082 ns), and `rst_n` meets its bound of half the period by +0.124 ns at slow, so the chip
   must assert `rst_n` within 2.222 ns at slow (doc/integration.rst).
