@@ -831,7 +831,8 @@ Release 3.0 is release 1.2's function at 110.592 MHz with less power, laid out a
 (``lowpower/*.patch``), and its constraints and bench are release 1.2's. The figures below come
 from the layout of commit 2832da4 (``make lp-layout``) and its whole sign-off (``make lp-signoff
 SIGNOFF_FLAGS=--record``: ``signoff run signoff/anc_engine_lp.toml --record``, SIGNOFF PASS with
-30 checks, then the project checks; runs/lowpower.rst).
+30 checks, then the project checks; runs/lowpower.rst). The release run of commit 45c36e4 built
+the same DEF and gave the same figures (runs/release_3_0.rst).
 
 What stays as in release 1.2
 ----------------------------
@@ -839,7 +840,8 @@ What stays as in release 1.2
 - Function and interface, cycle for cycle. Every bench test at 16 and 8 lanes gives the same
   value at every port in every cycle as release 1.2 (``make lp-port-trace``, 24 of 24 runs). A
   host for release 1.2 works unchanged. Frame time (4,149 cycles) and latency (1,043 cycles) are
-  1.2's.
+  1.2's. The RTL is proved equal to release 1.2's in mode func at 16 and 8 lanes, from
+  corresponding states (``make lp-gate-equiv``; doc/verification.rst).
 - Ports, pins, outline and supply. The pins come from release 1.2's DEF, held to its digest;
   sign-off's ``frozen`` finds ports, pins, pin order and outline unchanged (4 of 4 items), and
   ``make lp-pin-table`` finds the pin table equal to release 1.2's.

@@ -360,7 +360,8 @@ Not run for the grade:
 - No simulation with cell and wire delays was run. The netlist runs of ``gatesim`` use
   functional cell models without delays, and the layout's timing is left to sign-off's static
   timing at three corners.
-- CI at 2.0 has not yet had a whole dry run (runs/ci.rst, CI at 2.0).
+- CI at 2.0 had its dry runs after this list was first written: 65 of 65 steps on a clean clone of
+  851664f (runs/ci.rst, CI at 2.0).
 
 Low-power layout (release 3.0)
 ==============================

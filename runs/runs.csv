@@ -35,3 +35,4 @@ lp_6d2beef,final GDS,0.392,0,0.072,2,0,,"sign-off --record of anc_engine_lp (SIG
 lp_signoff,final GDS,0.436,0,0.045,2,0,2071511,"sign-off --record of anc_engine_lp (SIGNOFF PASS; 30 pass; 17.661 mW; 2 gcell edges listed in signoff/pending)",2832da4,lowpower.rst
 drc_density_lp,final GDS,,,,,119,,"sign-off --only drc with [decks] density = true on the low-power layout (SIGNOFF FAIL; 12 density rules fail, 119 markers; main rules 0 markers)",2832da4,drc_density.rst
 drc_extra_lp,final GDS,,,,,0,,"sign-off --only drc with [decks] extra_rules = true on the low-power layout (DEF 696c0652; PASS, 3 of 3, 0 markers in every part, 6,720 s)",45c36e4,drc_extra.rst
+release_3_0,final GDS,0.436,0,0.045,2,0,2071511,"make signoff SIGNOFF_FLAGS=--release on a clean clone of 45c36e4: five configurations SIGNOFF PASS (30, 31, 31, 31, 31); low-power 17.661 mW, 21 project checks PASS; 12,896 s",45c36e4,release_3_0.rst

@@ -6,15 +6,14 @@ error-mic samples from a 32-bit AXI4-Stream, computes anti-noise for 8 speakers 
 controller FIRs of 128 taps, filters the mic errors through 64-tap secondary-path models, and
 adapts all 16,384 taps. It is one flat block on IHP SG13G2 with twelve SRAM macros and 16 MAC
 lanes, clocked by `clk_core` at 110.592 MHz; release 2.0 is a speed grade of the same function at
-122.88 MHz in the same slot, and release 3.0 (in progress) a low-power layout of it at 110.592 MHz.
+122.88 MHz in the same slot, and release 3.0 a low-power layout of it at 110.592 MHz.
 
 ![Routed layout](runs/route_final.png)
 
-Release 3.0, in progress: the low-power layout, release 1.2's function with clock gates on its free
-data registers and the spare flip-flops clocked in shift alone, laid out anew at 110.592 MHz in
-release 1.2's outline and pins (doc/plan.rst, Low-power layout; runs/lp_breakdown.rst,
-runs/lowpower.rst). Its whole sign-off passes (17.66 mW against release 1.2's 23.26 mW); the
-release run of all five configurations has not been made. Release 2.0: commit d02b900, the 122.88 MHz speed grade, release 1.2's function laid out anew at 8.1380 ns in
+Release 3.0: commit 45c36e4, the low-power layout, release 1.2's function with clock gates on its
+free data registers and the spare flip-flops clocked in shift alone, laid out anew at 110.592 MHz
+in release 1.2's outline and pins, at 17.66 mW against release 1.2's 23.26 mW (doc/plan.rst,
+Low-power layout; runs/lp_breakdown.rst, runs/lowpower.rst, runs/release_3_0.rst). Release 2.0: commit d02b900, the 122.88 MHz speed grade, release 1.2's function laid out anew at 8.1380 ns in
 release 1.2's outline and pins (doc/plan.rst, Speed grade; runs/grade122.rst,
 runs/release_2_0.rst). Release 1.2: commit 1b5417f, release 1.1 with ECO 2, a metal-only change in which a READBACK
 header waits while an earlier READBACK is on its way to the reply buffer, so that no reply
@@ -31,7 +30,7 @@ CTRL.adapt_en (doc/plan.rst, ECO 1; runs/release_1_1.rst). Release 1.0: commit 5
 | 1.0 (5f92e66) | the block as taped out: `rtl/`, `constraints/`, `flow/` | `make final`; its DEF is held to `runs/release_1_0_def.sha256` |
 | 1.1 (352cb27) | 1.0 with ECO 1: the mic-fault rule through one spare NOR2, five nets rerouted on Metal1 to Metal3 (Via1, Via2), every other mask unchanged; `scan_en` timed in mode `shift` | `make eco1-layout` (rebuilds 1.0, checks its digest, then the ECO stages); sources patched by `eco/eco1/*.patch` into `build/eco1/src`; its DEF is held to `runs/release_1_1_def.sha256` |
 | 2.0 (d02b900) | the 122.88 MHz speed grade: release 1.2's RTL with its constraints at 8.1380 ns, a new layout with release 1.2's pins, outline and supply pins; `scan_en` buffered beside its pin | `make grade122-layout` (rebuilds 1.0, 1.1 and 1.2, checks the three digests, then lays the grade out in build/anc_engine_122m); sources patched by `grade122/*.patch` after ECO 1's and ECO 2's into `build/anc_engine_122m/src`; settings over `flow/config.mk` in `grade122/config.mk` |
-| 3.0 (in progress) | the low-power layout: release 1.2's RTL with 51 clock gates added (`lowpower/*.patch`), its constraints, a new layout with release 1.2's pins, outline and supply pins | `make lp-layout` (rebuilds 1.0, 1.1 and 1.2, checks their digests, then lays the layout out in build/anc_engine_lp); sources patched by `lowpower/*.patch` after ECO 1's and ECO 2's into `build/anc_engine_lp/src`; settings over `flow/config.mk` in `lowpower/config.mk` |
+| 3.0 (45c36e4) | the low-power layout: release 1.2's RTL with 51 clock gates added (`lowpower/*.patch`), its constraints, a new layout with release 1.2's pins, outline and supply pins | `make lp-layout` (rebuilds 1.0, 1.1 and 1.2, checks their digests, then lays the layout out in build/anc_engine_lp); sources patched by `lowpower/*.patch` after ECO 1's and ECO 2's into `build/anc_engine_lp/src`; settings over `flow/config.mk` in `lowpower/config.mk` |
 | 1.2 (1b5417f) | 1.1 with ECO 2: a READBACK header waits for the reply on its way, through one spare MUX2; four nets changed on Metal1 to Metal3 (Via1, Via2), the masks that 1.1 changed, every other mask as in 1.0 | `make eco2-layout` (rebuilds 1.0 and 1.1, checks both digests, then the ECO 2 stages); sources patched by `eco/eco1/*.patch` and then `eco/eco2/*.patch` into `build/eco2/src` |
 
 Release 1.0's sources stay as they were, so that make still rebuilds its database, and each ECO
@@ -123,8 +122,8 @@ commit 18b94fd (runs/grade122.rst) and ECO 2's record run:
 | `scan_en` in the shift models | within 10 ps or 2% of flat timing | within, `scan_en` buffered beside its pin (`make grade122-views-correlation`) | 84.8 ps over, listed |
 
 The low-power layout (release 3.0) against release 1.2, from the record run of its sign-off at
-commit 2832da4 (`make lp-signoff SIGNOFF_FLAGS=--record`, runs/lowpower.rst) and ECO 2's record
-run:
+commit 2832da4 (`make lp-signoff SIGNOFF_FLAGS=--record`, runs/lowpower.rst), whose figures the
+release run of 45c36e4 gave again (runs/release_3_0.rst), and ECO 2's record run:
 
 | Target | Specification | Low-power layout | Release 1.2 |
 |---|---|---|---|
@@ -142,12 +141,19 @@ run:
 
 ## Status
 
-Release 3.0 (the low-power layout) is not yet released: its whole sign-off passes
-(`make lp-signoff SIGNOFF_FLAGS=--record` at 2832da4, SIGNOFF PASS with 30 checks and every project
-check, runs/lowpower.rst), but the release run of all five configurations, `make signoff
-SIGNOFF_FLAGS=--release` on a clean clone, has not been made.
+**SIGNOFF PASS**, release 3.0 at commit 45c36e4: `make signoff SIGNOFF_FLAGS=--release` on a
+clean clone with an empty HOME signed off all five configurations in 215 minutes
+(runs/release_3_0.rst): release 1.0 (30 checks), ECO 1 and ECO 2 (31 each, with the open project
+checks below, as at 1.2), the speed grade (31 checks, all 15 project checks passed) and the
+low-power layout (`signoff/anc_engine_lp.toml`, 31 checks, among them `frozen` against release
+1.2's DEF with its ports, pins, pin order and outline unchanged, `goals` with power at most
+19.2 mW, and `record`; all 21 of its project checks passed). The DEFs of 1.0, 1.1, 1.2 and 2.0
+held to their digests, and the low-power DEF equals the record run's
+(`runs/release_3_0_def.sha256`). Commits after 45c36e4 change no layout or sign-off input: the
+proof that the low-power RTL equals release 1.2's in mode func (`make lp-gate-equiv`) and the
+kit's extra DRC rules on the low-power layout by hand.
 
-**SIGNOFF PASS**, release 2.0 at commit d02b900: `make signoff SIGNOFF_FLAGS=--release` on a
+Release 2.0 at commit d02b900: `make signoff SIGNOFF_FLAGS=--release` on a
 clean clone signed off all four configurations in 150 minutes (runs/release_2_0.rst): release
 1.0 (30 checks), ECO 1 and ECO 2 (31 each, with the open project checks below, as at 1.2) and
 the speed grade (`signoff/anc_engine_122m.toml`, 31 checks, among them `frozen` against release
