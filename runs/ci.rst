@@ -14,9 +14,15 @@ size through detailed routing, fill and GDS, after release 1.2's DEF is held to 
 76 steps in all. Nothing moved to ``make signoff``; the port and register traces and the whole
 set of the layout's project checks run there (``make lp-signoff``).
 
-After the dry run below, commit 08f663b and the next added ``lp-gate-equiv`` and
-``lp-gate-equiv-fault`` to the ``lp-bench`` group (78 steps); by hand they took 8 s and 6 s. No
-dry run of the 78 steps was made; CI at the next landing runs them.
+After the dry run below, commits 08f663b and 57a3e6c added ``lp-gate-equiv`` and
+``lp-gate-equiv-fault`` to the ``lp-bench`` group (78 steps). A dry run on a clean clone of
+d826112 in the same way, after the release run of 3.0 had ended, passed 78 of 78 steps in 2,861 s
+(48 minutes), writing 16.7 GB under build/ (36.0 GB free at the start, 19.3 at the end). The two
+new steps took 8 s each. Every other step ran slower than at cba80af, by 1.5 to 3.3 times
+(``synth`` 53 s against 27, ``route`` 290 s against 88, ``signoff-bench`` 1,282 s against 709,
+``lp-signoff-bench`` 1,360 s against 790), with no other run of ours on the machine; the cause
+was not found. The layout group was again the longest (its steps add up to 2,853 s), then the
+release bench (1,746 s).
 
 A dry run on a clean clone of cba80af under /var/cache, ``env -i`` with PATH, PDK_ROOT,
 FLOW_HOME, PYTHON_EXE and an empty HOME, calling ``.ci/run``, on an otherwise idle machine:

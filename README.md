@@ -267,7 +267,8 @@ low-power bench, and the layout with every check on it (tests/ci.sh; the lines a
 by group once all have ended). Coverage and mutants of ECO 1 and ECO 2, whose RTL is frozen, are
 made by `make signoff` and not in CI (runs/ci.rst, CI at 2.0). A dry run on a clean clone of
 cba80af with an empty HOME, on an idle machine, passed 76 of 76 steps in 1,484 s (25 minutes),
-writing 16.7 GB under build/ (runs/ci.rst). At 2.0 a dry run on a clean clone of 851664f passed 65
+writing 16.7 GB under build/ (runs/ci.rst); with the low-power proof's two steps, a dry run of
+d826112 passed 78 of 78 in 2,861 s (48 minutes), every step slower on the machine that day. At 2.0 a dry run on a clean clone of 851664f passed 65
 of 65 steps in 1,191 s (20 minutes), writing 14.1 GB. Before the speed grade, dry runs passed 56 of 56 steps in
 1,575 s (26 minutes, 02b71c0) and 1,864 s (31 minutes, eb23663, every step slower, cause not
 found), each writing 12.1 GB under build/ (runs/ci.rst); with ECO 1 alone the steps took 23
