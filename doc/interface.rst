@@ -94,11 +94,18 @@ Accepting a header
 A header is accepted only while the engine is idle. The engine is idle when all of these hold:
 
 - the last tap write of the previous FRAME's update has been made (or, where the frame did not
-  adapt, its anti-noise has been handed to the egress buffer);
+  adapt, its anti-noise has been handed to the egress buffer: a waiting header is then accepted
+  in cycle C + 16,384/LANES + 14, where C is the cycle of the commit, or, if one of these is
+  later, 4 cycles after the 4th mic beat, 5, 6 or 7 cycles after the last mic beat of a frame that
+  ends on mic beat 3, 2 or 1, or 2 cycles after the last beat of a discarded tail);
 - the previous packet has been applied completely (a load's last word written, a register
   written, a clear finished);
 - a READBACK's memory read has landed in the reply buffer, and, for a READBACK header, the
   reply buffer is empty.
+
+After the last beat of a REG_WRITE, a load, a dropped FRAME or a packet discarded whole, accepted
+in cycle L, a waiting header is accepted in cycle L + 2 or, for a load, 4 cycles after the beat
+that completed its last word if that is later.
 
 While the engine is not idle, ``s_axis_tready`` is low at a header position. When the engine
 becomes idle, ``s_axis_tready`` rises in the next cycle. After a FRAME that adapts, the last
@@ -176,7 +183,8 @@ CLEAR
 -----
 
 A one-beat packet with ``TLAST`` set. It writes zero to every tap, model and history word
-(1,024 cycles); the engine is not idle until it ends. Without ``TLAST`` on the header it is not
+(1,024 cycles); the engine is not idle until it ends. A header waiting behind it is accepted in
+the 1,026th cycle after the CLEAR's header is accepted. Without ``TLAST`` on the header it is not
 applied, the rest is discarded to ``TLAST``, and MALFORMED counts it.
 
 READBACK
@@ -288,7 +296,10 @@ been offered, that is, once ``m_axis_tvalid`` has been high with its header on
 - When a frame's anti-noise is ready, it goes into the anti-noise buffer. If the buffer holds an
   anti-noise packet that has not started, the new packet replaces it; if the buffered packet has
   started, the new packet is discarded whole. Either way EGRESS_DROPS counts one. The reduction
-  never waits for the egress.
+  never waits for the egress. The anti-noise of a frame committed in cycle C is ready in cycle
+  C + 16,384/LANES + 14. The rules apply to the egress as it is in that cycle: a packet whose
+  header is offered in it has started, and one whose last beat is accepted in it is still in the
+  buffer. With the egress free, the new header is offered in the next cycle.
 - When no packet is being sent, an anti-noise packet goes before a reply.
 - A reply that has started is sent to its end before an anti-noise packet starts.
 - ``m_axis_tvalid`` stays high between the beats of a packet while data are held, so a packet

@@ -1,8 +1,6 @@
-diff --git a/doc/interface.rst b/doc/interface.rst
-index aa8cddf..2bcabfa 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -134,7 +134,7 @@ beats 1 to 7                        histories unchanged. FRAME_DROPS counts it.
+@@ -141,7 +141,7 @@
  TLAST on reference beat 8 or on     Committed. The anti-noise packet is sent. The missing mic
  mic beats 1 to 3                    samples of frame n are written as 0 in the mic history. The
                                      adjoint filter and the tap update are skipped for this frame.
@@ -11,7 +9,7 @@ index aa8cddf..2bcabfa 100644
  TLAST on mic beat 4                 Committed normally.
  No TLAST on mic beat 4              Committed normally, with all four mic beats. The beats after
                                      mic beat 4 are accepted and discarded up to and including the
-@@ -145,6 +145,11 @@ A committed frame adapts (adjoint filter and tap update) when ``CTRL.adapt_en``
+@@ -152,6 +152,11 @@
  mic beats arrived. The adjoint filter waits for the mic beats; they may arrive at any time after
  the commit.
  
@@ -23,7 +21,7 @@ index aa8cddf..2bcabfa 100644
  REG_WRITE
  ---------
  
-@@ -253,7 +258,8 @@ Registers
+@@ -261,7 +266,8 @@
  ======= ============ ===== ======= =============================================================
  Address Name         Width Reset   Function
  ======= ============ ===== ======= =============================================================
@@ -33,7 +31,7 @@ index aa8cddf..2bcabfa 100644
  0x01    MU           5     0       Step shift (0..31)
  0x02    LAMBDA       5     0       Leakage shift (0..31)
  0x10    FRAMES       16    0       Committed frames (read only)
-@@ -318,3 +324,17 @@ These rules are not visible at the ports, but the schedule relies on them.
+@@ -329,3 +335,17 @@
    makes the outcome defined.
  - Each single-port memory is read or written, never both, in one cycle. Since headers wait for
    the idle engine, a load, clear or readback never meets a pass on a memory.

@@ -204,6 +204,10 @@ Open items and limits of what was checked:
   against 35% and 25%), as are the 800 um windows of Metal2 to Metal5 (33, 21, 27 and 32 of 33
   below 25%). The main rules found no marker in those runs. Fill is a change of the released layout and was not made; the
   integration notes ask the chip's fill to cover the block (runs/drc_density.rst).
+- The header cycles that the interface document gives after a FRAME that does not adapt, a
+  CLEAR, a READBACK and a packet that starts no pass, and the cycle in which anti-noise meets the
+  egress, were measured at the ports of every release's RTL at 16 and 8 lanes by a probe that
+  the repository does not keep; no bench test holds them (runs/interface_cycles.rst).
 - The SRAM timing comes from the kit's Liberty views at each corner; the macros are black boxes
   in DRC and LVS.
 - The `rtl` check rests on 20,000 random cycles for 544 of 56,005 compare points inside the lane
