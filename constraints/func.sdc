@@ -52,8 +52,8 @@ set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 # RESET
 set_input_delay {*}$outside -max 0.0 [get_ports rst_n]
 set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
-# rst_n is asynchronous and reaches only the clear pins of the two-stage synchronizer, whose
-# release is synchronous. Its assertion is bounded to half a period; removal is not checked.
+# rst_n is asynchronous and reaches only the clear pins of the two-stage synchronizer. The bound
+# ends on their recovery check, so it times the release, and the assertion has no check.
 set_max_delay -ignore_clock_latency [expr {$period / 2}] -from [get_ports rst_n]
 # Removal against clk_core has no meaning for an asynchronous input; the synchronizer handles release.
 set_false_path -hold -from [get_ports rst_n]

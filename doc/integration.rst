@@ -134,13 +134,16 @@ Clock pins                        17,743 registers, 12     same
 Reset
 =====
 
-- ``rst_n`` is active low and may be asserted at any time. It clears the two flip-flops of the
-  synchronizer ``u_sync`` asynchronously, and through them every other flip-flop at once. The
-  engine leaves reset on the second rising edge of ``clk_core`` after ``rst_n`` rises.
+- ``rst_n`` is active low and may be asserted and released at any time. It clears the two
+  flip-flops of the synchronizer ``u_sync`` asynchronously, and through them every other
+  flip-flop at once. The engine leaves reset on the second rising edge of ``clk_core`` after
+  ``rst_n`` rises, or on the third where the release misses the bound below
+  (`Reset at the boundary`_).
 - The minimum reset pulse is 2 cycles of a running ``clk_core`` (18.1 ns). A shorter pulse is
   not supported.
-- In mode ``func`` the path from the ``rst_n`` pin to the synchronizer is held to half a period
-  (4.52 ns) inside the block. Removal is not checked, since the synchronizer times the release.
+- In mode ``func`` the path from the ``rst_n`` pin to the synchronizer's clear pins is held to
+  half a period (4.52 ns) inside the block. The bound ends on their recovery check, so it times
+  the release. The assertion has no timing requirement, and removal is not checked.
 - With ``test_mode`` high a kit multiplexer in the synchronizer (``u_sync.u_bypass``) passes
   ``rst_n`` straight to every flip-flop's clear, so the tester controls reset directly. In mode
   ``shift`` ``rst_n`` is timed like the other test inputs.
@@ -319,17 +322,28 @@ maximum delay takes off the early arrival and its minimum the late one.
 Reset at the boundary
 ---------------------
 
-In functional mode ``rst_n`` is asynchronous. The SDC bounds its assertion with ``set_max_delay
--ignore_clock_latency`` of half a period, 4.521 ns, from the port with no removal check, and the
-synchronizer releases it. Inside the block the path to the synchronizer's clear pins takes
-0.664 ns at slow and 0.258 ns at fast, and the first stage's recovery is 0.223 ns at slow. The
-chip must therefore bring an assertion of ``rst_n`` to the block's pin within 3.638 ns (slow) and
-4.181 ns (fast) of the ``clk_core`` edge that it counts from, without clock latency
-(``make views-correlation`` at commit 24cba27). The
-functional models carry a setup arc on ``rst_n``, which is that recovery check counted from the
-clock pin, and no hold arc. That arc must not be combined with the bound above, which leaves the
-clock latency out: in the wrapper of the correlation it gave 1.81 ns more slack than flat timing
-at slow.
+In functional mode ``rst_n`` is asynchronous. The SDC bounds the path from the port to the
+synchronizer's clear pins with ``set_max_delay -ignore_clock_latency`` of half a period,
+4.521 ns, and checks no removal. The clear pin of the synchronizer's flip-flops (``RESET_B`` of
+``sg13g2_sdfrbpq_1``) has recovery and removal checks on its rising edge only, and its falling
+edge has only the clear arc to ``Q``, which carries no check. The bound therefore ends on the
+recovery check and times the release of ``rst_n``. The assertion has no timing requirement.
+
+Inside the block the path to the clear pins takes 0.664 ns at slow and 0.258 ns at fast, and the
+first stage's recovery is 0.223 ns at slow. A release that reaches the block's pin within
+3.638 ns (slow) and 4.181 ns (fast) of the ``clk_core`` edge that it counts from, without clock
+latency, meets the recovery check, and the engine leaves reset on the second rising edge after
+the release (``make views-correlation`` at commit 24cba27). A release that misses the bound can
+leave the first stage metastable. The second stage still holds 0 from the reset, so the
+synchronizer resolves it, and the engine leaves reset on the second or the third edge. The
+streams do not depend on that edge, since ``s_axis_tready`` stays low until the clear after
+reset has ended. The chip may therefore treat the release of ``rst_n`` as asynchronous too, and
+needs to time it against the bound only where it counts cycles from the release.
+
+The functional models carry a setup arc on ``rst_n``, which is the same recovery check counted
+from the clock pin, and no hold arc. That arc must not be combined with the bound above, which
+leaves the clock latency out: in the wrapper of the correlation it gave 1.81 ns more slack than
+flat timing at slow.
 
 In shift mode ``test_mode`` bypasses the synchronizer and ``rst_n`` drives the flip-flops' clear
 pins directly. The shift models carry setup and hold arcs on ``rst_n`` (recovery and removal
@@ -603,7 +617,7 @@ Latency limit, 1,064 cycles               9.621 us             8.659 us
 Ingress budget outside the block          3.6 ns               3.6 ns
 Egress budget outside the block           4.1 ns               4.1 ns
 Test ports in mode func, 30% of period    2.713 ns             2.441 ns
-``rst_n`` assertion bound, half period    4.521 ns             4.069 ns
+``rst_n`` release bound, half period      4.521 ns             4.069 ns
 ========================================= ==================== ====================
 
 The longest time that the ingress holds a header is one adapting FRAME, 4,149 cycles in the bench
@@ -656,11 +670,13 @@ Reset at 122.88 MHz
 
 Inside the block the path from ``rst_n`` to the synchronizer's clear pins takes 1.628 ns at slow
 and 0.641 ns at fast, against 0.664 ns and 0.258 ns in release 1.2, and the bound is half the
-shorter period. The chip must therefore bring an assertion of ``rst_n`` to the block's pin within
-2.222 ns (slow) and 3.346 ns (fast) of the ``clk_core`` edge that it counts from, without clock
-latency, where release 1.2 allowed 3.638 ns and 4.181 ns (``make grade122-views-correlation`` on
-the layout of 18b94fd). The record run gives the recovery check at the synchronizer +0.124 ns at
-slow. The rest of `Reset`_ holds.
+shorter period. A release of ``rst_n`` therefore meets the synchronizer's recovery check when it
+reaches the block's pin within 2.222 ns (slow) and 3.346 ns (fast) of the ``clk_core`` edge that
+it counts from, without clock latency, where release 1.2 allowed 3.638 ns and 4.181 ns
+(``make grade122-views-correlation`` on the layout of 18b94fd). The record run gives the recovery
+check at the synchronizer +0.124 ns at slow. The rest of `Reset`_ and `Reset at the boundary`_
+holds: the assertion has no timing requirement, and a release that misses the bound leaves reset
+at most one edge later.
 
 Clock at 122.88 MHz
 -------------------

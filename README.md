@@ -255,8 +255,11 @@ Open items and limits of what was checked:
   marker on it (6,720 s, runs/drc_extra.rst); its density rules fail for want of fill as on
   release 1.0 (119 markers, runs/drc_density.rst).
 - Speed grade: `m_axis_tready` into the egress data registers is its worst setup path
-  (+0.082 ns), and `rst_n` meets its bound of half the period by +0.124 ns at slow, so the chip
-  must assert `rst_n` within 2.222 ns at slow (doc/integration.rst).
+  (+0.082 ns), and the release of `rst_n` meets its bound of half the period by +0.124 ns at
+  slow. The bound and the models' arc on `rst_n` time the release at the synchronizer's recovery
+  check, and the assertion has no timing requirement. A release that reaches the pin within
+  2.222 ns of a `clk_core` edge at slow takes the engine out of reset on the second edge after it,
+  and a later one may take one edge more (doc/integration.rst).
 
 ## Building and testing
 
