@@ -24,6 +24,13 @@ new steps took 8 s each. Every other step ran slower than at cba80af, by 1.5 to 
 was not found. The layout group was again the longest (its steps add up to 2,853 s), then the
 release bench (1,746 s).
 
+A dry run on a clean clone of 611edd0 (interface and reset notes, and a comment in
+constraints/func.sdc) in the same way passed 78 of 78 steps in 2,934 s (49 minutes), writing
+16.8 GB under build/ (119.0 GB free at the start, 102.2 at the end), with step times close to
+d826112's (``route`` 175 s, ``signoff-bench`` 1,634 s, ``lp-signoff-bench`` 1,822 s). In that
+clone's build/ the final DEFs of releases 1.0, 1.1, 1.2, 2.0 and 3.0 matched their digests
+(``sha256sum --check`` on ``runs/release_*_def.sha256``), so the comment changed no layout.
+
 A dry run on a clean clone of cba80af under /var/cache, ``env -i`` with PATH, PDK_ROOT,
 FLOW_HOME, PYTHON_EXE and an empty HOME, calling ``.ci/run``, on an otherwise idle machine:
 

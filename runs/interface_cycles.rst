@@ -86,7 +86,8 @@ without offset or fuzz), state these cycles. The integration notes, the README a
 the functional constraints now say that the ``rst_n`` bound times the release at the
 synchronizer's recovery check (``RESET_B`` of ``sg13g2_sdfrbpq_1`` has recovery and removal
 checks on its rising edge only in the kit's Liberty) and that the assertion has no timing
-requirement.
+requirement. That change is a comment, and a CI dry run on a clean clone of 611edd0 rebuilt the
+final DEFs of releases 1.0 to 3.0 to their recorded digests (runs/ci.rst).
 
 Not checked
 ===========
