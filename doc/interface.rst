@@ -300,7 +300,8 @@ been offered, that is, once ``m_axis_tvalid`` has been high with its header on
   C + 16,384/LANES + 14. The rules apply to the egress as it is in that cycle: a packet whose
   header is offered in it has started, and one whose last beat is accepted in it is still in the
   buffer. With the egress free, the new header is offered in the next cycle.
-- When no packet is being sent, an anti-noise packet goes before a reply.
+- When no packet is being sent, an anti-noise packet goes before a reply. A packet that waits
+  behind another has its header offered in the cycle after the other's last beat is accepted.
 - A reply that has started is sent to its end before an anti-noise packet starts.
 - ``m_axis_tvalid`` stays high between the beats of a packet while data are held, so a packet
   is sent back to back when ``m_axis_tready`` stays high.

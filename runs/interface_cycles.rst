@@ -98,3 +98,37 @@ Not checked
   document has a *READBACK headers* section, so the two rules on READBACK stand there alone.
 - No bench test holds these cycles, and the probe is not in the repository, so a later change of
   the RTL could move them without a failing test.
+
+Egress: a packet waiting behind another
+=======================================
+
+The document gave no cycle for the header of a packet that waits behind another on the egress,
+and that cycle decides whether an anti-noise packet held behind a reply has started when the next
+result is ready in R. A second probe of the ports (not kept in the repository) ran the RTL of
+commit dbb3583 as above: release 1.0, the sources of 1.1 and 1.2 and the low-power RTL, at 16 and
+8 lanes, ``CTRL.adapt_en`` 0.
+
+- Case A: a register READBACK, then FRAMEs a1 and a2, with ``m_axis_tready`` low until the
+  reply's 3 beats are accepted ending in R + d (R of frame a2), and high after. The anti-noise of
+  a1 waits behind the started reply.
+- Case B: the anti-noise of a FRAME started and held, a register READBACK behind it, and
+  ``m_axis_tready`` high, or random, from t0 + 10 to t0 + 12.
+- Case C: READBACK, FRAME, READBACK, FRAME, READBACK with ``m_axis_tready`` random from reset,
+  three seeds.
+
+======== ============================================== ==============================
+d        Header of a1's anti-noise first offered        Sent; EGRESS_DROPS read after
+======== ============================================== ==============================
+-3 to -1 R + d + 1, one cycle after the reply's last    a1; 1
+         beat
+0 to 2   (replaced in R)                                a2, header R + d + 1; 1
+======== ============================================== ==============================
+
+In all 18 cases in which a packet waited behind another (6 in A, 6 in B, 3 of them with random
+``m_axis_tready``, and 6 in C), its header was first offered in the cycle after the other's last
+beat was accepted. The eight runs printed the same cycles apart from the cycle numbers, and 8
+lanes differed from 16 only in R. The document's words are those of that rule (*Egress packets*,
+doc/interface.rst, which holds for every release, since ECO 1 and ECO 2 change ``ing_stream``
+only and the low-power RTL adds a clock gate on the egress data register). The arbitration in
+``rtl/egr_stream.sv`` registers the next header at the edge at which the last beat is accepted.
+A memory READBACK's reply behind an anti-noise packet was not run.

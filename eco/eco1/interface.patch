@@ -31,7 +31,7 @@
  0x01    MU           5     0       Step shift (0..31)
  0x02    LAMBDA       5     0       Leakage shift (0..31)
  0x10    FRAMES       16    0       Committed frames (read only)
-@@ -329,3 +335,17 @@
+@@ -330,3 +336,17 @@
    makes the outcome defined.
  - Each single-port memory is read or written, never both, in one cycle. Since headers wait for
    the idle engine, a load, clear or readback never meets a pass on a memory.

@@ -42,7 +42,7 @@
  
  The reply header echoes bits 12:0 of the READBACK header as received, in every space.
  
-@@ -348,4 +370,6 @@
+@@ -349,4 +371,6 @@
  1.0     First release.
  1.1     ECO 1: a committed FRAME with missing mic beats clears ``CTRL.adapt_en``
          (`FRAME`_, `Registers`_).
