@@ -31,6 +31,12 @@ d826112's (``route`` 175 s, ``signoff-bench`` 1,634 s, ``lp-signoff-bench`` 1,82
 clone's build/ the final DEFs of releases 1.0, 1.1, 1.2, 2.0 and 3.0 matched their digests
 (``sha256sum --check`` on ``runs/release_*_def.sha256``), so the comment changed no layout.
 
+A dry run on a clean clone of ba2c535 (a sentence in *Egress packets* and the regenerated
+interface patches of ECO 1 and ECO 2) in the same way passed 78 of 78 steps, the groups side by
+side for 2,914 s (49 minutes), writing 17 GB under build/ (102.3 GB free at the end), with
+``route`` 160 s, ``signoff-bench`` 1,585 s and ``lp-signoff-bench`` 1,800 s. In that clone's
+build/ the final DEFs of releases 1.0, 1.1, 1.2, 2.0 and 3.0 matched their digests.
+
 A dry run on a clean clone of cba80af under /var/cache, ``env -i`` with PATH, PDK_ROOT,
 FLOW_HOME, PYTHON_EXE and an empty HOME, calling ``.ci/run``, on an otherwise idle machine:
 
